@@ -1,0 +1,189 @@
+// Dematcher partition
+
+module dm_partition #(
+  parameter int ENGINES = 4
+) (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        blk_valid,
+  input  logic [39:0] blk_amp,
+  input  logic        tbl_valid,
+  input  logic [13:0] tbl_addr,
+  input  logic [31:0] tbl_data,
+  output logic        res_valid,
+  output logic [39:0] res_index,
+  output logic [5:0]  res_length,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out
+);
+
+  logic                      reset_n_q;
+  logic                      reset;
+  logic                      test_enable;
+
+  logic                      block_waiting;
+  logic [39:0]               block_amp;
+  logic [19:0]               block_count;
+  logic                      start_any;
+  logic [ENGINES-1:0]        start;
+
+  logic [ENGINES-1:0]        engine_active;
+  logic [ENGINES-1:0]        engine_last;
+  logic [ENGINES-1:0]        lookup_request;
+  logic [ENGINES-1:0]        read_valid;
+  logic [ENGINES-1:0][1:0]   read_bank;
+  logic [ENGINES-1:0][7:0]   read_entry;
+  logic [ENGINES-1:0][127:0] engine_word;
+  logic [ENGINES-1:0]        result_valid;
+  logic [ENGINES-1:0][39:0]  result_sum;
+  logic [ENGINES-1:0][39:0]  result_carry;
+
+  logic                      bank_write_valid;
+  logic [1:0]                bank_write_bank;
+  logic [7:0]                bank_write_entry;
+  logic [127:0]              bank_write_data;
+  logic [39:0]               class_offset;
+  logic [5:0]                class_length;
+
+  logic                      result_any;
+  logic [39:0]               selected_sum;
+  logic [39:0]               selected_carry;
+  logic [39:0]               index;
+  logic [39:0]               length_mask;
+
+  // Register the core reset once before it fans out
+  always_ff @(posedge clk_core) begin
+    reset_n_q <= rst_core_n;
+  end
+
+  assign reset       = !reset_n_q;
+  assign test_enable = test_mode | scan_en | reset;
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = 4'b0000;
+
+  dm_front_end #(
+    .ENGINES (ENGINES)
+  ) u_front_end (
+    .clk              (clk_core),
+    .reset            (reset),
+    .test_enable      (test_enable),
+    .blk_valid        (blk_valid),
+    .blk_amp          (blk_amp),
+    .tbl_valid        (tbl_valid),
+    .tbl_addr         (tbl_addr),
+    .tbl_data         (tbl_data),
+    .start_any        (start_any),
+    .start            (start),
+    .lookup_request   (lookup_request),
+    .block_waiting    (block_waiting),
+    .block_amp        (block_amp),
+    .block_count      (block_count),
+    .bank_write_valid (bank_write_valid),
+    .bank_write_bank  (bank_write_bank),
+    .bank_write_entry (bank_write_entry),
+    .bank_write_data  (bank_write_data),
+    .class_offset     (class_offset),
+    .class_length     (class_length)
+  );
+
+  dm_slot_schedule #(
+    .ENGINES (ENGINES)
+  ) u_slot_schedule (
+    .clk           (clk_core),
+    .reset         (reset),
+    .block_waiting (block_waiting),
+    .engine_active (engine_active),
+    .engine_last   (engine_last),
+    .start_any     (start_any),
+    .start         (start)
+  );
+
+  for (genvar e = 0; e < ENGINES; e++) begin : engine
+    dm_rank_engine u_engine (
+      .clk            (clk_core),
+      .reset          (reset),
+      .test_enable    (test_enable),
+      .start          (start[e]),
+      .block_amp      (block_amp),
+      .block_count    (block_count),
+      .bank_word      (engine_word[e]),
+      .class_offset   (class_offset),
+      .active         (engine_active[e]),
+      .last_position  (engine_last[e]),
+      .lookup_request (lookup_request[e]),
+      .read_valid     (read_valid[e]),
+      .read_bank      (read_bank[e]),
+      .read_entry     (read_entry[e]),
+      .result_valid   (result_valid[e]),
+      .result_sum     (result_sum[e]),
+      .result_carry   (result_carry[e])
+    );
+  end
+
+  dm_count_banks #(
+    .ENGINES (ENGINES)
+  ) u_banks (
+    .clk         (clk_core),
+    .reset       (reset),
+    .read_valid  (read_valid),
+    .read_bank   (read_bank),
+    .read_entry  (read_entry),
+    .write_valid (bank_write_valid),
+    .write_bank  (bank_write_bank),
+    .write_entry (bank_write_entry),
+    .write_data  (bank_write_data),
+    .engine_word (engine_word)
+  );
+
+  // Pick the finishing engine
+  always_comb begin
+    selected_sum   = 40'd0;
+    selected_carry = 40'd0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (result_valid[e]) begin
+        selected_sum   = selected_sum | result_sum[e];
+        selected_carry = selected_carry | result_carry[e];
+      end
+    end
+  end
+
+  // Resolve the carry-save index, modulo 2^40
+  assign index = selected_sum + selected_carry;
+
+  // Clear the bits at and above the length
+  always_comb begin
+    for (int b = 0; b < 40; b++) begin
+      length_mask[b] = 6'(b) < class_length;
+    end
+  end
+
+  assign result_any = |result_valid;
+
+  // Result register at the partition boundary
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= result_any;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (result_any) begin
+      res_index  <= index & length_mask;
+      res_length <= class_length;
+    end
+  end
+
+  // Check that engines finish one at a time
+  always_ff @(posedge clk_core) begin
+    if (!reset) begin
+      assert ((result_valid & (result_valid - 1'b1)) == '0)
+        else $error("two engines finished in one cycle");
+    end
+  end
+
+endmodule
