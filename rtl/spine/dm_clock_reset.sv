@@ -1,0 +1,152 @@
+// Clock and reset unit
+
+module dm_clock_reset #(
+  parameter int PARTITIONS        = 8,
+  parameter int CORE_RESET_CYCLES = 16
+) (
+  input  logic                  clk_pll,
+  input  logic                  clk_reg,
+  input  logic                  scan_clk,
+  input  logic                  test_mode,
+  input  logic                  scan_en,
+  input  logic                  rst_core_n,
+  input  logic                  rst_reg_n,
+  input  logic                  pll_core_hold,
+  input  logic                  pll_lock,
+  input  logic                  pll_bypass,
+  input  logic [PARTITIONS-1:0] partition_enable,
+  input  logic                  capture_enable,
+  input  logic                  relay_enable,
+  input  logic                  table_enable,
+  input  logic                  merge_enable,
+  output logic                  clk_core,
+  output logic                  clk_register,
+  output logic [PARTITIONS-1:0] partition_clock,
+  output logic                  clk_capture,
+  output logic                  clk_relay,
+  output logic                  clk_table,
+  output logic                  clk_merge,
+  output logic                  core_reset,
+  output logic                  core_ready,
+  output logic [PARTITIONS-1:0] partition_reset_n,
+  output logic                  register_reset
+);
+
+  localparam int COUNT_BITS = $clog2(CORE_RESET_CYCLES + 1);
+
+  logic                  rst_core_sync_n;
+  logic                  pll_hold_sync;
+  logic                  pll_lock_sync;
+  logic                  pll_bypass_sync;
+  logic                  rst_reg_sync_n;
+  logic                  reset_request;
+  logic [COUNT_BITS-1:0] release_count;
+  logic [COUNT_BITS-1:0] release_count_next;
+  logic                  gate_force;
+
+  // Select the test clock
+  dm_clock_mux u_core_clock_mux (
+    .clk0    (clk_pll),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_core)
+  );
+
+  dm_clock_mux u_register_clock_mux (
+    .clk0    (clk_reg),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_register)
+  );
+
+  // Synchronize the core reset conditions
+  dm_sync u_sync_core_reset (
+    .clk (clk_core),
+    .d   (rst_core_n),
+    .q   (rst_core_sync_n)
+  );
+
+  dm_sync #(
+    .WIDTH (3)
+  ) u_sync_core_pll (
+    .clk (clk_core),
+    .d   ({pll_core_hold, pll_lock, pll_bypass}),
+    .q   ({pll_hold_sync, pll_lock_sync, pll_bypass_sync})
+  );
+
+  // Hold the core in reset after the last request
+  // In test mode the pin acts directly and the PLL terms are ignored, because the PLL then runs in bypass and reset.
+  assign reset_request = test_mode ? !rst_core_n : (!rst_core_sync_n || pll_hold_sync || !(pll_lock_sync || pll_bypass_sync));
+
+  assign release_count_next = (release_count == COUNT_BITS'(CORE_RESET_CYCLES)) ? release_count : release_count + 1'b1;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_request) begin
+      release_count <= '0;
+      core_reset    <= 1'b1;
+    end else begin
+      release_count <= release_count_next;
+      core_reset    <= release_count_next != COUNT_BITS'(CORE_RESET_CYCLES);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    core_ready <= !core_reset;
+  end
+
+  // Relay the reset to the partitions
+  always_ff @(posedge clk_core) begin
+    partition_reset_n <= {PARTITIONS{!core_reset}};
+  end
+
+  // Synchronize the register port reset
+  dm_sync u_sync_register_reset (
+    .clk (clk_register),
+    .d   (rst_reg_n),
+    .q   (rst_reg_sync_n)
+  );
+
+  assign register_reset = test_mode ? !rst_reg_n : !rst_reg_sync_n;
+
+  // Gate the partition root clocks
+  assign gate_force = test_mode || scan_en || core_reset;
+
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_root_gate
+    dm_clock_gate u_root_gate (
+      .clk         (clk_core),
+      .enable      (partition_enable[partition]),
+      .test_enable (gate_force),
+      .gated_clk   (partition_clock[partition])
+    );
+  end
+
+  // Gate the spine stages
+  dm_clock_gate u_capture_gate (
+    .clk         (clk_core),
+    .enable      (capture_enable),
+    .test_enable (gate_force),
+    .gated_clk   (clk_capture)
+  );
+
+  dm_clock_gate u_relay_gate (
+    .clk         (clk_core),
+    .enable      (relay_enable),
+    .test_enable (gate_force),
+    .gated_clk   (clk_relay)
+  );
+
+  dm_clock_gate u_table_gate (
+    .clk         (clk_core),
+    .enable      (table_enable),
+    .test_enable (gate_force),
+    .gated_clk   (clk_table)
+  );
+
+  dm_clock_gate u_merge_gate (
+    .clk         (clk_core),
+    .enable      (merge_enable),
+    .test_enable (gate_force),
+    .gated_clk   (clk_merge)
+  );
+
+endmodule
