@@ -1,0 +1,46 @@
+# Block synthesis
+
+set design $::env(DESIGN_NAME)
+set out $::env(SYNTH_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the slow corner, macros last
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+
+# Read the wires of the process
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+flow_source $::env(SET_RC_TCL)
+
+# Keep every register of the source, stored as written
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_tie_cells -high $::env(TIEHI_CELL_AND_PORT) -low $::env(TIELO_CELL_AND_PORT)
+
+# Read the sources
+set parameters {}
+foreach {name value} $::env(DESIGN_PARAMETERS) {
+  lappend parameters -parameter $name=$value
+}
+read_rtl -top $design {*}$parameters -ignore_assertions $::env(RTL_FILES)
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
+
+# Build for the constraints
+synthesize -stages $out/stages
+
+# Write the netlist and the reports
+write_netlist $out/$design.v
+report_results > $out/synth_results.txt
+report_cell_usage -flat > $out/synth_cells.txt
+report_estimate > $out/synth_estimate.txt
+report_checks -path_count 20 > $out/synth_paths.txt
+write_register_record $out/synth_registers.tsv
