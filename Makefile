@@ -1,0 +1,152 @@
+# vitoria-dm build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD = build
+.DEFAULT_GOAL := partition
+THREADS ?= 4
+export THREADS
+
+include tools/tools.mk
+include flow/common/asap7.mk
+include flow/partition/config.mk
+
+export SIGNOFF_SDC_DIR = /opt/signoff
+export FLOW_COMMON = flow/common
+
+# Write a content stamp: the sums of the inputs and the settings, replaced only when they change,
+# so that a stage is redone when its inputs change and never for their dates alone
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+.SECONDEXPANSION:
+
+# Partition
+
+PARTITION = dm_partition
+ENGINES ?= 4
+PARTITION_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+PARTITION_SDC ?= constraints/dm_partition_func.sdc
+SYNTH_PARTITION = $(BUILD)/synth_partition
+PARTITION_BUILD = $(BUILD)/partition
+PARTITION_IMAGE = doc/images/dm_partition_placed.png
+
+PARTITION_ENV = DESIGN_NAME=$(PARTITION) SDC_FILE=$(PARTITION_SDC) \
+  SYNTH_DIR=$(SYNTH_PARTITION) RESULTS_DIR=$(PARTITION_BUILD) \
+  NETLIST=$(SYNTH_PARTITION)/$(PARTITION).v LIB_FILES="$(SS_LIB_FILES)" $(PARTITION_SETTINGS)
+
+SYNTH_LIBS = $(SS_LIB_FILES)
+export SYNTH_LIBS
+
+# Synthesis at the slow corner
+$(SYNTH_PARTITION)/synth.sum: FORCE
+	$(call stamp,$(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/asap7.mk,ENGINES=$(ENGINES) $(SS_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(SYNTH_VERSION))
+
+$(SYNTH_PARTITION)/$(PARTITION).v: $(SYNTH_PARTITION)/synth.sum
+	rm -rf $(SYNTH_PARTITION)/stages
+	$(PARTITION_ENV) RTL_FILES="$(PARTITION_RTL)" DESIGN_PARAMETERS="ENGINES $(ENGINES)" \
+	  $(SYNTHESIS) 2>&1 | tee $(SYNTH_PARTITION)/synth.log
+
+# Layout stages, each from the database of the one before
+PARTITION_STAGES = 2_floorplan 3_pdn 4_scan 5_place
+2_floorplan_INPUT = $(SYNTH_PARTITION)/$(PARTITION).v
+3_pdn_INPUT = $(PARTITION_BUILD)/2_floorplan.odb
+4_scan_INPUT = $(PARTITION_BUILD)/3_pdn.odb
+5_place_INPUT = $(PARTITION_BUILD)/4_scan.odb
+FLOW_COMMON_FILES = $(sort $(wildcard flow/common/*.tcl))
+
+$(PARTITION_STAGES:%=$(PARTITION_BUILD)/%.sum): $(PARTITION_BUILD)/%.sum: $$($$*_INPUT) FORCE
+	$(call stamp,$($*_INPUT) flow/partition/$*.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC) flow/common/asap7.mk,$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(PARTITION_SETTINGS))
+
+$(PARTITION_STAGES:%=$(PARTITION_BUILD)/%.odb): $(PARTITION_BUILD)/%.odb: $(PARTITION_BUILD)/%.sum
+	$(PARTITION_ENV) STAGE=$* STAGE_INPUT=$($*_INPUT) \
+	  $(LAYOUT) flow/partition/$*.tcl 2>&1 | tee $(PARTITION_BUILD)/$*.log
+
+# Views for the top, one session a corner
+PARTITION_CORNERS = ss tt ff
+PARTITION_VIEWS = $(PARTITION_BUILD)/$(PARTITION).lef $(PARTITION_CORNERS:%=$(PARTITION_BUILD)/$(PARTITION)_%.lib)
+ss_LIBS = $(SS_LIB_FILES)
+tt_LIBS = $(TT_LIB_FILES)
+ff_LIBS = $(FF_LIB_FILES)
+
+$(PARTITION_BUILD)/abstract.sum: $(PARTITION_BUILD)/5_place.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/5_place.odb flow/partition/abstract.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC),$(LAYOUT_VERSION))
+
+$(PARTITION_BUILD)/$(PARTITION)_%.lib: $(PARTITION_BUILD)/abstract.sum
+	$(PARTITION_ENV) LIB_FILES="$($*_LIBS)" CORNER=$* STAGE_INPUT=$(PARTITION_BUILD)/5_place.odb \
+	  $(LAYOUT) flow/partition/abstract.tcl 2>&1 | tee $(PARTITION_BUILD)/abstract_$*.log
+
+$(PARTITION_BUILD)/$(PARTITION).lef: $(PARTITION_BUILD)/$(PARTITION)_ss.lib
+
+# Placed timing at the slow corner
+$(PARTITION_BUILD)/timing.sum: $(PARTITION_BUILD)/5_place.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/5_place.odb flow/partition/timing.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC),$(LAYOUT_VERSION))
+
+$(PARTITION_BUILD)/timing.rpt: $(PARTITION_BUILD)/timing.sum
+	$(PARTITION_ENV) STAGE_INPUT=$(PARTITION_BUILD)/5_place.odb \
+	  $(LAYOUT) flow/partition/timing.tcl 2>&1 | tee $(PARTITION_BUILD)/timing.log
+
+# Layout picture
+$(PARTITION_BUILD)/image.sum: $(PARTITION_BUILD)/5_place.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/5_place.def flow/common/image.tcl,)
+
+$(PARTITION_IMAGE): $(PARTITION_BUILD)/image.sum
+	@mkdir -p $(@D)
+	DEF_FILE=$(PARTITION_BUILD)/5_place.def IMAGE=$@ $(VIEWER) flow/common/image.tcl 2>&1 | tee $(PARTITION_BUILD)/image.log
+
+# Floorplan and scan targets of the placed partition
+partition-check: $(PARTITION_BUILD)/5_place.odb
+	$(PARTITION_ENV) DEF_FILE=$(PARTITION_BUILD)/5_place.def \
+	  $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(PARTITION_BUILD)/check_floorplan.log
+
+# Constraints of the placed partition: no name that matches nothing, no endpoint without a clock or delay
+partition-constraints: $(PARTITION_BUILD)/5_place.odb
+	@if grep -E '$(subst $() ,|,$(UNMATCHED_CONSTRAINT_CODES))' $(PARTITION_STAGES:%=$(PARTITION_BUILD)/%.log); then \
+	  echo "FAIL constraints: a name matches nothing"; exit 1; fi
+	@if [ ! -f $(PARTITION_BUILD)/5_place_check_setup.rpt ]; then echo "FAIL constraints: no setup check report"; exit 1; fi
+	@if [ -s $(PARTITION_BUILD)/5_place_check_setup.rpt ]; then cat $(PARTITION_BUILD)/5_place_check_setup.rpt; \
+	  echo "FAIL constraints: unconstrained endpoints or ports"; exit 1; fi
+	@echo "PASS constraints: every name matches, every endpoint is constrained"
+
+# Equivalence of the placed netlist with the RTL
+$(PARTITION_BUILD)/equivalence.sum: $(PARTITION_BUILD)/5_place.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/5_place.v $(PARTITION_RTL) tools/equivalence.sh,ENGINES=$(ENGINES) $(EQUIVALENCE_VERSION))
+
+$(PARTITION_BUILD)/equivalence/pass: $(PARTITION_BUILD)/equivalence.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)/inputs
+	$(PARTITION_ENV) RTL_FILES="$(PARTITION_RTL)" DESIGN_PARAMETERS="ENGINES $(ENGINES)" \
+	  WORK_DIR=$(@D) NETLIST=$(PARTITION_BUILD)/5_place.v EQUIVALENCE_CLOCKS=clk_core EQUIVALENCE_BUDGET=1800 \
+	  $(EQUIVALENCE) 2>&1 | tee $(@D)/equivalence.log
+	touch $@
+
+.PHONY: partition partition-synth partition-floorplan partition-pdn partition-scan partition-place
+.PHONY: partition-abstract partition-timing partition-image partition-check partition-constraints partition-equivalence
+.PHONY: partition-early ci-partition
+partition-synth: $(SYNTH_PARTITION)/$(PARTITION).v
+partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
+partition-pdn: $(PARTITION_BUILD)/3_pdn.odb
+partition-scan: $(PARTITION_BUILD)/4_scan.odb
+partition-place: $(PARTITION_BUILD)/5_place.odb
+partition-abstract: $(PARTITION_VIEWS)
+partition-timing: $(PARTITION_BUILD)/timing.rpt
+partition-image: $(PARTITION_IMAGE)
+partition-equivalence: $(PARTITION_BUILD)/equivalence/pass
+partition: partition-place partition-timing partition-abstract partition-check
+
+# Constraints and taps of the placed partition against the sign-off limits
+partition-early: $(PARTITION_BUILD)/5_place.odb
+	signoff run signoff/$(PARTITION).toml --early $(PARTITION_BUILD)/5_place.def
+
+# What CI runs on every landing
+ci-partition: partition-place partition-constraints partition-check partition-equivalence
+
+-include flow/top/top.mk
