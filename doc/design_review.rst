@@ -1,0 +1,106 @@
+========================
+vitoria-dm design review
+========================
+
+The plan was reviewed twice before design work, each time by working concrete cases through it. The first review found
+DR-1 to DR-8. The second review, after the plan was fixed, found R2-1 to R2-5. Every finding below changed the plan
+except where the fix column says otherwise. All five cases of the second review held for the plan, which was shown by
+reasoning. The runs named for them are testbench runs of ``tb/dm_tb.sv`` that have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A core reset cleared the in-flight counts, so every root clock gate closed and the synchronous reset never
+       reached the partitions. A stale ``res_valid`` then left one partition's indices a round late for good. Shift
+       mode lost the partition clocks the same way.
+     - Every clock gate is forced on during core reset and while ``test_mode`` or ``scan_en`` is high. The core reset
+       is held 16 cycles after lock or bypass, longer than the reset relay.
+     - ``tb/dm_tb.sv`` run ``test=core_reset``, the four-state reset simulation, the scan shift simulation
+   * - DR-2
+     - high
+     - Partial words waited for the next index. A 40-bit block before a gap of ``G`` cycles left after ``G + 38``
+       cycles, and 38-bit indices with a 20-cycle gap between frames gave 59.
+     - Dispatch marks the last block before an idle cycle, and the packer sends its partial word at once.
+     - ``tb/dm_tb.sv`` run ``test=gaps``
+   * - DR-3
+     - medium
+     - A padded word with only ``dm_data`` and ``dm_valid`` could not be parsed, so the framer took the zero fill as
+       data and shifted every later bit.
+     - Output port ``dm_bits`` gives the number of valid bits, 64 in a full word.
+     - the bit-stream scoreboard of every ``tb/dm_tb.sv`` run, in particular ``test=gaps`` and ``test=short``
+   * - DR-4
+     - medium
+     - The latency budget left out the wait for a word to fill and the slot wait that persists after a gap. The true
+       worst case was 43 of 44 cycles, and the start point was not defined.
+     - Start point defined per block, idle cycles inside a block not counted, one relay removed on each side and the
+       offset add folded into the last accumulate.
+     - ``tb/dm_tb.sv`` runs ``test=workload`` (``FIGURE latency_cycles``) and ``test=gaps``
+   * - DR-5
+     - medium
+     - ``rst_reg_n`` alone put the PLL into reset, which held the core in reset. The next table write waited for an
+       acknowledge that needed the core, so the host could not write the PLL control that ends the reset.
+     - A table write during core reset is acknowledged at once, discarded and flagged in ``ERROR[0]``.
+     - ``tb/dm_tb.sv`` run ``test=reg_reset``
+   * - DR-6
+     - medium
+     - The PLL control registers were scanned on ``scan_clk``. Entering shift changed bypass with no setup to the
+       reference, and leaving it applied scanned dividers and could release the PLL reset at a random frequency.
+     - PLL control registers are not scanned, run on the ``clk_ref`` pin and see ``test_mode`` through a synchronizer.
+       Reset rises before bypass on entry, bypass falls under reset on exit.
+     - ``tb/dm_tb.sv`` run ``test=test_mode``, with the PLL model checking setup, hold and changes outside reset
+   * - DR-7
+     - medium
+     - A length field allows 63 bits. Sustained traffic of such a class exceeded 64 bits per cycle, a queue overflowed,
+       and the packer order stayed wrong after the table was corrected.
+     - The length is clamped to 40 at the class table read, and a larger written length sets ``ERROR[1]``. Queues and
+       accumulator are sized for the worst bunching at 40 bits.
+     - ``tb/dm_tb.sv`` run ``test=long_length``, and the overflow assertions in every run
+   * - DR-8
+     - low
+     - No two sites of a 60 um bump array can both lie over a 40 x 40 um PLL.
+     - ``VDD_PLL`` takes the two sites nearest the PLL, with straps of about 3 ohm to its pins. Those sites leave the
+       VDD set.
+     - the static IR check of ``signoff/vitoria_dm.toml`` with the bumps as built
+   * - R2-1
+     - high
+     - ``fec_*`` and ``dm_*`` are timed to ``clk_core``, but no copy of ``clk_core`` left the block, so neither
+       neighbour could time its side.
+     - Forwarded clock outputs ``clk_fec`` (north) and ``clk_dm`` (south), taken from the balanced tree, with the
+       port budgets stated against them.
+     - ``constraints/vitoria_dm_func.sdc`` and ``constraints/vitoria_dm_shift.sdc``, and every ``tb/dm_tb.sv`` run,
+       which drives and samples on ``clk_fec``
+   * - R2-2
+     - high
+     - Short indices in continuous traffic waited up to 19 cycles for a word to fill, which gave 54 to 58 cycles
+       against the 44-cycle target.
+     - The packer sends a partial word after holding bits for 3 cycles without a word.
+     - ``tb/dm_tb.sv`` run ``test=short``
+   * - R2-3
+     - high
+     - A ``PLL_CTRL`` write put the PLL into reset, which stopped ``clk_core`` before the synchronous core reset took
+       effect. The register port could then hang on a FIFO that never drained.
+     - The PLL control holds the core in reset for 8 ``clk_ref`` cycles before it asserts the PLL reset. The register
+       port decides in ``clk_reg`` whether to discard a table write.
+     - ``tb/dm_tb.sv`` run ``test=pll``
+   * - R2-4
+     - medium
+     - A core reset could lose a table write that had already been acknowledged, with no flag to the host.
+     - ``ERROR[2]`` flags a possible loss. Both sides of the FIFO and the partitions' staging are cleared together, and
+       the host reloads the tables when the flag is set.
+     - ``tb/dm_tb.sv`` run ``test=core_reset``
+   * - R2-5
+     - medium
+     - ``rst_reg_n`` changed bypass and dividers in the same reference cycle as the PLL reset.
+     - The PLL reset rises first, and bypass and dividers return to their reset values one ``clk_ref`` cycle later.
+     - ``tb/dm_tb.sv`` run ``test=reg_reset``, with the PLL model checking the order
+
+The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
+are held to about 250 ps from the first clock tree run.

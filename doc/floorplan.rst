@@ -1,0 +1,216 @@
+=====================================
+vitoria-dm floorplan and clocking
+=====================================
+
+The die is close to square, about 480 x 450 um. A vertical spine 80 um wide runs down its middle, and the eight
+partitions sit on either side of it in four rows of mirrored pairs. The PLL sits at the centre of the spine. Every
+partition pin faces the spine, so no signal crosses the channels between rows. This document derives the main sizes
+and margins. The flow recomputes the outline from synthesis, so the figures here are first values unless a run is
+named.
+
+
+Partition
+=========
+
+Outline
+-------
+
+The partition holds six macros. The placer blocks each macro's LEF outline, which is slightly larger than its Liberty
+area, so the outline uses the LEF figure.
+
+===================  =====  =================  ===============  =================
+Macro                Count  LEF outline (um)   LEF area (um2)   Liberty area (um2)
+===================  =====  =================  ===============  =================
+``fakeram_256x128``  4      16.72 x 84.00      1,404.5 each     1,375.9 each
+``fakeram7_64x256``  1      33.25 x 46.80      1,556.1          1,517.4
+``fakeram_256x64``   1      16.72 x 42.00      702.2            688.0
+total                6                         7,876.3          7,709.3
+===================  =====  =================  ===============  =================
+
+Utilization counts standard cells, tap cells and macros over the core area, so the core area is::
+
+    A_core = (A_macro + A_cells) / 0.53
+
+The height is fixed first. The front-end column stacks the class map over the class table, 46.8 + 42.0 = 88.8 um, and
+the banks are 84 um tall. The partition is 400 rows of 0.27 um, which is 108 um. That leaves about 10 um above and below
+the front-end stack for the cells and wires that serve the block pins at the north end and the result pins at the
+south end.
+
+The width follows from the area. The cell area is measured at synthesis. The first estimate takes the planned 26,000
+cells at an assumed average of 0.14 um2 (between a two-input gate and a scan flip-flop), which is 3,640 um2::
+
+    A_core = (7,876 + 3,640) / 0.53 = 21,728 um2
+    width  = 21,728 / 108       = 201 um
+
+The floorplan script sets the width again from the synthesized cell area at each run. With the Liberty macro area the
+same estimate would give 198 um, so the difference between the two views is worth about 3 um of width.
+
+Arrangement
+-----------
+
+In the ``R0`` orientation the partition holds, from west to east, the pin field on the west edge, the front end with
+the class map and class table, bank 0 and bank 1 (``MY``), the column of engines and rotation, and bank 2 and bank 3
+(``R0``). The inner banks face the column, and the outer banks reach it on M5 and M6 over the inner ones. Each
+partition wraps 512 bits of rotation around its four banks, so the column is placed between the bank pairs to keep
+every bank within one bank width of it. The macros take 33.25 + 4 x 16.72 = 100.1 um of the width, and the other 101 um hold the front end logic,
+the engine column and the pin field.
+
+The east copies of each row are placed ``R0`` and the west copies ``MY``, so the pins of every copy face the spine.
+
+Pins
+----
+
+The partition has 147 pins on its 108 um spine edge, 0.73 um per pin or 15 tracks of M4. ``blk_*``, ``tbl_*`` and
+``rst_core_n`` take the north part of the edge, ``clk_core`` its middle and ``res_*`` its south part. The test and scan
+pins can go anywhere on the edge.
+
+Port budgets
+------------
+
+The partition budgets in *vitoria-dm interface* (section Partition ports) come from the spine relays. The dispatch and
+table relays for partition ``k`` sit in the spine beside its block pins.
+
+* Inputs get 0.40 ns at most: the relay's clock-to-output of about 0.05 ns, up to about 200 um of buffered wire to the
+  partition's input register, and margin. The minimum of 0.05 ns is the clock-to-output alone.
+* Outputs get 0.40 ns at most for the spine's wire and the setup of the queue register, and 0 ns at least. The queues
+  sit at the south end, so the result wires of partitions 0 and 1 run about 370 um. Flat timing must show that this
+  path fits the budget. The figures are estimates until that run.
+
+
+Top
+===
+
+Die and spine
+-------------
+
+==================  =========================================  =========
+Item                Derivation                                 Value
+==================  =========================================  =========
+spine width         PLL 40 + halo 2 x 10 + strips 2 x 10       80 um
+die width           2 x partition width + spine                482 um
+channel             between rows, no signal crosses            5 um
+die height          4 x 108 + 3 x 5 + 2 x 1.5 edge             450 um
+==================  =========================================  =========
+
+The channel only separates the partition outlines for the top power grid and fill, so it stays at 5 um, half the 10 um
+limit. The die width moves with the partition width from synthesis, by 2 um per um.
+
+In the spine the FEC capture, dispatch, register port, table FIFO and loader sit at the north edge. The dispatch and
+table relays of each partition sit beside its block pins. The clock mux, the eight root clock gates and the spine gates
+sit just south of the PLL halo. The result queues, the packer and the output registers sit at the south edge.
+
+The top has 189 pins on the north edge and 73 on the south edge. Partitions use M7 for their supply pins, so the top
+cannot route signals over them on M7, and every top pin sits on the 80 um of spine edge. That is 0.42 um per pin at
+the north edge, or 9 tracks of M5.
+
+PLL and the strips past it
+--------------------------
+
+The PLL is 40 x 40 um at the die centre, with its pins on the south side. A 10 um halo around it holds no cells, and an
+obstruction covers the PLL itself on M1 to M7. Wires may cross the halo. The halo leaves a 10 um strip of cells on each
+side of the spine, for the relays and buffers of the signals that pass the PLL.
+
+The PLL spans the channel between the second and third rows, so the dispatch and table buses of partitions 4 to 7 and
+the result buses of partitions 0 to 3 all pass it.
+
+=============================================  =====
+Wires past the PLL                             Count
+=============================================  =====
+dispatch to partitions 4 to 7, 4 x 41          164
+table writes to partitions 4 to 7, 4 x 47      188
+results from partitions 0 to 3, 4 x 47         188
+reset relays, test, scan and clock enables     about 40
+total                                          about 580
+=============================================  =====
+
+The vertical layers of the spine give these tracks in the 40 um beside the PLL obstruction (halo and strips on both
+sides):
+
+=====  ==========  ========================  =====================
+Layer  Pitch (um)  Tracks in 40 um           Tracks in the strips
+=====  ==========  ========================  =====================
+M3     0.036       1,111                     555
+M5     0.048       833                       416
+M7     0.064       625                       312
+total              2,569                     1,283
+=====  ==========  ========================  =====================
+
+The 580 wires use 23% of the tracks beside the PLL, or 45% if they are kept out of the halo.
+
+Layers
+------
+
+Partition signals route on M1 to M6, and the partition's supply pins are on M7. The spine routes signals on M1 to M7.
+M8 and M9 carry power only.
+
+
+Clocking
+========
+
+Tree
+----
+
+The core tree starts at ``u_pll/clk_out``, passes the test clock mux in ``dm_clock_reset`` and one root gate per
+partition, and reaches the partition clock pins and the spine registers. The root gates sit just south of the PLL, so
+the farthest partition clock pin (the north row) is about 245 um away and the farthest spine register, at the north
+edge, about 250 um. The top balances each partition pin against the latency given in the partition's timing views.
+``clk_fec`` and ``clk_dm`` are taken from leaves of the same tree at the north and south edges.
+
+The insertion limit is 600 ps from the PLL output pin, and the clock tree estimate of 500 to 600 ps leaves little room,
+so each tree is held to its share from the first clock tree run.
+
+===================================================  ===========
+Segment                                              Budget (ps)
+===================================================  ===========
+PLL output pin to the clock mux and root gates       50
+top tree to the partition pins and spine registers   200
+partition tree from its pin to its registers         250
+reserve for OCV and flat balancing                   100
+total                                                600
+===================================================  ===========
+
+Skew is at most 100 ps, measured flat across both levels. Both figures are measured by the project's flat timing
+script once the top is routed.
+
+Clock gates
+-----------
+
+Each partition's root gate is enabled by dispatch while the partition has blocks in flight, and for 15 cycles after
+its last block, table write or result, so the partition clears its result valid and finishes a table commit. The spine gates its own
+capture, relay, table and merge stages. Inside the partition the block buffer, the front end and each engine have
+their own gates. Every gate is forced on while the core reset is asserted and while ``test_mode`` or ``scan_en`` is
+high. With the FEC input idle, the standard-cell power must fall to at most 15% of its full-load value.
+
+Scan
+----
+
+Each partition has 4 scan chains. Top chain ``k`` starts with a segment of spine registers and then runs through two
+chains of partition ``k / 2`` (integer division), with a lockup latch at each change of clock branch. Synchronizer
+stages and the PLL control registers are not scanned.
+
+
+Power grid and IR drop
+======================
+
+The partition grid uses M1 and M2 rails, M5 straps over the SRAMs' M4 pins, and M6 and M7 straps, with its supply pins
+on M7. The top adds M8 and M9 over the whole die, fed from a bump array at a 60 um pitch whose sites are the voltage
+sources.
+
+The drops of the two levels add, so the limit is shared out. Percentages are of the nominal 0.70 V.
+
+===========  =====  =======  =========================================================
+Net          Share  Drop     Level
+===========  =====  =======  =========================================================
+VDD          1%     7 mV     partition, from its M7 pins to its cells and macros
+VDD          2%     14 mV    top, from the bumps to the partition pins and spine cells
+VDD          3%     21 mV    total
+VDD_PLL      2%     14 mV    top, from its bumps to the PLL pins
+===========  =====  =======  =========================================================
+
+The SRAMs draw 1.6 mW per 256x128 bank, 1.4 mW for the class map and 0.9 mW for the class table, which is 8.7 mW per
+partition and 69.6 mW for the eight.
+
+No two sites of a 60 um array can both lie over a 40 x 40 um PLL. ``VDD_PLL`` therefore takes the two array sites
+nearest the PLL, which the VDD net then loses, and runs to the PLL's M8 pins on M9 and M8 straps. The PLL draws 4 mA
+(2.8 mW at 0.70 V), so the 14 mV limit allows 3.5 ohm from the bumps to the pins. The straps are sized for about
+3 ohm, which gives 12 mV, or 1.7%, and keeps 2 mV of margin.

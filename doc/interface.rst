@@ -1,0 +1,290 @@
+====================
+vitoria-dm interface
+====================
+
+``vitoria_dm`` takes amplitudes from the FEC decoder on its north edge and gives index words to the client framer on
+its south edge. A host loads its tables and controls its PLL through a request and acknowledge register port on the
+north edge. This document states what you see at every port and register, and the outcome wherever two requests meet
+on one address or resource. The function behind the ports is given in *vitoria-dm specification*.
+
+
+Top ports
+=========
+
+=====================  ===  =====  ==========  =====  ===============================================================
+Port                   Dir  Width  Clock       Edge   Function
+=====================  ===  =====  ==========  =====  ===============================================================
+``clk_ref``            in   1                  north  156.25 MHz PLL reference, also clocks the PLL control
+``clk_reg``            in   1                  north  200 MHz register clock
+``scan_clk``           in   1                  north  100 MHz scan clock, used in test mode only
+``rst_core_n``         in   1      async       north  core reset, active low
+``rst_reg_n``          in   1      async       north  register port and PLL control reset, active low
+``test_mode``          in   1      static      north  test mode, the chip pads it low
+``scan_en``            in   1      static      north  scan shift enable, low in functional mode
+``scan_in``            in   16     scan_clk    north  scan chain inputs
+``scan_out``           out  16     scan_clk    north  scan chain outputs
+``fec_amp``            in   64     clk_core    north  lane ``k`` is bits ``2k+1:2k``, lane 0 earliest
+``fec_valid``          in   1      clk_core    north  amplitudes valid
+``fec_block_start``    in   1      clk_core    north  first cycle of a frame, with ``fec_valid``
+``reg_req``            in   1      clk_reg     north  request, high for one cycle
+``reg_write``          in   1      clk_reg     north  1 write, 0 read
+``reg_addr``           in   16     clk_reg     north  32-bit word address
+``reg_wdata``          in   32     clk_reg     north  write data
+``reg_ack``            out  1      clk_reg     north  acknowledge, high for one cycle
+``reg_rdata``          out  32     clk_reg     north  read data with ``reg_ack``, 0 otherwise
+``clk_fec``            out  1                  north  forwarded ``clk_core`` for the FEC decoder
+``dm_data``            out  64     clk_core    south  output word
+``dm_valid``           out  1      clk_core    south  word valid
+``dm_bits``            out  7      clk_core    south  valid bits from bit 0, 64 in a full word, 0 with ``dm_valid`` low
+``clk_dm``             out  1                  south  forwarded ``clk_core`` for the client framer
+=====================  ===  =====  ==========  =====  ===============================================================
+
+The supply pins are ``VDD``, ``VSS`` and ``VDD_PLL``. ``VDD_PLL`` feeds the PLL alone, at core voltage.
+
+Port timing
+-----------
+
+Each budget is measured against the mean ``clk_core`` arrival at the port registers. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs see a load of 10 fF.
+
+===========  ==========================  ==========================  ==========
+Ports        Input delay, min and max    Output delay, min and max   Clock
+===========  ==========================  ==========================  ==========
+``fec_*``    0.00 ns, 0.45 ns                                        clk_core
+``dm_*``                                 0.00 ns, 0.40 ns            clk_core
+``reg_*``    0.00 ns, 2.20 ns            0.00 ns, 2.20 ns            clk_reg
+``scan_*``   0.00 ns, 2.00 ns            0.00 ns, 2.00 ns            scan_clk
+===========  ==========================  ==========================  ==========
+
+Forwarded clocks
+----------------
+
+The neighbours have no copy of ``clk_core``, so the block forwards it. ``clk_fec`` (north) and ``clk_dm`` (south) are
+taken from leaves of the balanced core clock tree through ``dm_clock_buffer`` cells, so their edge at the pin follows the
+clock at the port registers by the buffer and pin wire alone. The timing run reports that offset, and you add it to the
+budgets above when you close the neighbour.
+
+* The FEC decoder launches ``fec_*`` on the rising edge of ``clk_fec``. The signals must arrive at the pins no earlier
+  than that edge and no later than 0.45 ns after it.
+* The client framer captures ``dm_*`` on the next rising edge of ``clk_dm``. Its setup time plus its wire from the pins
+  must stay within 0.40 ns, and its hold time must not exceed its wire delay.
+
+In test mode both outputs carry ``scan_clk``. A testbench can use ``clk_fec`` as its ``clk_core`` reference to drive
+``fec_*`` and sample ``dm_*``.
+
+
+FEC input and output words
+==========================
+
+The frame, block and alignment rules are given in *vitoria-dm specification*, section Frames and blocks, and the bit
+order and partial words in its section Merge packer and output. There is no backpressure in either direction. The
+output carries at most one word per cycle, with these properties that a framer can rely on:
+
+* ``dm_bits`` is 64 for a full word and 1 to 63 for a partial word. Bits of ``dm_data`` at and above ``dm_bits`` are 0.
+* With ``dm_valid`` low, ``dm_bits`` and ``dm_data`` are 0.
+* A partial word always ends at an index boundary.
+* The concatenation of the valid bits of all words is the stream of indices in dispatch order, least significant bit
+  of each index first.
+
+
+Register port
+=============
+
+Transfer
+--------
+
+The host drives ``reg_req`` high for one ``clk_reg`` cycle together with ``reg_write``, ``reg_addr`` and
+``reg_wdata``. The block answers with ``reg_ack`` high for exactly one cycle, at the earliest in the next cycle, with
+``reg_rdata`` valid in that cycle for a read. ``reg_rdata`` is 0 when ``reg_ack`` is low and for a write. The host
+issues the next request no earlier than the cycle after ``reg_ack``, so a transfer takes at least 2 cycles.
+
+A table write is acknowledged when it enters the table FIFO. The FIFO holds 4 writes and the core drains one per
+``clk_core`` cycle, so at the rate of the protocol it never fills while the core runs. If it is full the
+acknowledge waits until there is room.
+
+Registers
+---------
+
+===============  ===========  ======  ===================================================================================
+Address          Name         Access  Fields
+===============  ===========  ======  ===================================================================================
+0x0000           PLL_CTRL     RW      [0] reset, [1] bypass, [14:8] fb_div, [18:16] ref_div, other bits read 0
+0x0001           PLL_STATUS   RO      [0] lock, [1] PLL reset applied, [2] bypass applied, [3] core ready, [4] PLL control busy
+0x0002           ERROR        RW1C    [0] table write during core reset, [1] class length over 40 written,
+                                      [2] table write may be lost by a core reset
+0x0003           ID           RO      0x444D_0100
+0x1000-0x1FFF    count banks  WO      [11:10] bank, [9:2] entry, [1:0] count ``j`` (word bits ``32j+31:32j``)
+0x2000-0x21FF    class map    WO      [8:3] row, [2:0] part ``p`` (row bits ``32p+31:32p``)
+0x2400-0x25FF    class table  WO      [8:1] class, [0] part, see below
+===============  ===========  ======  ===================================================================================
+
+``PLL_CTRL`` resets to ``0x0005_2001``, which is reset 1, bypass 0, fb_div 32 and ref_div 5. ``ERROR`` resets to 0.
+``PLL_STATUS`` shows the state of the PLL and its control through synchronizers, so a change appears after 2 to 3
+``clk_reg`` cycles.
+
+Part 0 of a class table word is ``offset[31:0]``. Part 1 is ``{18'b0, raw length, offset[39:32]}`` with the raw
+length in bits 13:8 and ``offset[39:32]`` in bits 7:0. The layout of the three tables is given in *vitoria-dm
+specification*, section Ranking.
+
+All other addresses are acknowledged, read 0 and ignore writes. The table regions read 0. A write to ``PLL_STATUS`` or
+``ID`` has no effect. Writing 1 to an ``ERROR`` bit clears it, unless the same bit is set again in that cycle, in which
+case it stays set.
+
+Writing tables
+--------------
+
+Each partition stages one word per region. A write to a lower part stores that part, and the write of the highest part
+(count 3, class map part 7, class table part 1) commits the staged lower parts and the highest part to the address of
+the highest part. You must therefore write the parts of a word in order, lowest first, with no other write to the same
+region in between. Staged parts keep their value after a commit and are cleared to 0 by a core reset.
+
+A block is ranked with the new content if its first amplitude is sampled at a ``clk_fec`` edge later than the
+``clk_reg`` edge at which ``reg_ack`` of the committing write is sampled high. A complete load takes 51.2 us, and the
+3,828 words that carry content take 38.3 us.
+
+To keep the output stream parseable, you should change the length of a class only while no block of that class is in
+flight. A block in flight during the change can take the old or the new length.
+
+
+Partition ports
+===============
+
+All partition ports are on the spine edge and are registered inside the partition on both sides.
+
+================  ===  =====  ========================================================================================
+Port              Dir  Width  Function
+================  ===  =====  ========================================================================================
+``clk_core``      in   1      root clock of the partition, gated in the spine
+``rst_core_n``    in   1      synchronous core reset from the spine's reset relay, active low
+``blk_valid``     in   1      one block, all 20 amplitudes
+``blk_amp``       in   40     amplitude ``i`` of the block is bits ``2i+1:2i``, ``i = 0`` earliest
+``tbl_valid``     in   1      one 32-bit table write
+``tbl_addr``      in   14     ``reg_addr[13:0]`` of the table write
+``tbl_data``      in   32     table write data
+``res_valid``     out  1      one result
+``res_index``     out  40     index, bits at and above ``res_length`` are 0
+``res_length``    out  6      clamped length, 0 to 40
+``test_mode``     in   1      forces every clock gate on
+``scan_en``       in   1      forces every clock gate on
+``scan_in``       in   4      scan chain inputs
+``scan_out``      out  4      scan chain outputs, stitched by the flow
+================  ===  =====  ========================================================================================
+
+Results leave a partition in the order its blocks arrived. One set of budgets serves all eight copies, against the mean
+``clk_core`` arrival at the partition's registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+
+====================================  ===============================  =============  ==========
+Ports                                 Input or output delay, min, max  Mode           Clock
+====================================  ===============================  =============  ==========
+``blk_*``, ``tbl_*``, ``rst_core_n``  input 0.05 ns, 0.40 ns            func           clk_core
+``res_*``                             output 0.00 ns, 0.40 ns           func           clk_core
+``test_mode``, ``scan_en``            constant                          func           none
+``scan_in``, ``scan_out``             input and output 2.0 ns           shift          scan_clk
+====================================  ===============================  =============  ==========
+
+*vitoria-dm floorplan and clocking* derives these budgets from the spine relays.
+
+
+Outcomes where requests meet
+============================
+
+Table writes against reads
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - count bank commit in a cycle when an engine reads that bank
+     - The write takes the port. That block's index is unspecified and its length is correct.
+   * - count bank word rewritten while a block in flight reads it
+     - The block's index is unspecified and its length is correct.
+   * - class map commit in the cycle of a class map read
+     - The read goes first and the commit follows in the next cycle, so the block uses the old class.
+   * - class table commit in the cycle of a class table read
+     - The read goes first and the commit follows in the next cycle, so the block uses the old word.
+   * - class map or class table rewritten while a block is in flight
+     - The order is free. Each read returns the old or the new word, so index and length are those of either.
+   * - table write acknowledged before the block's first amplitude (see `Writing tables`_)
+     - The block uses the new content.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - ``PLL_CTRL`` written while ``PLL_STATUS[4]`` is high
+     - Acknowledged and stored. A second sequence applies the latest value when the current one ends.
+   * - ``ERROR`` bit cleared in the cycle that sets it
+     - The bit stays set.
+   * - class table part 1 with bits 13:8 above 40
+     - The word is written with the raw length and ``ERROR[1]`` is set. Every read of that class uses length 40.
+   * - read of a table region or an unused address
+     - Acknowledged with 0.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - any request while ``rst_reg_n`` is low
+     - Ignored and never acknowledged.
+   * - request in the first cycles after ``rst_reg_n`` rises
+     - Ignored at the 1st and 2nd rising ``clk_reg`` edges after the rise, accepted from the 3rd.
+   * - register read or write while the core is in reset
+     - Normal. Only table writes are affected.
+   * - table write while the core is in reset
+     - Acknowledged in the next cycle and discarded, and ``ERROR[0]`` is set.
+   * - table write while the PLL control holds the core, or while the PLL is neither locked nor bypassed
+     - The core is in reset, so as above. The port never waits for the core, and a ``PLL_CTRL`` write can always end
+       the hold.
+   * - core reset while a table write is recent or a word is partly written
+     - ``ERROR[2]`` is set, and the tables must be reloaded.
+   * - table write just after the core leaves reset
+     - Discarded with ``ERROR[0]`` until ``PLL_STATUS[3]`` reads 1, accepted after that.
+   * - ``fec_*`` after ``rst_core_n`` rises
+     - Dropped up to the 18th rising ``clk_fec`` edge after the rise, accepted from the 19th.
+   * - ``fec_valid`` before the first block start
+     - Dropped until a cycle with both ``fec_valid`` and ``fec_block_start``.
+   * - ``dm_*`` during a core reset
+     - ``dm_valid`` is low, and blocks in flight are lost.
+   * - ``rst_reg_n`` alone
+     - The PLL goes into reset with bypass off, which holds the core in reset until ``PLL_CTRL`` is written and the
+       PLL locks or is bypassed.
+
+The edge counts assume that the reset pin meets setup to the first edge. Otherwise every count moves by one edge.
+
+Input stream
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - ``fec_block_start`` in a valid cycle at phase 1 to 4
+     - A new frame starts and the incomplete blocks of the old frame are dropped. The order of all other blocks is
+       kept, and the dispatch pointer continues.
+   * - ``fec_block_start`` with ``fec_valid`` low
+     - Ignored.
+   * - ``fec_valid`` low inside a block or a frame
+     - Nothing advances. The last block dispatched before the gap is marked, and its bits leave without waiting for the
+       next index.
+   * - a class of raw length 41 to 63
+     - Clamped to 40. The stream stays in order.
+   * - a class of length 0
+     - The block gives no output bits.
+
+The latency of every block is at most 44 cycles in all of these cases, as derived in *vitoria-dm specification*,
+section Latency and throughput.

@@ -1,0 +1,537 @@
+========================
+vitoria-dm specification
+========================
+
+vitoria-dm is the distribution dematcher of an 800G coherent receiver. It takes 32 two-bit amplitudes per cycle from
+the FEC decoder, cuts them into blocks of 20, ranks each block among all sequences of the same composition, adds the
+offset of the composition's class and packs the resulting indices into 64-bit words for the client framer. It runs on
+ASAP7 at 1.0 GHz from a PLL placed at the centre of the die.
+
+You will find the ports, registers and the outcome of every conflict at the ports in *vitoria-dm interface*. The
+floorplan, clock tree and power budgets are derived in *vitoria-dm floorplan and clocking*.
+
+
+Structure
+=========
+
+The design has two levels. The partition is hardened once and placed eight times as four mirrored pairs on either
+side of a vertical spine.
+
+=========  ================  ========================================  ===================================================
+Level      Module            Instances                                 Contents
+=========  ================  ========================================  ===================================================
+top        ``vitoria_dm``    1                                         spine logic, ``dm_pll`` as ``u_pll``, 8 partitions
+partition  ``dm_partition``  ``u_partition0`` to ``u_partition7``      front end, ranking engines, count banks, 6 SRAMs
+=========  ================  ========================================  ===================================================
+
+Partitions are numbered from the north, west before east, so partition 0 is the north-west copy, partition 1 the
+north-east copy and partition 2 the west copy of the second row. The parameter ``ENGINES`` of ``dm_partition`` sets the
+number of ranking engines. It is 4, and the top instantiates every partition without an override. Every figure in this
+document assumes 4. The accepted value 3 is covered in `Three engines`_.
+
+Units
+-----
+
+==============================  =========  ==========================================================================
+Module                          Level      Function
+==============================  =========  ==========================================================================
+``dm_input_capture``            spine      input register, frame alignment, block assembly
+``dm_dispatch``                 spine      round-robin dispatch, dispatch relays, marks, partition clock enables
+``dm_reg_port``                 spine      register port, ``PLL_CTRL``, status and error registers
+``dm_async_fifo``               spine      table write crossing from ``clk_reg`` to ``clk_core`` (Gray pointers)
+``dm_table_loader``             spine      broadcast of table writes through the table relays
+``dm_pll_control``              spine      PLL reset, bypass and divider sequencer on ``clk_ref``
+``dm_clock_reset``              spine      test clock muxes, reset synchronizers, core reset counter, clock gates
+``dm_result_queue``             spine      one per partition, results and marks in dispatch order
+``dm_merge_packer``             spine      merge in dispatch order, packing, output register
+``dm_pll``                      spine      port-only PLL stub for synthesis (the PLL views carry the rest)
+``dm_front_end``                partition  block buffer, composition, type index, class map and class table lookup
+``dm_table_stage``              partition  staging of 32-bit table writes and commit of whole words
+``dm_slot_schedule``            partition  20-cycle engine slot schedule
+``dm_rank_engine``              partition  one ranking engine, one amplitude per cycle
+``dm_bank_address``             partition  sorted positions, bank entry and mask for each position
+``dm_count_banks``              partition  four count banks and the 128-bit rotation to the engines
+``dm_sram_256x128``             partition  wrapper of ``fakeram_256x128``, instances ``u_bank0`` to ``u_bank3``
+``dm_sram_64x256``              partition  wrapper of ``fakeram7_64x256``, instance ``u_class_map``
+``dm_sram_256x64``              partition  wrapper of ``fakeram_256x64``, instance ``u_class_table``
+``dm_sync``                     common     two-flop synchronizer, instance names contain ``u_sync``
+``dm_clock_gate``               common     wrapper of ``ICGx1_ASAP7_75t_R``
+``dm_clock_mux``                common     test clock mux
+``dm_clock_buffer``             common     buffer of the forwarded clocks ``clk_fec`` and ``clk_dm``
+==============================  =========  ==========================================================================
+
+Every SRAM reads synchronously, so the word appears after the clock edge that samples the address. A write returns the old
+word and has no write mask. The macro views are typical only, so every SRAM timing figure in the documents is an
+estimate.
+
+
+Frames and blocks
+=================
+
+A frame is 5 valid input cycles, numbered phase 0 to 4. It carries 160 amplitudes and exactly 8 blocks. Lane ``k`` of
+``fec_amp`` is bits ``2k+1:2k`` and lane 0 is the earliest, so frame amplitude ``32*phase + k`` arrives on lane ``k``.
+Block ``b`` (0 to 7) is frame amplitudes ``20b`` to ``20b+19``, and amplitude ``i`` of the block is frame amplitude
+``20b + i``. A block is complete in the valid cycle that holds its amplitude 19.
+
+=====  =================  ================  ==========================
+Phase  Frame amplitudes   Blocks complete   Blocks started, unfinished
+=====  =================  ================  ==========================
+0      0 to 31            0                 1
+1      32 to 63           1, 2              3
+2      64 to 95           3                 4
+3      96 to 127          4, 5              6
+4      128 to 159         6, 7              none
+=====  =================  ================  ==========================
+
+Blocks 1, 3, 4 and 6 span two valid cycles. The input capture follows these rules:
+
+* After a core reset the capture is not aligned, and valid cycles are dropped until one has ``fec_block_start`` high.
+* A valid cycle with ``fec_block_start`` is phase 0. The incomplete block of the previous frame, if any, is dropped.
+* A valid cycle without ``fec_block_start`` advances the phase once the capture is aligned. After phase 4 the next
+  valid cycle is phase 0 of a new frame, even without a block start.
+* A cycle with ``fec_valid`` low is idle. Nothing advances, and a block may be split across idle cycles.
+* ``fec_block_start`` is ignored while ``fec_valid`` is low.
+
+Dispatch
+--------
+
+Dispatch sends each complete block, all 40 bits in one cycle, to the next partition in the order 0, 1, ..., 7, 0, ...
+The pointer returns to 0 on a core reset only. A frame restart does not move it. When two blocks complete in one
+cycle they go to two consecutive partitions in block order.
+
+Dispatch marks the last block that it sends before a cycle without dispatch. Every aligned valid cycle completes at
+least one block, so a cycle without dispatch is an idle or a dropped input cycle. The mark does not travel through the
+partition. The result queue of the receiving partition keeps it in dispatch order and attaches it to the block's
+result when that returns.
+
+Blocks per window
+-----------------
+
+The merge packer and the engine schedule depend on how many blocks can be dispatched in a short window. Phases 1, 3
+and 4 complete two blocks, phases 0 and 2 complete one, and a restart always returns to phase 0. Phase 1 is followed by
+phase 2 or by a restart, and phase 4 by phase 0, so two-block cycles are adjacent only as phases 3 and 4. Phase 3 is
+preceded by phase 2. A run of two-block cycles is therefore at most two long, and a run of two is preceded by phase 2
+and followed by phase 0.
+
+Any 5 consecutive valid cycles therefore contain at least two one-block cycles, because a single one would have to be
+phase 0 after one run of two and phase 2 before the other. Any 4 consecutive valid cycles contain at least one. At most
+8 blocks are dispatched in any 5 consecutive cycles and at most 7 in any 4, and idle cycles only lower the count. The largest number ``N(n)`` of blocks dispatched in ``n`` consecutive cycles is:
+
+====  ==  ==  ==  ==  ==  ==  ==  ==
+n     1   2   3   4   5   6   7   8
+====  ==  ==  ==  ==  ==  ==  ==  ==
+N(n)  2   4   5   7   8   10  12  13
+====  ==  ==  ==  ==  ==  ==  ==  ==
+
+For longer windows ``N(n + 5) = N(n) + 8``. Because 9 blocks never fit in 5 cycles, two blocks sent to the same
+partition (8 blocks apart) are dispatched at least 5 cycles apart.
+
+
+Ranking
+=======
+
+Arithmetic
+----------
+
+For a block ``a_0`` to ``a_19``, each 0 to 3, the composition is ``c = (n0, n1, n2, n3)`` with ``n_b`` the number of
+amplitudes equal to ``b``.
+
+* ``M(x) = (x0 + x1 + x2 + x3)! / (x0! x1! x2! x3!)``, and ``M(x) = 0`` if any part is negative.
+* ``c(i)`` is ``c`` minus the amplitudes ``a_0`` to ``a_(i-1)``, and ``e_b`` is the unit vector of amplitude ``b``.
+* ``rank`` is the sum over ``i = 0..19`` of the sum over ``b < a_i`` of ``M(c(i) - e_b)``. This is the lexicographic
+  rank with amplitude 0 smallest and ``a_0`` most significant.
+* The type index is ``T = sum(k < n0) C(22 - k, 2) + sum(l < n1) (21 - n0 - l) + n2``. It numbers the 1,771
+  compositions of 20 from 0 (all amplitudes 3) to 1,770 (all amplitudes 0).
+* The class is byte ``T mod 32`` of class map row ``T div 32``, that is bits ``8*(T mod 32)+7 : 8*(T mod 32)`` of the
+  256-bit row.
+* The class table word of that class holds ``offset = w[39:0]`` and ``raw length = w[45:40]``. Bits ``w[63:46]`` are
+  unused and written as 0.
+* ``length = min(raw length, 40)``.
+* ``index = (offset + rank) mod 2^40`` with every bit at and above ``length`` cleared. A length of 0 gives an empty
+  index, which puts no bits into the output stream.
+
+==========================  =====  ===================================================
+Quantity                    Bits   Range
+==========================  =====  ===================================================
+amplitude                   2      0 to 3
+type index ``T``            11     0 to 1,770
+count ``M(s - e_j)``        32     largest 2,933,186,256 = ``M(5, 5, 5, 4)``
+partial sum, rank           34     rank at most 11,732,745,023 = ``M(5, 5, 5, 5) - 1``
+class                       8      0 to 255
+offset, index               40     index bits at and above ``length`` are 0
+raw length, length          6      raw 0 to 63, clamped to 0 to 40
+==========================  =====  ===================================================
+
+The partial sum of one position is below ``M(c(i))``, so it also fits 34 bits.
+
+Count banks
+-----------
+
+An engine needs, at position ``i``, the counts ``M(c(i) - e_b)`` of the remaining composition with ``m = 20 - i``
+amplitudes left. These counts depend only on the sorted parts of ``c(i)``, so the banks store one word per sorted
+multiset ``s`` (``s0 >= s1 >= s2 >= s3 >= 0``, sum ``m``). There are 717 such multisets for ``m = 0`` to 20.
+
+Bank ``m mod 4`` holds the multisets of length ``m``, and the entry is::
+
+    entry = base(m) + A(m, s3) + B(m - 4*s3, s2 - s3) + (s1 - s2)
+
+    p4(m)   = partitions of m into at most 4 parts
+    base(m) = sum of p4(m') over m' < m with m' = m mod 4
+    p3(n)   = partitions of n into at most 3 parts = round((n + 3)^2 / 12)
+    A(m, k) = sum over j < k of p3(m - 4j)
+    B(n, k) = sum over j < k of (floor((n - 3j) / 2) + 1)
+
+``A`` counts the multisets with a smaller ``s3``, and ``B`` those with the same ``s3`` and a smaller ``s2``. Entries run
+in order with no gaps in each bank.
+
+====  ===================  ====================================================  ============
+Bank  Lengths ``m``        ``base(m)``                                           Entries used
+====  ===================  ====================================================  ============
+0     0, 4, 8, 12, 16, 20  0, 1, 6, 21, 55, 119                                  227
+1     1, 5, 9, 13, 17      0, 1, 7, 25, 64                                       136
+2     2, 6, 10, 14, 18     0, 2, 11, 34, 81                                      165
+3     3, 7, 11, 15, 19     0, 3, 14, 41, 95                                      189
+====  ===================  ====================================================  ============
+
+The values of ``p4(m)`` for ``m = 0`` to 20 are 1, 1, 2, 3, 5, 6, 9, 11, 15, 18, 23, 27, 34, 39, 47, 54, 64, 72, 84,
+94 and 108. Entry 0 of bank 0 (the empty multiset) is never read. The unused entries of each bank are never read.
+
+Bits ``32j+31 : 32j`` of the 128-bit word hold count ``j = M(s - e_j)``, which is 0 when ``s_j = 0``.
+
+The engine gives each amplitude value a sorted position. It orders the four values by remaining count, largest first,
+and equal counts by amplitude value, lowest first. Equal parts have equal counts, so any other fixed tie rule gives
+the same partial sum. The 4-bit mask has ``mask_j = 1`` when the amplitude value at sorted position
+``j`` is smaller than the current amplitude, and the partial sum is the sum of ``count_j`` over the set mask bits. The
+rank accumulates the partial sums of the 20 positions, and the offset is added together with the last one.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take the block 2, 0, 3, 1, 1, 2, 3, 0, 1, 1, 2, 3, 0, 2, 1, 3, 3, 1, 0, 2 (``a_0`` first). Its composition is
+(4, 6, 5, 5), its type index is 894, and its class is byte 30 of class map row 27. The first three positions read:
+
+========  =========  ============  ====  ============  =====  ====  =============
+Position  Amplitude  Remaining     Bank  Sorted ``s``  Entry  Mask  Partial sum
+========  =========  ============  ====  ============  =====  ====  =============
+0         2          (4, 6, 5, 5)  0     (6, 5, 5, 4)  225    1001  4,888,643,760
+1         0          (4, 6, 4, 5)  3     (6, 5, 4, 4)  187    0000  0
+2         3          (3, 6, 4, 5)  2     (6, 5, 4, 3)  161    1101  371,651,280
+========  =========  ============  ====  ============  =====  ====  =============
+
+The mask is written with ``mask_3`` first. At position 0 the sorted order of the values is 1, 2, 3, 0 (value 1 has 6
+left, values 2 and 3 tie at 5, value 0 has 4). The entry is ``119 + 103 + 3 + 0 = 225``, and the word at bank 0 entry
+225 holds the counts 2,933,186,256, 2,444,321,880, 2,444,321,880 and 1,955,457,504. Values 0 and 1 are below the
+amplitude 2 and sit at sorted positions 3 and 0, so the partial sum is 2,933,186,256 + 1,955,457,504.
+
+The rank of the whole block is 5,305,418,516 (``0x1_3C3A_4314``). With a class offset of ``0xFF_FFFF_FF00`` and a raw
+length of 24, the sum wraps to ``0x01_3C3A_4214`` and the index is ``0x3A_4214``.
+
+Class map and class table
+-------------------------
+
+The class map has 64 rows of 256 bits. Row ``r`` holds the classes of type indices ``32r`` to ``32r + 31``, one byte
+each, with the class of ``32r`` in bits 7:0. Rows 0 to 55 are used. Row 55 uses bytes 0 to 10, and rows 56 to 63 are
+never read.
+
+The class table has 256 words of 64 bits, one per class, with the offset in bits 39:0 and the raw length in bits 45:40.
+A class whose length is 0 gives no output bits. The register addresses of all three tables are given in *vitoria-dm
+interface*, section Registers.
+
+
+Engine slot schedule
+====================
+
+Each partition runs a 20-cycle schedule with a slot every 5 cycles, and engine ``e`` starts only in slot ``e``. An
+engine reads the banks for exactly 20 cycles, position ``i`` from bank ``(20 - i) mod 4``. An engine started in cycle
+``s`` reads bank ``(s - t) mod 4`` in cycle ``t``. Engines started 5, 10 or 15 cycles apart therefore read four
+different banks in every cycle.
+
+A block that arrives while an engine will still read in the next cycle waits for the next slot, at most 4 cycles. When
+no engine will read in the next cycle, the schedule realigns so that the block starts at once in slot 0 on engine 0.
+Blocks reach a partition at least 5 cycles apart, so each block takes a different slot, the engine of that slot has
+finished its previous block, and the block buffer never holds more than one block.
+
+After a gap that is not a multiple of 5 cycles the slot wait stays until all engines next fall idle, so a stream can
+carry the 4-cycle wait for a long time. The latency budget includes it.
+
+A table write into a count bank takes that bank's port in its cycle. If an engine reads that bank in the same cycle, the
+read is lost and that block's index is unspecified. Its length is still correct.
+
+Three engines
+-------------
+
+With ``ENGINES = 3`` slot 3 stays empty, so a partition starts at most 3 blocks in 20 cycles and a block can wait up to
+9 cycles for its slot. The block buffer holds one block, so the input must then leave at least 10 cycles between the
+starts of consecutive frames, which is 16 amplitudes per cycle. The worst latency grows by 5 cycles to 49, above the
+target of 44. Three engines are accepted for area only, and no test runs them.
+
+
+Merge packer and output
+=======================
+
+Each partition's results enter its own queue in ``dm_result_queue``. The packer takes them strictly in dispatch order,
+at most two per cycle, by a pointer that steps through the partitions 0 to 7.
+
+The output bit stream is the concatenation of the indices in dispatch order. Each index contributes its bits 0 to
+``length - 1`` in that order, so the least significant bit goes first. Bit 0 of ``dm_data`` carries the earliest bit of
+a word. A word with ``dm_bits = 64`` is full. A partial word has 1 to 63 valid bits in ``dm_data[dm_bits-1:0]`` and
+zeros above them.
+
+Packing
+-------
+
+The packer holds at most 63 bits between cycles. In each cycle it takes the next result if one is ready, and the one
+after it if the first is not marked and the held bits and both indices total at most 127. It then decides one word:
+
+#. If a flush is pending, it sends all held bits as a partial word and takes nothing in that cycle.
+#. If the last index taken is marked and the total is above 64 bits, it sends a full word, keeps the rest and sets a
+   pending flush for the next cycle. With exactly 64 bits it sends a full word, and with 1 to 63 a partial word.
+#. Otherwise it sends a full word when the total is 64 bits or more.
+#. Otherwise it sends everything as a partial word when it has held bits for 3 cycles without sending a word. The count
+   starts again after every word and whenever nothing is held.
+
+A partial word therefore carries everything held and never splits an index from the bits in front of it. The word
+leaves on ``dm_*`` two cycles after the packer takes the index that completes it.
+
+Eight 40-bit indices fill exactly five words, so a full-length stream uses every output cycle. A partial word after a
+mark uses the output cycle that the idle input cycle behind the mark frees. A timeout word is sent only when fewer than
+64 bits are held, in a cycle that has no full word to send.
+
+Queue and accumulator sizes
+---------------------------
+
+The sizes are set by the worst bunching of 40-bit indices after gaps and restarts.
+
+#. A result reaches its queue a fixed number of cycles after dispatch plus its slot wait of 0 to 4 cycles. A result can
+   therefore wait at most 4 cycles behind an earlier one that had a longer slot wait.
+#. The results that become ready in order in any ``n`` consecutive cycles were dispatched within ``n + 4`` cycles, so
+   there are at most ``N(n + 4)`` of them. Their bits exceed the output rate by at most
+   ``40*N(n + 4) - 64n = 288`` bits (``n = 3``, and every fifth window after it).
+#. The packer sends a full word every cycle while results wait, so a ready result is taken within
+   ``ceil(288 / 64) = 5`` cycles.
+#. A result thus leaves its queue at most 9 cycles after it arrives. Results of one partition arrive at least 5 cycles
+   apart, so a queue never holds more than 2 results.
+
+Each result queue is built with 4 entries, which leaves 2 entries of margin over this bound. The marks of the blocks in
+flight to a partition are kept in a 16-entry store. A block is in flight from dispatch to its pop for at most 44 cycles
+(dispatch relay 1, partition input 1, slot wait 4, engine 27, result and queue registers 2, queue wait 9), so at most 9
+blocks of one partition are in flight.
+
+The held bits never exceed 63 and one cycle handles at most 127 bits, so the packer needs a 63-bit accumulator and a
+127-bit merge. Assertions in the RTL check every queue, every mark store and the accumulator for overflow.
+
+
+Latency and throughput
+======================
+
+The latency of a block is the cycle in which ``dm_valid`` is high for the word that holds the block's last index bit,
+minus the input cycle that holds its first amplitude. Idle input cycles inside the block are not counted, because no
+design can rank amplitudes that have not arrived. The target is at most 44 cycles.
+
+=========================================================================  ======  ==========
+Step                                                                       Cycles  Cumulative
+=========================================================================  ======  ==========
+rest of the block arrives (blocks 1, 3, 4 and 6 only)                      1       1
+input register                                                             1       2
+block assembly and capture register                                        1       3
+dispatch relay                                                             1       4
+partition input register (block buffer)                                    1       5
+composition, sort and bank address                                         2       7
+20 positions, one amplitude per cycle                                      20      27
+SRAM read, rotation, count select and partial sum, accumulate with offset  5       32
+partition result register                                                  1       33
+spine queue write                                                          1       34
+merge and pack                                                             1       35
+wait for the word to fill                                                  1       36
+output register                                                            1       37
+slot wait after a gap                                                      4       41
+timeout in place of the fill wait                                          3       44
+=========================================================================  ======  ==========
+
+Sustained traffic takes 37 cycles, because its slot wait is 0 and every word fills within one cycle. The worst case
+adds a slot wait of 4 cycles and replaces the 1-cycle fill wait with the 3-cycle timeout, which gives exactly 44. The
+budget has no spare cycle, so a third composition stage or a second merge stage is allowed only if the measured worst
+figure stays within 44. The single SRAM read cycle rests on the typical-only macro views and is an estimate.
+
+==============================  ==============================================================
+Quantity                        Value
+==============================  ==============================================================
+input                           32 amplitudes per cycle, 8 blocks in 5 valid cycles
+one partition                   1 block every 5 cycles (4 engines of 20 cycles each)
+output                          at most 64 bits per cycle, 320 bits per frame of 40-bit indices
+table load                      2 ``clk_reg`` cycles per word
+==============================  ==============================================================
+
+
+Table loading
+=============
+
+A table write enters the FIFO of ``dm_async_fifo`` at the ``clk_reg`` edge that samples the request, and
+``reg_ack`` is high in the following ``clk_reg`` cycle. The loader takes one write per ``clk_core`` cycle and
+broadcasts it to all eight partitions through the table relays. Each partition registers the write, stages the lower
+32-bit parts of a word and commits the whole word when its highest part is written.
+
+===========  ============================================  ==============================================
+Region       Word                                          Commit
+===========  ============================================  ==============================================
+count banks  128 bits, count ``j`` is part ``j``           part 3, takes the bank port in that cycle
+class map    256 bits, part ``p`` is bits ``32p+31:32p``   part 7, in the next cycle without a map read
+class table  64 bits, two parts                            part 1, in the next cycle without a table read
+===========  ============================================  ==============================================
+
+A class map or class table commit waits at most one cycle, because the front end reads each of these SRAMs once per
+block and blocks arrive at least 5 cycles apart.
+
+Blocks ranked after a write
+---------------------------
+
+A block whose first amplitude is sampled after the host has seen ``reg_ack`` of a table write is ranked with the new
+content. *vitoria-dm interface* (section Writing tables) states the rule at the ports, and it rests on this bound:
+
+* The write reaches its SRAM by the 8th ``clk_core`` edge after the ``clk_reg`` edge that writes the FIFO. The pointer
+  synchronizer takes 3 edges, one of them for the uncertainty of the crossing. The loader, the table relay, the
+  partition's input register, the bank port register and the SRAM write take one edge each. A class map or class
+  table write has no port register, and a deferred commit takes its place.
+* The host samples ``reg_ack`` 5 ns, or 5 ``clk_core`` edges, after the FIFO write.
+* A block's first SRAM read comes no earlier than the 6th ``clk_core`` edge after its first amplitude is sampled.
+
+The write therefore lands at least two edges before the read. The front end reads the class map and class table
+when the block's engine reaches position 18, long after that. Blocks in flight during a write can see the old or the
+new word of each SRAM they read, and a count bank word that changes under an engine gives an unspecified index.
+
+The table address space holds 5,120 words, of which 3,828 carry content (2,868 count words, 448 class map words for
+rows 0 to 55, and 512 class table words).
+
+
+Resets and clocks
+=================
+
+The clocks are asynchronous to one another.
+
+=============  ==============================  ========  =============================================
+Clock          Source                          Period    Domain
+=============  ==============================  ========  =============================================
+``clk_core``   ``u_pll/clk_out``, mode func    1.0 ns    spine datapath and all partitions
+``clk_ref``    port ``clk_ref``                6.4 ns    PLL reference and ``dm_pll_control``
+``clk_reg``    port ``clk_reg``                5.0 ns    register port
+``scan_clk``   port ``scan_clk``, mode shift   10.0 ns   every scanned register, through the clock muxes
+=============  ==============================  ========  =============================================
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active-low pins. Each is synchronized into the domains it resets
+and then used as a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset. SRAM contents survive
+every reset. Edges are counted below from the first edge that samples a pin at its new level, which is edge 1. A pin
+that changes close to an edge can move every count by one edge.
+
+Core reset
+----------
+
+The core domain (spine datapath, loader read side, all partitions) is held in reset while any of these holds, and for
+``CORE_RESET_CYCLES = 16`` cycles after the last one ends:
+
+* ``rst_core_n`` is low (synchronized into ``clk_core``),
+* ``dm_pll_control`` holds the core,
+* the PLL is neither locked nor bypassed.
+
+After ``rst_core_n`` rises, the synchronizer releases the request at edge 2, the counter runs at edges 3 to 18, and the
+input register accepts ``fec_*`` from edge 19. The partitions receive the reset through one relay register in the
+spine and their own input register, so they leave reset at edge 20, two edges before the first block can reach them.
+The reset reaches the partitions in the same two stages when it is asserted, far within the 16 cycles.
+
+While the core is in reset:
+
+* FEC input is dropped and ``dm_valid`` is low.
+* The dispatch pointer, the capture alignment, the queues and the packer are cleared.
+* The read side of the table FIFO skips every entry, and the partitions' staging registers are cleared.
+* Every clock gate is forced on, so the synchronous reset reaches every register.
+
+The register port decides in ``clk_reg`` whether the core is in reset, from ``rst_core_n``, the PLL control's core hold,
+lock and bypass, and the core-ready flag returned from ``clk_core``, each through its own synchronizer. It never waits
+on ``clk_core``. While it sees the core in reset, it acknowledges every table write at once, discards it and sets
+``ERROR[0]``.
+
+When the register port first sees the core enter reset, it sets ``ERROR[2]`` if a table write was accepted in the last 8
+``clk_reg`` cycles, if the FIFO still held a write, or if a table word was partly written (lower parts written, highest
+part not). The host must then reload the tables. A write accepted earlier than those 8 cycles reached its SRAM at least
+16 ns before the core reset took effect.
+
+Register reset
+--------------
+
+``rst_reg_n`` resets the register port and starts the reset sequence of ``dm_pll_control``. The register port ignores
+requests while it is in reset and accepts them from the 3rd rising ``clk_reg`` edge after ``rst_reg_n`` rises.
+
+The PLL control synchronizes ``rst_reg_n`` into ``clk_ref`` and then acts in this order:
+
+#. It holds the core in reset at once.
+#. 8 ``clk_ref`` cycles later, when the core reset has reached every partition, it asserts the PLL reset.
+#. One ``clk_ref`` cycle later it returns bypass to 0 and the dividers to 32 and 5.
+
+The PLL stays in reset with bypass off until ``PLL_CTRL`` is written, so a register reset alone also keeps the core in
+reset. A pulse of ``rst_reg_n`` completes the whole sequence if it lasts at least two ``clk_ref`` periods (12.8 ns).
+
+PLL control
+-----------
+
+The PLL inputs are driven by ``clk_ref`` registers that meet the PLL's 200 ps setup and 50 ps hold to the reference.
+The PLL control registers are not scanned and run on the ``clk_ref`` pin, not through a test clock mux.
+
+A write to ``PLL_CTRL`` stores the value in ``clk_reg`` and hands it to the PLL control, which applies it in this
+order, counted in ``clk_ref`` cycles from the cycle it takes the request:
+
+=====  =================================================================
+Cycle  Action
+=====  =================================================================
+0      hold the core in reset
+8      assert the PLL reset
+9      apply bypass and the dividers
+10     release the PLL reset if ``PLL_CTRL[0]`` is 0, otherwise keep it
+11     end of the sequence, the core hold follows lock or bypass
+=====  =================================================================
+
+The core leaves reset when the PLL is locked or bypassed, then the synchronizers and ``CORE_RESET_CYCLES`` pass.
+``PLL_STATUS[4]`` is high from the write until the sequence has ended. A write while the sequence runs updates
+``PLL_CTRL`` and starts one more sequence with the latest value when the current one ends. The PLL output frequency is
+``f_ref * fb_div / ref_div``, which is 156.25 MHz * 32 / 5 = 1.000 GHz with the reset values.
+
+The PLL control also holds the core while lock is lost and bypass is off. A loss of lock with a running core is a fault
+of the PLL, and the tables must be reloaded if ``ERROR[2]`` is set.
+
+Test mode
+---------
+
+``test_mode`` selects ``scan_clk`` at the clock muxes of the core and register domains and bypasses their reset
+synchronizers, so the reset pins act directly. Every clock gate is forced on while ``test_mode`` or ``scan_en`` is
+high. ``clk_fec`` and ``clk_dm`` carry ``scan_clk``. Every register except the synchronizer stages and the PLL control
+registers becomes a scan flip-flop in the flow.
+
+The PLL control sees ``test_mode`` through its own synchronizer in ``clk_ref``, and its synchronizers are not
+bypassed. On entry it asserts the PLL reset and one ``clk_ref`` cycle later sets bypass. On exit it drops bypass while
+the reset is still held, so the PLL leaves test mode in reset. While ``rst_reg_n`` is low the register reset sequence
+comes first, and the test entry follows once it has ended.
+
+The order of entry and exit follows the reference document on test pins and the entry sequence (section "The core
+idea"): halt the clocks, assert the resets, switch the clock sources, and only then release the resets and shift.
+``clk_ref`` must run throughout.
+
+====  ===========================================================================================
+Step  Entry
+====  ===========================================================================================
+1     Stop FEC traffic and hold ``scan_clk`` low.
+2     Drive ``rst_core_n`` and ``rst_reg_n`` low and wait 20 ns, so both resets reach every register.
+3     Raise ``test_mode``. The clock muxes switch to ``scan_clk``.
+4     Raise ``rst_reg_n`` and wait 16 ``clk_ref`` cycles (103 ns). The PLL is then in reset and bypass.
+5     Set ``rst_core_n`` as the test needs, raise ``scan_en`` and start ``scan_clk``.
+====  ===========================================================================================
+
+====  ===========================================================================================
+Step  Exit
+====  ===========================================================================================
+1     Stop ``scan_clk`` and lower ``scan_en``.
+2     Drive ``rst_core_n`` and ``rst_reg_n`` low.
+3     Lower ``test_mode`` and wait 16 ``clk_ref`` cycles. The PLL is then in reset with bypass off.
+4     Raise ``rst_reg_n`` and ``rst_core_n``.
+5     Write ``PLL_CTRL`` to release the PLL reset. The core leaves reset after lock.
+====  ===========================================================================================
+
+No state survives test mode. The scanned register port holds no valid ``PLL_CTRL`` value until ``rst_reg_n`` has reset
+it, and the tables must be reloaded if their content matters.
