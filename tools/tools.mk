@@ -19,5 +19,9 @@ VIEWER = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -no_init -exit
 EQUIVALENCE = PIN_CPUS=$(PIN_CPUS) tools/equivalence.sh
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 
+# Simulation: Poppy, four-state, through a hook that holds its options
+SIMULATE = tools/simulate.sh
+SIMULATION_VERSION := $(shell poppy --version 2>/dev/null)
+
 # Messages of the layout tool that mean a constraint named nothing
 UNMATCHED_CONSTRAINT_CODES = STA-0349 STA-0351 STA-0354 STA-0361 STA-0363 STA-0366 STA-0471

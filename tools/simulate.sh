@@ -1,0 +1,29 @@
+#!/bin/bash
+# Four-state simulation for the project's own checks
+set -euo pipefail
+
+if [ $# -lt 3 ]; then
+  echo "usage: simulate.sh TOP SOURCES LIBRARIES [+PLUSARG ...]" >&2
+  exit 2
+fi
+top=$1
+sources=$2
+libraries=$3
+shift 3
+
+# Take the sources in order, and from the library files only the modules that the sources use
+arguments=(--top "$top" --timescale 1ns/1ps -nospecify --threads "${THREADS:-1}")
+while read -r file; do
+  [ -n "$file" ] && arguments+=("$file")
+done < "$sources"
+while read -r file; do
+  [ -n "$file" ] && arguments+=(-v "$file")
+done < "$libraries"
+
+# Pin to the given CPU list where jobs run side by side
+pin=()
+if [ -n "${PIN_CPUS:-}" ]; then
+  pin=(taskset -c "$PIN_CPUS")
+fi
+
+exec "${pin[@]}" poppy sim "${arguments[@]}" "$@"
