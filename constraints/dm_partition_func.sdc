@@ -30,7 +30,9 @@ set relay_inputs [get_ports {blk_valid blk_amp[*] tbl_valid tbl_addr[*] tbl_data
 set result_outputs [get_ports {res_valid res_index[*] res_length[*]}]
 set_input_delay {*}$spine -max 400 $relay_inputs
 set_input_delay {*}$spine -min 50 $relay_inputs
-set_output_delay {*}$spine -max 400 $result_outputs
+# Results from the north rows travel about 370 um to the queues at the south end,
+# so the spine takes 600 ps and the registered outputs keep 400 ps
+set_output_delay {*}$spine -max 600 $result_outputs
 set_output_delay {*}$spine -min 0 $result_outputs
 
 # Scan ports, with the relay budgets

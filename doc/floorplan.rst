@@ -72,9 +72,11 @@ table relays for partition ``k`` sit in the spine beside its block pins.
 
 * Inputs get 0.40 ns at most: the relay's clock-to-output of about 0.05 ns, up to about 200 um of buffered wire to the
   partition's input register, and margin. The minimum of 0.05 ns is the clock-to-output alone.
-* Outputs get 0.40 ns at most for the spine's wire and the setup of the queue register, and 0 ns at least. The queues
-  sit at the south end, so the result wires of partitions 0 and 1 run about 370 um. Flat timing must show that this
-  path fits the budget. The figures are estimates until that run.
+* Outputs get 0.60 ns at most for the spine's wire and the setup of the queue register, and 0 ns at least. The queues
+  sit at the south end, so the result wires of partitions 0 and 1 run about 370 um, and a placement of the top with
+  a partition view written from a 0.40 ns budget missed by about 10 ps on that wire. The partition's own side keeps
+  0.40 ns for a registered output, which needs about 0.20 ns (clock-to-output and the output buffer). Flat timing must
+  show that the path fits. The figures are estimates until that run.
 
 
 Top

@@ -177,7 +177,7 @@ Results leave a partition in the order its blocks arrived. One set of budgets se
 Ports                                 Input or output delay, min, max  Mode           Clock
 ====================================  ===============================  =============  ==========
 ``blk_*``, ``tbl_*``, ``rst_core_n``  input 0.05 ns, 0.40 ns            func           clk_core
-``res_*``                             output 0.00 ns, 0.40 ns           func           clk_core
+``res_*``                             output 0.00 ns, 0.60 ns           func           clk_core
 ``test_mode``, ``scan_en``            constant                          func           none
 ``scan_in``, ``scan_out``             input and output 2.0 ns           shift          scan_clk
 ====================================  ===============================  =============  ==========

@@ -1,0 +1,230 @@
+# Top power grid
+
+source $::env(FLOW_COMMON)/setup.tcl
+open_stage_input
+read_constraints
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
+proc dbu {microns} { return [ord::microns_to_dbu $microns] }
+
+# Connect the supply pins of cells, partitions and the PLL
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PLL -inst_pattern {^u_pll$} -pin_pattern {^VDD_PLL$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay out the bump array over the die
+#   The 60 um array is anchored on the PLL, which sits at the centre of one array cell, and holds
+#   every site whose 16 um pad lies inside the die. Sites are VDD where column plus row is even
+#   and VSS where it is odd, so two VDD sites stand at the cell's opposite corners, equally near
+#   the PLL. Those two feed VDD_PLL instead.
+set bump_pitch $::env(BUMP_PITCH)
+set bump_size $::env(BUMP_SIZE)
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set pll_cx [microns [expr {([$pll_box xMin] + [$pll_box xMax]) / 2}]]
+set pll_cy [microns [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]]
+set anchor_x [expr {$pll_cx - $bump_pitch / 2}]
+set anchor_y [expr {$pll_cy - $bump_pitch / 2}]
+set first_column [expr {int(ceil(($bump_size / 2 - $anchor_x) / $bump_pitch))}]
+set last_column [expr {int(floor(($die_width - $bump_size / 2 - $anchor_x) / $bump_pitch))}]
+set first_row [expr {int(ceil(($bump_size / 2 - $anchor_y) / $bump_pitch))}]
+set last_row [expr {int(floor(($die_height - $bump_size / 2 - $anchor_y) / $bump_pitch))}]
+set columns [expr {$last_column - $first_column + 1}]
+set rows [expr {$last_row - $first_row + 1}]
+set bumps {}
+for {set column $first_column} {$column <= $last_column} {incr column} {
+  for {set row $first_row} {$row <= $last_row} {incr row} {
+    set x [expr {$anchor_x + $column * $bump_pitch}]
+    set y [expr {$anchor_y + $row * $bump_pitch}]
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    if {($column == 0 && $row == 0) || ($column == 1 && $row == 1)} {
+      set net VDD_PLL
+    }
+    lappend bumps [list $net $x $y [expr {hypot($x - $pll_cx, $y - $pll_cy)}]]
+  }
+}
+foreach bump [lsort -index 3 -real [lsearch -all -inline -index 0 $bumps VDD_PLL]] {
+  puts [format "VDD_PLL bump at (%.3f %.3f), %.1f um from the PLL centre" {*}[lrange $bump 1 3]]
+}
+
+# Draw a rectangle of a supply net in microns
+proc draw_rect {swire layer x1 y1 x2 y2} {
+  odb::dbSBox_create $swire $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
+}
+
+# Fill the overlap of an M8 and an M9 rectangle with one array of V8 cuts
+#   The cuts stand 114 nm apart, wider than the technology LEF's spacing, as the deck needs.
+proc draw_via89 {swire x1 y1 x2 y2} {
+  global block tech
+  set cut 0.040
+  set pitch 0.114
+  set columns [expr {int(floor(($x2 - $x1 - $cut) / $pitch)) + 1}]
+  set rows [expr {int(floor(($y2 - $y1 - 2 * 0.020 - $cut) / $pitch)) + 1}]
+  set name [format "via89_%dx%d" $columns $rows]
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $name]
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$tech findLayer M8]
+    $params setCutLayer [$tech findLayer V8]
+    $params setTopLayer [$tech findLayer M9]
+    $params setXCutSize [dbu $cut]
+    $params setYCutSize [dbu $cut]
+    $params setXCutSpacing [dbu [expr {$pitch - $cut}]]
+    $params setYCutSpacing [dbu [expr {$pitch - $cut}]]
+    $params setXTopEnclosure 0
+    $params setYTopEnclosure [dbu 0.020]
+    $params setXBottomEnclosure 0
+    $params setYBottomEnclosure 0
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    $via setViaParams $params
+  }
+  odb::dbSBox_create $swire $via [dbu [expr {($x1 + $x2) / 2}]] [dbu [expr {($y1 + $y2) / 2}]] STRIPE
+}
+
+# Draw the VDD_PLL feed
+#   Under each of its two bumps, M9 straps of the layer's widest 2 um run to the rows of the PLL's
+#   M8 VDD_PLL pins, and M8 straps carry each pin row out to them.
+set vdd_pll [$block findNet VDD_PLL]
+$vdd_pll setSpecial
+$vdd_pll setSigType POWER
+set feed [odb::dbSWire_create $vdd_pll ROUTED]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set pin_rows {}
+foreach geometry [[$pll findITerm VDD_PLL] getGeometries] {
+  lassign $geometry layer rect
+  if {[$layer getName] eq "M8"} {
+    lappend pin_rows [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+  }
+}
+set pin_rows [lsort -real -index 1 $pin_rows]
+set feed_strap_width 2.0
+set feed_strap_gap 1.0
+foreach bump [lsearch -all -inline -index 0 $bumps VDD_PLL] {
+  lassign $bump net bump_x bump_y
+  set pad_x1 [expr {$bump_x - $bump_size / 2}]
+  set pad_x2 [expr {$bump_x + $bump_size / 2}]
+  if {$pad_x2 <= [microns [$pll_box xMin]]} {
+    set west 1
+  } elseif {$pad_x1 >= [microns [$pll_box xMax]]} {
+    set west 0
+  } else {
+    error [format "the VDD_PLL pad at (%.3f %.3f) overlaps the PLL in x" $bump_x $bump_y]
+  }
+  set low [expr {min($bump_y, [lindex $pin_rows 0 1])}]
+  set high [expr {max($bump_y, [lindex $pin_rows end 3])}]
+  set straps {}
+  for {set x $pad_x1} {$x + $feed_strap_width <= $pad_x2 + 1e-6} {set x [expr {$x + $feed_strap_width + $feed_strap_gap}]} {
+    draw_rect $feed $m9 $x $low [expr {$x + $feed_strap_width}] $high
+    lappend straps $x
+  }
+  foreach row $pin_rows {
+    lassign $row pin_x1 pin_y1 pin_x2 pin_y2
+    if {$west} {
+      draw_rect $feed $m8 $pad_x1 $pin_y1 [expr {$pin_x1 + 1.0}] $pin_y2
+    } else {
+      draw_rect $feed $m8 [expr {$pin_x2 - 1.0}] $pin_y1 $pad_x2 $pin_y2
+    }
+    foreach x $straps {
+      draw_via89 $feed $x $pin_y1 [expr {$x + $feed_strap_width}] $pin_y2
+    }
+  }
+  puts [format "VDD_PLL feed: %d M9 straps of %.1f um from y %.3f to %.3f, %d M8 rows" \
+    [llength $straps] $feed_strap_width $low $high [llength $pin_rows]]
+}
+
+# Build the grid
+#   M1 and M2 rails and M5, M6 and M7 straps in the spine, M8 and M9 straps over the whole die.
+#   M8 and M9 carry only supply, so their straps take the layers' widest 2 um at a 6 um pitch.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.672 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.6 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the partitions' M7 supply pins from M8
+define_pdn_grid -name partitions -macro -cells {dm_partition} -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.08 0.08}
+
+# Join the PLL's M8 ground pins from M9
+define_pdn_grid -name pll -macro -instances {^u_pll$} -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Keep the M5 to M7 straps in the spine
+#   Blockages over the partition columns, channels included, stop pdngen there and go after it.
+set spine_west [microns [[[$block findInst u_partition0] getBBox] xMax]]
+set spine_east [microns [[[$block findInst u_partition1] getBBox] xMin]]
+set blockages {}
+foreach layer {M5 M6 M7} {
+  foreach {x1 x2} [list 0 $spine_west $spine_east $die_width] {
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [dbu $x1] 0 [dbu $x2] [dbu $die_height]]
+  }
+}
+pdngen
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+# Fail on a supply net that is not joined
+#   VDD_PLL has no cell terminals, only the PLL's pins, which its M8 straps overlap by construction.
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+check_power_grid -net VDD_PLL -floorplanning -dont_require_terminals
+
+# Write the bumps as source points on their M9 straps
+#   Every M9 strap of a bump's net under its pad gets one point at the bump's height.
+set sources [dict create VDD {} VSS {} VDD_PLL {}]
+foreach bump $bumps {
+  lassign $bump net bump_x bump_y
+  set pad [list [expr {$bump_x - $bump_size / 2}] [expr {$bump_y - $bump_size / 2}] \
+    [expr {$bump_x + $bump_size / 2}] [expr {$bump_y + $bump_size / 2}]]
+  set points 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+      set x1 [microns [$sbox xMin]]
+      set y1 [microns [$sbox yMin]]
+      set x2 [microns [$sbox xMax]]
+      set y2 [microns [$sbox yMax]]
+      if {$x2 <= [lindex $pad 0] || $x1 >= [lindex $pad 2] || $y2 <= [lindex $pad 1] || $y1 >= [lindex $pad 3]} continue
+      set y [expr {min(max($bump_y, $y1), $y2)}]
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2}] $y]
+      incr points
+    }
+  }
+  if {$points == 0} {
+    error [format "no M9 strap of %s under the bump at (%.3f %.3f)" $net $bump_x $bump_y]
+  }
+}
+set file [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $file "# Bumps of the $columns x $rows array at $bump_pitch um pitch, one point on every M9 strap under each pad"
+foreach bump [lsort -index 0 $bumps] {
+  puts $file [format "#   %-8s (%.3f, %.3f)" {*}[lrange $bump 0 2]]
+}
+puts $file {[power]}
+dict for {net points} $sources {
+  puts $file "sources.$net = \[[join $points {, }]\]"
+  puts [format "%-8s %3d bumps, %4d source points" $net [llength [lsearch -all -index 0 $bumps $net]] [llength $points]]
+}
+close $file
+
+save_stage 3_pdn

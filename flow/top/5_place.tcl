@@ -1,0 +1,137 @@
+# Top placement
+
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+open_stage_input
+read_constraints
+set block [ord::get_db_block]
+proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
+
+# Leave the scan inputs on their tie cell
+#   The chains are stitched once they can run through the partitions, with a lockup latch at each
+#   change of clock branch. Until then repair would buffer the tie net to every SI pin for nothing.
+set_dont_touch [get_nets scan_tie_low]
+
+# Place timing driven
+#   The spine is sparse, so the target density only bounds how tightly a unit packs in its region.
+set density $::env(PLACE_DENSITY)
+global_placement -density $density -timing_driven
+
+# Repair slew, capacitance and fanout, scan enable included
+estimate_parasitics -placement
+repair_design
+report_design_area
+
+# Repair setup on the long spine wires
+repair_timing -setup
+report_design_area
+
+# Drop the regions before legalizing
+#   They guide global placement only. The legalizer takes every region as a fence against all
+#   other cells, and it would push a unit's unnamed logic and the repair buffers out of it, up to
+#   250 um from where global placement and repair put them.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Join the repair buffers to the supply nets, and fail on a supply pin left open
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "Error: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "$open_supplies supply pins are not connected"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_power_grid -net VDD_PLL -dont_require_terminals
+
+# Fail on a cell in the PLL halo
+set halo $::env(PLL_HALO)
+set pll_box [[$block findInst u_pll] getBBox]
+set halo_x1 [expr {[microns [$pll_box xMin]] - $halo}]
+set halo_y1 [expr {[microns [$pll_box yMin]] - $halo}]
+set halo_x2 [expr {[microns [$pll_box xMax]] + $halo}]
+set halo_y2 [expr {[microns [$pll_box yMax]] + $halo}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[microns [$box xMax]] > $halo_x1 && [microns [$box xMin]] < $halo_x2 &&
+      [microns [$box yMax]] > $halo_y1 && [microns [$box yMin]] < $halo_y2} {
+    puts "Error: [$inst getName] lies in the PLL halo"
+    incr intruders
+  }
+}
+puts [format "PLL halo (%.3f %.3f) to (%.3f %.3f): %d cells" $halo_x1 $halo_y1 $halo_x2 $halo_y2 $intruders]
+if {$intruders} {
+  error "$intruders cells lie in the PLL halo"
+}
+
+# Report the channels between partition rows
+for {set row 0} {$row < 3} {incr row} {
+  set upper [[$block findInst u_partition[expr {2 * $row}]] getBBox]
+  set lower [[$block findInst u_partition[expr {2 * $row + 2}]] getBBox]
+  set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
+  puts [format "channel %d-%d: %.3f um" $row [expr {$row + 1}] $channel]
+  if {$channel > 10.0} {
+    error "channel $row-[expr {$row + 1}] is wider than 10 um"
+  }
+}
+
+# Report the placed figures
+set cells 0
+set taps 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    incr taps
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+puts [format "Placed %d cells (%.1f um2), %d taps (%.1f um2), macros %.1f um2, utilization %.2f%% of %.1f um2" \
+  $cells $cell_area $taps $tap_area $macro_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] $core_area]
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $::env(RESULTS_DIR)/5_place_paths.rpt
+report_checks -path_delay max -group_path_count 3
+
+# Fail on endpoints without a clock or constraint
+set report $::env(RESULTS_DIR)/5_place_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks > $report
+set handle [open $report]
+set findings [string trim [read $handle]]
+close $handle
+if {$findings ne ""} {
+  puts $findings
+  error "the constraints leave gaps, see $report"
+}
+
+save_stage 5_place
