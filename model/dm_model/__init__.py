@@ -1,0 +1,1 @@
+# vitoria-dm reference model
