@@ -12,6 +12,7 @@ export THREADS
 include tools/tools.mk
 include flow/common/asap7.mk
 include flow/partition/config.mk
+include flow/partition/backend.mk
 
 export SIGNOFF_SDC_DIR = /opt/signoff
 export FLOW_COMMON = flow/common
@@ -70,6 +71,32 @@ $(PARTITION_STAGES:%=$(PARTITION_BUILD)/%.odb): $(PARTITION_BUILD)/%.odb: $(PART
 	$(PARTITION_ENV) STAGE=$* STAGE_INPUT=$($*_INPUT) \
 	  $(LAYOUT) flow/partition/$*.tcl 2>&1 | tee $(PARTITION_BUILD)/$*.log
 
+# Back-end stages, each from the database of the one before, with the slow and fast corners loaded
+BACKEND_STAGES = 6_cts 7_route 8_finish
+6_cts_INPUT = $(PARTITION_BUILD)/5_place.odb
+7_route_INPUT = $(PARTITION_BUILD)/6_cts.odb
+8_finish_INPUT = $(PARTITION_BUILD)/7_route.odb
+BACKEND_ENV = $(PARTITION_ENV) LIB_FILES= MACRO_LIBS= SRAM_LIBS="$(MACRO_LIBS)" $(BACKEND_SETTINGS)
+
+$(BACKEND_STAGES:%=$(PARTITION_BUILD)/%.sum): $(PARTITION_BUILD)/%.sum: $$($$*_INPUT) FORCE
+	$(call stamp,$($*_INPUT) flow/partition/$*.tcl flow/partition/corners.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC) flow/common/asap7.mk flow/partition/backend.mk,$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(PARTITION_SETTINGS) $(BACKEND_SETTINGS))
+
+$(BACKEND_STAGES:%=$(PARTITION_BUILD)/%.odb): $(PARTITION_BUILD)/%.odb: $(PARTITION_BUILD)/%.sum
+	$(BACKEND_ENV) STAGE=$* STAGE_INPUT=$($*_INPUT) \
+	  $(LAYOUT) flow/partition/$*.tcl 2>&1 | tee $(PARTITION_BUILD)/$*.log
+
+# GDS of the finished partition, merged from its DEF and the cells' layouts
+PARTITION_GDS = $(PARTITION_BUILD)/$(PARTITION).gds
+
+$(PARTITION_BUILD)/gds.sum: $(PARTITION_BUILD)/8_finish.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/8_finish.def flow/common/merge_gds.py flow/partition/backend.mk,$(CELL_GDS))
+
+$(PARTITION_GDS): $(PARTITION_BUILD)/gds.sum
+	$(PIN) klayout -zz -r flow/common/merge_gds.py -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd def_file=$(PARTITION_BUILD)/8_finish.def \
+	  -rd cell_gds="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ \
+	  2>&1 | tee $(PARTITION_BUILD)/gds.log
+
 # Views for the top, one session a corner
 PARTITION_CORNERS = ss tt ff
 PARTITION_VIEWS = $(PARTITION_BUILD)/$(PARTITION).lef $(PARTITION_CORNERS:%=$(PARTITION_BUILD)/$(PARTITION)_%.lib)
@@ -77,11 +104,16 @@ ss_LIBS = $(SS_LIB_FILES)
 tt_LIBS = $(TT_LIB_FILES)
 ff_LIBS = $(FF_LIB_FILES)
 
-$(PARTITION_BUILD)/abstract.sum: $(PARTITION_BUILD)/5_place.odb FORCE
-	$(call stamp,$(PARTITION_BUILD)/5_place.odb flow/partition/abstract.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC),$(LAYOUT_VERSION))
+# The views come from the finished layout; PARTITION_ABSTRACT_SOURCE=5_place gives placed views
+# with ideal clocks, for a top that starts before the partition is routed
+PARTITION_ABSTRACT_SOURCE ?= 8_finish
+ABSTRACT_INPUT = $(PARTITION_BUILD)/$(PARTITION_ABSTRACT_SOURCE).odb
+
+$(PARTITION_BUILD)/abstract.sum: $(ABSTRACT_INPUT) FORCE
+	$(call stamp,$(ABSTRACT_INPUT) flow/partition/abstract.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC) flow/partition/backend.mk,$(LAYOUT_VERSION))
 
 $(PARTITION_BUILD)/$(PARTITION)_%.lib: $(PARTITION_BUILD)/abstract.sum
-	$(PARTITION_ENV) LIB_FILES="$($*_LIBS)" CORNER=$* STAGE_INPUT=$(PARTITION_BUILD)/5_place.odb \
+	$(PARTITION_ENV) LIB_FILES="$($*_LIBS)" CORNER=$* STAGE_INPUT=$(ABSTRACT_INPUT) \
 	  $(LAYOUT) flow/partition/abstract.tcl 2>&1 | tee $(PARTITION_BUILD)/abstract_$*.log
 
 $(PARTITION_BUILD)/$(PARTITION).lef: $(PARTITION_BUILD)/$(PARTITION)_ss.lib
@@ -94,13 +126,27 @@ $(PARTITION_BUILD)/timing.rpt: $(PARTITION_BUILD)/timing.sum
 	$(PARTITION_ENV) STAGE_INPUT=$(PARTITION_BUILD)/5_place.odb \
 	  $(LAYOUT) flow/partition/timing.tcl 2>&1 | tee $(PARTITION_BUILD)/timing.log
 
-# Layout picture
+# Layout pictures, drawn from the DEF with each cell's outline: the placed cells, and the routed
+# cells under the M5 and M6 wires
+PARTITION_ROUTED_IMAGE = doc/images/dm_partition_routed.png
+LAYOUT_IMAGE = $(PIN) klayout -zz -r flow/common/layout_image.py -rd tech=$(KLAYOUT_TECH) \
+  -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)"
+
 $(PARTITION_BUILD)/image.sum: $(PARTITION_BUILD)/5_place.odb FORCE
-	$(call stamp,$(PARTITION_BUILD)/5_place.def flow/common/image.tcl,)
+	$(call stamp,$(PARTITION_BUILD)/5_place.def flow/common/layout_image.py,)
 
 $(PARTITION_IMAGE): $(PARTITION_BUILD)/image.sum
 	@mkdir -p $(@D)
-	DEF_FILE=$(PARTITION_BUILD)/5_place.def IMAGE=$@ $(VIEWER) flow/common/image.tcl 2>&1 | tee $(PARTITION_BUILD)/image.log
+	$(LAYOUT_IMAGE) -rd def_file=$(PARTITION_BUILD)/5_place.def -rd layers="OUTLINE MACRO DIE" -rd output=$@ \
+	  2>&1 | tee $(PARTITION_BUILD)/image.log
+
+$(PARTITION_BUILD)/routed_image.sum: $(PARTITION_BUILD)/8_finish.odb FORCE
+	$(call stamp,$(PARTITION_BUILD)/8_finish.def flow/common/layout_image.py,)
+
+$(PARTITION_ROUTED_IMAGE): $(PARTITION_BUILD)/routed_image.sum
+	@mkdir -p $(@D)
+	$(LAYOUT_IMAGE) -rd def_file=$(PARTITION_BUILD)/8_finish.def -rd layers="M5 M6 OUTLINE MACRO DIE" -rd output=$@ \
+	  2>&1 | tee $(PARTITION_BUILD)/routed_image.log
 
 # Floorplan and scan targets of the placed partition
 partition-check: $(PARTITION_BUILD)/5_place.odb
@@ -129,6 +175,7 @@ $(PARTITION_BUILD)/equivalence/pass: $(PARTITION_BUILD)/equivalence.sum
 	touch $@
 
 .PHONY: partition partition-synth partition-floorplan partition-pdn partition-scan partition-place
+.PHONY: partition-cts partition-route partition-finish partition-gds
 .PHONY: partition-abstract partition-timing partition-image partition-check partition-constraints partition-equivalence
 .PHONY: partition-early ci-partition
 partition-synth: $(SYNTH_PARTITION)/$(PARTITION).v
@@ -136,11 +183,15 @@ partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-pdn: $(PARTITION_BUILD)/3_pdn.odb
 partition-scan: $(PARTITION_BUILD)/4_scan.odb
 partition-place: $(PARTITION_BUILD)/5_place.odb
+partition-cts: $(PARTITION_BUILD)/6_cts.odb
+partition-route: $(PARTITION_BUILD)/7_route.odb
+partition-finish: $(PARTITION_BUILD)/8_finish.odb
+partition-gds: $(PARTITION_GDS)
 partition-abstract: $(PARTITION_VIEWS)
 partition-timing: $(PARTITION_BUILD)/timing.rpt
-partition-image: $(PARTITION_IMAGE)
+partition-image: $(PARTITION_IMAGE) $(PARTITION_ROUTED_IMAGE)
 partition-equivalence: $(PARTITION_BUILD)/equivalence/pass
-partition: partition-place partition-timing partition-abstract partition-check
+partition: partition-place partition-timing partition-abstract partition-gds partition-check
 
 # Constraints and taps of the placed partition against the sign-off limits
 partition-early: $(PARTITION_BUILD)/5_place.odb
@@ -150,3 +201,4 @@ partition-early: $(PARTITION_BUILD)/5_place.odb
 ci-partition: partition-place partition-constraints partition-check partition-equivalence
 
 -include flow/top/top.mk
+include scripts/checks.mk

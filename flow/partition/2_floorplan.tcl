@@ -112,13 +112,16 @@ set engine_width [expr {$bank2_x - $bank1_x - $bank_width}]
 puts [format "Front end %.2f um, engine column %.2f um, channels %.2f um" $front_width $engine_width $channel]
 
 # Place the macros, banks centred on the height, class map at the north edge, class table at the south
-set bank_y [snap [expr {($height - $bank_height) / 2}] $row_height]
+# Snap the macros to 8 rows (2.16 um), which is also 45 tracks of M4, because the router reaches
+# their M4 pins only where a track runs through them
+set macro_grid [expr {8 * $row_height}]
+set bank_y [snap [expr {($height - $bank_height) / 2}] $macro_grid]
 set placements [list \
   [lindex $banks 0] $bank0_x $bank_y MY \
   [lindex $banks 1] $bank1_x $bank_y MY \
   [lindex $banks 2] $bank2_x $bank_y R0 \
   [lindex $banks 3] $bank3_x $bank_y R0 \
-  [lindex $class_map 0] $map_x [snap [expr {$height - $map_height}] $row_height] R0 \
+  [lindex $class_map 0] $map_x [snap [expr {$height - $map_height}] $macro_grid] R0 \
   [lindex $class_table 0] $map_x 0.0 R0]
 foreach {inst x y orientation} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

@@ -4,81 +4,18 @@ source [file join [file dirname [info script]] corners.tcl]
 source $::env(FLOW_COMMON)/setup.tcl
 open_stage_input
 read_constraints
-set block [ord::get_db_block]
-
-# Take the SRAM clock pins off the root before the tree
-#   The tree builder would give the macros a tree of their own, clocked well ahead of the registers,
-#   and hold repair would pay for the gap at every SRAM input. They join the register tree afterwards.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
-  $pin disconnect
-}
-puts "Took [llength $sram_clock_pins] SRAM clock pins off the clock root"
 
 # Estimate clock wires on M5, where the tree is routed, instead of the platform's mean of all layers
 set_wire_rc -clock -layer M5
 
-# Build the tree from the clock port, balanced across the gated branches
-#   Buffers only, so that a leaf net keeps the polarity of the port and an SRAM can hang on it.
-#   The skew bound keeps the port registers near the mean arrival that the port budgets count from.
-set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# Build the tree from the clock port, SRAMs and gated branches balanced with the registers
+#   LVT buffers keep the insertion near 230 ps at the slow corner, where RVT gave 285 ps.
+#   The SRAM clock pins stay on the tree: balanced with the registers, they left 15 ps of hold to
+#   repair at their inputs, while hung on leaf nets after the tree they came 200 ps late.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
   -buf_list $tree_buffers \
-  -root_buf BUFx16f_ASAP7_75t_R \
-  -no_inverters \
-  -max_skew $::env(CTS_MAX_SKEW) \
-  -max_sink_slew $::env(CTS_MAX_SLEW)
-
-# Find the leaf nets of the ungated tree: nets reached from the port through tree buffers alone
-proc ungated_leaf_nets {block root_name} {
-  set leaves {}
-  set queue [list [$block findNet $root_name]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[$inst findITerm SI] ne "NULL" || [string match DFF* $master]} {
-        set drives_register 1
-      }
-    }
-    if {$drives_register} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Hang each SRAM clock pin on the nearest leaf net of the ungated tree
-set leaves [ungated_leaf_nets $block [[[$block findBTerm clk_core] getNet] getName]]
-puts "Found [llength $leaves] leaf nets of the ungated tree"
-foreach entry $sram_clock_pins {
-  lassign $entry pin root_name
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  foreach net $leaves {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  puts [format "Hung %s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
+  -root_buf BUFx16f_ASAP7_75t_L
 
 # Read the constraints again with the tree built, so that the port budgets count from the mean arrival
 set ::clock_tree_built 1
@@ -88,12 +25,19 @@ set_wire_rc -clock -layer M5
 # Free the scan enable, which the functional constraints hold low, so that hold repair covers the
 # scan paths too: the shift mode runs on this same tree
 unset_case_analysis [get_ports scan_en]
+
+# Hold the scan inputs to the shift mode's budget, which has no minimum input delay, since hold
+# repair runs in the functional mode alone
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[*]}]
+
+# Time the tree on placement wires
 estimate_parasitics -placement
 
 # Report the tree before repair
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-report_clock_latency -digits 1
+report_clock_latency -scene ss -digits 1
+report_clock_latency -scene ff -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,12 +1,19 @@
 # Partition back-end settings
 
-# Clock tree: skew bound and register clock slew at the slow corner, in ps
-PARTITION_CTS_MAX_SKEW = 30
-PARTITION_CTS_MAX_SLEW = 60
-
 # Repair margins in ps: setup at the slow corner, hold at the fast one, with room for flat timing
 PARTITION_SETUP_MARGIN = 20
-PARTITION_HOLD_MARGIN = 8
+PARTITION_HOLD_MARGIN = 10
 
-BACKEND_SETTINGS = CTS_MAX_SKEW=$(PARTITION_CTS_MAX_SKEW) CTS_MAX_SLEW=$(PARTITION_CTS_MAX_SLEW) \
-  SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN)
+BACKEND_SETTINGS = SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN)
+
+# Extraction rules of the routed layout
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Finish: fill cells of every flavour, since a gap beside a cell takes a filler of its implant
+export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS merge: the platform's layer map and the cells' own layouts; the fakeram SRAMs have none
+# and stay empty black boxes
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram.*
