@@ -1,5 +1,8 @@
 # Tool commands
 
+# Tools that CI requires on the machine
+REQUIRED_TOOLS = gatesyn laypnr poppy eqcheck
+
 # Pin the tools to a CPU list where jobs run side by side (PIN_CPUS=4-7), else run unpinned
 PIN = $(if $(PIN_CPUS),taskset -c $(PIN_CPUS))
 
