@@ -202,3 +202,4 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 
 -include flow/top/top.mk
 include scripts/checks.mk
+include scripts/targets.mk

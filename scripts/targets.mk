@@ -1,0 +1,110 @@
+# Own target checks on the routed design
+
+TARGETS_BUILD = $(BUILD)/targets
+TARGET_SCRIPTS = scripts/targets
+TARGET_THREADS ?= 3
+TIMER = $(PIN) sta -no_splash -no_init -threads $(TARGET_THREADS) -exit
+LAYOUT_READER = $(PIN) openroad -no_splash -no_init -threads $(TARGET_THREADS) -exit
+
+PARTITION_FINAL = $(PARTITION_BUILD)/8_finish
+TOP_FINAL = $(TOP_BUILD)/8_finish
+PARTITION_CHAINS = $(PARTITION_BUILD)/5_place_scan_chains.txt
+TOP_CHAINS = $(TOP_BUILD)/5_place_scan_chains.txt
+PARTITION_COUNT = 8
+PLL_TT_LIB = views/pll/dm_pll_tt.lib
+
+# Limits of the specification
+UTILIZATION_LOW = 52
+UTILIZATION_HIGH = 56
+CHANNEL_LIMIT = 10
+PLL_KEEP_OUT = 10
+SLVT_LIMIT = 32
+SCAN_BALANCE = 10
+INSERTION_LIMIT = 600
+SKEW_LIMIT = 100
+IDLE_POWER_LIMIT = 15
+
+# Partition utilization over the core
+target-utilization: $(PARTITION_FINAL).odb
+	@mkdir -p $(TARGETS_BUILD)
+	DEF_FILE=$(PARTITION_FINAL).def MACRO_LEFS="$(MACRO_LEFS)" \
+	  UTILIZATION_LOW=$(UTILIZATION_LOW) UTILIZATION_HIGH=$(UTILIZATION_HIGH) \
+	  $(LAYOUT_READER) $(TARGET_SCRIPTS)/utilization.tcl 2>&1 | tee $(TARGETS_BUILD)/utilization.log
+
+# Channels, PLL keep-out, routing over the PLL and its supply feed at the top
+target-top-floorplan: $(TOP_FINAL).odb $(PARTITION_LEF)
+	@mkdir -p $(TARGETS_BUILD)
+	DEF_FILE=$(TOP_FINAL).def BLOCK_LEFS="$(TOP_BLOCK_LEFS)" PARTITION_MASTER=$(PARTITION) \
+	  PARTITION_COUNT=$(PARTITION_COUNT) CHANNEL_LIMIT=$(CHANNEL_LIMIT) PLL_INSTANCE=u_pll \
+	  PLL_HALO=$(PLL_KEEP_OUT) PLL_FREE_LAYER=M8 PLL_SUPPLY=VDD_PLL PLL_SUPPLY_BUMPS=2 \
+	  SOURCES_FILE=$(TOP_BUILD)/power_sources.toml BUMP_SIZE=$(TOP_BUMP_SIZE) \
+	  $(LAYOUT_READER) $(TARGET_SCRIPTS)/top_floorplan.tcl 2>&1 | tee $(TARGETS_BUILD)/top_floorplan.log
+
+# SLVT share per level and over the design
+target-slvt: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
+	@mkdir -p $(TARGETS_BUILD)
+	python3 $(TARGET_SCRIPTS)/slvt_share.py --lef $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(MACRO_LEFS) $(TOP_BLOCK_LEFS) --top $(TOP_FINAL).v --top-module $(TOP) \
+	  --block $(PARTITION) $(PARTITION_FINAL).v --limit $(SLVT_LIMIT) 2>&1 | tee $(TARGETS_BUILD)/slvt.log
+
+# Scan chain lengths at both levels
+target-scan: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
+	@mkdir -p $(TARGETS_BUILD)
+	python3 $(TARGET_SCRIPTS)/scan_chains.py --block $(PARTITION) $(PARTITION_CHAINS) $(PARTITION_FINAL).v 4 \
+	  --top $(TOP) $(TOP_CHAINS) $(TOP_FINAL).v $(TOP_SCAN_CHAINS) --tolerance $(SCAN_BALANCE) \
+	  2>&1 | tee $(TARGETS_BUILD)/scan.log
+
+# Flat design of both levels at a corner: Liberty, netlists and parasitics
+ss_FLAT_LIBS = $(SS_LIB_FILES) $(MACRO_LIBS) $(PLL_SS_LIB)
+tt_FLAT_LIBS = $(TT_LIB_FILES) $(MACRO_LIBS) $(PLL_TT_LIB)
+ff_FLAT_LIBS = $(FF_LIB_FILES) $(MACRO_LIBS) $(PLL_FF_LIB)
+FLAT_ENV = TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=$(PARTITION_COUNT) \
+  TOP_NETLIST=$(TOP_FINAL).v PARTITION_NETLIST=$(PARTITION_FINAL).v \
+  TOP_SPEF=$(TOP_FINAL).spef PARTITION_SPEF=$(PARTITION_FINAL).spef
+flat_mode = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+
+# Flat timing in one mode at one corner, such as target-timing-func-ss
+TIMING_SCENES = func-ss func-ff shift-ss shift-ff
+
+target-timing-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
+	@mkdir -p $(TARGETS_BUILD)
+	$(FLAT_ENV) MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
+	  LIB_FILES="$($(call flat_corner,$*)_FLAT_LIBS)" SDC_FILE=constraints/$(TOP)_$(call flat_mode,$*).sdc \
+	  REPORT_FILE=$(TARGETS_BUILD)/timing_$*.rpt \
+	  $(TIMER) $(TARGET_SCRIPTS)/flat_timing.tcl 2>&1 | tee $(TARGETS_BUILD)/timing_$*.log
+
+target-timing: $(TIMING_SCENES:%=target-timing-%)
+
+# Clock insertion and skew of the core clock, flat, at one corner
+CLOCK_CORNERS = ss tt
+
+target-clock-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
+	@mkdir -p $(TARGETS_BUILD)
+	$(FLAT_ENV) MODE=func CORNER=$* LIB_FILES="$($*_FLAT_LIBS)" SDC_FILE=constraints/$(TOP)_func.sdc \
+	  CLOCK=clk_core CLOCK_SOURCE=u_pll/clk_out INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	  $(TIMER) $(TARGET_SCRIPTS)/clock_tree.tcl 2>&1 | tee $(TARGETS_BUILD)/clock_$*.log
+
+target-clock: $(CLOCK_CORNERS:%=target-clock-%)
+
+# Idle standard-cell power against full load, from the workload's register activity
+POWER_BUILD = $(TARGETS_BUILD)/power
+POWER_CORNER = tt
+
+target-power: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
+	@mkdir -p $(POWER_BUILD)
+	PIN_CPUS=$(PIN_CPUS) THREADS=$(TARGET_THREADS) $(TARGET_SCRIPTS)/activity.sh $(POWER_BUILD) \
+	  2>&1 | tee $(POWER_BUILD)/activity.log
+	while read -r window start end; do \
+	  python3 $(TARGET_SCRIPTS)/power_activity.py --saif $(POWER_BUILD)/$$window.saif --scope dm_power_tb.bench.dut \
+	    --time-unit-ns 0.001 --window-ns $$start $$end --period-ns 1.0 --top $(TOP) $(TOP_FINAL).v \
+	    --block $(PARTITION) $(PARTITION_FINAL).v --output $(POWER_BUILD)/$$window.activity --least-matched 95 \
+	    || exit 1; \
+	done < $(POWER_BUILD)/windows 2>&1 | tee $(POWER_BUILD)/mapping.log
+	$(FLAT_ENV) MODE=func CORNER=$(POWER_CORNER) LIB_FILES="$($(POWER_CORNER)_FLAT_LIBS)" \
+	  SDC_FILE=constraints/$(TOP)_func.sdc CLOCK=clk_core IDLE_POWER_LIMIT=$(IDLE_POWER_LIMIT) \
+	  FULL_ACTIVITY=$(POWER_BUILD)/full.activity IDLE_ACTIVITY=$(POWER_BUILD)/idle.activity \
+	  REPORT_FILE=$(POWER_BUILD)/power.rpt $(TIMER) $(TARGET_SCRIPTS)/idle_power.tcl 2>&1 | tee $(TARGETS_BUILD)/power.log
+
+.PHONY: targets target-utilization target-top-floorplan target-slvt target-scan target-timing target-clock target-power
+targets: target-utilization target-top-floorplan target-slvt target-scan target-timing target-clock target-power

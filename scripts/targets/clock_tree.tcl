@@ -1,0 +1,94 @@
+# Flat clock insertion and skew
+
+set here [file dirname [info script]]
+source $here/common.tcl
+set clock_name [setting CLOCK]
+set source_pin [setting CLOCK_SOURCE]
+set insertion_limit [setting INSERTION_LIMIT]
+set skew_limit [setting SKEW_LIMIT]
+source $here/flat_design.tcl
+
+# Check that the clock starts at the named pin
+set clock [get_clocks -quiet $clock_name]
+if {[llength $clock] == 0} {
+  stop "mode $mode has no clock $clock_name"
+}
+set sources [lmap pin [get_property $clock sources] {get_full_name $pin}]
+if {$sources ne [list $source_pin]} {
+  stop "$clock_name starts at $sources, not at $source_pin"
+}
+set period [get_property $clock period]
+
+# Measure without the on-chip variation derates, which would add their spread to the skew
+#   The late insertion with the derates is printed beside it.
+proc register_arrivals {} {
+  global clock_name
+  set arrivals {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+puts "Reading the arrivals with the derates"
+set derated [register_arrivals]
+foreach side {-early -late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate $side $kind 1.0
+  }
+}
+puts "Reading the arrivals without the derates"
+set arrivals [register_arrivals]
+if {[llength $arrivals] == 0} {
+  stop "no register is clocked by $clock_name"
+}
+
+# Sort the registers into the spine and the partition copies
+set groups [dict create]
+foreach entry $arrivals {
+  lassign $entry pin time
+  if {![string is double -strict $time]} {
+    stop "no arrival of $clock_name at $pin"
+  }
+  if {$time < 0 || $time >= $period / 2} {
+    stop "$pin takes $clock_name at $time, which is not a rising edge's insertion"
+  }
+  set group spine
+  foreach copy $copies {
+    if {[string first $copy/ $pin] == 0} {
+      set group $copy
+    }
+  }
+  dict lappend groups $group $time
+}
+
+# Print each group, then judge all registers together
+proc spread {times} {
+  set total [tcl::mathop::+ {*}$times]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {$total / [llength $times]}]]
+}
+foreach group [concat spine $copies] {
+  if {![dict exists $groups $group]} {
+    stop "no register of $group is clocked by $clock_name"
+  }
+  lassign [spread [dict get $groups $group]] low high mean
+  puts [format "%-13s %6d registers, insertion min %.1f max %.1f mean %.1f ps, spread %.1f ps" \
+    $group [llength [dict get $groups $group]] $low $high $mean [expr {$high - $low}]]
+}
+set times [lmap entry $arrivals {lindex $entry 1}]
+lassign [spread $times] low high mean
+set skew [expr {$high - $low}]
+set latest [lindex [lsort -real -index 1 $arrivals] end]
+set earliest [lindex [lsort -real -index 1 $arrivals] 0]
+set derated_high [tcl::mathfunc::max {*}[lmap entry $derated {lindex $entry 1}]]
+puts "Latest register: [lindex $latest 0] at [format %.1f [lindex $latest 1]] ps"
+puts "Earliest register: [lindex $earliest 0] at [format %.1f [lindex $earliest 1]] ps"
+puts [format "FIGURE clock_insertion_max_ps %.1f (%s, %s from %s, %d registers)" $high $corner $clock_name $source_pin [llength $times]]
+puts [format "FIGURE clock_insertion_min_ps %.1f (%s)" $low $corner]
+puts [format "FIGURE clock_insertion_mean_ps %.1f (%s)" $mean $corner]
+puts [format "FIGURE clock_skew_ps %.1f (%s)" $skew $corner]
+puts [format "Latest insertion with the derates %.1f ps (%s)" $derated_high $corner]
+judge insertion/$corner [expr {$high <= $insertion_limit}] [format "%.1f ps, at most %s ps" $high $insertion_limit]
+judge skew/$corner [expr {$skew <= $skew_limit}] [format "%.1f ps over every register, at most %s ps" $skew $skew_limit]
+finish "CLOCK TREE ($corner)"

@@ -1,0 +1,128 @@
+# Flat timing across both levels
+
+set here [file dirname [info script]]
+source $here/common.tcl
+set report [setting REPORT_FILE]
+source $here/flat_design.tcl
+set scene "$mode $corner"
+
+# Return a number that a report printed after a label, stopping where it printed none
+proc report_value {command pattern} {
+  with_output_to_variable text $command
+  if {![regexp $pattern $text -> value] || ![string is double -strict $value]} {
+    stop "'$command' printed no figure:\n$text"
+  }
+  return $value
+}
+
+# Start the report file
+set handle [open $report w]
+puts $handle "Flat timing, mode $mode, corner $corner"
+close $handle
+
+# Append a command's output to the report file
+proc append_report {command} {
+  with_output_to_variable text $command
+  set handle [open $::report a]
+  puts $handle "\n# $command\n$text"
+  close $handle
+}
+
+# Fail on a register without a clock or an endpoint without a check
+#   A forwarded clock's output port is the source of its generated clock and has no data check.
+with_output_to_variable text {check_setup -verbose -no_clock -unconstrained_endpoints}
+set handle [open $report a]
+puts $handle "\n# check_setup -verbose -no_clock -unconstrained_endpoints\n$text"
+close $handle
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set counts [dict create unclocked {} unconstrained {}]
+set kind ""
+foreach line [split $text "\n"] {
+  if {[regexp {There (?:are|is) \d+ unclocked register} $line]} {
+    set kind unclocked
+  } elseif {[regexp {There (?:are|is) \d+ unconstrained endpoint} $line]} {
+    set kind unconstrained
+  } elseif {[regexp {^Warning} $line]} {
+    set kind ""
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> name] && $name ni $clock_sources} {
+    dict lappend counts $kind $name
+  }
+}
+set unclocked [dict get $counts unclocked]
+set unconstrained [dict get $counts unconstrained]
+puts "FIGURE unclocked_register_pins [llength $unclocked] ($scene)"
+puts "FIGURE unconstrained_endpoints [llength $unconstrained] ($scene)"
+foreach name [lrange [concat $unclocked $unconstrained] 0 9] {
+  puts "  untimed: $name"
+}
+judge constrained/$mode/$corner [expr {[llength $unclocked] == 0 && [llength $unconstrained] == 0}] \
+  "[llength $unclocked] register clock pins without a clock, [llength $unconstrained] endpoints without a check besides clock outputs"
+
+# Judge setup and hold over every endpoint
+foreach side {max min} check {setup hold} {
+  set worst [report_value "report_worst_slack -$side -digits 1" "worst slack $side (\\S+)"]
+  set total [report_value "report_tns -$side -digits 1" "tns $side (\\S+)"]
+  puts "FIGURE ${check}_wns_ps $worst ($scene)"
+  puts "FIGURE ${check}_tns_ps $total ($scene)"
+  judge $check/$mode/$corner [expr {$worst >= 0}] "worst slack $worst ps, total negative $total ps"
+  append_report "report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1"
+}
+
+# Split the worst slack between port paths and paths inside the design
+#   Port budgets count from the mean clock arrival at the registers, which in a flat run includes
+#   the partitions' registers, so port paths are shown apart.
+proc worst_of {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  set worst [lindex $ends 0]
+  foreach end $ends {
+    if {[$end slack] < [$worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
+}
+foreach side {max min} check {setup hold} {
+  foreach part {inputs outputs registers} {
+    switch $part {
+      inputs { set worst [worst_of -path_delay $side -from [all_inputs]] }
+      outputs { set worst [worst_of -path_delay $side -to [all_outputs]] }
+      registers { set worst [worst_of -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins]] }
+    }
+    if {$worst eq ""} {
+      stop "no timed $check path for $part"
+    }
+    puts [format "FIGURE %s_wns_%s_ps %s (%s): %s to %s" $check $part [sta::format_time [$worst slack] 1] $scene \
+      [get_full_name [[[$worst path] start_path] pin]] [get_full_name [$worst pin]]]
+  }
+}
+
+# Report the worst paths into and out of the partitions
+#   A path that crosses a boundary passes one of the copies' input or output pins.
+set inputs [get_pins -filter "direction == input" [lmap copy $copies {string cat $copy /*}]]
+set outputs [get_pins -filter "direction == output" [lmap copy $copies {string cat $copy /*}]]
+if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+  stop "no pins found on the partition copies"
+}
+foreach side {max min} check {setup hold} {
+  foreach direction {into out_of} pins [list $inputs $outputs] {
+    set worst [worst_of -path_delay $side -through $pins]
+    if {$worst eq ""} {
+      stop "no timed $check path $direction a partition"
+    }
+    set slack [sta::format_time [$worst slack] 1]
+    puts [format "FIGURE crossing_%s_slack_ps %s (%s, %s a partition): %s to %s" $check $slack $scene \
+      [string map {_ " "} $direction] [get_full_name [[[$worst path] start_path] pin]] [get_full_name [$worst pin]]]
+    set ::crossing_pins $pins
+    append_report "report_checks -path_delay $side -through \$::crossing_pins -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -digits 1"
+  }
+}
+puts "Wrote $report"
+finish "FLAT TIMING ($scene)"
