@@ -2,3 +2,16 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 001,dm_partition,synthesis,4,82befbba6c9b,10751,2192,1399.9,,0.011,,,,,001_first_synthesis.rst
 001,dm_partition,synthesis,3,82befbba6c9b,8761,1833,1113.0,,0.009,,,,,001_first_synthesis.rst
 002,dm_partition,placement,4,82befbba6c9b,11754,2192,1809.9,53.41,0.061,0.000,0.043,,,002_first_placement.rst
+003,vitoria_dm,synthesis,4,d05e3b0128e9,12945,3432,1887.9,,0.004,,,,,003_top_synthesis.rst
+004,vitoria_dm,placement,4,d05e3b0128e9,20866,3432,2510.3,80.27,0.064,0.000,-0.007,,,004_top_placement.rst
+005,vitoria_dm,placement_budget_view,4,d05e3b0128e9,21050,3432,2533.6,80.28,-0.010,-0.036,,,,004_top_placement.rst
+006,vitoria_dm,placement,4,d05e3b0128e9,20850,3432,2508.2,80.27,0.058,0.000,,,,006_top_constraint_check.rst
+011,dm_partition,clock tree,4,82befbba6c9b,,2192,2147.2,55.25,0.078,0.000,-0.085,,,011_first_clock_tree.rst
+011,dm_partition,clock tree,4,82befbba6c9b,,2192,1929.2,54.06,0.096,0.000,0.010,,,011_first_clock_tree.rst
+012,dm_partition,detailed route,4,82befbba6c9b,,2192,,,,,,,7431,012_first_route.rst
+012,dm_partition,detailed route,4,82befbba6c9b,,2192,2004.4,54.45,0.091,0.000,0.013,0,0,012_first_route.rst
+013,dm_partition,sign-off,4,82befbba6c9b,,2192,,,0.099,0.000,-0.007,0,0,013_routed_signoff.rst
+014,dm_partition,sign-off,4,82befbba6c9b,16819,2192,1971.6,54.27,0.104,0.000,0.010,0,0,013_routed_signoff.rst
+007,vitoria_dm,placement,4,d05e3b0128e9,21338,3432,2556.2,80.30,0.092,0.000,,,,007_top_scan_chains.rst
+008,vitoria_dm,route,4,d05e3b0128e9,25819,3432,2962.8,80.5,0.042,0.000,0.010,0,0,008_top_route.rst
+009,vitoria_dm,sign-off,4,d05e3b0128e9,25819,3432,2962.8,80.5,0.049,0.000,0.003,0,0,009_top_signoff.rst

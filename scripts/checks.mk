@@ -17,6 +17,21 @@ scan-shift-partition: $(PARTITION_BUILD)/$(SCAN_SHIFT_STAGE).odb
 	  -sources "$(SRAM_MODELS)" -work $(CHECKS_BUILD)/scan_partition_$(SCAN_SHIFT_STAGE) \
 	  2>&1 | tee $(CHECKS_BUILD)/scan_partition_$(SCAN_SHIFT_STAGE).log
 
+# Scan shift through every chain of the top, on into the partitions' chains
+#   The partition netlist is the one that the top's partition views were written from.
+TOP_SCAN_SHIFT_STAGE ?= 5_place
+PARTITION_SCAN_SHIFT_NETLIST ?= $(PARTITION_BUILD)/$(PARTITION_ABSTRACT_SOURCE).v
+PARTITION_SCAN_CHAINS ?= $(PARTITION_BUILD)/5_place_scan_chains.txt
+
+scan-shift-top: $(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).odb
+	@mkdir -p $(CHECKS_BUILD)
+	tclsh scripts/scan_shift.tcl -top $(TOP) \
+	  -netlists "$(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).v $(PARTITION_SCAN_SHIFT_NETLIST)" \
+	  -chains $(TOP_BUILD)/5_place_scan_chains.txt -block_chains "$(PARTITION) $(PARTITION_SCAN_CHAINS)" \
+	  -clock scan_clk -hold "test_mode 1 scan_en 1 rst_core_n 1 rst_reg_n 1" \
+	  -sources "$(SRAM_MODELS) views/pll/dm_pll_model.sv" -work $(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE) \
+	  2>&1 | tee $(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE).log
+
 # Four-state simulation of the RTL from unknown state through both resets and the PLL bring-up
 RESET_XCHECK_SOURCES = tests/reset/dm_reset_xcheck_tb.sv $(sort $(wildcard rtl/common/*.sv)) \
   $(sort $(wildcard rtl/partition/*.sv)) $(filter-out rtl/spine/dm_pll.sv,$(sort $(wildcard rtl/spine/*.sv))) \
@@ -27,5 +42,5 @@ reset-xcheck:
 	tclsh scripts/reset_xcheck.tcl -work $(CHECKS_BUILD)/reset -sources "$(RESET_XCHECK_SOURCES)" \
 	  2>&1 | tee $(CHECKS_BUILD)/reset_xcheck.log
 
-.PHONY: scan-shift-partition reset-xcheck checks
-checks: scan-shift-partition reset-xcheck
+.PHONY: scan-shift-partition scan-shift-top reset-xcheck checks
+checks: scan-shift-partition scan-shift-top reset-xcheck

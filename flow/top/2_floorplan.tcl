@@ -193,6 +193,7 @@ for {set index 0} {$index < 8} {incr index} {
     set x1 [expr {$spine_east - $row_halo - $relay_width}]
   }
   make_region relay$index [list $x1 $y1 [expr {$x1 + $relay_width}] $y2] [dict get $relays $index]
+  set lowest_relay [expr {$index == 0 ? $y1 : min($lowest_relay, $y1)}]
 }
 
 # Find the result queue registers, which sit at the south end beside the packer
@@ -288,38 +289,58 @@ dict for {name patterns} $unit_patterns {
 }
 
 # Place the units by region
-#   Capture, dispatch and register port at the north edge, queues, packer and output at the south
-#   edge, between the relay strips. The clock cells take a band just south of the PLL halo. The
+#   Capture, dispatch and register port at the north edge between the relay strips, queues, packer
+#   and output at the south edge. The clock cells take a band just south of the PLL halo. The
 #   table loader, which broadcasts to the relays of all eight partitions, takes a band just north
 #   of it, halfway between the farthest relays.
 set unit_depth $::env(UNIT_DEPTH)
 set unit_west [expr {$spine_west + $row_halo + $relay_width}]
 set unit_east [expr {$spine_east - $row_halo - $relay_width}]
 make_region north [list $unit_west [expr {$die_height - $unit_depth}] $unit_east $die_height] [dict get $members north]
-make_region south [list $unit_west 0 $unit_east $unit_depth] [dict get $members south]
+
+# Give the south units the spine's whole width below the lowest relay strip
+#   The result buses of the bottom partitions enter there from both sides, so the queues take the
+#   lanes that the strips leave free below them.
+if {$lowest_relay >= $unit_depth} {
+  make_region south [list [expr {$spine_west + $row_halo}] 0 [expr {$spine_east - $row_halo}] $unit_depth] [dict get $members south]
+} else {
+  make_region south [list $unit_west 0 $unit_east $unit_depth] [dict get $members south]
+}
 set band_depth $::env(BAND_DEPTH)
 lassign $halo_box halo_x1 halo_y1 halo_x2 halo_y2
 make_region loader [list $halo_x1 $halo_y2 $halo_x2 [expr {$halo_y2 + $band_depth}]] [dict get $members loader]
 make_region clock [list $halo_x1 [expr {$halo_y1 - $band_depth}] $halo_x2 $halo_y1] [dict get $members clock]
 
-# Place the top pins in the spine's width
-set north {}
-foreach pattern {fec_* reg_* clk_ref clk_reg scan_clk rst_core_n rst_reg_n test_mode scan_en scan_in* scan_out* clk_fec} {
-  foreach port [get_ports $pattern] {
-    lappend north [get_name $port]
+# Let the logic between a region's registers join it
+#   Synthesis leaves the logic without its unit's name, and a region keeps out every cell that is not
+#   its member, so the logic of a unit was pushed out round its region. A cell joins the one region
+#   whose members it connects to. Nets of more than 32 pins (clocks, resets, enables) are not followed.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    set found {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL" && $group ni $found} {
+          lappend found $group
+        }
+      }
+    }
+    if {[llength $found] == 1} {
+      [lindex $found 0] addInst $inst
+      incr joined
+    }
   }
+  puts "pass $pass: $joined cells joined a region"
+  if {$joined == 0} break
 }
-set south {}
-foreach pattern {dm_* clk_dm} {
-  foreach port [get_ports $pattern] {
-    lappend south [get_name $port]
-  }
+foreach group [$block getGroups] {
+  puts [format "region %-8s %5d instances" [$group getName] [llength [$group getInsts]]]
 }
-set pin_west [expr {$spine_west + $row_halo}]
-set pin_east [expr {$spine_east - $row_halo}]
-set_io_pin_constraint -pin_names $north -region top:$pin_west-$pin_east
-set_io_pin_constraint -pin_names $south -region bottom:$pin_west-$pin_east
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
 
 # Insert taps, the rows cut back from the partitions by the row halo
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \

@@ -184,6 +184,46 @@ foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
 
+# Place the top pins in the spine's width, clear of the M5 straps
+#   The straps run to the north and south edges, and a pin on a track beside one breaks the spacing
+#   rules there, so every strap end at those edges is closed to pins with a margin of 0.2 um.
+set pin_margin 0.2
+set exclusions {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} continue
+      set x1 [format %.3f [expr {[microns [$sbox xMin]] - $pin_margin}]]
+      set x2 [format %.3f [expr {[microns [$sbox xMax]] + $pin_margin}]]
+      if {[$sbox yMax] >= [$die yMax]} {
+        lappend exclusions -exclude top:$x1-$x2
+      }
+      if {[$sbox yMin] <= [$die yMin]} {
+        lappend exclusions -exclude bottom:$x1-$x2
+      }
+    }
+  }
+}
+puts "[expr {[llength $exclusions] / 2}] strap ends closed to pins"
+set north {}
+foreach pattern {fec_* reg_* clk_ref clk_reg scan_clk rst_core_n rst_reg_n test_mode scan_en scan_in* scan_out* clk_fec} {
+  foreach port [get_ports $pattern] {
+    lappend north [get_name $port]
+  }
+}
+set south {}
+foreach pattern {dm_* clk_dm} {
+  foreach port [get_ports $pattern] {
+    lappend south [get_name $port]
+  }
+}
+set row_halo $::env(ROW_HALO)
+set pin_west [expr {$spine_west + $row_halo}]
+set pin_east [expr {$spine_east - $row_halo}]
+set_io_pin_constraint -pin_names $north -region top:$pin_west-$pin_east
+set_io_pin_constraint -pin_names $south -region bottom:$pin_west-$pin_east
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 {*}$exclusions
+
 # Fail on a supply net that is not joined
 #   VDD_PLL has no cell terminals, only the PLL's pins, which its M8 straps overlap by construction.
 check_power_grid -net VDD -floorplanning

@@ -2,24 +2,30 @@
 
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source $::env(TOP_FLOW)/constraints.tcl
+source $::env(TOP_FLOW)/scan_chains.tcl
 open_stage_input
 read_constraints
 set block [ord::get_db_block]
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
-
-# Leave the scan inputs on their tie cell
-#   The chains are stitched once they can run through the partitions, with a lockup latch at each
-#   change of clock branch. Until then repair would buffer the tie net to every SI pin for nothing.
-set_dont_touch [get_nets scan_tie_low]
 
 # Place timing driven
 #   The spine is sparse, so the target density only bounds how tightly a unit packs in its region.
 set density $::env(PLACE_DENSITY)
 global_placement -density $density -timing_driven
 
+# Stitch the chains through the spine and the partitions by location
+set chains [stitch_top_chains $block $::env(SCAN_CHAINS) $::env(PARTITION_CHAINS_PER_CHAIN) $::env(SCAN_BAND)]
+write_scan_chains $chains $::env(RESULTS_DIR)/5_place_scan_chains.txt
+
+# Buffer the ports, so that each port meets one cell at the edge
+#   Repair buffers only the ports that break a limit, and sign-off wants a buffer at every port that
+#   switches.
+buffer_ports
+
 # Repair slew, capacitance and fanout, scan enable included
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 report_design_area
 
 # Repair setup on the long spine wires
@@ -123,15 +129,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   > $::env(RESULTS_DIR)/5_place_paths.rpt
 report_checks -path_delay max -group_path_count 3
 
-# Fail on endpoints without a clock or constraint
-set report $::env(RESULTS_DIR)/5_place_check_setup.rpt
-check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks > $report
-set handle [open $report]
-set findings [string trim [read $handle]]
-close $handle
-if {$findings ne ""} {
-  puts $findings
-  error "the constraints leave gaps, see $report"
-}
+# Fail on endpoints and ports without a clock or constraint
+check_constraints $::env(RESULTS_DIR)/5_place_constraints.rpt
 
 save_stage 5_place

@@ -19,8 +19,15 @@ TOP_BAND_DEPTH = 12.0
 TOP_BUMP_PITCH = 60.0
 TOP_BUMP_SIZE = 16.0
 
-# Scan: registers that stay plain besides the synchronizer stages
+# Scan: registers that stay plain besides the synchronizer stages, chains, the partition chains that
+# each top chain runs through, the band height of the stitching snake, the lockup latch and the gate
+# of the partitions' scan inputs
 TOP_SCAN_EXCLUDE = u_pll_control.*
+TOP_SCAN_CHAINS = 16
+TOP_PARTITION_CHAINS_PER_CHAIN = 2
+TOP_SCAN_BAND = 5.4
+TOP_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+TOP_SCAN_GATE_CELL = AND2x2_ASAP7_75t_R
 
 # Placement
 TOP_PLACE_DENSITY = 0.60
@@ -29,4 +36,25 @@ TOP_SETTINGS = SPINE_WIDTH=$(TOP_SPINE_WIDTH) CHANNEL=$(TOP_CHANNEL) PLL_HALO=$(
   ROW_HALO=$(TOP_ROW_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) UNIT_DEPTH=$(TOP_UNIT_DEPTH) BAND_DEPTH=$(TOP_BAND_DEPTH) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
-  SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)' PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)' SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
+  PARTITION_CHAINS_PER_CHAIN=$(TOP_PARTITION_CHAINS_PER_CHAIN) SCAN_BAND=$(TOP_SCAN_BAND) \
+  LOCKUP_CELL=$(TOP_LOCKUP_CELL) SCAN_GATE_CELL=$(TOP_SCAN_GATE_CELL) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+# Clock tree: skew bound and register clock slew at the slow corner, in ps, and the longest wire
+# between two of its buffers, in um
+TOP_CTS_MAX_SKEW = 60
+TOP_CTS_MAX_SLEW = 60
+TOP_CTS_BUFFER_DISTANCE = 100
+
+# Scan clock into the register clock mux: delay cell, and the gap to the core tree left in ps
+TOP_SCAN_BALANCE_CELL = BUFx4_ASAP7_75t_R
+TOP_SCAN_BALANCE_STEP = 20
+
+# Repair margins in ps: setup at the slow corner, hold at the fast one
+TOP_SETUP_MARGIN = 20
+TOP_HOLD_MARGIN = 15
+
+TOP_BACKEND_SETTINGS = CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) \
+  CTS_BUFFER_DISTANCE=$(TOP_CTS_BUFFER_DISTANCE) \
+  SCAN_BALANCE_CELL=$(TOP_SCAN_BALANCE_CELL) SCAN_BALANCE_STEP=$(TOP_SCAN_BALANCE_STEP) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
