@@ -26,6 +26,17 @@ module dm_tb;
   // that first samples rst_core_n high (synchronizer and 16-cycle hold).
   localparam int          CORE_RESET_EXIT     = 18;
 
+  // Registers start in an unknown state, so the outputs and the design's
+  // assertions are judged only from the edge at which the reset has reached
+  // every register. The core reset passes two synchronizer stages, the reset
+  // register, the partition relay, the partition input register and the
+  // partition's own registers, and the register reset two stages and the
+  // port's registers, each one edge later where the pin misses setup.
+  // rst_core_n is low from time 0 and the core stays in reset until the PLL
+  // locks, so every clk_core edge of the bring-up counts.
+  localparam int          CORE_RESET_EDGES    = 7;
+  localparam int          REG_RESET_EDGES     = 4;
+
   // Ports
   logic        clk_ref = 1'b0;
   logic        clk_reg = 1'b0;
@@ -338,6 +349,13 @@ module dm_tb;
     return reference_used[address[11:10]][address[9:2]];
   endfunction
 
+  // Clear the staged parts, as a core reset does in every partition
+  function automatic void clear_staging();
+    count_stage = '{default: '0};
+    map_stage = '{default: '0};
+    table_stage = '0;
+  endfunction
+
   // Apply one accepted table write, committing at the highest part
   function automatic void shadow_write(input logic [15:0] address, input logic [31:0] data);
     if (address >= 16'h1000 && address <= 16'h1FFF) begin
@@ -461,18 +479,22 @@ module dm_tb;
   int          acks_seen = 0;
   logic [31:0] ack_data;
   bit          ack_last = 1'b0;
-  bit          reg_xcheck = 1'b0;
-  int          reg_low_count = 0;
+  bit          reg_judged = 1'b0;
+  int          reg_reset_edges = 0;
+
+  // Count the register clock edges that sample rst_reg_n low
+  always @(posedge reg_clock) begin
+    if (rst_reg_n === 1'b0 && reg_reset_edges < REG_RESET_EDGES) begin
+      reg_reset_edges <= reg_reset_edges + 1;
+    end
+  end
 
   // Watch the acknowledge: one cycle, never unasked, rdata 0 without it
   always @(negedge reg_clock) begin
-    if (rst_reg_n === 1'b0) begin
-      reg_low_count++;
-      if (reg_low_count >= 6) begin
-        reg_xcheck = 1'b1;
-      end
+    if (reg_reset_edges >= REG_RESET_EDGES) begin
+      reg_judged = 1'b1;
     end
-    if (reg_xcheck) begin
+    if (reg_judged) begin
       if ($isunknown(reg_ack) || $isunknown(reg_rdata)) begin
         fail("reg_ack or reg_rdata unknown after reset");
       end
@@ -642,8 +664,8 @@ module dm_tb;
   int          focus_percent = 0;
 
   // Checks and figures
-  bit          core_xcheck = 1'b0;
-  bit          core_quiet = 1'b0;
+  bit          core_judged = 1'b0;
+  bit          core_quiet = 1'b1;
   bit          outputs_ignored = 1'b0;
   bit          late_check = 1'b1;
   int          blocks_checked = 0;
@@ -793,6 +815,7 @@ module dm_tb;
     accept_from = 64'h7FFF_FFFF_FFFF_FFFF;
     aligned = 1'b0;
     pending = 1'b0;
+    clear_staging();
   endfunction
 
   // Drop what the reset lost; output may resume only for new blocks
@@ -856,25 +879,22 @@ module dm_tb;
   endtask
 
   // Sample the output and drive the next beat, half a cycle from each edge
-  // Judge the core outputs from the 12th core clock edge: the PLL runs for
-  // about 200 cycles before it locks, and the core is held in reset until then.
   always @(posedge clk_fec) begin
     core_cycle <= core_cycle + 1;
-    if (core_cycle == 12) begin
-      core_xcheck <= 1'b1;
-    end
   end
 
   always @(negedge clk_fec) begin
     beat_t beat;
 
-    // Output word of the last edge
-    if (outputs_ignored) begin
-      // test mode: the core runs on scan_clk and shifts
-    end else if (core_xcheck && ($isunknown(dm_valid) || $isunknown(dm_bits))) begin
+    // Output word of the last edge, once the core reset has reached it
+    if (core_cycle >= CORE_RESET_EDGES) begin
+      core_judged = 1'b1;
+    end
+    // In test mode the core runs on scan_clk and shifts
+    if (core_judged && !outputs_ignored && ($isunknown(dm_valid) || $isunknown(dm_bits))) begin
       fail("dm_valid or dm_bits unknown after reset");
     end
-    if (dm_valid === 1'b1) begin
+    if (core_judged && dm_valid === 1'b1) begin
       if (core_quiet) begin
         fail("dm_valid high while the core is in reset");
       end
@@ -911,7 +931,7 @@ module dm_tb;
                        dm_bits, core_cycle - last_word_cycle - 1));
       end
       last_word_cycle = core_cycle;
-    end else if (core_xcheck && dm_bits !== 7'd0) begin
+    end else if (core_judged && dm_bits !== 7'd0) begin
       fail($sformatf("dm_bits %0d while dm_valid is low", dm_bits));
     end
 
@@ -957,6 +977,26 @@ module dm_tb;
     return type_index(parts[0], parts[1], parts[2]);
   endfunction
 
+  // One block of the given type, its amplitudes in random order
+  function automatic void make_block_of_type(input int t, output int amps [0:19]);
+    int position = 0;
+    /* verilator unroll_disable */
+    for (int value = 0; value < 4; value++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < type_parts[t][value]; k++) begin
+        amps[position] = value;
+        position++;
+      end
+    end
+    /* verilator unroll_disable */
+    for (int i = 19; i > 0; i--) begin
+      int j = random_below(i + 1);
+      int held = amps[i];
+      amps[i] = amps[j];
+      amps[j] = held;
+    end
+  endfunction
+
   // One block: a permutation of a chosen type, or amplitudes drawn with random weights
   function automatic void make_block(output int amps [0:19]);
     int weights [0:3];
@@ -966,23 +1006,7 @@ module dm_tb;
 
     do begin
       if (focus_types.size() > 0 && random_below(100) < focus_percent) begin
-        int t = focus_types[random_below(focus_types.size())];
-        int position = 0;
-        /* verilator unroll_disable */
-        for (int value = 0; value < 4; value++) begin
-          /* verilator unroll_disable */
-          for (int k = 0; k < type_parts[t][value]; k++) begin
-            amps[position] = value;
-            position++;
-          end
-        end
-        /* verilator unroll_disable */
-        for (int i = 19; i > 0; i--) begin
-          int j = random_below(i + 1);
-          int held = amps[i];
-          amps[i] = amps[j];
-          amps[j] = held;
-        end
+        make_block_of_type(focus_types[random_below(focus_types.size())], amps);
       end else if (random_below(40) == 0) begin
         pick = random_below(4);
         /* verilator unroll_disable */
@@ -1013,12 +1037,17 @@ module dm_tb;
     end
   endfunction
 
-  function automatic void make_frame(output logic [63:0] beats [0:4]);
+  // A frame of random blocks, or of eight blocks of one type
+  function automatic void make_frame(input int only_type, output logic [63:0] beats [0:4]);
     int amps [0:19];
     logic [1:0] frame [0:159];
     /* verilator unroll_disable */
     for (int block = 0; block < 8; block++) begin
-      make_block(amps);
+      if (only_type >= 0) begin
+        make_block_of_type(only_type, amps);
+      end else begin
+        make_block(amps);
+      end
       /* verilator unroll_disable */
       for (int i = 0; i < 20; i++) begin
         frame[20 * block + i] = 2'(amps[i]);
@@ -1057,6 +1086,7 @@ module dm_tb;
     bit start;
     int epoch;
     bit window;
+    int only_type;
   } frame_request_t;
 
   frame_request_t frame_requests [$];
@@ -1099,10 +1129,11 @@ module dm_tb;
         request.start = 1'b1;
         request.epoch = stimulus_epoch;
         request.window = sustained_window;
+        request.only_type = -1;
       end else begin
         request = frame_requests.pop_front();
       end
-      make_frame(frame);
+      make_frame(request.only_type, frame);
       /* verilator unroll_disable */
       for (int p = 0; p < 5 && (p < request.beats || p == 0); p++) begin
         /* verilator unroll_disable */
@@ -1124,13 +1155,14 @@ module dm_tb;
 
   // A frame with idle cycles before each phase; a short frame stops early
   task automatic send_frame(input int gap0 = 0, input int gap1 = 0, input int gap2 = 0, input int gap3 = 0,
-                            input int gap4 = 0, input int beats = 5, input bit start = 1'b1);
+                            input int gap4 = 0, input int beats = 5, input bit start = 1'b1, input int only_type = -1);
     frame_request_t request;
     request.gaps = '{gap0, gap1, gap2, gap3, gap4};
     request.beats = beats;
     request.start = start;
     request.epoch = stimulus_epoch;
     request.window = sustained_window;
+    request.only_type = only_type;
     frame_requests.push_back(request);
     requests_posted++;
     while (requests_posted - requests_served > 1) begin
@@ -1247,7 +1279,7 @@ module dm_tb;
     wait_status(32'h0000_001F, 32'h0000_0009, 400, what);
     wait_core(4);
     accept_from = core_cycle + 1;
-    core_xcheck = 1'b1;
+    core_quiet = 1'b0;
   endtask
 
   // Read-only, unmapped and write-only addresses
@@ -1767,6 +1799,7 @@ module dm_tb;
       int           rotation = 8 * (1 + random_below(31));
       row = random_below(56);
       new_row = (class_map_row[row] >> rotation) | (class_map_row[row] << (256 - rotation));
+      focus_percent = 0;
       row_types.delete();
       /* verilator unroll_disable */
       for (int t = 0; t <= 1770; t++) begin
@@ -1789,6 +1822,65 @@ module dm_tb;
       wait_core(100);
     end
     say($sformatf("class map rewrites done, %0d blocks checked", blocks_checked));
+
+    // Class map rows whose highest part follows four class table writes, so
+    // that a commit deferred by a lookup still needs its own row. Traffic
+    // starts at each of five phases against clk_reg, so the commit meets the
+    // lookup of every partition in some pass. Every type of both rows then
+    // goes through every partition, one frame of eight blocks per type.
+    traffic_gap_percent = 0;
+    focus_percent = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10; k++) begin
+      logic [255:0] new_row;
+      int           other_row;
+      int           rotation = 8 * (1 + random_below(31));
+      int           sweep_types [$];
+      row = random_below(56);
+      do begin
+        other_row = random_below(56);
+      end while (other_row == row);
+      new_row = (class_map_row[row] >> rotation) | (class_map_row[row] << (256 - rotation));
+      sweep_types.delete();
+      /* verilator unroll_disable */
+      for (int t = 0; t <= 1770; t++) begin
+        avoid_type[t] = t / 32 == row || t / 32 == other_row;
+        if (avoid_type[t]) begin
+          sweep_types.push_back(t);
+        end
+      end
+      avoid_active = 1'b1;
+
+      // Start the traffic k cycles after a clk_reg edge
+      @(negedge reg_clock);
+      wait_core(k % 5);
+      traffic_on = 1'b1;
+      wait_core(30);
+
+      // Write the row, with other regions between its last two parts
+      /* verilator unroll_disable */
+      for (int part = 0; part < 7; part++) begin
+        table_write(ADDR_CLASS_MAP + 16'(8 * row + part), new_row[32 * part +: 32]);
+      end
+      /* verilator unroll_disable */
+      for (int c = 4 * other_row + 2; c <= 4 * other_row + 3; c++) begin
+        table_write(ADDR_CLASS_TABLE + 16'(2 * c), class_word[c][31:0]);
+        table_write(ADDR_CLASS_TABLE + 16'(2 * c + 1), class_word[c][63:32]);
+      end
+      table_write(ADDR_CLASS_MAP + 16'(8 * row + 7), new_row[255:224]);
+      wait_core(30);
+      traffic_on = 1'b0;
+      wait_inputs_sent();
+      avoid_active = 1'b0;
+      group_types();
+
+      // Sweep both rows through every partition
+      /* verilator unroll_disable */
+      foreach (sweep_types[i]) begin
+        send_frame(0, 0, 0, 0, 0, 5, 1'b1, sweep_types[i]);
+      end
+      drain($sformatf("row %0d written between class table writes, rows %0d and %0d swept", row, row, other_row));
+    end
 
     // Rows and entries rewritten with their own content: every block stays exact
     // while the commits meet the front end's reads
@@ -2057,6 +2149,14 @@ module dm_tb;
     drain("random");
   endtask
 
+  // Turn the design's assertions on once both resets have acted
+  initial begin
+    $assertoff;
+    wait (core_judged && reg_judged);
+    $asserton;
+    say("core and register port reset, design assertions on");
+  end
+
   // Main
 
   initial begin
@@ -2074,6 +2174,13 @@ module dm_tb;
     foreach (avoid_type[t]) begin
       avoid_type[t] = 1'b0;
     end
+
+    // Clear the copies of the tables and the capture state
+    class_map_row = '{default: '0};
+    class_word = '{default: '0};
+    frame_amp = '{default: '0};
+    ack_data = '0;
+    clear_staging();
     say($sformatf("start, clk_ref period %0.3f ns, seed %0d", ref_period_ns, seed));
     build_reference();
 

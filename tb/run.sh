@@ -29,7 +29,7 @@ else
 fi
 
 # Collect the sources: RTL without the PLL stub, the macro models, the bench
-build="$root/build/bench"
+build="${BENCH_BUILD:-$root/build/bench}"
 mkdir -p "$build"
 cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 if [[ ! -f $cell_models ]]; then
@@ -45,6 +45,12 @@ fi
 } > "$build/sources.f"
 echo "$cell_models" > "$build/libraries.f"
 
+# Pass only when the last verdict line is BENCH PASS and nothing failed
+passed() {
+  ! grep -q -E '^BENCH FAIL|%Error|%Fatal|^ERROR' "$1" &&
+    [[ $(grep -E '^BENCH (PASS|FAIL)' "$1" | tail -n 1) == "BENCH PASS" ]]
+}
+
 status=0
 # Four-state runs go through the project's simulation hook
 if [[ $four_state == 1 ]]; then
@@ -56,7 +62,7 @@ if [[ $four_state == 1 ]]; then
     "${SIMULATE:-tools/simulate.sh}" dm_tb "$build/sources.f" "$build/libraries.f" \
       +test=$run "$@" > "$build/four_state_$name.log" 2>&1 || status=1
     grep -E '^(\[|FIGURE|BENCH)' "$build/four_state_$name.log" | tail -n 40 || true
-    tail -n 3 "$build/four_state_$name.log" | grep -q '^BENCH PASS' || { status=1; tail -n 5 "$build/four_state_$name.log"; }
+    passed "$build/four_state_$name.log" || { status=1; tail -n 5 "$build/four_state_$name.log"; }
     echo "run $run took $(( $(date +%s) - start )) s"
   done
   exit $status
@@ -84,7 +90,7 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$binary" +test=$run "$@" > "$build/run_$name.log" 2>&1 || status=1
   grep -E '^(\[|FIGURE|BENCH)' "$build/run_$name.log" | tail -n 40 || true
-  tail -n 3 "$build/run_$name.log" | grep -q '^BENCH PASS' || { status=1; tail -n 5 "$build/run_$name.log"; }
+  passed "$build/run_$name.log" || { status=1; tail -n 5 "$build/run_$name.log"; }
   elapsed=$(( ($(date +%s%N) - start) / 100000000 ))
   echo "run $run took $(( elapsed / 10 )).$(( elapsed % 10 )) s"
 done
