@@ -2,7 +2,7 @@
 vitoria-dm floorplan and clocking
 =====================================
 
-The die is close to square, about 480 x 450 um. A vertical spine 80 um wide runs down its middle, and the eight
+The die is close to square, 419.3 x 447.7 um. A vertical spine 80 um wide runs down its middle, and the eight
 partitions sit on either side of it in four rows of mirrored pairs. The PLL sits at the centre of the spine. Every
 partition pin faces the spine, so no signal crosses the channels between rows. This document derives the main sizes
 and margins. The flow recomputes the outline from synthesis, so the figures here are first values unless a run is
@@ -36,14 +36,17 @@ the banks are 84 um tall. The partition is 400 rows of 0.27 um, which is 108 um.
 the front-end stack for the cells and wires that serve the block pins at the north end and the result pins at the
 south end.
 
-The width follows from the area. The cell area is measured at synthesis. The first estimate takes the planned 26,000
-cells at an assumed average of 0.14 um2 (between a two-input gate and a scan flip-flop), which is 3,640 um2::
+The width follows from the area. The plan's first estimate took 26,000 cells at an average of 0.14 um2, which gave
+about 201 um. The first synthesis (run 001) gave 10,751 cells with 1,399.9 um2 of standard cells, so the planned size
+is corrected to about 11,000 cells per partition (about 13,500 after scan, the clock tree and hold repair). The
+floorplan counts each register at the size of its scan flip-flop, which gives 1,728.1 um2 of cells and 97.5 um2 of
+taps::
 
-    A_core = (7,876 + 3,640) / 0.53 = 21,728 um2
-    width  = 21,728 / 108       = 201 um
+    A_core = (7,876.3 + 1,728.1 + 97.5) / 0.53 = 18,324 um2
+    width  = 18,324 / 108                       = 169.7 um
 
-The floorplan script sets the width again from the synthesized cell area at each run. With the Liberty macro area the
-same estimate would give 198 um, so the difference between the two views is worth about 3 um of width.
+The floorplan script sets the width again from the synthesized cell area at each run, so these figures move with the
+RTL. Placement, the clock tree and hold repair then bring utilization to 54.3% (run 014).
 
 Arrangement
 -----------
@@ -52,8 +55,8 @@ In the ``R0`` orientation the partition holds, from west to east, the pin field 
 the class map and class table, bank 0 and bank 1 (``MY``), the column of engines and rotation, and bank 2 and bank 3
 (``R0``). The inner banks face the column, and the outer banks reach it on M5 and M6 over the inner ones. Each
 partition wraps 512 bits of rotation around its four banks, so the column is placed between the bank pairs to keep
-every bank within one bank width of it. The macros take 33.25 + 4 x 16.72 = 100.1 um of the width, and the other 101 um hold the front end logic,
-the engine column and the pin field.
+every bank within one bank width of it. The macros take 33.25 + 4 x 16.72 = 100.1 um of the width, and the other
+69.6 um hold the front end logic, the engine column and the pin field.
 
 The east copies of each row are placed ``R0`` and the west copies ``MY``, so the pins of every copy face the spine.
 
@@ -89,9 +92,9 @@ Die and spine
 Item                Derivation                                 Value
 ==================  =========================================  =========
 spine width         PLL 40 + halo 2 x 10 + strips 2 x 10       80 um
-die width           2 x partition width + spine                482 um
+die width           2 x partition width + spine                419 um
 channel             between rows, no signal crosses            5 um
-die height          4 x 108 + 3 x 5 + 2 x 1.5 edge             450 um
+die height          4 x 108 + 3 x 5.04 + 2 x 0.24 edge         447.7 um
 ==================  =========================================  =========
 
 The channel only separates the partition outlines for the top power grid and fill, so it stays at 5 um, half the 10 um

@@ -2,7 +2,7 @@
 vitoria-dm integration notes
 =================================
 
-``vitoria_dm`` is a hard macro of about 482 x 450 um that sits between an FEC decoder on its north side and a client
+``vitoria_dm`` is a hard macro of 419.3 x 447.7 um that sits between an FEC decoder on its north side and a client
 framer on its south side. The DSP places twelve of them, each independent of the others, with its own register port,
 resets and PLL. This document tells you how to place, power, clock and bring up one instance.
 
