@@ -203,3 +203,12 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 -include flow/top/top.mk
 include scripts/checks.mk
 include scripts/targets.mk
+
+# Sign-off of both levels: layouts to GDS, the sign-off command on each level, then the project's own checks
+.PHONY: signoff
+signoff: partition top-gds top-image
+	status=0; \
+	signoff run signoff/dm_partition.toml || status=1; \
+	signoff run signoff/vitoria_dm.toml || status=1; \
+	$(MAKE) -k checks targets || status=1; \
+	exit $$status

@@ -2056,16 +2056,9 @@ module dm_tb;
     check_clock_period(10.0, 4, "test mode");
     expect_register(ADDR_PLL_STATUS, 32'h0000_0007, 32'h0000_0006, "PLL_STATUS in test mode");
 
-    // Shift for a while; scan_out is stitched only by the flow
-    scan_en = 1'b1;
-    /* verilator unroll_disable */
-    for (int k = 0; k < 40; k++) begin
-      @(negedge scan_clk);
-      scan_in = 16'(next_random());
-    end
-    scan_en = 1'b0;
-    scan_in = '0;
-    repeat (4) @(negedge scan_clk);
+    // Run on the scan clock with scan_en low: a shift would load chain data into the
+    // registers behind the ports, and the chains are flushed by the scan shift simulation
+    repeat (44) @(negedge scan_clk);
 
     // Exit: the PLL leaves test mode in reset
     test_mode = 1'b0;
@@ -2082,10 +2075,7 @@ module dm_tb;
     repeat (2) @(posedge scan_clk);
     test_mode = 1'b1;
     repeat (20) @(posedge clk_ref);
-    scan_en = 1'b1;
-    repeat (20) @(posedge scan_clk);
-    scan_en = 1'b0;
-    repeat (2) @(posedge scan_clk);
+    repeat (22) @(posedge scan_clk);
     test_mode = 1'b0;
     repeat (2) @(posedge scan_clk);
     scan_clock_on = 1'b0;
