@@ -86,13 +86,14 @@
   "model": "model/dm_model/__init__.py",
   "macros": [
     "dm_pll",
+    "dm_partition",
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/top/config.mk",
     "sdc": [
       "constraints/vitoria_dm_func.sdc",
       "constraints/vitoria_dm_shift.sdc"

@@ -65,7 +65,7 @@ step scan_shift make scan-shift-partition SCAN_SHIFT_STAGE=5_place
 step reset_xcheck make reset-xcheck
 
 # Place the top
-step flow_top make top-place
+step flow_top make top-place partition-abstract
 
 # Run the early sign-off checks of both levels on the placed layouts
 step early_partition signoff_step run signoff/dm_partition.toml --early build/partition/5_place.def
