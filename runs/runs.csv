@@ -6,12 +6,14 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 004,vitoria_dm,placement,4,d05e3b0128e9,20866,3432,2510.3,80.27,0.064,0.000,-0.007,,,004_top_placement.rst
 005,vitoria_dm,placement_budget_view,4,d05e3b0128e9,21050,3432,2533.6,80.28,-0.010,-0.036,,,,004_top_placement.rst
 006,vitoria_dm,placement,4,d05e3b0128e9,20850,3432,2508.2,80.27,0.058,0.000,,,,006_top_constraint_check.rst
+007,vitoria_dm,placement,4,d05e3b0128e9,21338,3432,2556.2,80.30,0.092,0.000,,,,007_top_scan_chains.rst
+008,vitoria_dm,route,4,d05e3b0128e9,25819,3432,2962.8,80.5,0.042,0.000,0.010,0,0,008_top_route.rst
+009,vitoria_dm,sign-off,4,d05e3b0128e9,25819,3432,2962.8,80.5,0.049,0.000,0.003,0,0,009_top_signoff.rst
 011,dm_partition,clock tree,4,82befbba6c9b,,2192,2147.2,55.25,0.078,0.000,-0.085,,,011_first_clock_tree.rst
 011,dm_partition,clock tree,4,82befbba6c9b,,2192,1929.2,54.06,0.096,0.000,0.010,,,011_first_clock_tree.rst
 012,dm_partition,detailed route,4,82befbba6c9b,,2192,,,,,,,7431,012_first_route.rst
 012,dm_partition,detailed route,4,82befbba6c9b,,2192,2004.4,54.45,0.091,0.000,0.013,0,0,012_first_route.rst
 013,dm_partition,sign-off,4,82befbba6c9b,,2192,,,0.099,0.000,-0.007,0,0,013_routed_signoff.rst
 014,dm_partition,sign-off,4,82befbba6c9b,16819,2192,1971.6,54.27,0.104,0.000,0.010,0,0,013_routed_signoff.rst
-007,vitoria_dm,placement,4,d05e3b0128e9,21338,3432,2556.2,80.30,0.092,0.000,,,,007_top_scan_chains.rst
-008,vitoria_dm,route,4,d05e3b0128e9,25819,3432,2962.8,80.5,0.042,0.000,0.010,0,0,008_top_route.rst
-009,vitoria_dm,sign-off,4,d05e3b0128e9,25819,3432,2962.8,80.5,0.049,0.000,0.003,0,0,009_top_signoff.rst
+015,dm_partition,sign-off,4,82befbba6c9b,13469,2192,1971.6,54.27,0.104,0.000,0.010,0,0,015_partition_signoff.rst
+016,vitoria_dm,flat targets,4,d05e3b0128e9,,,,,0.024,0.000,0.011,,,016_target_checks.rst

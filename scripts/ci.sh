@@ -47,8 +47,8 @@ step tools bash -c 'for tool in signoff make python3 klayout openroad verilator 
 # Start the bench and mutants of both levels in the background
 declare -A background
 for level in dm_partition vitoria_dm; do
-  echo "=== function_$level: signoff run signoff/$level.toml --only lock,design,bench,mutants (background)"
-  signoff_step run signoff/$level.toml --only lock,design,bench,mutants --out "$out/signoff_function_$level" \
+  echo "=== function_$level: signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants (background)"
+  signoff_step run signoff/$level.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function_$level" \
     > "$out/function_$level.log" 2>&1 &
   background[function_$level]=$!
 done
