@@ -32,7 +32,7 @@ timing, power and IR figures are estimates.
 | top timing, SS and FF, 5% OCV | no negative slack | setup +49.1 ps, hold +2.5 ps | 009 |
 | flat timing across both levels | no negative slack | setup +23.7 ps, hold +10.6 ps; 7 endpoints unchecked | 016 |
 | sign-off, dm_partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | 015 |
-| sign-off, vitoria_dm | SIGNOFF PASS | not signed off: every check run passes except `record` (runs 009, 017) | 009, 017 |
+| sign-off, vitoria_dm | SIGNOFF PASS | not signed off: `record` open, `drc` and `levels` not yet complete | 009, 017 |
 
 ## Status
 
@@ -47,7 +47,7 @@ The RTL is frozen at commit `1ba5fd0` (see the specification). Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- the top's whole sign-off: the top passes every check run on its final layout (slack, gatesim and, on the previous layout, all others) except `record`, which has no figures yet;
+- the top's whole sign-off: on its final layout the top passes slack (run 009) and gatesim (run 017), and on the previous layout every other check that completed (run 009); `drc` and `levels` have not completed, and `record` has no figures yet;
 - flat timing: slack is positive across both levels, but seven synchronizer first stages fed from unclocked pins are
   left unchecked by the timer, so the own flat timing check fails (row `flat_timing`);
 - the locked planned sizes are twice the specification's estimates (row `limits_cells`); the size check passes.
