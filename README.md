@@ -27,12 +27,12 @@ timing, power and IR figures are estimates.
 | idle standard-cell power | at most 15% of full load | 2.36% (1.50 of 63.4 mW, TT) | 016 |
 | SLVT share | at most 32% of cells | 0% | 016 |
 | static IR drop, partition | 1% of VDD | 0.75% | 015 |
-| static IR drop, top | 2% of VDD, 2% of VDD_PLL | VDD 0.39%, VDD_PLL 1.40% | 009 |
+| static IR drop, top | 2% of VDD, 2% of VDD_PLL | VDD 0.44%, VDD_PLL 1.40% | 017 |
 | partition timing, SS and FF, 5% OCV | no negative slack | setup +104.4 ps, hold +9.6 ps | 015 |
-| top timing, SS and FF, 5% OCV | no negative slack | setup +49.1 ps, hold +2.5 ps | 009 |
+| top timing, SS and FF, 5% OCV | no negative slack | setup +49.1 ps, hold +2.5 ps | 017 |
 | flat timing across both levels | no negative slack | setup +23.7 ps, hold +10.6 ps; 7 endpoints unchecked | 016 |
 | sign-off, dm_partition | SIGNOFF PASS | SIGNOFF PASS (27 checks) | 015 |
-| sign-off, vitoria_dm | SIGNOFF PASS | not signed off: `record` open, `drc` and `levels` not yet complete | 009, 017 |
+| sign-off, vitoria_dm | SIGNOFF PASS | not signed off: every check passes but `record` | 017 |
 
 ## Status
 
@@ -41,13 +41,14 @@ The RTL is frozen at commit `1ba5fd0` (see the specification). Closed:
 - every unit and macro at full size: eight partitions of four ranking engines and six SRAMs, the spine and the PLL
   views (LEF, Liberty for SS, TT and FF, and a checking simulation model);
 - the testbench at both levels in both simulators, gate simulation on the synthesized and routed netlists of both
-  levels (the top's in run 017), coverage (99.7% of the partition's lines, 99.4% of its branches) and mutants;
+  levels (the top's rerun of run 017), coverage (99.7% of the partition's lines, 99.4% of its branches) and mutants;
 - both levels routed to GDS with scan chains and clock trees; dm_partition signed off (run 015);
 - every target of the specification that the own scripts measure (run 016).
 
 Open, each with its row in `signoff/pending`:
 
-- the top's whole sign-off: on its final layout the top passes slack (run 009) and gatesim (run 017), and on the previous layout every other check that completed (run 009); `drc` and `levels` have not completed, and `record` has no figures yet;
+- the top's whole sign-off: every check passes in run 017 or in its reruns on the same layout (design, gatesim, levels),
+  but `record` needs a whole run with `--record`;
 - flat timing: slack is positive across both levels, but seven synchronizer first stages fed from unclocked pins are
   left unchecked by the timer, so the own flat timing check fails (row `flat_timing`);
 - the locked planned sizes are twice the specification's estimates (row `limits_cells`); the size check passes.
@@ -65,7 +66,7 @@ SIGNOFF PASS counts.
 |---|---|
 | `bash scripts/ci.sh` | the checks run on every landing (the test command that `.ci/run` calls) |
 | `make partition` | dm_partition from RTL to GDS and its timing views |
-| `make top` | vitoria_dm from RTL to GDS with the eight partition copies |
+| `make top-gds` | vitoria_dm from RTL to GDS with the eight partition copies (`make top` stops at placement and the picture) |
 | `make signoff` | both levels from a clean checkout, then `signoff run` on each level and the project's own scripts |
 | `tb/run.sh TEST` | one testbench run (`tb/run.sh all` for every run, `--four-state` for the four-state simulator) |
 | `PYTHONPATH=model python3 -m dm_model selftest --cases tests/cases` | the reference model's self-test |
