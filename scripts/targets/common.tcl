@@ -1,4 +1,4 @@
-# Target check helpers
+# Target check procedures
 
 set ::failures 0
 
