@@ -54,9 +54,32 @@ foreach line [split $text "\n"] {
   }
 }
 set unclocked [dict get $counts unclocked]
-set unconstrained [dict get $counts unconstrained]
+
+# Keep apart the endpoints that only a set_max_delay bounds
+#   check_setup lists an endpoint whose every path starts without a clock (an asynchronous reset
+#   port, the PLL's lock pin) even where a set_max_delay -from that start times it. Such an endpoint
+#   counts as checked only if the timer reports a path delay check on it with a finite slack; it
+#   then has no hold check, as its start has no clock.
+set unconstrained {}
+set bounded {}
+foreach name [dict get $counts unconstrained] {
+  set pins [get_pins -quiet $name]
+  set ends {}
+  if {[llength $pins] == 1} {
+    set ends [find_timing_paths -path_delay max -to $pins -group_path_count 1 -endpoint_path_count 1]
+  }
+  set end [lindex $ends 0]
+  if {$end ne "" && [$end is_path_delay] && [string is double -strict [$end slack]] && abs([$end slack]) < 1e-6} {
+    lappend bounded $name
+    puts [format "  bounded by set_max_delay only: %s from %s, slack %s ps" $name \
+      [get_full_name [[[$end path] start_path] pin]] [sta::format_time [$end slack] 1]]
+  } else {
+    lappend unconstrained $name
+  }
+}
 puts "FIGURE unclocked_register_pins [llength $unclocked] ($scene)"
 puts "FIGURE unconstrained_endpoints [llength $unconstrained] ($scene)"
+puts "FIGURE max_delay_only_endpoints [llength $bounded] ($scene)"
 foreach name [lrange [concat $unclocked $unconstrained] 0 9] {
   puts "  untimed: $name"
 }
