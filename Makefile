@@ -204,11 +204,13 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 include scripts/checks.mk
 include scripts/targets.mk
 
-# Sign-off of both levels: layouts to GDS, the sign-off command on each level, then the project's own checks
+# Sign-off of both levels: layouts to GDS, the sign-off command on each level with its figures written to
+# runs/signoff.csv, then the project's own checks
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff: partition top-gds top-image
 	status=0; \
-	signoff run signoff/dm_partition.toml || status=1; \
-	signoff run signoff/vitoria_dm.toml || status=1; \
+	signoff run signoff/dm_partition.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/vitoria_dm.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks targets || status=1; \
 	exit $$status
