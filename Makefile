@@ -204,11 +204,19 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 include scripts/checks.mk
 include scripts/targets.mk
 
+# PLL views from their generator, which sign-off compares with the committed ones
+PLL_VIEWS_BUILD = $(BUILD)/pll_views
+
+.PHONY: pll-views
+pll-views:
+	rm -rf $(PLL_VIEWS_BUILD)
+	tclsh views/pll/dm_pll_views.tcl $(PLL_VIEWS_BUILD)
+
 # Sign-off of both levels: layouts to GDS, the sign-off command on each level with its figures written to
 # runs/signoff.csv, then the project's own checks
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
-signoff: partition top-gds top-image
+signoff: partition top-gds top-image pll-views
 	status=0; \
 	signoff run signoff/dm_partition.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/vitoria_dm.toml --record -j $(SIGNOFF_JOBS) || status=1; \

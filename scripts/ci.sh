@@ -44,11 +44,15 @@ signoff_step() {
 # Check that every tool is installed
 step tools bash -c 'for tool in signoff make python3 klayout openroad verilator $(sed -n "s/^REQUIRED_TOOLS *= *//p" tools/tools.mk); do command -v $tool || { echo "missing: $tool"; exit 1; }; done'
 
+# Rebuild the PLL views, which the top's run compares with the committed ones
+step pll_views make pll-views
+
 # Start the bench and mutants of both levels in the background
 declare -A background
+declare -A checks=([dm_partition]=lock,design,bench,coverage,mutants [vitoria_dm]=lock,design,rebuilt,bench,coverage,mutants)
 for level in dm_partition vitoria_dm; do
-  echo "=== function_$level: signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants (background)"
-  signoff_step run signoff/$level.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_function_$level" \
+  echo "=== function_$level: signoff run signoff/$level.toml --only ${checks[$level]} (background)"
+  signoff_step run signoff/$level.toml --only "${checks[$level]}" --out "$out/signoff_function_$level" \
     > "$out/function_$level.log" 2>&1 &
   background[function_$level]=$!
 done

@@ -20,6 +20,15 @@ lef = "views/pll/dm_pll.lef"
 lib = { slow = "views/pll/dm_pll_ss.lib", typical = "views/pll/dm_pll_tt.lib", fast = "views/pll/dm_pll_ff.lib" }
 model = ["views/pll/dm_pll_model.sv"]
 
+# PLL views against a fresh run of their generator (make pll-views)
+[[rebuilt]]
+committed = "views/pll/*.lib"
+built = "build/pll_views/*.lib"
+
+[[rebuilt]]
+committed = "views/pll/*.lef"
+built = "build/pll_views/*.lef"
+
 # SRAMs of the partitions, with writes that replace the word
 [[macro]]
 name = "fakeram_256x128"
