@@ -1399,6 +1399,13 @@ module dm_tb;
     return candidates[random_below(candidates.size())];
   endfunction
 
+  // Offset bits of the lower table part that reach the index
+  function automatic bit lower_offset_shows(input int class_number);
+    int          length = clamped_length(class_number);
+    logic [31:0] mask = length >= 32 ? 32'hFFFF_FFFF : (32'd1 << length) - 32'd1;
+    return (class_word[class_number][31:0] & mask) != 32'd0;
+  endfunction
+
   function automatic void avoid_class(input int class_number);
     /* verilator unroll_disable */
     for (int t = 0; t <= 1770; t++) begin
@@ -1642,8 +1649,12 @@ module dm_tb;
     run_traffic(20, "traffic on the class written during reset");
     drain("after core reset");
 
-    // A committed write well before the reset: no flag
-    class_y = used_class(class_x);
+    // A committed write well before the reset: no flag. The class has offset
+    // bits below its length in the lower part, so that staging kept through a
+    // core reset changes its indices.
+    do begin
+      class_y = used_class(class_x);
+    end while (!lower_offset_shows(class_y));
     word_y = class_word[class_y];
     table_write(ADDR_CLASS_TABLE + 16'(2 * class_y), word_y[31:0]);
     table_write(ADDR_CLASS_TABLE + 16'(2 * class_y + 1), word_y[63:32]);
@@ -1663,6 +1674,20 @@ module dm_tb;
     reg_write_word(ADDR_ERROR, 32'h4);
     core_reset_release_with_frame();
     drain("core reset with a partly written word");
+
+    // Highest part alone after the reset: it commits over the cleared lower part
+    wait_core_ready("core ready");
+    table_write(ADDR_CLASS_TABLE + 16'(2 * class_y + 1), word_y[63:32]);
+    if (class_word[class_y][31:0] !== 32'd0) begin
+      fail("bench: the core reset left the class table staging set");
+    end
+    group_types();
+    types_of_class(class_y, types_y);
+    focus_types = types_y;
+    focus_percent = 100;
+    run_traffic(4, "traffic on the class committed over cleared staging");
+    drain("class committed over cleared staging");
+    focus_percent = 0;
 
     // A write accepted just before the reset
     wait_core_ready("core ready");
@@ -1925,8 +1950,59 @@ module dm_tb;
     wait_core(150);
     traffic_on = 1'b0;
     drain("table writes during traffic");
+    count_commit_mid_block();
     if (blocks_checked < 500) begin
       fail($sformatf("only %0d blocks checked", blocks_checked));
+    end
+  endtask
+
+  // Count word commits while one block per partition is ranked. Each block
+  // is sixteen 0s, a 3 and three 0s, so only the read of position 16 (bank 0)
+  // adds a count. The frame goes out 0 to 3 cycles after the clk_reg edge
+  // that precedes the request of the highest part, so the commit reaches the
+  // bank port 5 to 8 cycles after partition 0 starts its block, and more than
+  // 10 cycles before position 16. It holds the port for that cycle only, and
+  // the word keeps its value, so every index stays exact.
+  task automatic count_commit_mid_block();
+    int           entry = bank_entry(3, 1, 0, 0);
+    int           class_number = class_of_type(type_index(19, 0, 0));
+    logic [15:0]  address = 16'h1000 + 16'(4 * entry);
+    logic [63:0]  beats [0:4];
+
+    traffic_on = 1'b0;
+    wait_inputs_sent();
+    table_write(ADDR_CLASS_TABLE + 16'(2 * class_number), next_random());
+    table_write(ADDR_CLASS_TABLE + 16'(2 * class_number + 1), {18'd0, 6'd40, 8'(next_random())});
+    group_types();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 5; p++) begin
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < 32; lane++) begin
+        beats[p][2 * lane +: 2] = (32 * p + lane) % 20 == 16 ? 2'd3 : 2'd0;
+      end
+    end
+
+    /* verilator unroll_disable */
+    for (int lead = 0; lead < 4; lead++) begin
+      /* verilator unroll_disable */
+      for (int j = 0; j < 3; j++) begin
+        table_write(address + 16'(j), reference_count[0][entry][32 * j +: 32]);
+      end
+      wait_core(20);
+
+      // Send the frame, then the highest part one clk_reg cycle after the edge
+      @(negedge reg_clock);
+      fork
+        begin
+          wait_core(lead);
+          /* verilator unroll_disable */
+          for (int p = 0; p < 5; p++) begin
+            push_beat(1'b1, p == 0, beats[p]);
+          end
+        end
+        table_write(address + 16'd3, reference_count[0][entry][127:96]);
+      join
+      drain($sformatf("count word committed into a frame sent %0d cycles after the clk_reg edge", lead));
     end
   endtask
 
