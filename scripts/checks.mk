@@ -21,13 +21,13 @@ scan-shift-partition: $(PARTITION_BUILD)/$(SCAN_SHIFT_STAGE).odb
 #   The partition netlist is the one that the top's partition views were written from.
 TOP_SCAN_SHIFT_STAGE ?= 5_place
 PARTITION_SCAN_SHIFT_NETLIST ?= $(PARTITION_BUILD)/$(PARTITION_ABSTRACT_SOURCE).v
-PARTITION_SCAN_CHAINS ?= $(PARTITION_BUILD)/5_place_scan_chains.txt
+PARTITION_CHAIN_LIST ?= $(PARTITION_BUILD)/5_place_scan_chains.txt
 
 scan-shift-top: $(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).odb
 	@mkdir -p $(CHECKS_BUILD)
 	tclsh scripts/scan_shift.tcl -top $(TOP) \
 	  -netlists "$(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).v $(PARTITION_SCAN_SHIFT_NETLIST)" \
-	  -chains $(TOP_BUILD)/5_place_scan_chains.txt -block_chains "$(PARTITION) $(PARTITION_SCAN_CHAINS)" \
+	  -chains $(TOP_BUILD)/5_place_scan_chains.txt -block_chains "$(PARTITION) $(PARTITION_CHAIN_LIST)" \
 	  -clock scan_clk -hold "test_mode 1 scan_en 1 rst_core_n 1 rst_reg_n 1" \
 	  -sources "$(SRAM_MODELS) views/pll/dm_pll_model.sv" -work $(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE) \
 	  2>&1 | tee $(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE).log
