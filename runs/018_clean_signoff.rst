@@ -94,8 +94,8 @@ its own; it stays a listed weakness.
 What was not checked
 --------------------
 
-- DRC ran on 378 of the top's 1890 windows (seed 1). A second run with ``--only drc --seed 2`` on the same layout is
-  recorded in run 019.
+- DRC ran on 378 of the top's 1890 windows (the default draw). A second run with ``--only drc --seed 2`` on the
+  same layout is recorded in run 019.
 - SRAM timing, power and IR drop rest on the typical-only views of the SRAMs.
 - The top keeps 2.5 ps of hold at FF on the table relay into ``u_partition0``. A flow trial with the top's hold margin
   at 30 ps (not committed) lifted the router's own hold to 16.3 ps for about 2,000 more hold buffers; sign-off did not

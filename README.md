@@ -8,14 +8,15 @@ PLL at the centre of its spine.
 
 ![vitoria_dm routed](doc/images/vitoria_dm_routed.png)
 
-Both levels reach **SIGNOFF PASS** from a clean checkout (run 018, `make signoff` on commit `0eee481`); the items
-that the runs leave open or unchecked are listed under Status.
+Both levels reach **SIGNOFF PASS** from a clean checkout: `make signoff` on commit `5dfb74b` rebuilt both levels to
+GDS, signed both off and passed every own check (run 019, exit status 0). The items that the runs leave open or
+unchecked are listed under Status.
 
 ## Targets and results
 
 Figures come from run 018: `make signoff` on a fresh clone of commit `0eee481` (RTL unchanged since the freeze at
-`1ba5fd0`), which rebuilt both levels to GDS and ran the sign-off command and the project's own checks. `runs/` has
-each record. SRAM paths rest on typical-only views, so their timing, power and IR figures are estimates.
+`1ba5fd0`), which rebuilt both levels to GDS and ran the sign-off command and the project's own checks. Run 019
+repeated it on `5dfb74b` with the same figures. `runs/` has each record. SRAM paths rest on typical-only views, so their timing, power and IR figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,19 +45,21 @@ The RTL is frozen at commit `1ba5fd0` (see the specification). Closed:
 - the testbench at both levels in both simulators, gate simulation on the synthesized and routed netlists of both
   levels, coverage (99.7% of the partition's lines, 99.4% of its branches; 98.7% and 96.4% at the top) and mutants
   (partition 100% of all and 95% of control, top 100% and 100%);
-- both levels routed to GDS with scan chains and clock trees, and signed off from a clean checkout (run 018);
+- both levels routed to GDS with scan chains and clock trees, and signed off from a clean checkout (runs 018 and 019);
 - every target of the specification that the own scripts measure, flat timing with every endpoint checked (the seven
   synchronizer first stages fed from `rst_core_n`, `rst_reg_n` and `u_pll/lock` by their `set_max_delay` bounds).
 
 `make signoff` at `0eee481` ended with exit status 2: both sign-off runs and every own check passed but the top's scan
 shift, whose rule passed the partition's chain count as its chain list. Commit `5dfb74b` fixes the rule; on the same
-build, the top's 16 chains then flushed on the placed and on the routed netlist.
+build, the top's 16 chains then flushed on the placed and on the routed netlist, and `make signoff` on a fresh clone of
+`5dfb74b` passed whole (run 019).
 
 Open, weak or unchecked:
 
 - the locked planned sizes are twice the specification's estimates (row `limits_cells` in `signoff/pending`); the size
   check passes;
-- DRC ran on the windows that the sign-off command drew (378 of the top's 1890), not on the whole die;
+- DRC ran on the windows that the sign-off command drew (378 of the top's 1890 by default, and 378 more with
+  `--seed 2` in run 019), not on the whole die;
 - the top keeps 2.5 ps of hold at FF, on the table relay into `u_partition0`; a later change of the partition views
   needs the top's hold repair again;
 - one partition mutant survives (the lost reset of `map_read`): it shows only for a one-cycle partition reset, which
