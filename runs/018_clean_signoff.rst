@@ -1,6 +1,6 @@
-=====================================
+=======================================
 018: make signoff from a clean checkout
-=====================================
+=======================================
 
 ``make signoff THREADS=4 SIGNOFF_JOBS=8`` ran on a fresh clone of commit ``0eee481`` with an empty build folder, an
 empty home and only the tools' variables set. It rebuilt both levels from RTL to GDS (partition, its three timing

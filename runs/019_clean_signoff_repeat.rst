@@ -1,6 +1,6 @@
-===================================================
+====================================================
 019: make signoff repeated, and DRC on a second draw
-===================================================
+====================================================
 
 make signoff on commit 5dfb74b
 ------------------------------
