@@ -1,7 +1,8 @@
 # dm_partition limits
 kind = "block"
 kit = "asap7"
-cells = 52000
+# twice the planned size from the first synthesis
+cells = 22000
 
 [[timing.clock]]
 name = "clk_core"
@@ -28,3 +29,8 @@ top_supply_layer = "M7"
 fakeram_256x128 = 1.6
 fakeram7_64x256 = 1.4
 fakeram_256x64 = 0.9
+
+# outline at 53% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 18400

@@ -75,3 +75,8 @@ min = 32.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 44
+
+# near-square outline of the eight partitions and the spine, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 188000
