@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/common/asap7.mk
 include flow/partition/config.mk
 include flow/partition/backend.mk
+include flow/partition/eco.mk
 
 export SIGNOFF_SDC_DIR = /opt/signoff
 export FLOW_COMMON = flow/common
@@ -62,7 +63,8 @@ PARTITION_STAGES = 2_floorplan 3_pdn 4_scan 5_place
 3_pdn_INPUT = $(PARTITION_BUILD)/2_floorplan.odb
 4_scan_INPUT = $(PARTITION_BUILD)/3_pdn.odb
 5_place_INPUT = $(PARTITION_BUILD)/4_scan.odb
-FLOW_COMMON_FILES = $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON_FILES = $(filter-out $(ECO_COMMON_FILES),$(sort $(wildcard flow/common/*.tcl)))
+ECO_COMMON_FILES = flow/common/eco.tcl flow/common/extract.tcl flow/common/eco_judge.tcl
 
 $(PARTITION_STAGES:%=$(PARTITION_BUILD)/%.sum): $(PARTITION_BUILD)/%.sum: $$($$*_INPUT) FORCE
 	$(call stamp,$($*_INPUT) flow/partition/$*.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC) flow/common/asap7.mk,$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(PARTITION_SETTINGS))
@@ -75,15 +77,43 @@ $(PARTITION_STAGES:%=$(PARTITION_BUILD)/%.odb): $(PARTITION_BUILD)/%.odb: $(PART
 BACKEND_STAGES = 6_cts 7_route 8_finish
 6_cts_INPUT = $(PARTITION_BUILD)/5_place.odb
 7_route_INPUT = $(PARTITION_BUILD)/6_cts.odb
-8_finish_INPUT = $(PARTITION_BUILD)/7_route.odb
-BACKEND_ENV = $(PARTITION_ENV) LIB_FILES= MACRO_LIBS= SRAM_LIBS="$(MACRO_LIBS)" $(BACKEND_SETTINGS)
+7_eco_INPUT = $(PARTITION_BUILD)/7_route.odb
+8_finish_INPUT = $(PARTITION_BUILD)/7_eco.odb
+BACKEND_ENV = $(PARTITION_ENV) LIB_FILES= MACRO_LIBS= SRAM_LIBS="$(MACRO_LIBS)" $(BACKEND_SETTINGS) $(ECO_SETTINGS)
 
-$(BACKEND_STAGES:%=$(PARTITION_BUILD)/%.sum): $(PARTITION_BUILD)/%.sum: $$($$*_INPUT) FORCE
-	$(call stamp,$($*_INPUT) flow/partition/$*.tcl flow/partition/corners.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC) flow/common/asap7.mk flow/partition/backend.mk,$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(PARTITION_SETTINGS) $(BACKEND_SETTINGS))
+# The ECO stage alone reads the ECO procedures and margins
+7_eco_FILES = $(ECO_COMMON_FILES) flow/partition/eco.mk
+
+$(BACKEND_STAGES:%=$(PARTITION_BUILD)/%.sum) $(PARTITION_BUILD)/7_eco.sum: $(PARTITION_BUILD)/%.sum: $$($$*_INPUT) FORCE
+	$(call stamp,$($*_INPUT) flow/partition/$*.tcl flow/partition/corners.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC) flow/common/asap7.mk flow/partition/backend.mk $($*_FILES),$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(PARTITION_SETTINGS) $(BACKEND_SETTINGS))
 
 $(BACKEND_STAGES:%=$(PARTITION_BUILD)/%.odb): $(PARTITION_BUILD)/%.odb: $(PARTITION_BUILD)/%.sum
 	$(BACKEND_ENV) STAGE=$* STAGE_INPUT=$($*_INPUT) \
 	  $(LAYOUT) flow/partition/$*.tcl 2>&1 | tee $(PARTITION_BUILD)/$*.log
+
+# Post-route ECO on the routed database
+#   The wires are extracted by OpenROAD from the DEF, as sign-off extracts them, since the router's own
+#   extraction reads about 7% more capacitance and shows hold at the fast corner better than sign-off
+#   does. Each corner is then timed in a session of its own.
+OPEN_LAYOUT = $(PIN) openroad -threads $(THREADS) -no_splash -no_init -exit
+PARTITION_OPEN_ENV = FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$(PARTITION_SDC) $(ECO_SETTINGS)
+ECO_CORNERS = ss ff
+
+$(PARTITION_BUILD)/7_eco.odb: $(PARTITION_BUILD)/7_eco.sum
+	$(PARTITION_OPEN_ENV) LIB_FILES= DEF_FILE=$(PARTITION_BUILD)/7_route.def SPEF_FILE=$(PARTITION_BUILD)/7_eco_before.spef \
+	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee $(PARTITION_BUILD)/7_eco_extract.log
+	$(BACKEND_ENV) STAGE=7_eco STAGE_INPUT=$(7_eco_INPUT) ECO_SPEF=$(PARTITION_BUILD)/7_eco_before.spef \
+	  $(LAYOUT) flow/partition/7_eco.tcl 2>&1 | tee $(PARTITION_BUILD)/7_eco.log
+	$(PARTITION_OPEN_ENV) LIB_FILES= DEF_FILE=$(PARTITION_BUILD)/7_eco.def SPEF_FILE=$(PARTITION_BUILD)/7_eco.spef \
+	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee -a $(PARTITION_BUILD)/7_eco_extract.log
+
+# Time each corner of the ECO's result alone, before the layout is finished
+$(PARTITION_BUILD)/7_eco_%.rpt: $(PARTITION_BUILD)/7_eco.odb
+	$(PARTITION_OPEN_ENV) LIB_FILES="$($*_LIBS) $(MACRO_LIBS)" CORNER=$* JUDGE_LABEL=after \
+	  DEF_FILE=$(PARTITION_BUILD)/7_eco.def SPEF_FILE=$(PARTITION_BUILD)/7_eco.spef REPORT_FILE=$@ \
+	  $(OPEN_LAYOUT) flow/common/eco_judge.tcl 2>&1 | tee $(PARTITION_BUILD)/7_eco_$*.log
+
+$(PARTITION_BUILD)/8_finish.sum: $(ECO_CORNERS:%=$(PARTITION_BUILD)/7_eco_%.rpt)
 
 # GDS of the finished partition, merged from its DEF and the cells' layouts
 PARTITION_GDS = $(PARTITION_BUILD)/$(PARTITION).gds
@@ -175,7 +205,7 @@ $(PARTITION_BUILD)/equivalence/pass: $(PARTITION_BUILD)/equivalence.sum
 	touch $@
 
 .PHONY: partition partition-synth partition-floorplan partition-pdn partition-scan partition-place
-.PHONY: partition-cts partition-route partition-finish partition-gds
+.PHONY: partition-cts partition-route partition-eco partition-finish partition-gds
 .PHONY: partition-abstract partition-timing partition-image partition-check partition-constraints partition-equivalence
 .PHONY: partition-early ci-partition
 partition-synth: $(SYNTH_PARTITION)/$(PARTITION).v
@@ -185,6 +215,7 @@ partition-scan: $(PARTITION_BUILD)/4_scan.odb
 partition-place: $(PARTITION_BUILD)/5_place.odb
 partition-cts: $(PARTITION_BUILD)/6_cts.odb
 partition-route: $(PARTITION_BUILD)/7_route.odb
+partition-eco: $(ECO_CORNERS:%=$(PARTITION_BUILD)/7_eco_%.rpt)
 partition-finish: $(PARTITION_BUILD)/8_finish.odb
 partition-gds: $(PARTITION_GDS)
 partition-abstract: $(PARTITION_VIEWS)
@@ -213,12 +244,17 @@ pll-views:
 	tclsh views/pll/dm_pll_views.tcl $(PLL_VIEWS_BUILD)
 
 # Sign-off of both levels: layouts to GDS, the sign-off command on each level with its figures written to
-# runs/signoff.csv, then the project's own checks
+# runs/signoff.csv, and the project's own checks beside them
+#   The top's run follows the partition's, whose whole run on the same GDS it requires. SIGNOFF_FLAGS=--release
+#   gives the release runs.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: partition top-gds top-image pll-views
 	status=0; \
-	signoff run signoff/dm_partition.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/vitoria_dm.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k checks targets || status=1; \
+	$(MAKE) -k checks targets > $(BUILD)/checks_targets.log 2>&1 & checks=$$!; \
+	signoff run signoff/dm_partition.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/vitoria_dm.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/checks_targets.log; \
 	exit $$status

@@ -27,10 +27,11 @@ if {$markers > 0} {
 # Save the final layout before extraction, which drops the router's patches
 save_stage 8_finish
 
-# Extract the wires, write the parasitics for flat timing at the top and time with them
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/8_finish.spef
-read_spef $results/8_finish.spef
+# Time with the ECO's extraction, which the views and flat timing read too
+#   Finishing adds only fillers, which carry no signal wire, so the routed wires are the ECO's.
+file copy -force $results/7_eco.spef $results/8_finish.spef
+read_spef -corner ss $results/8_finish.spef
+read_spef -corner ff $results/8_finish.spef
 
 # Report timing in mode func: setup at the slow corner, hold at the fast one
 set report $results/8_finish_timing.rpt

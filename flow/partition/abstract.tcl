@@ -16,7 +16,7 @@ puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $handle
 
 # Time the clock through its tree from the clock tree stage on, so that the view holds the latency,
-# and read the extracted wires of a routed layout
+# and read the routed layout's extracted wires, as the stage wrote them
 regexp {^([0-9]+)_} [file tail $::env(STAGE_INPUT)] -> stage
 set ::clock_tree_built [expr {$stage >= 6}]
 read_sdc $view_sdc
@@ -25,8 +25,7 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {$stage >= 7} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $results/$::env(DESIGN_NAME)_$corner.spef
+  file copy -force [file rootname $::env(STAGE_INPUT)].spef $results/$::env(DESIGN_NAME)_$corner.spef
   read_spef $results/$::env(DESIGN_NAME)_$corner.spef
 } else {
   estimate_parasitics -placement

@@ -31,11 +31,13 @@ if {$markers > 0} {
 # Save the final layout before extraction, which drops the router's patches
 save_stage 8_finish
 
-# Extract the wires, write the parasitics for flat timing and time with them in both modes
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/8_finish.spef
+# Time both modes with the ECO's extraction, which flat timing reads too
+#   Finishing adds only fillers, which carry no signal wire, so the routed wires are the ECO's.
+file copy -force $results/7_eco.spef $results/8_finish.spef
 read_shift_mode
-read_spef $results/8_finish.spef
+foreach scene {ss ff shift_ss shift_ff} {
+  read_spef -corner $scene $results/8_finish.spef
+}
 
 # Report timing in mode func: setup at the slow corner, hold at the fast one, and the tree to the
 # partitions' registers through the clock latency of their views

@@ -1,6 +1,7 @@
 # Top level
 
 include flow/top/config.mk
+include flow/top/eco.mk
 
 TOP = vitoria_dm
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(filter-out rtl/spine/dm_pll.sv,$(sort $(wildcard rtl/spine/*.sv)))
@@ -58,18 +59,42 @@ $(TOP_STAGES:%=$(TOP_BUILD)/%.odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sum
 TOP_BACKEND_STAGES = 6_cts 7_route 8_finish
 TOP_6_cts_INPUT = $(TOP_BUILD)/5_place.odb
 TOP_7_route_INPUT = $(TOP_BUILD)/6_cts.odb
-TOP_8_finish_INPUT = $(TOP_BUILD)/7_route.odb
+TOP_7_eco_INPUT = $(TOP_BUILD)/7_route.odb
+TOP_8_finish_INPUT = $(TOP_BUILD)/7_eco.odb
 TOP_CORNER_LIBS = $(PLL_SS_LIB) $(PARTITION_SS_LIB) $(PLL_FF_LIB) $(PARTITION_FF_LIB)
 TOP_BACKEND_ENV = $(TOP_ENV) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) LIB_FILES= MACRO_LIBS= SS_BLOCK_LIBS="$(PLL_SS_LIB) $(PARTITION_SS_LIB)" \
-  FF_BLOCK_LIBS="$(PLL_FF_LIB) $(PARTITION_FF_LIB)" $(TOP_BACKEND_SETTINGS)
+  FF_BLOCK_LIBS="$(PLL_FF_LIB) $(PARTITION_FF_LIB)" $(TOP_BACKEND_SETTINGS) $(TOP_ECO_SETTINGS)
+TOP_7_eco_FILES = $(ECO_COMMON_FILES) flow/top/eco.mk
 
-$(TOP_BACKEND_STAGES:%=$(TOP_BUILD)/%.sum): $(TOP_BUILD)/%.sum: $$(TOP_$$*_INPUT) $(TOP_CORNER_LIBS) FORCE
-	$(call stamp,$(TOP_$*_INPUT) flow/top/$*.tcl $(TOP_FLOW_FILES) $(FLOW_COMMON_FILES) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BLOCK_LEFS) $(TOP_CORNER_LIBS) flow/common/asap7.mk flow/top/config.mk,$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
+$(TOP_BACKEND_STAGES:%=$(TOP_BUILD)/%.sum) $(TOP_BUILD)/7_eco.sum: $(TOP_BUILD)/%.sum: $$(TOP_$$*_INPUT) $(TOP_CORNER_LIBS) FORCE
+	$(call stamp,$(TOP_$*_INPUT) flow/top/$*.tcl $(TOP_FLOW_FILES) $(FLOW_COMMON_FILES) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_BLOCK_LEFS) $(TOP_CORNER_LIBS) flow/common/asap7.mk flow/top/config.mk $(TOP_$*_FILES),$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(TOP_SETTINGS) $(TOP_BACKEND_SETTINGS))
 
 $(TOP_BACKEND_STAGES:%=$(TOP_BUILD)/%.odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sum
 	$(TOP_BACKEND_ENV) STAGE=$* STAGE_INPUT=$(TOP_$*_INPUT) \
 	  $(LAYOUT) flow/top/$*.tcl 2>&1 | tee $(TOP_BUILD)/$*.log
 	@! grep -E '$(subst $() ,|,$(UNMATCHED_CONSTRAINT_CODES))' $(TOP_BUILD)/$*.log
+
+# Post-route ECO on the routed database, extracted as at the partition and each corner timed alone
+TOP_OPEN_ENV = FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$(TOP_SDC) MACRO_LEFS="$(TOP_BLOCK_LEFS)" $(TOP_ECO_SETTINGS)
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.sum
+	$(TOP_OPEN_ENV) LIB_FILES= DEF_FILE=$(TOP_BUILD)/7_route.def SPEF_FILE=$(TOP_BUILD)/7_eco_before.spef \
+	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/7_eco_extract.log
+	$(TOP_BACKEND_ENV) STAGE=7_eco STAGE_INPUT=$(TOP_7_eco_INPUT) ECO_SPEF=$(TOP_BUILD)/7_eco_before.spef \
+	  $(LAYOUT) flow/top/7_eco.tcl 2>&1 | tee $(TOP_BUILD)/7_eco.log
+	@! grep -E '$(subst $() ,|,$(UNMATCHED_CONSTRAINT_CODES))' $(TOP_BUILD)/7_eco.log
+	$(TOP_OPEN_ENV) LIB_FILES= DEF_FILE=$(TOP_BUILD)/7_eco.def SPEF_FILE=$(TOP_BUILD)/7_eco.spef \
+	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee -a $(TOP_BUILD)/7_eco_extract.log
+
+ss_TOP_BLOCK_LIBS = $(PLL_SS_LIB) $(PARTITION_SS_LIB)
+ff_TOP_BLOCK_LIBS = $(PLL_FF_LIB) $(PARTITION_FF_LIB)
+
+$(TOP_BUILD)/7_eco_%.rpt: $(TOP_BUILD)/7_eco.odb
+	$(TOP_OPEN_ENV) LIB_FILES="$($*_LIBS) $($*_TOP_BLOCK_LIBS)" CORNER=$* JUDGE_LABEL=after \
+	  DEF_FILE=$(TOP_BUILD)/7_eco.def SPEF_FILE=$(TOP_BUILD)/7_eco.spef REPORT_FILE=$@ \
+	  $(OPEN_LAYOUT) flow/common/eco_judge.tcl 2>&1 | tee $(TOP_BUILD)/7_eco_$*.log
+
+$(TOP_BUILD)/8_finish.sum: $(ECO_CORNERS:%=$(TOP_BUILD)/7_eco_%.rpt)
 
 # GDS of the finished top, merged from its DEF, the cells' layouts and the partition's GDS
 #   The PLL has no layout and stays an empty black box, as do the SRAMs inside the partition.
@@ -109,7 +134,7 @@ $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/routed_image.sum
 	$(TOP_LAYOUT_IMAGE) -rd def_file=$(TOP_BUILD)/8_finish.def -rd layers="M6 M7 OUTLINE MACRO DIE" -rd output=$@ \
 	  2>&1 | tee $(TOP_BUILD)/routed_image.log
 
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-image top-cts top-route top-finish top-gds
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-image top-cts top-route top-eco top-finish top-gds
 top-synth: $(SYNTH_TOP)/$(TOP).v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -118,6 +143,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-image: $(TOP_IMAGE) $(TOP_ROUTED_IMAGE)
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-eco: $(ECO_CORNERS:%=$(TOP_BUILD)/7_eco_%.rpt)
 top-finish: $(TOP_BUILD)/8_finish.odb
 top-gds: $(TOP_GDS)
 top: top-place $(TOP_IMAGE)

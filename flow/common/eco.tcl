@@ -1,0 +1,172 @@
+# Post-route ECO procedures
+
+# Read the parasitics that the extraction step wrote, at every scene
+proc eco_read_parasitics {spef scenes} {
+  foreach scene $scenes {
+    read_spef -corner $scene $spef
+  }
+}
+
+# Worst slack of one scene, in ps
+proc scene_slack {scene delay} {
+  set paths [sta::find_timing_paths -path_delay $delay -scenes [sta::find_scene $scene] -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [format %.1f [expr {[tcl::mathfunc::min {*}[lmap path $paths {$path slack}]] * 1e12}]]
+}
+
+# Endpoints of one scene with less slack than a margin in ps, worst first
+proc endpoints_below {scene delay margin} {
+  set paths [sta::find_timing_paths -path_delay $delay -scenes [sta::find_scene $scene] \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+  return [lmap path $paths {
+    list [get_full_name [$path pin]] [format %.1f [expr {[$path slack] * 1e12}]]
+  }]
+}
+
+# Print the slack of every scene and the endpoints inside the margins, and write their paths
+proc eco_report {label scenes report} {
+  set handle [open $report w]
+  foreach scene $scenes {
+    foreach {delay check margin} [list max setup $::env(ECO_SETUP_MARGIN) min hold $::env(ECO_HOLD_MARGIN)] {
+      set below [endpoints_below $scene $delay $margin]
+      puts [format "ECO %s: scene %-8s %-5s worst %7s ps, %d endpoints under %s ps" \
+        $label $scene $check [scene_slack $scene $delay] [llength $below] $margin]
+      foreach endpoint [lrange $below 0 9] {
+        puts [format "ECO %s:   %-60s %7s ps" $label {*}$endpoint]
+      }
+      puts $handle "# $label, scene $scene, $check, endpoints under $margin ps: [llength $below]"
+      foreach endpoint $below {
+        puts $handle [format "%-70s %7s" {*}$endpoint]
+      }
+    }
+  }
+  close $handle
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+}
+
+# Master and location of every instance
+proc instance_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Signal nets on the instances that an edit added, resized or moved
+proc changed_nets {before after} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set added 0
+  set resized 0
+  set moved 0
+  dict for {name place} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $place 0]} {
+      incr resized
+    } elseif {[dict get $before $name] ne $place} {
+      incr moved
+    } else {
+      continue
+    }
+    foreach term [[$block findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set removed [llength [lmap name [dict keys $before] {if {[dict exists $after $name]} continue; set name}]]
+  puts [format "ECO changed: %d instances added, %d resized, %d moved, %d removed, %d nets to route again" \
+    $added $resized $moved $removed [dict size $nets]]
+  return [dict values $nets]
+}
+
+# Put a delay buffer in front of each endpoint under the hold margin, round by round
+#   One buffer serves the pins of a net that miss together. The stock hold repair put 782 buffers on
+#   56 such endpoints of the partition, so the ECO places its own, path by path.
+proc eco_hold_buffers {scenes} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set cell [get_lib_cells -quiet */$::env(ECO_HOLD_CELL)]
+  if {[llength $cell] == 0} {
+    error "no hold cell $::env(ECO_HOLD_CELL)"
+  }
+  set cell [lindex $cell 0]
+  set total 0
+  for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+    set loads [dict create]
+    set names {}
+    foreach scene $scenes {
+      foreach endpoint [endpoints_below $scene min $margin] {
+        lappend names [lindex $endpoint 0]
+      }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+      dict lappend loads $net $name
+    }
+    dict for {net pins} $loads {
+      insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $pins]
+      incr total
+    }
+    puts [format "ECO hold round %d: %d buffers before %d endpoints" $round [dict size $loads] [llength $names]]
+  }
+  set left 0
+  foreach scene $scenes {
+    incr left [llength [endpoints_below $scene min $margin]]
+  }
+  puts "ECO hold: $total buffers, $left endpoints still under $margin ps"
+}
+
+# Repair inside the margins on the routed wires, then route what changed
+#   Only endpoints under a margin are touched, so the paths that already meet it keep their cells and wires.
+proc eco_repair {scenes} {
+  set before [instance_places]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  set setup_below 0
+  set hold_below 0
+  foreach scene $scenes {
+    incr setup_below [llength [endpoints_below $scene max $::env(ECO_SETUP_MARGIN)]]
+    incr hold_below [llength [endpoints_below $scene min $::env(ECO_HOLD_MARGIN)]]
+  }
+  if {$setup_below > 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  if {$hold_below > 0} {
+    eco_hold_buffers $scenes
+  }
+  detailed_placement
+  check_placement -verbose
+  set nets [changed_nets $before [instance_places]]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  return [llength $nets]
+}
+
+# Route the changed nets in detail and check the wires
+proc eco_route {} {
+  set results $::env(RESULTS_DIR)
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+  detailed_route \
+    -output_drc $results/7_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -verbose 1
+  check_antennas -report_file $results/7_eco_antenna.rpt
+}
