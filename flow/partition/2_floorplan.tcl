@@ -36,23 +36,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cell area %.1f um2 with scan flip-flops, macro area %.1f um2, %d macros" $cell_area $macro_area [llength $macros]]
 
-# Size the outline at the target utilization, height fixed by the rows of the top
-#   Taps are counted with one per row every tap pitch plus both ends, and the width is found twice
-#   because the tap count depends on it.
-set utilization $::env(CORE_UTILIZATION)
-set height $::env(CORE_HEIGHT)
-set tap_distance $::env(TAP_DISTANCE)
-set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set rows [expr {int(round($height / $row_height))}]
-set width 200.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set taps [expr {$rows * (ceil($width / $tap_distance) + 2)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-  set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+# Take the outline fixed at RTL freeze
+#   The top's floorplan is planned around this outline, so it is never snapped: an outline off the
+#   site grid or the rows stops the stage.
+set die_area $::env(DIE_AREA)
+if {[llength $die_area] != 4 || [lindex $die_area 0] != 0 || [lindex $die_area 1] != 0} {
+  error "DIE_AREA '$die_area' is not an outline from the origin"
 }
-set height [expr {$rows * $row_height}]
-puts [format "Outline %.3f x %.3f um at utilization %.2f" $width $height $utilization]
+lassign $die_area -> -> width height
+foreach {length pitch name} [list $width $site_width "site width" $height $row_height "row height"] {
+  set steps [expr {$length / $pitch}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error [format "outline %.3f x %.3f um is off the %s of %.3f um" $width $height $name $pitch]
+  }
+}
+puts [format "Outline %.3f x %.3f um, %d sites by %d rows" $width $height \
+  [expr {round($width / $site_width)}] [expr {round($height / $row_height)}]]
 
 # Make the rows and tracks, the core filling the die
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $::env(PLACE_SITE)
@@ -131,7 +130,7 @@ foreach {inst x y orientation} $placements {
 
 # Cut the rows round the macros and place the taps
 tapcell \
-  -distance $tap_distance \
+  -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $halo \
@@ -150,16 +149,23 @@ place_pins -hor_layers $::env(PIN_LAYER) -ver_layers M5 \
   -exclude top:* -exclude bottom:* -exclude right:* \
   -corner_avoidance 1
 
-# Report the utilization of the floorplan
-set core_area [expr {$width * $height}]
+# Report the utilization that the netlist gives in the outline, and stop outside the band
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
 set tap_area_placed 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
     set tap_area_placed [expr {$tap_area_placed + $tap_area}]
   }
 }
-puts [format "Utilization %.2f%% (cells %.1f, taps %.1f, macros %.1f um2, core %.1f um2)" \
-  [expr {100 * ($cell_area + $tap_area_placed + $macro_area) / $core_area}] \
-  $cell_area $tap_area_placed $macro_area $core_area]
+set core_area [expr {$width * $height}]
+set utilization [expr {100 * ($cell_area + $tap_area_placed + $macro_area) / $core_area}]
+set low $::env(UTILIZATION_LOW)
+set high $::env(UTILIZATION_HIGH)
+puts [format "Utilization %.2f%% (cells %.1f, taps %.1f, macros %.1f um2, core %.1f um2), band %s%% to %s%%" \
+  $utilization $cell_area $tap_area_placed $macro_area $core_area $low $high]
+if {$utilization < $low || $utilization > $high} {
+  error [format "utilization %.2f%% in the fixed outline lies outside the band of %s%% to %s%%" $utilization $low $high]
+}
 
 save_stage 2_floorplan

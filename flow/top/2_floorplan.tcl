@@ -9,11 +9,40 @@ set block [ord::get_db_block]
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {microns} { return [ord::microns_to_dbu $microns] }
 
-# Derive the outline from the partition
+# Read the partition outline, which must be the one that the die is planned around
 set partition_master [[ord::get_db] findMaster dm_partition]
 set partition_width [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
-set spine_width $::env(SPINE_WIDTH)
+lassign $::env(PARTITION_DIE_AREA) -> -> planned_width planned_height
+if {abs($partition_width - $planned_width) > 0.0005 || abs($partition_height - $planned_height) > 0.0005} {
+  error [format "partition view is %.3f x %.3f um, the die is planned around %.3f x %.3f um" \
+    $partition_width $partition_height $planned_width $planned_height]
+}
+
+# Take the die fixed at RTL freeze, on the placement site so the core fills it
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set site_height [microns [$site getHeight]]
+set die_area $::env(DIE_AREA)
+if {[llength $die_area] != 4 || [lindex $die_area 0] != 0 || [lindex $die_area 1] != 0} {
+  error "DIE_AREA '$die_area' is not an outline from the origin"
+}
+lassign $die_area -> -> die_width die_height
+foreach {length pitch name} [list $die_width $site_width "site width" $die_height $site_height "row height"] {
+  set steps [expr {$length / $pitch}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error [format "die %.3f x %.3f um is off the %s of %.3f um" $die_width $die_height $name $pitch]
+  }
+}
+
+# Give the spine what the partition columns leave of the die width
+set spine_width [expr {$die_width - 2 * $partition_width}]
+if {$spine_width < $::env(SPINE_WIDTH) - 1e-6} {
+  error [format "die %.3f um wide leaves a spine of %.3f um, %.3f um planned" $die_width $spine_width $::env(SPINE_WIDTH)]
+}
 
 # Step the rows on the M4 pitch so the partition pins stay on the top's tracks
 set track_pitch 0.048
@@ -23,17 +52,10 @@ set channel [expr {$row_pitch - $partition_height}]
 
 # Keep the partitions' supply pins, which overhang their outline by a few nanometres, inside the die
 set edge_margin [expr {5 * $track_pitch}]
-
-# Snap the die to the placement site so the core fills it
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
+set stack_height [expr {3 * $row_pitch + $partition_height + 2 * $edge_margin}]
+if {$stack_height > $die_height + 1e-6} {
+  error [format "four partition rows need %.3f um, the die is %.3f um high" $stack_height $die_height]
 }
-set site_width [microns [$site getWidth]]
-set site_height [microns [$site getHeight]]
-set die_width [expr {ceil((2 * $partition_width + $spine_width) / $site_width) * $site_width}]
-set die_height [expr {ceil((3 * $row_pitch + $partition_height + 2 * $edge_margin) / $site_height) * $site_height}]
-set spine_width [expr {$die_width - 2 * $partition_width}]
 puts [format "partition %.3f x %.3f um, channel %.3f um, spine %.3f um, die %.3f x %.3f um" \
   $partition_width $partition_height $channel $spine_width $die_width $die_height]
 

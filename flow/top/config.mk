@@ -1,7 +1,11 @@
 # Top settings
 
-# Floorplan: spine between the partition columns, planned channel between partition rows,
-# keep-out round the PLL, rows kept clear of the partitions' pin edges, tap pitch and layers
+# Floorplan: die fixed at RTL freeze, least spine between the partition columns, planned channel
+# between partition rows, keep-out round the PLL, rows kept clear of the partitions' pin edges, tap
+# pitch and layers
+TOP_DIE_WIDTH = 419.364
+TOP_DIE_HEIGHT = 447.660
+TOP_DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
 TOP_SPINE_WIDTH = 80.0
 TOP_CHANNEL = 5.0
 TOP_PLL_HALO = 10.0
@@ -32,7 +36,8 @@ TOP_SCAN_GATE_CELL = AND2x2_ASAP7_75t_R
 # Placement
 TOP_PLACE_DENSITY = 0.60
 
-TOP_SETTINGS = SPINE_WIDTH=$(TOP_SPINE_WIDTH) CHANNEL=$(TOP_CHANNEL) PLL_HALO=$(TOP_PLL_HALO) \
+TOP_SETTINGS = DIE_AREA="$(TOP_DIE_AREA)" PARTITION_DIE_AREA="$(PARTITION_DIE_AREA)" \
+  SPINE_WIDTH=$(TOP_SPINE_WIDTH) CHANNEL=$(TOP_CHANNEL) PLL_HALO=$(TOP_PLL_HALO) \
   ROW_HALO=$(TOP_ROW_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) UNIT_DEPTH=$(TOP_UNIT_DEPTH) BAND_DEPTH=$(TOP_BAND_DEPTH) \
   BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) \
