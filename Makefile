@@ -150,7 +150,7 @@ $(PARTITION_ROUTED_IMAGE): $(PARTITION_BUILD)/routed_image.sum
 
 # Floorplan and scan targets of the placed partition
 partition-check: $(PARTITION_BUILD)/5_place.odb
-	$(PARTITION_ENV) DEF_FILE=$(PARTITION_BUILD)/5_place.def \
+	$(PARTITION_ENV) DEF_FILE=$(PARTITION_BUILD)/5_place.def FLOORPLAN_DOC=doc/floorplan.rst \
 	  $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(PARTITION_BUILD)/check_floorplan.log
 
 # Constraints of the placed partition: no name that matches nothing, no endpoint without a clock or delay

@@ -5,8 +5,8 @@ vitoria-dm floorplan and clocking
 The die is close to square, 419.3 x 447.7 um. A vertical spine 80 um wide runs down its middle, and the eight
 partitions sit on either side of it in four rows of mirrored pairs. The PLL sits at the centre of the spine. Every
 partition pin faces the spine, so no signal crosses the channels between rows. This document derives the main sizes
-and margins. The flow recomputes the outline from synthesis, so the figures here are first values unless a run is
-named.
+and margins. The partition outline and the die were fixed at RTL freeze from the netlist of run 018, and the flow takes
+them as settings, so a change to the netlist moves neither.
 
 
 Partition
@@ -27,9 +27,10 @@ Macro                Count  LEF outline (um)   LEF area (um2)   Liberty area (um
 total                6                         7,876.3          7,709.3
 ===================  =====  =================  ===============  =================
 
-Utilization counts standard cells, tap cells and macros over the core area, so the core area is::
+Utilization counts standard cells, tap cells and macros over the core area, and the core fills the die. The
+specification sets it at 53%, so the core area is::
 
-    A_core = (A_macro + A_cells) / 0.53
+    A_core = (A_macro + A_cells + A_taps) / 0.53
 
 The height is fixed first. The front-end column stacks the class map over the class table, 46.8 + 42.0 = 88.8 um, and
 the banks are 84 um tall. The partition is 400 rows of 0.27 um, which is 108 um. That leaves about 10 um above and below
@@ -38,15 +39,37 @@ south end.
 
 The width follows from the area. The plan's first estimate took 26,000 cells at an average of 0.14 um2, which gave
 about 201 um. The first synthesis (run 001) gave 10,751 cells with 1,399.9 um2 of standard cells, so the planned size
-is corrected to about 11,000 cells per partition (about 13,500 after scan, the clock tree and hold repair). The
-floorplan counts each register at the size of its scan flip-flop, which gives 1,728.1 um2 of cells and 97.5 um2 of
-taps::
+was corrected to about 11,000 cells per partition (about 13,500 after scan, the clock tree and hold repair).
 
-    A_core = (7,876.3 + 1,728.1 + 97.5) / 0.53 = 18,324 um2
-    width  = 18,324 / 108                       = 169.7 um
+The outline was fixed at RTL freeze from the synthesized netlist of run 018. Each register is counted at the size of
+its scan flip-flop, because the scan stage swaps them after the floorplan, which gives 1,728.1 um2 of cells. The taps
+are estimated at 9 a row (an endcap at each end and one every 25 um), 3,600 cells of 0.0292 um2 or 105.0 um2::
 
-The floorplan script sets the width again from the synthesized cell area at each run, so these figures move with the
-RTL. Placement, the clock tree and hold repair then bring utilization to 54.3% (run 014).
+    A_core = (7,876.3 + 1,728.1 + 105.0) / 0.53 = 18,319.6 um2
+    width  = 18,319.6 / 108                     = 169.626 um
+           = 3,142 sites of 0.054 um, rounded up = 169.668 um
+
+The outline is 169.668 x 108.000 um, or 18,324 um2, under the sign-off goal of 18,400 um2 for the partition's die area.
+The rows cut round the macros hold fewer taps than estimated (3,344 cells, 97.5 um2), so the netlist of run 018 fills
+52.95% of the outline at the floorplan and 53.41% once placed. The clock tree and hold repair then bring it to 54.27%.
+
+The utilization of the floorplan and of the placed design must stay between 52% and 55%. The routed partition is held
+to 52% to 56% around the specification's 53%. The stages after placement only add cells, and the clock tree and hold
+repair added 0.86 points in run 018, so a placed design at 55% still routes inside 56%. The macros take 43% of the
+core, so one point is 183 um2, about a tenth of the standard-cell area. The band lets the placed cell area move by
+about 14% down or 16% up from run 018 before the outline must be derived again.
+
+=====================  ===================================================  =====================
+Item                   Held by                                              Value
+=====================  ===================================================  =====================
+partition outline      ``PARTITION_WIDTH``, ``PARTITION_HEIGHT``            169.668 x 108.000 um
+utilization band       ``PARTITION_UTILIZATION_LOW``, ``_HIGH``             52% to 55%
+=====================  ===================================================  =====================
+
+The floorplan stage places the netlist in this outline, prints the utilization that it gives, and stops when that leaves
+the band. ``make partition-check``, which CI runs, compares the placed die and the flow's settings with the two rows
+above and the placed utilization with the band. It reads the rows from this document, so if you change the outline,
+derive it again here and change the settings and the table together.
 
 Arrangement
 -----------
@@ -88,17 +111,24 @@ Top
 Die and spine
 -------------
 
-==================  =========================================  =========
-Item                Derivation                                 Value
-==================  =========================================  =========
-spine width         PLL 40 + halo 2 x 10 + strips 2 x 10       80 um
-die width           2 x partition width + spine                419 um
-channel             between rows, no signal crosses            5 um
-die height          4 x 108 + 3 x 5.04 + 2 x 0.24 edge         447.7 um
-==================  =========================================  =========
+=============  ==================================================================  =====================
+Item           Derivation                                                          Value
+=============  ==================================================================  =====================
+spine width    PLL 40 + halo 2 x 10 + strips 2 x 10, at least                      80 um
+die width      2 x 169.668 + 80 = 419.336, rounded up to 7,766 sites of 0.054      419.364 um
+row pitch      108 + 5 = 113, rounded up to 2,355 M4 tracks of 0.048               113.04 um
+channel        row pitch - 108                                                     5.04 um
+die height     3 x 113.04 + 108 + 2 x 0.24 edge = 447.60, rounded up to 1,658      447.660 um
+               rows of 0.27
+top die        187,732 um2, under the sign-off goal of 188,000 um2                 419.364 x 447.660 um
+=============  ==================================================================  =====================
 
-The channel only separates the partition outlines for the top power grid and fill, so it stays at 5 um, half the 10 um
-limit. The die width moves with the partition width from synthesis, by 2 um per um.
+The die was fixed with the partition outline at RTL freeze and is set by ``TOP_DIE_WIDTH`` and ``TOP_DIE_HEIGHT``. The
+spine takes the 80.028 um that the partition columns leave. The top floorplan stage stops if the partition view that it
+reads is not 169.668 x 108.000 um, if the spine comes out under 80 um, or if the four rows do not fit the die height.
+The channel only separates the partition outlines for the top power grid and fill, so it stays at 5.04 um, half the
+10 um limit. The top's floorplan target (``make target-top-floorplan``, part of ``make signoff``) compares the routed
+die and every partition's outline with the rows of this document.
 
 In the spine the FEC capture, dispatch, register port, table FIFO and loader sit at the north edge. The dispatch and
 table relays of each partition sit beside its block pins. The clock mux, the eight root clock gates and the spine gates

@@ -72,21 +72,60 @@ foreach inst [$block getInsts] {
 }
 check placement [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
-# Utilization of cells, taps and macros over the core
-#   The floorplan is sized at the target with every flip-flop at its scan twin's size, and the
-#   placed design may stray by 2 points for the port and repair buffers added after it.
-set target [expr {100.0 * [setting CORE_UTILIZATION]}]
-set tolerance 2.0
+# Read the documented outline and utilization band
+#   Each is the one row of a table in the floorplan document that starts with its name and ends
+#   with its value. A row that is missing, doubled or not in that form stops the check.
+set doc_file [setting FLOORPLAN_DOC]
+if {![file readable $doc_file]} {
+  puts "FAIL input $doc_file is missing"
+  exit 1
+}
+set handle [open $doc_file]
+set doc_text [read $handle]
+close $handle
+proc documented {name pattern} {
+  set rows [regexp -all -inline -line "^$name\\s.*$" $::doc_text]
+  if {[llength $rows] != 1 || ![regexp "^$name\\s{2,}.*\\s$pattern\\s*$" [lindex $rows 0] -> first second]} {
+    puts "FAIL document: [llength $rows] rows '$name' in $::doc_file, expected one ending with its value"
+    exit 1
+  }
+  return [list $first $second]
+}
+lassign [documented "partition outline" {([0-9.]+) x ([0-9.]+) um}] doc_width doc_height
+lassign [documented "utilization band" {([0-9.]+)% to ([0-9.]+)%}] doc_low doc_high
+puts "Documented outline $doc_width x $doc_height um, utilization band $doc_low% to $doc_high%"
+
+# Outline of the placed design and of the flow's setting against the document
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set same [expr {[$die xMin] == 0 && [$die yMin] == 0 && \
+  [$die dx] == round($doc_width * $dbu) && [$die dy] == round($doc_height * $dbu)}]
+check outline $same [format "die %.3f x %.3f um from (%.3f %.3f), documented %s x %s um" \
+  $width $height [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] $doc_width $doc_height]
+set die_setting [setting DIE_AREA]
+set same [expr {[llength $die_setting] == 4}]
+foreach value $die_setting expected [list 0 0 $doc_width $doc_height] {
+  if {![string is double -strict $value] || ![string is double -strict $expected] || abs($value - $expected) > 0.0005} {
+    set same 0
+  }
+}
+check outline_setting $same "flow setting DIE_AREA '$die_setting'"
+set core_same [expr {[$core xMin] == [$die xMin] && [$core yMin] == [$die yMin] && \
+  [$core xMax] == [$die xMax] && [$core yMax] == [$die yMax]}]
+check core $core_same [format "core %.3f x %.3f um fills the die" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+
+# Utilization of cells, taps and macros over the core against the documented band
+#   The band must hold the specification's 53%, and the floorplan stage stops outside the same band.
+set low [setting UTILIZATION_LOW]
+set high [setting UTILIZATION_HIGH]
+check utilization_band [expr {$low == $doc_low && $high == $doc_high && $doc_low <= 53.0 && $doc_high >= 53.0}] \
+  "flow setting $low% to $high%, documented $doc_low% to $doc_high%, target 53%"
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-check utilization_setting [expr {abs($target - 53.0) < 0.01}] [format "flow setting %.1f%% against the target 53%%" $target]
-check utilization [expr {abs($utilization - 53.0) <= $tolerance}] \
-  [format "%.2f%% (cells %.1f, taps %.1f, macros %.1f over a core of %.1f um2), target 53%% within %.1f points" \
-    $utilization $cell_area $tap_area $macro_area $core_area $tolerance]
-
-# Height of the outline, which the top's rows take
-set height [expr {double([$die dy]) / $dbu}]
-check outline_height [expr {abs($height - [setting CORE_HEIGHT]) < 0.001}] [format "%.3f x %.3f um" [expr {double([$die dx]) / $dbu}] $height]
+puts [format "FIGURE placed_utilization_pct %.2f" $utilization]
+check utilization [expr {$utilization >= $doc_low && $utilization <= $doc_high}] \
+  [format "%.2f%% (cells %.1f, taps %.1f, macros %.1f over a core of %.1f um2), band %s%% to %s%%" \
+    $utilization $cell_area $tap_area $macro_area $core_area $doc_low $doc_high]
 
 # Macros: count, orientation, grid, die and overlap
 set banks {}

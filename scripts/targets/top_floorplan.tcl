@@ -1,4 +1,4 @@
-# Top channels, PLL keep-out and PLL supply
+# Top outline, channels, PLL keep-out and PLL supply
 
 source [file join [file dirname [info script]] common.tcl]
 set block [read_layout {TECH_LEF SC_LEF BLOCK_LEFS} DEF_FILE]
@@ -44,6 +44,36 @@ if {[dict size $columns] != 2} {
   stop "the partitions stand in [dict size $columns] columns, not two beside the spine"
 }
 lassign [lsort -integer [dict keys $columns]] west_x east_x
+
+# Read the documented die and partition outline
+#   Each is the one row of a table in the floorplan document that starts with its name and ends
+#   with its value. A row that is missing, doubled or not in that form stops the check.
+set doc_file [input_files FLOORPLAN_DOC]
+set handle [open $doc_file]
+set doc_text [read $handle]
+close $handle
+proc documented {name} {
+  set rows [regexp -all -inline -line "^$name\\s.*$" $::doc_text]
+  set value {([0-9.]+) x ([0-9.]+) um}
+  if {[llength $rows] != 1 || ![regexp "^$name\\s{2,}.*\\s$value\\s*$" [lindex $rows 0] -> width height]} {
+    stop "[llength $rows] rows '$name' in $::doc_file, expected one ending with its value"
+  }
+  puts "Documented $name $width x $height um"
+  return [list [expr {round($width * $::dbu)}] [expr {round($height * $::dbu)}]]
+}
+
+# Die and partition outlines against the document
+lassign [documented "top die"] die_width die_height
+lassign $die x1 y1 x2 y2
+judge outline/die [expr {$x1 == 0 && $y1 == 0 && $x2 == $die_width && $y2 == $die_height}] \
+  "die [box_microns $die], documented 0 0 [box_microns [list $die_width $die_height]]"
+puts [format "FIGURE top_die_area_um2 %.1f" [expr {[microns [expr {$x2 - $x1}]] * [microns [expr {$y2 - $y1}]]}]]
+lassign [documented "partition outline"] partition_width partition_height
+foreach inst $partitions {
+  lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+  judge outline/[$inst getName] [expr {$x2 - $x1 == $partition_width && $y2 - $y1 == $partition_height}] \
+    [format "%.3f x %.3f um" [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]]]
+}
 
 # Measure the channels between the rows of each column
 set widest 0.0
