@@ -51,7 +51,8 @@ are estimated at 9 a row (an endcap at each end and one every 25 um), 3,600 cell
 
 The outline is 169.668 x 108.000 um, or 18,324 um2, under the sign-off goal of 18,400 um2 for the partition's die area.
 The rows cut round the macros hold fewer taps than estimated (3,344 cells, 97.5 um2), so the netlist of run 018 fills
-52.95% of the outline at the floorplan and 53.41% once placed. The clock tree and hold repair then bring it to 54.27%.
+52.95% of the outline at the floorplan and 53.41% once placed (run 020). The clock tree and hold repair then bring it
+to 54.27% (run 018).
 
 The utilization of the floorplan and of the placed design must stay between 52% and 55%. The routed partition is held
 to 52% to 56% around the specification's 53%. The stages after placement only add cells, and the clock tree and hold
