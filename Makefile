@@ -201,6 +201,7 @@ partition-early: $(PARTITION_BUILD)/5_place.odb
 ci-partition: partition-place partition-constraints partition-check partition-equivalence
 
 -include flow/top/top.mk
+include scripts/handoff.mk
 include scripts/checks.mk
 include scripts/targets.mk
 
