@@ -201,9 +201,9 @@ partition-early: $(PARTITION_BUILD)/5_place.odb
 ci-partition: partition-place partition-constraints partition-check partition-equivalence
 
 -include flow/top/top.mk
-include scripts/handoff.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 
 # PLL views from their generator, which sign-off compares with the committed ones
 PLL_VIEWS_BUILD = $(BUILD)/pll_views

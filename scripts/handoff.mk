@@ -18,3 +18,13 @@ $(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/$(TOP)_ss.lib
 
 .PHONY: top-abstract
 top-abstract: $(TOP_VIEWS)
+
+# Flat timing of the top's boundary ports, from the constraints that the views were written from
+HANDOFF_BUILD = $(BUILD)/handoff
+COMPARE_CORNERS = ss ff
+
+$(TARGETS_BUILD)/ports_flat_%.csv: $(PARTITION_FINAL).odb $(TOP_FINAL).odb $(TOP_BUILD)/$(TOP)_%.lib
+	@mkdir -p $(@D)
+	$(FLAT_ENV) MODE=func CORNER=$* LIB_FILES="$($*_FLAT_LIBS)" SDC_FILE=$(TOP_BUILD)/$(TOP)_views_$*.sdc \
+	  PORT_ARCS=flow/top/port_arcs.tcl TABLE_FILE=$@ \
+	  $(LAYOUT) scripts/handoff/flat_ports.tcl 2>&1 | tee $(TARGETS_BUILD)/ports_flat_$*.log

@@ -91,26 +91,94 @@ dict for {name rows} $arcs {
   }
   set values [dict create]
 }
+# Take the arcs off the asynchronous reset pins
+#   The constraints bound them by set_max_delay without clock latency, which the model writer turns
+#   into a setup arc against the synchronizer's clock less that clock's latency. The block checks no
+#   such relation, and the chip treats both pins as asynchronous.
+set asynchronous {rst_core_n rst_reg_n}
+# Read the design-wide derates of the constraints
+#   The model writer leaves the derates out of its delay arcs, though its setup and hold arcs hold
+#   them, so a clock-to-output arc came out 5% short of the block's own timing. Cells and wires carry
+#   the same derate on every path to an output, which therefore scales whole delays exactly.
+foreach side {early late} {
+  foreach kind {cell_delay net_delay} {
+    set found [lsearch -all -inline -regexp $lines "^set_timing_derate -$side \\S+ -$kind\$"]
+    if {[llength $found] != 1} {
+      error "[llength $found] design-wide -$side -$kind derates in $view_sdc"
+    }
+    dict set derates $side $kind [lindex $found 0 2]
+  }
+  if {[dict get $derates $side cell_delay] != [dict get $derates $side net_delay]} {
+    error "the $side cell and net derates differ, so whole delays can't be scaled"
+  }
+}
+set early_derate [dict get $derates early cell_delay]
+set late_derate [dict get $derates late cell_delay]
+
+# Return a line of table values scaled by a factor
+proc scale_values {line factor} {
+  if {![regexp {^(.*")([-0-9.,e]+)(".*)$} $line -> head values tail]} {
+    return $line
+  }
+  set scaled [lmap value [split $values ,] {format %.2f [expr {$value * $factor}]}]
+  return "$head[join $scaled ,]$tail"
+}
+
+# Rewrite the model: the internal clock pin, the derated delay arcs and the new arcs
 set handle [open $library]
 set lines [split [read $handle] \n]
 close $handle
 set output {}
 set open ""
 set added 0
+set dropped 0
+set skipping 0
+set scaled 0
+set arc_type ""
+set arc_early 0
+set factor ""
 foreach line $lines {
+  if {$line eq "      timing() \{"} {
+    set arc_type ""
+    set arc_early 0
+  }
+  regexp {^        timing_type : (\S+);$} $line -> arc_type
+  if {[regexp {^        sdf_cond : } $line]} {
+    set arc_early 1
+  }
+  if {[regexp {^        (cell_rise|cell_fall)\(} $line] && $arc_type in {rising_edge combinational}} {
+    set factor [expr {$arc_early ? $early_derate : $late_derate}]
+    incr scaled
+  } elseif {$factor ne "" && $line eq "        \}"} {
+    set factor ""
+  } elseif {$factor ne ""} {
+    set line [scale_values $line $factor]
+  }
   if {[regexp {^    (pin|bus)\(} $line] && ![info exists internal]} {
     set internal "    pin(\"clk_core\") {\n      direction : internal;\n      clock : true;\n    }"
     lappend output $internal
   }
-  if {[regexp {^    pin\("(.+)"\) \{$} $line -> name] && [dict exists $groups $name]} {
+  if {[regexp {^    pin\("(.+)"\) \{$} $line -> name]} {
     set open $name
   } elseif {$open ne "" && $line eq "    \}"} {
-    lappend output [dict get $groups $open]
+    if {[dict exists $groups $open]} {
+      lappend output [dict get $groups $open]
+      incr added
+    }
     set open ""
-    incr added
   }
-  lappend output $line
+  if {$open in $asynchronous && $line eq "      timing() \{"} {
+    set skipping 1
+    incr dropped
+  }
+  if {!$skipping} {
+    lappend output $line
+  } elseif {$line eq "      \}"} {
+    set skipping 0
+  }
 }
+puts "Took $dropped arcs off the pins $asynchronous"
+puts "Scaled $scaled delay tables by the derates $early_derate and $late_derate"
 if {$added != [dict size $groups]} {
   error "added arcs to $added of [dict size $groups] pins in $library"
 }
