@@ -214,7 +214,7 @@ pll-views:
 	tclsh views/pll/dm_pll_views.tcl $(PLL_VIEWS_BUILD)
 
 # Sign-off of both levels: layouts to GDS, the sign-off command on each level with its figures written to
-# runs/signoff.csv, then the project's own checks
+# runs/signoff.csv, then the project's own checks and the hand-off folder
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff: partition top-gds top-image pll-views
@@ -222,4 +222,5 @@ signoff: partition top-gds top-image pll-views
 	signoff run signoff/dm_partition.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/vitoria_dm.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks targets || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -19,6 +19,20 @@ $(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/$(TOP)_ss.lib
 .PHONY: top-abstract
 top-abstract: $(TOP_VIEWS)
 
+# Constraints of each mode for the chip's timing run, with the budgets' reference pins fixed
+MODES = func shift
+
+$(TOP_BUILD)/$(TOP)_chip_%.sdc: $(TOP_BUILD)/8_finish.odb constraints/$(TOP)_%.sdc scripts/handoff/chip_sdc.tcl
+	$(TOP_ENV) LIB_FILES="$(ss_LIBS)" MACRO_LIBS="$(TOP_BLOCK_LIBS)" STAGE_INPUT=$(TOP_BUILD)/8_finish.odb \
+	  SDC_FILE=constraints/$(TOP)_$*.sdc SPEF_FILE=$(TOP_BUILD)/8_finish.spef OUTPUT_FILE=$@ \
+	  $(LAYOUT) scripts/handoff/chip_sdc.tcl 2>&1 | tee $(TOP_BUILD)/chip_sdc_$*.log
+
+$(PARTITION_BUILD)/$(PARTITION)_budgets_%.sdc: $(PARTITION_BUILD)/8_finish.odb constraints/$(PARTITION)_%.sdc \
+  scripts/handoff/chip_sdc.tcl
+	$(PARTITION_ENV) STAGE_INPUT=$(PARTITION_BUILD)/8_finish.odb \
+	  SDC_FILE=constraints/$(PARTITION)_$*.sdc SPEF_FILE=$(PARTITION_BUILD)/8_finish.spef OUTPUT_FILE=$@ \
+	  $(LAYOUT) scripts/handoff/chip_sdc.tcl 2>&1 | tee $(PARTITION_BUILD)/budgets_sdc_$*.log
+
 # Flat timing of the top's boundary ports, from the constraints that the views were written from
 HANDOFF_BUILD = $(BUILD)/handoff
 COMPARE_CORNERS = ss ff
@@ -28,3 +42,68 @@ $(TARGETS_BUILD)/ports_flat_%.csv: $(PARTITION_FINAL).odb $(TOP_FINAL).odb $(TOP
 	$(FLAT_ENV) MODE=func CORNER=$* LIB_FILES="$($*_FLAT_LIBS)" SDC_FILE=$(TOP_BUILD)/$(TOP)_views_$*.sdc \
 	  PORT_ARCS=flow/top/port_arcs.tcl TABLE_FILE=$@ \
 	  $(LAYOUT) scripts/handoff/flat_ports.tcl 2>&1 | tee $(TARGETS_BUILD)/ports_flat_$*.log
+
+# Top's Liberty against flat timing of the same ports, at the slow and fast corners
+LIBERTY_DIFFERENCE_LIMIT = 5
+
+$(TARGETS_BUILD)/liberty_compare.csv: $(COMPARE_CORNERS:%=$(TARGETS_BUILD)/ports_flat_%.csv) \
+  scripts/handoff/compare_liberty.py
+	python3 scripts/handoff/compare_liberty.py \
+	  $(foreach corner,$(COMPARE_CORNERS),--corner $(corner) $(TOP_BUILD)/$(TOP)_$(corner).lib $(TARGETS_BUILD)/ports_flat_$(corner).csv) \
+	  --load 10 --limit $(LIBERTY_DIFFERENCE_LIMIT) --report $@ 2>&1 | tee $(TARGETS_BUILD)/liberty_compare.log
+
+# Inputs that other rules and the sign-off command make
+#   make handoff fails where one of them is missing, or older than the final databases, or where a
+#   sign-off report was made from another layout. Run make targets and make signoff first.
+HANDOFF_TIMING_REPORTS ?= $(TIMING_SCENES:%=$(TARGETS_BUILD)/timing_%.rpt)
+HANDOFF_PORT_REPORTS ?= $(foreach corner,ss tt ff,$(TARGETS_BUILD)/ports_$(corner).rpt)
+HANDOFF_IR_MAPS ?= $(wildcard doc/images/*ir*.png)
+
+# Kinds of input left out on purpose, such as HANDOFF_WAIVE=IR_drop_maps; the manifest lists them
+HANDOFF_WAIVE ?=
+HANDOFF_SIGNOFF = $(BUILD)/signoff
+SUPPLY_NETS = VDD VSS VDD_PLL
+PARTITION_SUPPLY_NETS = VDD VSS
+
+# Every file of the hand-off: destination, source, stage that made it and whether it is an estimate
+#   SRAM timing and power rest on typical-only views, so every figure that includes them is one.
+handoff_entry = --file '$(1)' '$(2)' '$(3)' '$(4)'
+HANDOFF_FILES = \
+  $(call handoff_entry,gds/$(TOP).gds,$(TOP_GDS),top GDS merge of 8_finish with the partition GDS,no) \
+  $(call handoff_entry,gds/$(PARTITION).gds,$(PARTITION_GDS),partition GDS merge of 8_finish,no) \
+  $(call handoff_entry,lef/$(TOP).lef,$(TOP_BUILD)/$(TOP).lef,top abstract of 8_finish,no) \
+  $(call handoff_entry,lef/$(PARTITION).lef,$(PARTITION_BUILD)/$(PARTITION).lef,partition abstract of 8_finish,no) \
+  $(foreach corner,$(TOP_VIEW_CORNERS), \
+    $(call handoff_entry,lib/$(TOP)_$(corner).lib,$(TOP_BUILD)/$(TOP)_$(corner).lib,top abstract of 8_finish ($(corner)),no) \
+    $(call handoff_entry,lib/$(PARTITION)_$(corner).lib,$(PARTITION_BUILD)/$(PARTITION)_$(corner).lib,partition abstract of 8_finish ($(corner)),yes) \
+    $(call handoff_entry,spef/$(TOP)_$(corner).spef,$(TOP_BUILD)/8_finish.spef,top 8_finish extraction (one RC corner),no) \
+    $(call handoff_entry,spef/$(PARTITION)_$(corner).spef,$(PARTITION_BUILD)/8_finish.spef,partition 8_finish extraction (one RC corner),no) \
+    $(call handoff_entry,pll/dm_pll_$(corner).lib,views/pll/dm_pll_$(corner).lib,committed PLL view (make pll-views),no)) \
+  $(call handoff_entry,netlist/$(TOP).v,$(TOP_BUILD)/8_finish.v,top 8_finish,no) \
+  $(call handoff_entry,netlist/$(PARTITION).v,$(PARTITION_BUILD)/8_finish.v,partition 8_finish,no) \
+  $(foreach mode,$(MODES), \
+    $(call handoff_entry,sdc/$(TOP)_$(mode).sdc,$(TOP_BUILD)/$(TOP)_chip_$(mode).sdc,constraints/$(TOP)_$(mode).sdc with reference pins of 8_finish,no) \
+    $(call handoff_entry,budgets/$(PARTITION)_$(mode).sdc,$(PARTITION_BUILD)/$(PARTITION)_budgets_$(mode).sdc,constraints/$(PARTITION)_$(mode).sdc with reference pins of 8_finish,no)) \
+  $(call handoff_entry,pll/dm_pll.lef,views/pll/dm_pll.lef,committed PLL view (make pll-views),no) \
+  $(call handoff_entry,pll/dm_pll_model.sv,views/pll/dm_pll_model.sv,committed PLL simulation model,no) \
+  $(foreach report,$(HANDOFF_TIMING_REPORTS),$(call handoff_entry,timing/$(notdir $(report)),$(report),flat timing of 8_finish (make target-timing),yes)) \
+  $(foreach report,$(HANDOFF_PORT_REPORTS),$(call handoff_entry,timing/$(notdir $(report)),$(report),flat port timing of 8_finish against clk_fec and clk_dm,no)) \
+  $(call handoff_entry,timing/liberty_compare.csv,$(TARGETS_BUILD)/liberty_compare.csv,top Liberty against flat port timing,no) \
+  $(foreach net,$(SUPPLY_NETS),$(call handoff_entry,ir/$(TOP)_$(net).rpt,$(HANDOFF_SIGNOFF)/$(TOP)/ir/$(net).log,signoff $(TOP) ir,yes)) \
+  $(foreach net,$(PARTITION_SUPPLY_NETS),$(call handoff_entry,ir/$(PARTITION)_$(net).rpt,$(HANDOFF_SIGNOFF)/$(PARTITION)/ir/$(net).log,signoff $(PARTITION) ir,yes)) \
+  $(foreach map,$(HANDOFF_IR_MAPS),$(call handoff_entry,ir/$(notdir $(map)),$(map),make ir-maps,yes))
+
+HANDOFF_BUILT = $(TOP_GDS) $(PARTITION_GDS) $(TOP_VIEWS) $(PARTITION_VIEWS) \
+  $(MODES:%=$(TOP_BUILD)/$(TOP)_chip_%.sdc) $(MODES:%=$(PARTITION_BUILD)/$(PARTITION)_budgets_%.sdc) \
+  $(TARGETS_BUILD)/liberty_compare.csv
+
+.PHONY: handoff
+handoff: $(HANDOFF_BUILT)
+	python3 scripts/handoff/manifest.py --out $(HANDOFF_BUILD) --commit "$$(git describe --always --dirty)" \
+	  --final $(TOP_BUILD)/8_finish.def $(PARTITION_BUILD)/8_finish.def \
+	  --signoff $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(TOP_BUILD)/8_finish.def \
+	  --signoff $(HANDOFF_SIGNOFF)/$(PARTITION)/report.json $(PARTITION_BUILD)/8_finish.def \
+	  --fresh $(HANDOFF_TIMING_REPORTS) $(HANDOFF_PORT_REPORTS) \
+	  --count "IR drop maps" $(words $(HANDOFF_IR_MAPS)) --count "port timing reports" $(words $(HANDOFF_PORT_REPORTS)) \
+	  $(if $(HANDOFF_WAIVE),--waive $(foreach what,$(HANDOFF_WAIVE),"$(subst _, ,$(what))")) \
+	  $(HANDOFF_FILES)

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Hand-off folder and its manifest."""
+
+import argparse
+import hashlib
+import json
+import os
+import shutil
+import sys
+
+
+def fail(message):
+    print(f"FAIL handoff: {message}")
+    sys.exit(1)
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--final", nargs="+", required=True, help="final layouts that every report must be newer than")
+    parser.add_argument("--signoff", nargs=2, action="append", default=[], metavar=("REPORT", "LAYOUT"),
+                        help="a sign-off report.json and the layout it must have read")
+    parser.add_argument("--fresh", nargs="*", default=[], help="reports that must be newer than the final layouts")
+    parser.add_argument("--count", nargs=2, action="append", default=[], metavar=("WHAT", "COUNT"),
+                        help="a kind of input and how many were given; none fails unless waived")
+    parser.add_argument("--waive", nargs="*", default=[], help="kinds left out on purpose, listed in the manifest")
+    parser.add_argument("--file", nargs=4, action="append", required=True,
+                        metavar=("DESTINATION", "SOURCE", "STAGE", "ESTIMATE"))
+    arguments = parser.parse_args()
+
+    # Check the inputs before anything is copied
+    problems = []
+    for destination, source, stage, estimate in arguments.file:
+        if not os.path.isfile(source):
+            problems.append(f"{source} is missing ({stage})")
+        if estimate not in ("yes", "no"):
+            problems.append(f"{destination}: estimate is '{estimate}', not yes or no")
+    for what, count in arguments.count:
+        if int(count) == 0 and what not in arguments.waive:
+            problems.append(f"no {what} given")
+    unknown = set(arguments.waive) - {what for what, _ in arguments.count}
+    if unknown:
+        problems.append(f"waived kinds that are not inputs: {' '.join(sorted(unknown))}")
+    newest_layout = max(os.path.getmtime(path) for path in arguments.final if os.path.isfile(path)) \
+        if all(os.path.isfile(path) for path in arguments.final) else None
+    if newest_layout is None:
+        problems.append(f"a final layout is missing: {' '.join(arguments.final)}")
+    for report in arguments.fresh:
+        if os.path.isfile(report) and newest_layout is not None and os.path.getmtime(report) < newest_layout:
+            problems.append(f"{report} is older than the final layouts")
+    for report, layout in arguments.signoff:
+        if not os.path.isfile(report) or not os.path.isfile(layout):
+            problems.append(f"{report} or {layout} is missing (make signoff)")
+            continue
+        with open(report) as handle:
+            inputs = json.load(handle).get("inputs", {})
+        if inputs.get(layout) is None:
+            problems.append(f"{report} names no input {layout}")
+        elif inputs[layout] != digest(layout):
+            problems.append(f"{report} was made from another {layout}")
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        fail(f"{len(problems)} inputs missing or stale")
+
+    # Copy every file and list it
+    if os.path.isdir(arguments.out):
+        shutil.rmtree(arguments.out)
+    rows = []
+    for destination, source, stage, estimate in arguments.file:
+        target = os.path.join(arguments.out, destination)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(source, target)
+        rows.append((destination, os.path.getsize(target), digest(target), stage, source, estimate))
+        print(f"  {destination}")
+    destinations = [row[0] for row in rows]
+    if len(set(destinations)) != len(destinations):
+        fail("two files share a destination")
+    with open(os.path.join(arguments.out, "MANIFEST.tsv"), "w") as handle:
+        handle.write(f"# vitoria-dm hand-off, built from commit {arguments.commit}\n")
+        for what in arguments.waive:
+            handle.write(f"# Left out on purpose when this folder was built: {what}\n")
+        handle.write("file\tbytes\tsha256\tstage\tsource\testimate\n")
+        for row in rows:
+            handle.write("\t".join(str(value) for value in row) + "\n")
+    for what in arguments.waive:
+        print(f"  left out on purpose: {what}")
+    print(f"Wrote {arguments.out} with {len(rows)} files and MANIFEST.tsv (commit {arguments.commit})")
+
+
+if __name__ == "__main__":
+    main()
