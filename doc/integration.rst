@@ -2,41 +2,123 @@
 vitoria-dm integration notes
 =================================
 
-``vitoria_dm`` is a hard macro of 419.3 x 447.7 um that sits between an FEC decoder on its north side and a client
+``vitoria_dm`` is a hard macro of 419.364 x 447.660 um that sits between an FEC decoder on its north side and a client
 framer on its south side. The DSP places twelve of them, each independent of the others, with its own register port,
-resets and PLL. This document tells you how to place, power, clock and bring up one instance.
+resets and PLL. This document tells you how the hand-off views were made, and how to place, power, clock, time and
+bring up one instance.
 
 
 Views
 =====
 
-=========  ======================================================================================
-View       Content
-=========  ======================================================================================
-GDS        ``vitoria_dm`` with the eight partitions merged in, the PLL left for its own layout
-LEF        outline and pins of ``vitoria_dm``, for the chip floorplan
-Liberty    timing views of ``vitoria_dm`` at the slow, typical and fast corners
-netlist    Verilog netlists of the top and of ``dm_partition``
-SPEF       extracted parasitics of the top and of ``dm_partition``
-SDC        ``vitoria_dm_func.sdc`` and ``vitoria_dm_shift.sdc``
-PLL        ``dm_pll.lef``, ``dm_pll_ss.lib``, ``dm_pll_tt.lib``, ``dm_pll_ff.lib`` and ``dm_pll_model.sv``
-=========  ======================================================================================
+``make handoff`` builds ``build/handoff/`` from the final database of each level (``8_finish``, after the post-route
+ECO where the flow has one), and ``make signoff`` ends with it. ``MANIFEST.tsv`` in that folder lists every file with
+its size, checksum, the stage that made it, the commit of the checkout and whether its figures are estimates. The rule
+fails when an input is missing, when a flat timing report is older than the final layouts, or when a sign-off report
+was made from another layout. Nothing of the folder is committed.
 
-The SRAM macros are typical-only views, so every timing figure of the SRAM paths is an estimate. The README states
-which targets are measured and whether the block is signed off.
+==============  ============================================  ========================================================
+Folder          Files                                         How they are made
+==============  ============================================  ========================================================
+``gds/``        ``vitoria_dm.gds``, ``dm_partition.gds``      KLayout merge of the final DEF with the cells' layouts.
+                                                              The top holds the eight partitions. The PLL and the
+                                                              SRAMs are empty cells that their own layouts fill.
+``lef/``        ``vitoria_dm.lef``, ``dm_partition.lef``      Abstract of the final database, from the slow corner's
+                                                              session. Every layer in use is obstructed over the whole
+                                                              outline.
+``lib/``        ``vitoria_dm_{ss,tt,ff}.lib``,                Timing model of the final database, one session a corner
+                ``dm_partition_{ss,tt,ff}.lib``               with only that corner's Liberty loaded, from the mode
+                                                              ``func`` constraints without ``set_driving_cell``.
+``netlist/``    ``vitoria_dm.v``, ``dm_partition.v``          Routed netlists of the final database.
+``spef/``       ``vitoria_dm_{ss,tt,ff}.spef``,               Extraction of the final database. The kit has one set of
+                ``dm_partition_{ss,tt,ff}.spef``              extraction rules, so the three files of a level are equal.
+``sdc/``        ``vitoria_dm_func.sdc``,                      The block's constraints of each mode, with the reference
+                ``vitoria_dm_shift.sdc``                      pin of every budget fixed from the routed layout.
+``budgets/``    ``dm_partition_func.sdc``,                    The partition's constraints, with the same change.
+                ``dm_partition_shift.sdc``
+``pll/``        ``dm_pll.lef``, ``dm_pll_{ss,tt,ff}.lib``,    The project's PLL views, as committed.
+                ``dm_pll_model.sv``
+``timing/``     ``timing_{func,shift}-{ss,ff}.rpt``,          Flat timing of both levels (``make target-timing``), port
+                ``ports_{ss,tt,ff}.rpt``,                     timing against ``clk_fec`` and ``clk_dm``, and the check of
+                ``liberty_compare.csv``                       the top's model against flat timing.
+``ir/``         ``vitoria_dm_{VDD,VSS,VDD_PLL}.rpt``,         Static IR reports of the sign-off runs of both levels, and
+                ``dm_partition_{VDD,VSS}.rpt``, drop maps     the drop maps of ``make ir-maps``.
+==============  ============================================  ========================================================
+
+The SRAM macros have typical-only views. The partition's Liberty, the flat timing reports and the IR figures include
+SRAM paths or SRAM power, so they are estimates and the manifest marks them so. The top's boundary arcs run between
+its ports and spine registers, so no SRAM lies on them.
+
+Top timing model
+----------------
+
+The model of ``vitoria_dm`` differs from a plain extracted model in four ways, each needed to match flat timing:
+
+* ``clk_core`` starts at the PLL inside the block, so the model writer gives no arc against it. The model has an
+  internal clock pin ``clk_core`` in its place, with scalar arcs measured in the same session: setup and hold of every
+  ``fec_*`` input, clock-to-output delays of every ``dm_*`` output, and the delays from ``clk_core`` to the forwarded
+  clock pins ``clk_fec`` and ``clk_dm``. The ``dm_*`` arcs hold the 10 fF load of the budget.
+* Delay arcs hold the block's 5% on-chip variation, as the setup and hold arcs do. Exclude the instance from the
+  chip's own cell derate, or its paths are derated twice (see below).
+* ``rst_core_n`` and ``rst_reg_n`` carry no arc. They are asynchronous, so treat them as such in the chip's run.
+* The model is of mode ``func``. The scan pins have no arcs in it, and shift mode is timed from the netlists.
+
+In the chip's timing run, create the clocks as the block's constraints do, and keep the chip's derate off the block:
+
+.. code-block:: tcl
+
+   create_clock -name clk_core -period 1000 [get_pins u_dm/clk_core]
+   create_generated_clock -name clk_fec -source [get_pins u_dm/clk_core] -divide_by 1 [get_pins u_dm/clk_fec]
+   create_generated_clock -name clk_dm -source [get_pins u_dm/clk_core] -divide_by 1 [get_pins u_dm/clk_dm]
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_dm]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_dm]
+
+The register port's arcs are against the ``clk_reg`` pin. The check in ``make handoff`` compares each boundary figure
+of the model (setup and hold of every FEC and register input, both delays of every client and register output, and the
+forwarded clock delays, 446 figures a corner) with flat timing of both levels from the same constraints, and fails
+above 5 ps. In run 020 the largest difference was 1.8 ps at SS and 0.8 ps at FF, on ``reg_rdata[25]``, from the
+interpolation of the model's load table at 10 fF. Before the delay arcs were derated, the ``reg_rdata`` delays came out
+up to 39 ps short of flat timing.
+
+Partition timing model
+----------------------
+
+The partition's model is the one that the top was built and signed off with. Its delay arcs leave out the derates, and
+the top's constraints apply them, so read it with the same 5% cell and net derate. Its clock pin ``clk_core`` carries
+the partition's tree latency.
 
 
 Placement and power
 ===================
 
-The block is placed unrotated, so that its north edge faces the FEC decoder. All signal pins lie on the 80 um of spine
-edge at the north and south sides. The block uses M1 to M9, with power on M8 and M9, so no chip-level signal may route
-over it.
+Place the block unrotated (``R0``), so that its north edge faces the FEC decoder. The signal pins lie on M5 within the
+spine, north between x = 171.8 and 247.7 um and south between x = 204.2 and 219.6 um. The block uses M1 to M9, with
+power on M8 and M9, so no chip-level signal may route over it. The obstructions reach 0.023 um past the outline at the
+north and south edges, so keep that much more than the layer spacing to an abutted neighbour.
 
-The block has three supply nets. ``VDD`` and ``VSS`` are fed from the bump array at a 60 um pitch over the die.
-``VDD_PLL`` is at core voltage and is fed from the two bump sites nearest the PLL, which carry nothing else. The block
-draws 4 mA from ``VDD_PLL``. Its static drop budgets are given in *vitoria-dm floorplan and clocking*, section Power grid
-and IR drop, and they take the bumps as ideal sources.
+The block has three supply nets. ``VDD`` and ``VSS`` are fed from a 6 x 8 bump array at a 60 um pitch with 16 um pads.
+``VDD_PLL`` is at core voltage and is fed from the two array sites nearest the PLL, which carry nothing else. The block
+draws 4 mA from ``VDD_PLL``. The bump centres in block coordinates are:
+
+============  ====================================  ====================================  ==============
+y (um)        ``VDD`` at x (um)                     ``VSS`` at x (um)                     ``VDD_PLL``
+============  ====================================  ====================================  ==============
+13.808        119.696, 239.696, 359.696             59.696, 179.696, 299.696
+73.808        59.696, 179.696, 299.696              119.696, 239.696, 359.696
+133.808       119.696, 239.696, 359.696             59.696, 179.696, 299.696
+193.808       59.696, 299.696                       119.696, 239.696, 359.696             179.696
+253.808       119.696, 359.696                      59.696, 179.696, 299.696              239.696
+313.808       59.696, 179.696, 299.696              119.696, 239.696, 359.696
+373.808       119.696, 239.696, 359.696             59.696, 179.696, 299.696
+433.808       59.696, 179.696, 299.696              119.696, 239.696, 359.696
+============  ====================================  ====================================  ==============
+
+Each bump lands on the M9 straps of its net under its pad: three straps for ``VDD`` and ``VSS``, five for ``VDD_PLL``.
+The IR analysis fed each net at one point on every such strap, at the bump's height, which gives 66 points for
+``VDD``, 72 for ``VSS`` and 10 for ``VDD_PLL``. The sign-off configuration of the top lists them under ``[power]``
+sources. The LEF gives the same strap pieces as the supply pins, one port a bump. The drop budgets are given in
+*vitoria-dm floorplan and clocking*, section Power grid and IR drop, and they take the bumps as ideal sources.
 
 
 Clocks and timing
@@ -46,9 +128,31 @@ You supply ``clk_ref`` (156.25 MHz), ``clk_reg`` (200 MHz, the host's clock) and
 three are asynchronous to each other and to ``clk_core``, which the block makes in its PLL.
 
 The FEC decoder must launch ``fec_*`` from ``clk_fec``, and the client framer must capture ``dm_*`` on ``clk_dm``. The
-budgets at the pins are listed in *vitoria-dm interface*, section Port timing. The register port is timed against
-``clk_reg`` at the pins with 2.2 ns on each side. The SDC files of the hand-off give the same budgets in the form the
-chip's timing run reads.
+budgets at the pins and the forwarded clock relation are given in *vitoria-dm interface*, section Port timing. The
+model gives these figures against the PLL's clock edge, before the chip's own wires:
+
+============================================  ====================  ====================
+Figure                                        SS                    FF
+============================================  ====================  ====================
+``clk_fec`` at its pin, early and late        402.2 ps, 472.5 ps    233.1 ps, 271.3 ps
+``clk_dm`` at its pin, early and late         449.9 ps, 524.2 ps    252.3 ps, 292.1 ps
+``fec_*`` setup, worst pin                    34.8 ps               -27.8 ps
+``fec_*`` hold, worst pin                     187.9 ps              125.0 ps
+``dm_*`` delay, latest                        740.6 ps              382.4 ps
+``dm_*`` delay, earliest                      514.2 ps              282.2 ps
+============================================  ====================  ====================
+
+At SS the FEC decoder therefore has 463 ps from the ``clk_fec`` edge at the pin to its data at the ``fec_*`` pins
+(1000 ps less 30 ps of uncertainty, the setup and the late ``clk_fec``). The earliest ``dm_*`` change comes 9.9 ps before the late ``clk_dm`` edge at the
+pins at both corners, without removal of the common clock path, so the framer's clock wire must not exceed its data
+wires by more than its hold margin allows.
+
+For a flat chip run, read both netlists, each partition copy's parasitics with ``read_spef -path``, and the SDC of the
+mode. Its budget lines name fixed reference pins, so it needs no helper. Drop its ``set_driving_cell`` and
+``set_load`` lines and the budgets of ports that the chip connects, whose paths the chip then times.
+
+The partition's port budgets (``budgets/``) are the ones that every copy was signed off against, as given in
+*vitoria-dm interface*, section Partition ports.
 
 
 Resets and test
@@ -56,7 +160,8 @@ Resets and test
 
 ``rst_core_n`` and ``rst_reg_n`` can be asserted at any time and need no clock to be asserted. Keep ``rst_reg_n`` low
 for at least 12.8 ns and ``rst_core_n`` for at least 10 ns, so the PLL control and the register port both see the
-pulse. The block synchronizes both releases itself.
+pulse. The block synchronizes both releases itself. After ``rst_core_n`` rises, ``fec_*`` is accepted from the 19th
+rising ``clk_fec`` edge, as *vitoria-dm specification*, section Core reset, derives.
 
 Tie ``test_mode`` to a pad that pulls it low, and keep ``scan_en`` low in functional mode. The block has 16 scan chains
 on ``scan_in`` and ``scan_out``. Enter and leave test mode in the order given in *vitoria-dm specification*, section
@@ -81,6 +186,37 @@ write the tables again. If ``ERROR[2]`` is set, reload all three tables. A regis
 reset, so repeat the steps from step 3.
 
 The tables survive every reset, so you need not reload them after a core reset unless ``ERROR[2]`` is set.
+
+
+Results
+=======
+
+Both levels reached SIGNOFF PASS from a clean checkout in runs 018 and 019. The hand-off of run 020 was built from a
+layout identical to theirs (the final DEFs have the same checksums).
+
+==========================================  ==========================================  ==========
+Result                                      Figure                                      Run
+==========================================  ==========================================  ==========
+flat timing, mode func, setup at SS         +23.7 ps (``fec_amp[45]`` to its capture)   018, 020
+flat timing, mode func, hold at FF          +10.6 ps                                    018, 020
+flat timing, mode shift, setup at FF        +797.8 ps                                   019
+static IR drop, top                         ``VDD`` 1.47%, ``VSS`` 1.38%,               019
+                                            ``VDD_PLL`` 1.40% (at most 2% each)
+static IR drop, partition                   ``VDD`` 0.66%, ``VSS`` 0.75% (at most 1%)   019
+top model against flat timing               1.8 ps at SS, 0.8 ps at FF (at most 5 ps)   020
+==========================================  ==========================================  ==========
+
+
+What was not checked
+====================
+
+* DRC ran on windows that the sign-off command drew (756 of the top's 1890 over two draws in run 019), not on the
+  whole die.
+* The SRAM views are typical only, so every SRAM timing, power and IR figure is an estimate.
+* The PLL has no layout in the GDS. Its cell is empty until the PLL's own layout is merged.
+* The top's model covers mode ``func`` only, and its FEC and client arcs are scalars at the 10 fF load of the budget.
+  It was read back in OpenSTA with the clocks above, and was compared with flat timing at SS and FF, not at TT.
+* The ``dm_*`` hold relation to ``clk_dm`` above is taken without common path pessimism removal.
 
 
 Limits
