@@ -41,8 +41,9 @@ Folder          Files                                         How they are made
 ``timing/``     ``timing_{func,shift}-{ss,ff}.rpt``,          Flat timing of both levels (``make target-timing``), port
                 ``ports_{ss,tt,ff}.rpt``,                     timing against ``clk_fec`` and ``clk_dm``, and the check of
                 ``liberty_compare.csv``                       the top's model against flat timing.
-``ir/``         ``vitoria_dm_{VDD,VSS,VDD_PLL}.rpt``,         Static IR reports of the sign-off runs of both levels, and
-                ``dm_partition_{VDD,VSS}.rpt``, drop maps     the drop maps of ``make ir-maps``.
+``ir/``         ``vitoria_dm_{VDD,VSS,VDD_PLL}.rpt``,         Static IR reports of the sign-off runs of both levels, the
+                ``dm_partition_{VDD,VSS}.rpt``,               worst drop of each net and where it lies, and the drop
+                ``*_ir_check.txt``, drop maps                 maps of ``make ir-maps``.
 ==============  ============================================  ========================================================
 
 The SRAM macros have typical-only views. The partition's Liberty, the flat timing reports and the IR figures include

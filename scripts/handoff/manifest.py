@@ -82,6 +82,25 @@ def main():
         shutil.copyfile(source, target)
         rows.append((destination, os.path.getsize(target), digest(target), stage, source, estimate))
         print(f"  {destination}")
+    # Write the IR check of each sign-off report, with the worst drop and where it lies
+    for report, layout in arguments.signoff:
+        with open(report) as handle:
+            summary = json.load(handle)
+        check = summary.get("checks", {}).get("ir")
+        if not check or not check.get("items"):
+            fail(f"{report} holds no ir check")
+        destination = f"ir/{summary['name']}_ir_check.txt"
+        target = os.path.join(arguments.out, destination)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        with open(target, "w") as handle:
+            handle.write(f"{summary['name']} ir: {check['status']}, sign-off verdict {summary['verdict']}\n")
+            for item in check["items"]:
+                handle.write(f"{item['name']}: {item['status']}, {item['text']}\n")
+            for note in check.get("notes", []):
+                handle.write(f"note: {note}\n")
+        rows.append((destination, os.path.getsize(target), digest(target), f"signoff {summary['name']} ir",
+                     report, "yes"))
+        print(f"  {destination}")
     destinations = [row[0] for row in rows]
     if len(set(destinations)) != len(destinations):
         fail("two files share a destination")
