@@ -37,7 +37,8 @@ $(PARTITION_BUILD)/$(PARTITION)_budgets_%.sdc: $(PARTITION_BUILD)/8_finish.odb c
 HANDOFF_BUILD = $(BUILD)/handoff
 COMPARE_CORNERS = ss ff
 
-$(TARGETS_BUILD)/ports_flat_%.csv: $(PARTITION_FINAL).odb $(TOP_FINAL).odb $(TOP_BUILD)/$(TOP)_%.lib
+$(TARGETS_BUILD)/ports_flat_%.csv: $(PARTITION_FINAL).odb $(TOP_FINAL).odb $(TOP_BUILD)/$(TOP)_%.lib \
+  scripts/handoff/flat_ports.tcl flow/top/port_arcs.tcl $(TARGET_SCRIPTS)/flat_design.tcl
 	@mkdir -p $(@D)
 	$(FLAT_ENV) MODE=func CORNER=$* LIB_FILES="$($*_FLAT_LIBS)" SDC_FILE=$(TOP_BUILD)/$(TOP)_views_$*.sdc \
 	  PORT_ARCS=flow/top/port_arcs.tcl TABLE_FILE=$@ \
@@ -47,6 +48,7 @@ $(TARGETS_BUILD)/ports_flat_%.csv: $(PARTITION_FINAL).odb $(TOP_FINAL).odb $(TOP
 LIBERTY_DIFFERENCE_LIMIT = 5
 
 $(TARGETS_BUILD)/liberty_compare.csv: $(COMPARE_CORNERS:%=$(TARGETS_BUILD)/ports_flat_%.csv) \
+  $(COMPARE_CORNERS:%=$(TOP_BUILD)/$(TOP)_%.lib) \
   scripts/handoff/compare_liberty.py
 	python3 scripts/handoff/compare_liberty.py \
 	  $(foreach corner,$(COMPARE_CORNERS),--corner $(corner) $(TOP_BUILD)/$(TOP)_$(corner).lib $(TARGETS_BUILD)/ports_flat_$(corner).csv) \
