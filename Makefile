@@ -234,6 +234,7 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 -include flow/top/top.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 
 # PLL views from their generator, which sign-off compares with the committed ones
 PLL_VIEWS_BUILD = $(BUILD)/pll_views
@@ -244,7 +245,7 @@ pll-views:
 	tclsh views/pll/dm_pll_views.tcl $(PLL_VIEWS_BUILD)
 
 # Sign-off of both levels: layouts to GDS, the sign-off command on each level with its figures written to
-# runs/signoff.csv, and the project's own checks beside them
+# runs/signoff.csv, the project's own checks beside them, and the hand-off folder
 #   The top's run follows the partition's, whose whole run on the same GDS it requires. SIGNOFF_FLAGS=--release
 #   gives the release runs.
 SIGNOFF_JOBS ?= 8
@@ -257,4 +258,5 @@ signoff: partition top-gds top-image pll-views
 	signoff run signoff/vitoria_dm.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks_targets.log; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
