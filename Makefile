@@ -203,6 +203,7 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 -include flow/top/top.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/ir_maps.mk
 
 # PLL views from their generator, which sign-off compares with the committed ones
 PLL_VIEWS_BUILD = $(BUILD)/pll_views
