@@ -219,3 +219,45 @@ No two sites of a 60 um array can both lie over a 40 x 40 um PLL. ``VDD_PLL`` th
 nearest the PLL, which the VDD net then loses, and runs to the PLL's M8 pins on M9 and M8 straps. The PLL draws 4 mA
 (2.8 mW at 0.70 V), so the 14 mV limit allows 3.5 ohm from the bumps to the pins. The straps are sized for about
 3 ohm, which gives 12 mV, or 1.7%, and keeps 2 mV of margin.
+
+Both levels meet their shares at full load (run 022):
+
+===========  ============  ========  ==================  ====================================
+Net          Level         Power     Worst drop          Where
+===========  ============  ========  ==================  ====================================
+VDD          partition     31.5 mW   4.60 mV (0.66%)     a root clock buffer, (80.5, 21.9)
+VSS          partition     31.5 mW   5.25 mV (0.75%)     a root clock buffer, (80.7, 29.7)
+VDD          top           261 mW    10.25 mV (1.47%)    pins of ``u_partition4``
+VSS          top           266 mW    9.66 mV (1.38%)     pins of ``u_partition3``
+VDD_PLL      top           5.6 mW    9.82 mV (1.40%)     pins of ``u_pll``
+===========  ============  ========  ==================  ====================================
+
+Drop scales with current, so the partition holds 1% up to about 42 mW and the top holds 2% up to about 43 mW per
+partition. The check counts the SRAMs and the PLL at their Liberty power plus the figures above, which makes the
+partition's 31.5 mW and the PLL's 5.6 mW (8 mA) conservative. At the specification's 4 mA, ``VDD_PLL`` drops 4.9 mV,
+which puts the feed at 1.2 ohm.
+
+The top counts each partition at the ``power_mw`` of the partition's own sign-off report on the same GDS, because
+the partition's timing views carry no power. Run the partition first, and keep its report in ``build/signoff`` or
+beside the top's output folder. Without it the partitions count as 0 mW and VDD reads 0.44%. The power check then
+says so only in a note, so look for ``each dm_partition counts with the 31.46 mW of its own run`` before you quote
+a top figure.
+
+At the top, the solver draws each partition's current at the middle of its 16 M7 pins, so the drop gathers along
+that line. The top's margin is limited by the bump array, which gives VDD 22 sites at 10 to 23 mA each, and by M8
+and M9, which have M7's 0.401 ohm per square and give each net one third of the layer. The hole that the PLL and its
+feed cut into the VDD straps adds to it. Partition 4 and the spine cells beside the PLL see the highest drop.
+``make ir-maps`` draws the maps below from the sign-off folders.
+
+.. figure:: images/dm_partition_ir_vdd.png
+
+   Partition VDD drop, in tenths of its 7 mV limit. SRAMs are filled at their pins' drop.
+
+.. figure:: images/vitoria_dm_ir_vdd.png
+
+   Top VDD drop, in tenths of its 14 mV limit. Each partition is filled at the drop of its pins, and the small
+   squares are the VDD bump points.
+
+.. figure:: images/vitoria_dm_ir_vdd_pll.png
+
+   ``VDD_PLL`` feed from its two bumps to the PLL, which is filled at the drop of its pins.

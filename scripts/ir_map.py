@@ -233,7 +233,8 @@ for step in range(steps + 1):
     top.shapes(step_layers[step]).insert(box(bar_x, y, bar_x + bar_width, y + bar_height))
 label_x = bar_x + bar_width * 1.3
 top.shapes(text_layer).insert(pya.DText("0 mV", label_x, view_box[1]))
-top.shapes(text_layer).insert(pya.DText(f"{limit_mv:.0f} mV ({limit_pct:g}%)", label_x, view_box[1] + steps * bar_height))
+limit_label = f"{limit_mv:.0f} mV ({limit_pct:g}%)"
+top.shapes(text_layer).insert(pya.DText(limit_label, label_x, view_box[1] + steps * bar_height))
 top.shapes(text_layer).insert(pya.DText("over", label_x, view_box[1] + (steps + 0.6) * bar_height))
 top.shapes(text_layer).insert(pya.DText(
     f"{title}: worst {drops[worst]:.2f} mV ({drops[worst] / nominal / 10:.2f}%) at {names[worst]}",
