@@ -99,6 +99,8 @@ for name in lef_files:
 # Read the die and the placed blocks from the DEF
 die = None
 blocks = {}
+straps = []
+special_net = None
 component = re.compile(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 with open(def_file) as file:
     for line in file:
@@ -107,6 +109,16 @@ with open(def_file) as file:
         elif line.startswith("DIEAREA"):
             numbers = [float(value) / dbu for value in re.findall(r"-?\d+", line)]
             die = (numbers[0], numbers[1], numbers[2], numbers[3])
+        elif line.startswith("SPECIALNETS"):
+            special_net = ""
+        elif special_net is not None and line.lstrip().startswith("- "):
+            special_net = line.split()[1]
+        elif " M9 " in line and "STRIPE" in line and special_net == net:
+            numbers = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if len(numbers) == 2 and numbers[0][0] == numbers[1][0]:
+                strap_x = float(numbers[0][0]) / dbu
+                ends = sorted(float(value[1]) / dbu for value in numbers)
+                straps.append((strap_x, ends[0], ends[1]))
         else:
             match = component.search(line)
             if match and match.group(2) in block_sizes:
@@ -117,7 +129,7 @@ with open(def_file) as file:
                 x = float(x) / dbu
                 y = float(y) / dbu
                 blocks[instance.replace("\\", "")] = (x, y, x + block_width, y + block_height)
-        if line.startswith("END COMPONENTS"):
+        if line.startswith("END SPECIALNETS"):
             break
 if die is None:
     fail(f"no DIEAREA in {def_file}")
@@ -216,6 +228,47 @@ for row in range(rows):
         top.shapes(step_layers[step]).insert(box(die[0] + column * bin_um, die[1] + row * bin_um,
                                                  die[0] + end * bin_um, die[1] + (row + 1) * bin_um))
         column = end
+
+# Sum the current that leaves each bump, over the segments with one end in its source boxes
+#   Each source point becomes a 2 um box on its M9 strap, centred on the point but kept within the
+#   strap's ends, as the check draws it.
+if sources:
+    bumps = []
+    for layer, x, y in sorted(sources, key=lambda point: (point[2], point[1])):
+        if bumps and bumps[-1][1] == y and x - bumps[-1][0][-1] < 16:
+            bumps[-1][0].append(x)
+        else:
+            bumps.append(([x], y))
+    source_boxes = []
+    for index, (columns_x, y) in enumerate(bumps):
+        for x in columns_x:
+            low, high = y - 1.0, y + 1.0
+            for strap_x, strap_low, strap_high in straps:
+                if abs(strap_x - x) < 0.01 and strap_low <= y <= strap_high:
+                    low = min(max(low, strap_low), strap_high - 2.0)
+                    high = low + 2.0
+            source_boxes.append((x - 1.0, low, x + 1.0, high, index))
+
+    def bump_of(x, y):
+        for x1, y1, x2, y2, index in source_boxes:
+            if x1 - 1e-3 <= x <= x2 + 1e-3 and y1 - 1e-3 <= y <= y2 + 1e-3:
+                return index
+        return None
+
+    bump_current = [0.0] * len(bumps)
+    with open(f"{ir_folder}/{net}.current.csv") as file:
+        for row in csv.reader(file):
+            if not row[1][0].isdigit():
+                continue
+            first = bump_of(float(row[1]), float(row[2])) if row[0] == "M9" else None
+            second = bump_of(float(row[4]), float(row[5])) if row[3] == "M9" else None
+            if (first is None) != (second is None):
+                bump_current[first if first is not None else second] += float(row[6])
+    power = re.search(r"Total power\s*:\s*(\S+) W", report)
+    print(f"  {len(bumps)} bumps deliver {sum(bump_current) * 1000:.1f} mA"
+          + (f" of the {float(power.group(1)) / nominal * 1000:.1f} mA that the report's power draws" if power else ""))
+    for (columns_x, y), current in zip(bumps, bump_current):
+        print(f"  bump at ({sum(columns_x) / len(columns_x):.1f}, {y:.1f}): {current * 1000:.2f} mA")
 
 # Mark the bump points and the worst terminal
 for layer, x, y in sources:
