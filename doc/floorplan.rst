@@ -251,13 +251,13 @@ feed cut into the VDD straps adds to it. Partition 4 and the spine cells beside 
 
 .. figure:: images/dm_partition_ir_vdd.png
 
-   Partition VDD drop, in tenths of its 7 mV limit. SRAMs are filled at their pins' drop.
+   Partition VDD drop in run 022, in tenths of its 7 mV limit. SRAMs are filled at their pins' drop.
 
 .. figure:: images/vitoria_dm_ir_vdd.png
 
-   Top VDD drop, in tenths of its 14 mV limit. Each partition is filled at the drop of its pins, and the small
-   squares are the VDD bump points.
+   Top VDD drop in run 022, in tenths of its 14 mV limit. Each partition is filled at the drop of its pins, and
+   the small squares are the VDD bump points.
 
 .. figure:: images/vitoria_dm_ir_vdd_pll.png
 
-   ``VDD_PLL`` feed from its two bumps to the PLL, which is filled at the drop of its pins.
+   ``VDD_PLL`` feed from its two bumps to the PLL in run 022. The PLL is filled at the drop of its pins.

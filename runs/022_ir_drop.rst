@@ -10,6 +10,7 @@ only the GDS files differ, by their time stamps). Every run used ``-j 4``:
 
    signoff run signoff/dm_partition.toml --only power,ir,lvs --out .../so_partition -j 4
    signoff run signoff/vitoria_dm.toml --only power,ir --out .../so_top -j 4
+   make ir-maps PARTITION_SIGNOFF_DIR=.../so_partition TOP_SIGNOFF_DIR=.../so_top
 
 Both levels meet their shares of the drop, and the top's VDD figure of run 018 comes back exactly. ``make ir-maps``
 draws the three maps below from these runs' voltage files.
@@ -93,24 +94,27 @@ Partition  Drop      Partition  Drop
 6          10.23 mV  7          10.18 mV
 =========  ========  =========  ========
 
-The spine's cells see up to 9.2 mV, beside the PLL's south-west corner at (179.1, 203.3). At 10.25 mV the top keeps
-3.75 mV of its 14 mV, so it holds 2% up to 14 / 10.25 x 372.6 = 509 mA, or 43.4 mW per partition with the spine
-unchanged. Both levels therefore hold with about a third to spare, and the two worst figures add to 4.60 + 10.25 =
-14.85 mV (2.12%) against the 21 mV (3%) of the total.
+The spine's cells see up to 9.2 mV, at a clock buffer beside the PLL's south-west corner (179.2, 203.3). At 10.25 mV
+the top keeps 3.75 mV of its 14 mV, so it holds 2% up to 14 / 10.25 x 372.6 = 509 mA, or 43.4 mW per partition with
+the spine unchanged. Both levels therefore hold with about a third to spare, and the two worst figures add to 4.60 +
+10.25 = 14.85 mV (2.12%) against the 21 mV (3%) of the total.
 
 What limits the top
 -------------------
 
 - The solver models a partition as one node per M7 supply pin, at the pin's middle, joined to the instance. Each
   partition's 45 mA is therefore drawn along a single line at its mid-height, instead of over its area through its
-  own M6 to M7 vias. Half of the M7 to M8 via current of every partition flows within 9 um of that line. The figure is
-  pessimistic for that reason, and depends on how the line falls against the M8 straps. In partitions 6 and 7 it lies
-  1.2 um off the nearest VDD strap, and the M7 pin metal between the strap and the node alone adds about 1 mV.
+  own M6 to M7 vias. Between 46% and 50% of the M7 to M8 via current of each partition flows within 9 um of that
+  line (summed from ``ir/VDD.current.csv`` by a one-off script, not kept). The figure is pessimistic for that
+  reason, and depends on where the line falls against the M8 straps. In partitions 6 and 7 it lies 1.2 um off the
+  nearest VDD strap. On the outermost pin of partition 6, 0.77 mA then runs 1.6 um along the 0.544 um pin to the
+  node, which costs about 0.9 mV.
 - Each bump feeds the grid through the three VDD M9 straps under its 16 um pad, and the array gives VDD one site per
   7,200 um2. The kit's M8 and M9 have the same 0.401 ohm per square as M7, and each net has one third of each layer
-  (2 um straps at a 6 um pitch), which makes 1.2 ohm per square in each direction. A point-fed sheet of that
-  resistance, 17 mA per site and 48 um from a site to the middle of its share gives about 6 mV of the drop.
-  The straps already take the layers' widest 2 um, so only a finer bump pitch would lower it.
+  (2 um straps at a 6 um pitch), which makes 1.2 ohm per square in each direction. A sheet of that resistance,
+  fed at 5 um around each site and loaded evenly out to 48 um with 17 mA, drops I x R / 2 pi x (ln(48 / 5) - 1/2),
+  about 6 mV, which is most of the figure. The straps already take the layers' widest 2 um with the 1 um gap, so
+  only a finer bump pitch would lower it.
 - The two sites given to ``VDD_PLL`` lie beside partitions 4 and 3. Partition 4, west of the PLL, has the worst drop.
   Around the PLL and its feed, VDD loses the M8 straps from y = 208 to 238 um between x = 167 and 249 um, and the M9
   straps at x = 172 to 184 and 232 to 244 um over 52 um of their length. The spine's worst cells sit at that hole.
@@ -130,7 +134,8 @@ Maps
 ``make ir-maps`` (``scripts/ir_maps.mk``) reads ``ir/NET.voltage.csv`` of each level's sign-off folder. It colours
 every cell's terminal drop in bins of 1.08 um (partition) or 2.16 um (top), in tenths of the level's limit, and fills
 each block that has one terminal of the net (SRAMs, partitions, PLL) at that terminal's drop. For ``VDD_PLL``, which
-has no cell terminals, it draws the feed's wires from ``ir/VDD_PLL.current.csv`` instead. The map stops with
+has no cell terminals, it draws the feed's wires from ``ir/VDD_PLL.current.csv`` instead. It also prints each
+block's drop and each bump's current, the sum over the segments that leave the bump's source boxes. The map stops with
 ``IR MAP FAIL`` on a report without a finished IR section and when its own worst terminal differs from the report's
 worst drop. Both were seen to fail, on a truncated log and on a voltage file with one value changed.
 
