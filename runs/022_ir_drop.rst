@@ -39,8 +39,8 @@ The partition run was then repeated with ``lvs``, which puts the GDS digest into
 picked up the partition's power:
 
 ==============================  =================  ===================
-Figure                          Run 017 and first  Run 018 and final
-                                run here           run here
+Figure                          First top run      Final top run
+                                here (run 017)     here (run 018)
 ==============================  =================  ===================
 power of each partition copy    0 mW               31.46 mW
 top power                       14.78 mW           266.4 mW
@@ -50,7 +50,8 @@ VSS drop                        4.54 mV (0.65%)    9.66 mV (1.38%)
 VDD_PLL drop                    9.82 mV (1.40%)    9.82 mV (1.40%)
 ==============================  =================  ===================
 
-Run 018's figure is the right one. A top run with ``--only`` and its own ``--out`` must have the partition's report
+Run 017 reported the same VDD and ``VDD_PLL`` drops as the first column, and run 018 the same power and drops as
+the second. Run 018's figure is the right one. A top run with ``--only`` and its own ``--out`` must have the partition's report
 beside it, so check for the note above before you quote a top figure.
 
 Partition
