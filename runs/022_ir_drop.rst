@@ -50,9 +50,9 @@ VSS drop                        4.54 mV (0.65%)    9.66 mV (1.38%)
 VDD_PLL drop                    9.82 mV (1.40%)    9.82 mV (1.40%)
 ==============================  =================  ===================
 
-Run 017 reported the same VDD and ``VDD_PLL`` drops as the first column, and run 018 the same power and drops as
-the second. Run 018's figure is the right one. A top run with ``--only`` and its own ``--out`` must have the partition's report
-beside it, so check for the note above before you quote a top figure.
+Run 017 reported the same VDD and ``VDD_PLL`` drops as the first column, and run 018 the same power and drops as the
+second. Run 018's figure is the right one. A top run with ``--only`` and its own ``--out`` must have the partition's
+report beside it, so check for the note above before you quote a top figure.
 
 Partition
 ---------
