@@ -234,6 +234,7 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 -include flow/top/top.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/ir_maps.mk
 include scripts/handoff.mk
 
 # PLL views from their generator, which sign-off compares with the committed ones
@@ -258,5 +259,6 @@ signoff: partition top-gds top-image pll-views
 	signoff run signoff/vitoria_dm.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks_targets.log; \
+	$(MAKE) ir-maps || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
