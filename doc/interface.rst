@@ -170,6 +170,11 @@ Port              Dir  Width  Function
 ``scan_out``      out  4      scan chain outputs, stitched by the flow
 ================  ===  =====  ========================================================================================
 
+You must hold ``rst_core_n`` low for at least one rising edge of ``clk_core`` and give one more edge after it, because
+the partition registers the pin once and clears every control register at the next edge, with all its clock gates
+forced on. The spine holds it low for at least 16 edges (``CORE_RESET_CYCLES``) and keeps the root clock running until
+the partition has sampled the release.
+
 Results leave a partition in the order its blocks arrived. One set of budgets serves all eight copies, against the mean
 ``clk_core`` arrival at the partition's registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
