@@ -28,7 +28,9 @@ else
   runs=("$test_name")
 fi
 
-# Collect the sources: RTL without the PLL stub, the macro models, the bench
+# Collect the sources: RTL without the PLL stub, the macro models, the bench.
+# The partition reset check binds into the design, which the sign-off bench must
+# not do, so only these runs carry it.
 build="${BENCH_BUILD:-$root/build/bench}"
 mkdir -p "$build"
 cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -41,6 +43,7 @@ fi
   ls rtl/spine/*.sv | grep -v '/dm_pll\.sv$'
   echo views/pll/dm_pll_model.sv
   ls views/sram/*.sv
+  echo tb/dm_reset_length_check.sv
   echo tb/dm_tb.sv
 } > "$build/sources.f"
 echo "$cell_models" > "$build/libraries.f"
@@ -70,7 +73,8 @@ fi
 
 # Build once, again when a source changes
 binary="$build/verilator/dm_tb"
-if [[ ! -x $binary ]] || [[ -n $(find $(cat "$build/sources.f" "$build/libraries.f") -newer "$binary" 2>/dev/null) ]]; then
+if [[ ! -x $binary ]] || ! cmp -s "$build/sources.f" "$build/verilator/sources.f" ||
+   [[ -n $(find $(cat "$build/sources.f" "$build/libraries.f") -newer "$binary" 2>/dev/null) ]]; then
   echo "== building the bench with Verilator"
   start=$(date +%s)
   verilator --binary --timing --top-module dm_tb -Wno-fatal -Wno-lint -Wno-style \
@@ -80,6 +84,7 @@ if [[ ! -x $binary ]] || [[ -n $(find $(cat "$build/sources.f" "$build/libraries
       echo "build failed, see $build/verilator_build.log"
       exit 1
     }
+  cp "$build/sources.f" "$build/verilator/sources.f"
   echo "built in $(( $(date +%s) - start )) s"
 fi
 
