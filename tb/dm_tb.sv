@@ -1345,6 +1345,18 @@ module dm_tb;
     wait_core(low_cycles);
   endtask
 
+  // Pulse rst_core_n low for a single clk_core cycle on a quiet core
+  task automatic core_reset_one_cycle();
+    wait_inputs_sent();
+    late_check = 1'b0;
+    @(posedge clk_fec);
+    #0.2;
+    rst_core_n = 1'b0;
+    say("rst_core_n low for one cycle");
+    model_core_reset();
+    core_reset_release_with_frame();
+  endtask
+
   // Release rst_core_n and send a frame start one cycle before the core
   // accepts input (it must be dropped) and a whole frame from the first cycle
   task automatic core_reset_release_with_frame();
@@ -1664,6 +1676,10 @@ module dm_tb;
     expect_register(ADDR_ERROR, 32'h7, 32'h0, "ERROR after a core reset with no write in flight");
     core_reset_release_with_frame();
     drain("quiet core reset");
+
+    // The shortest pulse: the spine still holds the whole core reset
+    core_reset_one_cycle();
+    drain("one-cycle core reset");
 
     // A partly written word before the reset
     table_write(ADDR_CLASS_TABLE + 16'(2 * class_y), word_y[31:0]);
