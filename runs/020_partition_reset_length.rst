@@ -90,13 +90,22 @@ Sign-off runs on this branch
 
 .. code-block:: text
 
-   signoff run signoff/dm_partition.toml --only design   PASS  design  14 of 14 items passed, 10 s
-   signoff run signoff/dm_partition.toml --only bench    PASS  bench   14 of 14 items passed, 92 s
+   signoff run signoff/dm_partition.toml --only design    PASS  design   14 of 14 items passed, 10 s
+   signoff run signoff/dm_partition.toml --only bench     PASS  bench    14 of 14 items passed, 92 s
+   signoff run signoff/dm_partition.toml --only mutants   PASS  mutants  2 of 2 items passed, 328 s
+           note: survivor 91 (control): rtl/partition/dm_front_end.sv:199: reset_n_q stuck at 1 in 'if (reset) begin',
+           in the logic of u_front_end.map_read
+   signoff run signoff/vitoria_dm.toml --only bench       PASS  bench    16 of 16 items passed, 82 s
+   signoff run signoff/vitoria_dm.toml --only mutants     PASS  mutants  2 of 2 items passed, 522 s
+
+The partition's draw was caught as in run 018: 30 of 30 over all modules and 19 of 20 in control logic, with one
+more replaced as proved equivalent and mutant 91 the only survivor. The top's was 30 of 30 (one replaced as
+equivalent) and 20 of 20.
 
 What was not run
 ----------------
 
-- Gate-level simulation of the changed bench (sign-off's ``gatesim``) and the top's sign-off bench were not run.
+- Coverage and the top's gate-level simulation were not run on the changed bench.
 - The reset length check runs only under ``tb/run.sh``, not in sign-off's bench, gate-level or mutant runs, and CI
   does not call ``tb/run.sh``.
 - Its bound of one cycle catches a reset that the partition misses, not a spine that gives fewer than 16 cycles. The
