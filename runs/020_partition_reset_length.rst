@@ -100,8 +100,11 @@ Sign-off runs on this branch
    signoff run signoff/dm_partition.toml --only gatesim   PASS  gatesim  22 of 22 items passed, 458 s
    signoff run signoff/vitoria_dm.toml --only bench       PASS  bench    16 of 16 items passed, 82 s
    signoff run signoff/vitoria_dm.toml --only mutants     PASS  mutants  2 of 2 items passed, 522 s
+   signoff run signoff/vitoria_dm.toml --only gatesim     PASS  gatesim  22 of 22 items passed, 257 s
+   signoff run signoff/vitoria_dm.toml --only coverage    PASS  coverage 3 of 3 items passed, 120 s
+           lines 98.72 %, branches 96.38 % (as in run 018)
 
-The partition's gate-level runs used the synthesized and final netlists of a build of the main branch, from the same
+The gate-level runs of both levels used the synthesized and final netlists of a build of the main branch, from the same
 frozen RTL, copied into this branch's build folder.
 
 The partition's draw was caught as in run 018: 30 of 30 over all modules and 19 of 20 in control logic, with one more
@@ -111,7 +114,7 @@ and 20 of 20.
 What was not run
 ----------------
 
-- The top's coverage was not run on the changed bench.
+- No whole sign-off run of either level was made on this branch, only the checks above.
 - The reset length check runs only under ``tb/run.sh``, not in sign-off's bench, gate-level or mutant runs, and CI
   does not call ``tb/run.sh``.
 - Its bound of one cycle catches a reset that the partition misses, not a spine that gives fewer than 16 cycles. The
