@@ -67,6 +67,7 @@ step flow_partition make ci-partition
 # Simulate scan shift through the placed chains, and reset from an unknown state
 step scan_shift make scan-shift-partition SCAN_SHIFT_STAGE=5_place
 step reset_xcheck make reset-xcheck
+step reset_length make reset-length
 
 # Place the top
 step flow_top make top-place partition-abstract

@@ -1,5 +1,5 @@
 ===================================================
-020: partition reset length and the map_read mutant
+026: partition reset length and the map_read mutant
 ===================================================
 
 The shortest partition reset
