@@ -76,6 +76,20 @@ target-timing-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 
 target-timing: $(TIMING_SCENES:%=target-timing-%)
 
+# FEC and client ports against the forwarded clocks at their pins, at one corner
+#   The budgets are the neighbours' side of the port budgets, counted from the clk_fec and clk_dm pins.
+FORWARDED_CORNERS = ss tt ff
+FEC_INPUT_DELAY = 450
+DM_OUTPUT_DELAY = 400
+
+target-timing-ports-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
+	@mkdir -p $(TARGETS_BUILD)
+	$(FLAT_ENV) MODE=func CORNER=$* LIB_FILES="$($*_FLAT_LIBS)" SDC_FILE=constraints/$(TOP)_func.sdc \
+	  FEC_INPUT_DELAY=$(FEC_INPUT_DELAY) DM_OUTPUT_DELAY=$(DM_OUTPUT_DELAY) REPORT_FILE=$(TARGETS_BUILD)/ports_$*.rpt \
+	  $(TIMER) $(TARGET_SCRIPTS)/forwarded_clocks.tcl 2>&1 | tee $(TARGETS_BUILD)/ports_$*.log
+
+target-timing-ports: $(FORWARDED_CORNERS:%=target-timing-ports-%)
+
 # Clock insertion and skew of the core clock, flat, at one corner
 CLOCK_CORNERS = ss tt
 
@@ -106,5 +120,7 @@ target-power: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	  FULL_ACTIVITY=$(POWER_BUILD)/full.activity IDLE_ACTIVITY=$(POWER_BUILD)/idle.activity \
 	  REPORT_FILE=$(POWER_BUILD)/power.rpt $(TIMER) $(TARGET_SCRIPTS)/idle_power.tcl 2>&1 | tee $(TARGETS_BUILD)/power.log
 
-.PHONY: targets target-utilization target-top-floorplan target-slvt target-scan target-timing target-clock target-power
-targets: target-utilization target-top-floorplan target-slvt target-scan target-timing target-clock target-power
+.PHONY: targets target-utilization target-top-floorplan target-slvt target-scan target-timing target-timing-ports \
+  target-clock target-power
+targets: target-utilization target-top-floorplan target-slvt target-scan target-timing target-timing-ports target-clock \
+  target-power
