@@ -126,6 +126,27 @@ foreach port {clk_fec clk_dm} {
   }
 }
 
+# Remove the buffers in front of each forwarded clock's port buffer
+#   Synthesis splits clk_core for the two ports with a BUFx2, which then drove 60 um of wire to the
+#   clk_dm port buffer at the south edge and put that pin about 90 ps after its registers at SS.
+foreach port {clk_fec clk_dm} {
+  set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set input [$port_buffer findITerm A]
+  while {1} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set buffer [$driver getInst]
+    set upstream [[$buffer findITerm A] getNet]
+    if {[llength [$net getITerms]] != 2 || [$net getBTerms] ne ""} break
+    $input disconnect
+    $input connect $upstream
+    puts "Removed [$buffer getName] ([[$buffer getMaster] getName]) in front of the $port port buffer"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
 # Estimate clock wires on M5, where the tree is routed, instead of the platform's mean of all layers
 set_wire_rc -clock -layer M5
 
@@ -153,26 +174,78 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 check_constraints $::env(RESULTS_DIR)/6_cts_constraints.rpt
 
-# Time mode shift beside mode func from here on
-read_shift_mode
-estimate_parasitics -placement
-
-# Return the mean arrival of the scan clock at a list of clock pins in a scene, in ps
-proc mean_scan_arrival {pins scene} {
+# Return the mean rising arrival of a clock at a list of pins in a scene, in ps
+proc mean_arrival {clock pins scene} {
   set total 0.0
   set count 0
   foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       set total [expr {$total + ($early + $late) / 2}]
       incr count
     }
   }
   if {$count == 0} {
-    error "the scan clock reaches none of [llength $pins] clock pins in scene $scene"
+    error "$clock reaches none of [llength $pins] pins in scene $scene"
   }
   return [expr {$total / $count}]
 }
+
+# Tap each forwarded clock where its pin edge meets its port registers
+#   The tree takes each port buffer as a sink, so the pin edge follows the registers on its ports
+#   by the port buffer and its load. The buffer's input moves up the tree one level at a time while
+#   that brings the pin nearer the registers' mean arrival at both corners.
+proc pin_offsets {port_buffer registers} {
+  set offsets {}
+  foreach scene {ss ff} {
+    set pin [get_pins [$port_buffer getName]/Y]
+    lappend offsets [expr {[mean_arrival clk_core $pin $scene] - [mean_arrival clk_core $registers $scene]}]
+  }
+  return $offsets
+}
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+foreach port {clk_fec clk_dm} direction {-from -to} ports {{fec_amp[*] fec_valid fec_block_start} {dm_data[*] dm_valid dm_bits[*]}} {
+  set registers {}
+  foreach end [find_timing_paths $direction [get_ports $ports] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [expr {$direction eq "-from" ? [$end pin] : [[[$end path] start_path] pin]}]
+    lappend registers [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"]
+  }
+  set registers [lsort -unique $registers]
+  if {[llength $registers] == 0} {
+    error "no register on the ports of $port"
+  }
+  set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set input [$port_buffer findITerm A]
+  set offsets [pin_offsets $port_buffer $registers]
+  puts [format "%s: pin after its %d registers by %.1f ps at SS and %.1f at FF, tapped at %s" $port \
+    [llength $registers] {*}$offsets [[$input getNet] getName]]
+  for {set level 0} {$level < 8} {incr level} {
+    set tap [$input getNet]
+    set driver [[$tap getFirstOutput] getInst]
+    if {![string match clkbuf_* [$driver getName]] || [llength [$tap getITerms]] < 3} break
+    set parent [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    set moved [pin_offsets $port_buffer $registers]
+    puts [format "%s: %.1f ps at SS and %.1f at FF, tapped at %s" $port {*}$moved [$parent getName]]
+    if {[worst_offset $moved] >= [worst_offset $offsets]} {
+      $input disconnect
+      $input connect $tap
+      estimate_parasitics -placement
+      break
+    }
+    set offsets $moved
+  }
+  puts [format "%s tapped at %s: pin after its registers by %.1f ps at SS and %.1f at FF" $port \
+    [[$input getNet] getName] {*}$offsets]
+}
+
+# Time mode shift beside mode func from here on
+read_shift_mode
+estimate_parasitics -placement
 
 # Delay the scan clock into the register clock mux to the core tree's mean arrival
 #   In mode shift the scan clock enters the north edge beside the register port, and the register
@@ -205,7 +278,7 @@ foreach inst [scan_flops $block] {
 for {set added 0} {$added <= 40} {incr added} {
   set gaps {}
   foreach scene {shift_ff shift_ss} {
-    lappend gaps [expr {[mean_scan_arrival $core_pins $scene] - [mean_scan_arrival $register_pins $scene]}]
+    lappend gaps [expr {[mean_arrival scan_clk $core_pins $scene] - [mean_arrival scan_clk $register_pins $scene]}]
   }
   puts [format "register tree %d buffers late: %.1f ps before the core tree at the fast corner, %.1f at the slow" $added {*}$gaps]
   if {[tcl::mathfunc::min {*}$gaps] < $::env(SCAN_BALANCE_STEP)} break
