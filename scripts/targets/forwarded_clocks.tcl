@@ -122,7 +122,7 @@ foreach side {max min} check {setup hold} {
 
     # Report the worst paths, which frees the path ends, and check their clocks
     set text [append_report "report_checks -path_delay $side $direction \$::$ports -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -digits 1"]
-    if {![regexp "Startpoint: \\S+ \\(\[^)\]* clocked by (\\S+)\\)\nEndpoint: \\S+ \\(\[^)\]* clocked by (\\S+)\\)" $text -> launch capture_reported]} {
+    if {![regexp "Startpoint: \\S+\\s+\\(\[^)\]* clocked by (\\S+)\\)\\s*\nEndpoint: \\S+\\s+\\(\[^)\]* clocked by (\\S+)\\)" $text -> launch capture_reported]} {
       stop "the report of the worst $check paths at the ports of $clock names no clocks:\n$text"
     }
     set expected [expr {$clock eq "clk_fec" ? "clk_fec clk_core" : "clk_core clk_dm"}]
