@@ -159,7 +159,8 @@ The core tree starts at ``u_pll/clk_out``, passes the test clock mux in ``dm_clo
 partition, and reaches the partition clock pins and the spine registers. The root gates sit just south of the PLL, so
 the farthest partition clock pin (the north row) is about 245 um away and the farthest spine register, at the north
 edge, about 250 um. The top balances each partition pin against the latency given in the partition's timing views.
-``clk_fec`` and ``clk_dm`` are taken from leaves of the same tree at the north and south edges.
+``clk_fec`` and ``clk_dm`` leave through a buffer at their pins, fed from the same tree at the level that brings
+their pin edge to the mean arrival at their port registers (*vitoria-dm interface*, section Forwarded clocks).
 
 The insertion limit is 600 ps from the PLL output pin, and the clock tree estimate of 500 to 600 ps leaves little room,
 so each tree is held to its share from the first clock tree run.

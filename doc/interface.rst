@@ -44,7 +44,7 @@ The supply pins are ``VDD``, ``VSS`` and ``VDD_PLL``. ``VDD_PLL`` feeds the PLL 
 Port timing
 -----------
 
-Each budget is measured against the mean ``clk_core`` arrival at the port registers. Inputs are driven by
+The sign-off measures each budget against the mean ``clk_core`` arrival at the port registers. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs see a load of 10 fF.
 
 ===========  ==========================  ==========================  ==========
@@ -56,18 +56,46 @@ Ports        Input delay, min and max    Output delay, min and max   Clock
 ``scan_*``   0.00 ns, 2.00 ns            0.00 ns, 2.00 ns            scan_clk
 ===========  ==========================  ==========================  ==========
 
+The neighbours see no register of the block, so they time ``fec_*`` and ``dm_*`` against the forwarded clocks at the
+pins instead, with the same budgets.
+
 Forwarded clocks
 ----------------
 
-The neighbours have no copy of ``clk_core``, so the block forwards it. ``clk_fec`` (north) and ``clk_dm`` (south) are
-taken from leaves of the balanced core clock tree through ``dm_clock_buffer`` cells, so their edge at the pin follows the
-clock at the port registers by the buffer and pin wire alone. The timing run reports that offset, and you add it to the
-budgets above when you close the neighbour.
+The neighbours have no copy of ``clk_core``, so the block forwards it. ``clk_fec`` (north) and ``clk_dm`` (south) each
+leave through one buffer beside the pin. That buffer is fed from the core clock tree at the level where the edge at the
+pin meets the mean arrival at the registers behind the ports, so the pin edge stands for the edge at which the block
+captures ``fec_*`` and launches ``dm_*``. The offset that remains, pin arrival minus the mean arrival at the port
+registers, is given below from flat timing of both levels with extracted parasitics (run 020). Both arrivals are midway
+between the early and the late figure with the 5% derates.
+
+===========  ===================================  =========  =========  =========
+Clock        Port registers                       SS         TT         FF
+===========  ===================================  =========  =========  =========
+``clk_fec``  66 capture registers of ``fec_*``    +0.5 ps    -0.8 ps    -1.6 ps
+``clk_dm``   72 output registers of ``dm_*``      -5.3 ps    -4.9 ps    -5.9 ps
+===========  ===================================  =========  =========  =========
+
+You close your side against the pins with these budgets:
 
 * The FEC decoder launches ``fec_*`` on the rising edge of ``clk_fec``. The signals must arrive at the pins no earlier
   than that edge and no later than 0.45 ns after it.
 * The client framer captures ``dm_*`` on the next rising edge of ``clk_dm``. Its setup time plus its wire from the pins
   must stay within 0.40 ns, and its hold time must not exceed its wire delay.
+
+The block's own side meets these budgets with the slack below, with 30 ps setup and 8 ps hold uncertainty
+(``make target-timing-ports-ss``, ``-tt`` and ``-ff``, run 020).
+
+===========  ==========  ===========  ==========  ===========
+Ports        Setup, SS   Hold, SS     Setup, FF   Hold, FF
+===========  ==========  ===========  ==========  ===========
+``fec_*``    104.0 ps    239.1 ps     328.6 ps    118.5 ps
+``dm_*``     227.5 ps    118.5 ps     413.8 ps    52.7 ps
+===========  ==========  ===========  ==========  ===========
+
+Read from these slacks, ``dm_*`` change at the pins no earlier than about 61 ps after the ``clk_dm`` edge (FF) and
+settle no later than about 343 ps after it (SS), uncertainty included. ``fec_*`` are still captured when they arrive
+up to about 554 ps after the ``clk_fec`` edge (SS), and held when they change up to about 118 ps before it (FF).
 
 In test mode both outputs carry ``scan_clk``. A testbench can use ``clk_fec`` as its ``clk_core`` reference to drive
 ``fec_*`` and sample ``dm_*``.
