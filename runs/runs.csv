@@ -24,3 +24,4 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 019,dm_partition,sign-off,4,82befbba6c9b,13469,2192,1971.6,54.27,0.104,0.000,0.010,0,0,019_clean_signoff_repeat.rst
 019,vitoria_dm,sign-off,4,d05e3b0128e9,20078,3432,,,0.049,0.000,0.003,0,0,019_clean_signoff_repeat.rst
 019,vitoria_dm,flat targets,4,d05e3b0128e9,,,,,0.024,0.000,0.011,,,019_clean_signoff_repeat.rst
+020,vitoria_dm,port timing,4,d05e3b0128e9,,,,,0.104,0.000,0.053,,,020_forwarded_clocks.rst
