@@ -80,7 +80,9 @@ checks:
    figures: period_ns=6.4 setup_slack_ns=0.046293 hold_slack_ns=0.007137
 
 Its figures, with those of runs 017 to 019 in brackets: setup at SS 46.3 ps (49.1), hold at FF 7.1 ps (2.5), clock
-latency 513 ps (515) and skew 65 ps (63). The other sign-off checks were not run on this layout here.
+latency 513 ps (515) and skew 65 ps (63). ``--only equiv,lvs`` then passed both on the same layout (equiv 6 of 6,
+with ``scan_en`` at 0, and lvs 7 of 7). DRC, IR drop, power and the other sign-off checks were not run on this layout
+here.
 
 Open points
 -----------
