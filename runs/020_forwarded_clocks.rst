@@ -40,8 +40,8 @@ nearer the mean arrival of its port registers at SS and FF (placement estimates)
    clk_fec tapped at clknet_6_3__f_net2634: pin after its registers by -1.4 ps at SS and -2.8 at FF
    clk_dm tapped at clknet_7_0_0_net2634: pin after its registers by -7.4 ps at SS and -6.6 at FF
 
-The routed top has no DRC fault, and its flow timing stayed met (setup 44.3 ps at SS, hold 12.6 ps at FF, against
-0.2 ps and 15.0 ps after the tree stage before).
+The router's own check found no DRC violation on the rebuilt top, and the flow's timing after routing stayed met
+(setup 44.3 ps at SS and hold 12.6 ps at FF, against 41.6 ps and 10.2 ps on the base build).
 
 Results
 -------
