@@ -81,7 +81,8 @@ BACKEND_STAGES = 6_cts 7_route 8_finish
 8_finish_INPUT = $(PARTITION_BUILD)/7_eco.odb
 BACKEND_ENV = $(PARTITION_ENV) LIB_FILES= MACRO_LIBS= SRAM_LIBS="$(MACRO_LIBS)" $(BACKEND_SETTINGS) $(ECO_SETTINGS)
 
-# The ECO stage alone reads the ECO procedures and margins
+# Routing reads the hold procedure and cell of the ECO, and the ECO stage its procedures and margins
+7_route_FILES = flow/common/eco.tcl flow/partition/eco.mk
 7_eco_FILES = $(ECO_COMMON_FILES) flow/partition/eco.mk
 
 $(BACKEND_STAGES:%=$(PARTITION_BUILD)/%.sum) $(PARTITION_BUILD)/7_eco.sum: $(PARTITION_BUILD)/%.sum: $$($$*_INPUT) FORCE
@@ -94,16 +95,21 @@ $(BACKEND_STAGES:%=$(PARTITION_BUILD)/%.odb): $(PARTITION_BUILD)/%.odb: $(PARTIT
 # Post-route ECO on the routed database
 #   The wires are extracted by OpenROAD from the DEF, as sign-off extracts them, since the router's own
 #   extraction reads about 7% more capacitance and shows hold at the fast corner better than sign-off
-#   does. Each corner is then timed in a session of its own.
+#   does. A second pass repairs what the first one's routing moved, such as the other loads of a net
+#   that took a hold buffer, and each corner is then timed in a session of its own.
 OPEN_LAYOUT = $(PIN) openroad -threads $(THREADS) -no_splash -no_init -exit
 PARTITION_OPEN_ENV = FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$(PARTITION_SDC) $(ECO_SETTINGS)
 ECO_CORNERS = ss ff
 
 $(PARTITION_BUILD)/7_eco.odb: $(PARTITION_BUILD)/7_eco.sum
-	$(PARTITION_OPEN_ENV) LIB_FILES= DEF_FILE=$(PARTITION_BUILD)/7_route.def SPEF_FILE=$(PARTITION_BUILD)/7_eco_before.spef \
+	$(PARTITION_OPEN_ENV) LIB_FILES= DEF_FILE=$(PARTITION_BUILD)/7_route.def SPEF_FILE=$(PARTITION_BUILD)/7_eco_route.spef \
 	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee $(PARTITION_BUILD)/7_eco_extract.log
-	$(BACKEND_ENV) STAGE=7_eco STAGE_INPUT=$(7_eco_INPUT) ECO_SPEF=$(PARTITION_BUILD)/7_eco_before.spef \
-	  $(LAYOUT) flow/partition/7_eco.tcl 2>&1 | tee $(PARTITION_BUILD)/7_eco.log
+	$(BACKEND_ENV) STAGE=7_eco STAGE_INPUT=$(7_eco_INPUT) ECO_SPEF=$(PARTITION_BUILD)/7_eco_route.spef ECO_OUTPUT=7_eco_pass1 \
+	  $(LAYOUT) flow/partition/7_eco.tcl 2>&1 | tee $(PARTITION_BUILD)/7_eco_pass1.log
+	$(PARTITION_OPEN_ENV) LIB_FILES= DEF_FILE=$(PARTITION_BUILD)/7_eco_pass1.def SPEF_FILE=$(PARTITION_BUILD)/7_eco_pass1.spef \
+	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee -a $(PARTITION_BUILD)/7_eco_extract.log
+	$(BACKEND_ENV) STAGE=7_eco STAGE_INPUT=$(PARTITION_BUILD)/7_eco_pass1.odb ECO_SPEF=$(PARTITION_BUILD)/7_eco_pass1.spef \
+	  ECO_OUTPUT=7_eco $(LAYOUT) flow/partition/7_eco.tcl 2>&1 | tee $(PARTITION_BUILD)/7_eco.log
 	$(PARTITION_OPEN_ENV) LIB_FILES= DEF_FILE=$(PARTITION_BUILD)/7_eco.def SPEF_FILE=$(PARTITION_BUILD)/7_eco.spef \
 	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee -a $(PARTITION_BUILD)/7_eco_extract.log
 

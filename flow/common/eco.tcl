@@ -1,4 +1,4 @@
-# Post-route ECO procedures
+# Repair procedures of the routing and ECO stages
 
 # Read the parasitics that the extraction step wrote, at every scene
 proc eco_read_parasitics {spef scenes} {
@@ -88,17 +88,17 @@ proc changed_nets {before after} {
 }
 
 # Put a delay buffer in front of each endpoint under the hold margin, round by round
-#   One buffer serves the pins of a net that miss together. The stock hold repair put 782 buffers on
-#   56 such endpoints of the partition, so the ECO places its own, path by path.
-proc eco_hold_buffers {scenes} {
-  set margin $::env(ECO_HOLD_MARGIN)
-  set cell [get_lib_cells -quiet */$::env(ECO_HOLD_CELL)]
+#   One buffer serves the pins of a net that miss together. The stock hold repair put 475 buffers on the
+#   10 endpoints of the routed partition under its margin, and 782 on the 56 that the ECO found, so both
+#   stages place their own, path by path.
+proc eco_hold_buffers {scenes margin cell_name rounds} {
+  set cell [get_lib_cells -quiet */$cell_name]
   if {[llength $cell] == 0} {
-    error "no hold cell $::env(ECO_HOLD_CELL)"
+    error "no hold cell $cell_name"
   }
   set cell [lindex $cell 0]
   set total 0
-  for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     set loads [dict create]
     set names {}
     foreach scene $scenes {
@@ -111,20 +111,24 @@ proc eco_hold_buffers {scenes} {
       break
     }
     foreach name $names {
-      set net [get_full_name [get_nets -of_objects [get_pins $name]]]
-      dict lappend loads $net $name
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        puts "Hold buffers: $name is a port, left to its budget"
+        continue
+      }
+      dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
     }
     dict for {net pins} $loads {
       insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $pins]
       incr total
     }
-    puts [format "ECO hold round %d: %d buffers before %d endpoints" $round [dict size $loads] [llength $names]]
+    puts [format "Hold buffers, round %d: %d buffers before %d endpoints" $round [dict size $loads] [llength $names]]
   }
   set left 0
   foreach scene $scenes {
     incr left [llength [endpoints_below $scene min $margin]]
   }
-  puts "ECO hold: $total buffers, $left endpoints still under $margin ps"
+  puts "Hold buffers: $total added, $left endpoints still under $margin ps"
 }
 
 # Repair inside the margins on the routed wires, then route what changed
@@ -143,7 +147,7 @@ proc eco_repair {scenes} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
   if {$hold_below > 0} {
-    eco_hold_buffers $scenes
+    eco_hold_buffers $scenes $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_ROUNDS)
   }
   detailed_placement
   check_placement -verbose
@@ -164,9 +168,9 @@ proc eco_route {} {
   set results $::env(RESULTS_DIR)
   lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
   detailed_route \
-    -output_drc $results/7_eco_drc.rpt \
+    -output_drc $results/$::env(ECO_OUTPUT)_drc.rpt \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
     -verbose 1
-  check_antennas -report_file $results/7_eco_antenna.rpt
+  check_antennas -report_file $results/$::env(ECO_OUTPUT)_antenna.rpt
 }

@@ -14,10 +14,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Report what the routed layout misses on its extracted wires
 eco_read_parasitics $::env(ECO_SPEF) {ss ff}
-eco_report before {ss ff} $::env(RESULTS_DIR)/7_eco_before.rpt
+eco_report found {ss ff} $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_found.rpt
 
 # Repair inside the margins and route the changed nets
 eco_repair {ss ff}
 eco_route
 
-save_stage 7_eco
+save_stage $::env(ECO_OUTPUT)

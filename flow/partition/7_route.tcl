@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/eco.tcl
 open_stage_input
 
 # Read the constraints with the tree built, and free the scan enable for hold as at the clock tree
@@ -34,7 +35,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+eco_hold_buffers {ss ff} $::env(HOLD_MARGIN) $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_ROUNDS)
 detailed_placement
 global_route -end_incremental
 global_connect

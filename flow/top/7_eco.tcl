@@ -14,10 +14,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # Report what the routed layout misses on its extracted wires, in both modes
 set scenes {ss ff shift_ss shift_ff}
 eco_read_parasitics $::env(ECO_SPEF) $scenes
-eco_report before $scenes $::env(RESULTS_DIR)/7_eco_before.rpt
+eco_report found $scenes $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_found.rpt
 
 # Repair inside the margins and route the changed nets
 eco_repair $scenes
 eco_route
 
-save_stage 7_eco
+save_stage $::env(ECO_OUTPUT)

@@ -64,6 +64,7 @@ TOP_8_finish_INPUT = $(TOP_BUILD)/7_eco.odb
 TOP_CORNER_LIBS = $(PLL_SS_LIB) $(PARTITION_SS_LIB) $(PLL_FF_LIB) $(PARTITION_FF_LIB)
 TOP_BACKEND_ENV = $(TOP_ENV) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) LIB_FILES= MACRO_LIBS= SS_BLOCK_LIBS="$(PLL_SS_LIB) $(PARTITION_SS_LIB)" \
   FF_BLOCK_LIBS="$(PLL_FF_LIB) $(PARTITION_FF_LIB)" $(TOP_BACKEND_SETTINGS) $(TOP_ECO_SETTINGS)
+TOP_7_route_FILES = flow/common/eco.tcl flow/top/eco.mk
 TOP_7_eco_FILES = $(ECO_COMMON_FILES) flow/top/eco.mk
 
 $(TOP_BACKEND_STAGES:%=$(TOP_BUILD)/%.sum) $(TOP_BUILD)/7_eco.sum: $(TOP_BUILD)/%.sum: $$(TOP_$$*_INPUT) $(TOP_CORNER_LIBS) FORCE
@@ -74,14 +75,19 @@ $(TOP_BACKEND_STAGES:%=$(TOP_BUILD)/%.odb): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.s
 	  $(LAYOUT) flow/top/$*.tcl 2>&1 | tee $(TOP_BUILD)/$*.log
 	@! grep -E '$(subst $() ,|,$(UNMATCHED_CONSTRAINT_CODES))' $(TOP_BUILD)/$*.log
 
-# Post-route ECO on the routed database, extracted as at the partition and each corner timed alone
+# Post-route ECO on the routed database, in two passes as at the partition, and each corner timed alone
 TOP_OPEN_ENV = FLOW_COMMON=$(FLOW_COMMON) SDC_FILE=$(TOP_SDC) MACRO_LEFS="$(TOP_BLOCK_LEFS)" $(TOP_ECO_SETTINGS)
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.sum
-	$(TOP_OPEN_ENV) LIB_FILES= DEF_FILE=$(TOP_BUILD)/7_route.def SPEF_FILE=$(TOP_BUILD)/7_eco_before.spef \
+	$(TOP_OPEN_ENV) LIB_FILES= DEF_FILE=$(TOP_BUILD)/7_route.def SPEF_FILE=$(TOP_BUILD)/7_eco_route.spef \
 	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee $(TOP_BUILD)/7_eco_extract.log
-	$(TOP_BACKEND_ENV) STAGE=7_eco STAGE_INPUT=$(TOP_7_eco_INPUT) ECO_SPEF=$(TOP_BUILD)/7_eco_before.spef \
-	  $(LAYOUT) flow/top/7_eco.tcl 2>&1 | tee $(TOP_BUILD)/7_eco.log
+	$(TOP_BACKEND_ENV) STAGE=7_eco STAGE_INPUT=$(TOP_7_eco_INPUT) ECO_SPEF=$(TOP_BUILD)/7_eco_route.spef ECO_OUTPUT=7_eco_pass1 \
+	  $(LAYOUT) flow/top/7_eco.tcl 2>&1 | tee $(TOP_BUILD)/7_eco_pass1.log
+	@! grep -E '$(subst $() ,|,$(UNMATCHED_CONSTRAINT_CODES))' $(TOP_BUILD)/7_eco_pass1.log
+	$(TOP_OPEN_ENV) LIB_FILES= DEF_FILE=$(TOP_BUILD)/7_eco_pass1.def SPEF_FILE=$(TOP_BUILD)/7_eco_pass1.spef \
+	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee -a $(TOP_BUILD)/7_eco_extract.log
+	$(TOP_BACKEND_ENV) STAGE=7_eco STAGE_INPUT=$(TOP_BUILD)/7_eco_pass1.odb ECO_SPEF=$(TOP_BUILD)/7_eco_pass1.spef \
+	  ECO_OUTPUT=7_eco $(LAYOUT) flow/top/7_eco.tcl 2>&1 | tee $(TOP_BUILD)/7_eco.log
 	@! grep -E '$(subst $() ,|,$(UNMATCHED_CONSTRAINT_CODES))' $(TOP_BUILD)/7_eco.log
 	$(TOP_OPEN_ENV) LIB_FILES= DEF_FILE=$(TOP_BUILD)/7_eco.def SPEF_FILE=$(TOP_BUILD)/7_eco.spef \
 	  $(OPEN_LAYOUT) flow/common/extract.tcl 2>&1 | tee -a $(TOP_BUILD)/7_eco_extract.log
