@@ -12,7 +12,7 @@ Views
 =====
 
 ``make handoff`` builds ``build/handoff/`` from the final database of each level (``8_finish``, after the post-route
-ECO where the flow has one), and ``make signoff`` ends with it. ``MANIFEST.tsv`` in that folder lists every file with
+ECO), and ``make signoff`` ends with it. ``MANIFEST.tsv`` in that folder lists every file with
 its size, checksum, the stage that made it, the commit of the checkout and whether its figures are estimates. The rule
 fails when an input is missing, when a flat timing report is older than the final layouts, or when a sign-off report
 was made from another layout. Nothing of the folder is committed.

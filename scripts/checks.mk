@@ -42,10 +42,11 @@ reset-xcheck:
 	tclsh scripts/reset_xcheck.tcl -work $(CHECKS_BUILD)/reset -sources "$(RESET_XCHECK_SOURCES)" \
 	  2>&1 | tee $(CHECKS_BUILD)/reset_xcheck.log
 
-# Length of every partition core reset inside the top, asserted in the bench's core reset run
+# Length of every partition core reset inside the top, asserted in the bench's core reset run, in the
+# four-state simulator, whose build takes seconds where the two-state one takes minutes
 reset-length:
 	@mkdir -p $(CHECKS_BUILD)
-	BENCH_BUILD=$(abspath $(CHECKS_BUILD))/bench tb/run.sh core_reset 2>&1 | tee $(CHECKS_BUILD)/reset_length.log
+	BENCH_BUILD=$(abspath $(CHECKS_BUILD))/bench tb/run.sh --four-state core_reset 2>&1 | tee $(CHECKS_BUILD)/reset_length.log
 
 .PHONY: scan-shift-partition scan-shift-top reset-xcheck reset-length checks
 checks: scan-shift-partition scan-shift-top reset-xcheck reset-length
