@@ -1,0 +1,85 @@
+# Standard-cell power of one level over the bench's windows
+
+set here [file dirname [info script]]
+source $here/common.tcl
+set level [setting LEVEL]
+set scope [setting SCOPE]
+set least [setting LEAST_ANNOTATED]
+set result_file [setting RESULT_FILE]
+set report [setting REPORT_FILE]
+foreach name {LIB_FILES SPEF SDC_FILE FULL_ACTIVITY IDLE_ACTIVITY} {
+  input_files $name
+}
+
+# Read the typical corner, the level's routed layout and its extracted parasitics
+foreach lib [input_files LIB_FILES] {
+  read_liberty $lib
+}
+read_layout {TECH_LEF SC_LEF BLOCK_LEFS} DEF_FILE
+set parasitics [input_files SPEF]
+puts "Reading $parasitics"
+read_spef $parasitics
+set ::clock_tree_built 1
+read_sdc [input_files SDC_FILE]
+set_propagated_clock [all_clocks]
+
+# List the signal pins of every cell that Liberty describes
+set cell_pins {}
+foreach pin [get_pins -hierarchical *] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_hierarchical] || [get_property $pin is_hierarchical]} continue
+  if {[get_property $pin direction] ni {input output}} continue
+  if {[llength [get_nets -quiet -of_objects $pin]] == 0} continue
+  lappend cell_pins $pin
+}
+puts "Signal pins of leaf cells: [llength $cell_pins]"
+if {[llength $cell_pins] == 0} {
+  stop "no cell pins in the layout"
+}
+
+set handle [open $report w]
+puts $handle "Power of $level at the typical corner"
+close $handle
+set results [open $result_file w]
+
+# Measure each window from its own activity file
+foreach window {full idle} {
+  set activity [input_files [string toupper $window]_ACTIVITY]
+  puts "Reading $activity with scope $scope"
+  read_saif -scope $scope $activity
+
+  # Report the groups, then count the pins that the simulation annotated
+  with_output_to_variable text {report_power -digits 6}
+  set annotated 0
+  foreach pin $cell_pins {
+    set origin [lindex [get_property $pin activity] 2]
+    if {$origin eq "saif"} {
+      incr annotated
+    }
+  }
+  set share [expr {100.0 * $annotated / [llength $cell_pins]}]
+  puts [format "%s window: %d of %d cell pins annotated (%.1f%%)" $window $annotated [llength $cell_pins] $share]
+  if {$share < $least} {
+    stop [format "%s window of %s: only %.1f%% of the cell pins annotated from %s, at least %s%% needed" \
+      $window $level $share $activity $least]
+  }
+
+  # Keep the standard cells' share
+  set handle [open $report a]
+  puts $handle "\n# $window window\n$text"
+  close $handle
+  set cells 0.0
+  foreach group {Sequential Combinational Clock Macro Pad} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> total] || ![string is double -strict $total]} {
+      stop "report_power printed no row $group"
+    }
+    puts $results [format "%s %s %s %.6f" $level $window [string tolower $group] [expr {1e3 * $total}]]
+    if {$group in {Sequential Combinational Clock}} {
+      set cells [expr {$cells + $total}]
+    }
+  }
+  puts $results [format "%s %s cells %.6f" $level $window [expr {1e3 * $cells}]]
+  puts [format "FIGURE %s_%s_cell_power_mw %.3f" $level $window [expr {1e3 * $cells}]]
+}
+close $results
+puts "Wrote $result_file"
