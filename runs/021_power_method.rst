@@ -104,8 +104,10 @@ It is not yet in ``make target-power``, which still runs the old method, because
 
 - The timer gives pins fed straight from the clock port (the partition's root clock buffers, 107 registers and the
   four count banks' clock pins) the clock's own activity instead of the file's. At idle, when the spine has stopped
-  the partition's clock, that adds 0.47 mW per copy (3.8 mW in all), so the prototype reads 9.6% at idle. Only 93.6%
-  of the partition's pins and 94.7% of the top's keep the file's activity, under the 95% that the target must ask.
+  the partition's clock, that adds 0.47 mW per copy (3.8 mW in all), so the prototype reads 9.6% at idle. The same
+  holds in ``sta`` and in ``openroad``, and ``set_power_activity -pins`` on those pins did not change it in ``sta``.
+  Only 93.6% of the partition's pins and 94.7% of the top's keep the file's activity, under the 95% that the target
+  must ask. The rest are these clock pins, the SRAM outputs and the cell inputs that the SRAM outputs drive.
 - The simulator writes the whole run's length as the file's duration, while it counts toggles and high time only
   from the start of recording. The window's own length must be written into the file before it is read.
 
