@@ -111,5 +111,12 @@ It is not yet in ``make target-power``, which still runs the old method, because
 - The simulator writes the whole run's length as the file's duration, while it counts toggles and high time only
   from the start of recording. The window's own length must be written into the file before it is read.
 
+A second trial read the same files under one virtual clock of 1 ns (no clock network for the timer), so that every
+clock pin keeps the file's activity. That removes the first fault: the partition copy reads 5.643 mW at full load and
+0.0073 mW at idle, the top 8.940 and 1.411 mW, so the whole design reads 54.08 and 1.469 mW, an idle ratio of 2.72%
+(sign-off's annotation: 53.88 and 1.435 mW, 2.66%). The timer then books the clock tree under combinational power,
+so only the standard-cell total compares. Annotation stays at 94.0% (partition) and 94.8% (top), because the SRAM
+outputs and the inputs they drive still take the timer's own activity, so the 95% rule would still fail it.
+
 Not checked: glitch power (neither method has cell delays), and the seven partition copies other than
 ``u_partition0``, which both sign-off and the figures above take as equal to it.
