@@ -87,24 +87,30 @@ target-clock-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 
 target-clock: $(CLOCK_CORNERS:%=target-clock-%)
 
-# Idle standard-cell power against full load, from the workload's register activity
+# Idle standard-cell power against full load, from the workload's simulated activity of the routed netlists
 POWER_BUILD = $(TARGETS_BUILD)/power
-POWER_CORNER = tt
+POWER_LIBS = $(TT_LIB_FILES)
+POWER_MACRO_MASTERS = $(SRAM_MACROS) dm_pll
+POWER_ANNOTATED = 90
+POWER_ENV = TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=$(PARTITION_COUNT) \
+  FULL_ACTIVITY=$(POWER_BUILD)/full.saif IDLE_ACTIVITY=$(POWER_BUILD)/idle.saif LEAST_ANNOTATED=$(POWER_ANNOTATED) \
+  MACRO_MASTERS="$(POWER_MACRO_MASTERS) $(PARTITION)"
 
 target-power: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(POWER_BUILD)
-	PIN_CPUS=$(PIN_CPUS) THREADS=$(TARGET_THREADS) $(TARGET_SCRIPTS)/activity.sh $(POWER_BUILD) \
-	  2>&1 | tee $(POWER_BUILD)/activity.log
-	while read -r window start end; do \
-	  python3 $(TARGET_SCRIPTS)/power_activity.py --saif $(POWER_BUILD)/$$window.saif --scope dm_power_tb.bench.dut \
-	    --time-unit-ns 0.001 --window-ns $$start $$end --period-ns 1.0 --top $(TOP) $(TOP_FINAL).v \
-	    --block $(PARTITION) $(PARTITION_FINAL).v --output $(POWER_BUILD)/$$window.activity --least-matched 95 \
-	    || exit 1; \
-	done < $(POWER_BUILD)/windows 2>&1 | tee $(POWER_BUILD)/mapping.log
-	$(FLAT_ENV) MODE=func CORNER=$(POWER_CORNER) LIB_FILES="$($(POWER_CORNER)_FLAT_LIBS)" \
-	  SDC_FILE=constraints/$(TOP)_func.sdc CLOCK=clk_core IDLE_POWER_LIMIT=$(IDLE_POWER_LIMIT) \
-	  FULL_ACTIVITY=$(POWER_BUILD)/full.activity IDLE_ACTIVITY=$(POWER_BUILD)/idle.activity \
-	  REPORT_FILE=$(POWER_BUILD)/power.rpt $(TIMER) $(TARGET_SCRIPTS)/idle_power.tcl 2>&1 | tee $(TARGETS_BUILD)/power.log
+	PIN_CPUS=$(PIN_CPUS) THREADS=$(TARGET_THREADS) TOP_NETLIST=$(TOP_FINAL).v PARTITION_NETLIST=$(PARTITION_FINAL).v \
+	  LIB_FILES="$(POWER_LIBS)" MACRO_MASTERS="$(POWER_MACRO_MASTERS)" \
+	  $(TARGET_SCRIPTS)/activity.sh $(POWER_BUILD) 2>&1 | tee $(POWER_BUILD)/activity.log
+	$(POWER_ENV) LEVEL=partition DESIGN=$(PARTITION) SCOPE=dm_power_tb/bench/dut/u_partition0 NETLIST=$(PARTITION_FINAL).v \
+	  SPEF=$(PARTITION_FINAL).spef LIB_FILES="$(POWER_LIBS) $(MACRO_LIBS)" RESULT_FILE=$(POWER_BUILD)/partition.power \
+	  REPORT_FILE=$(POWER_BUILD)/partition_power.rpt $(TIMER) $(TARGET_SCRIPTS)/level_power.tcl \
+	  2>&1 | tee $(POWER_BUILD)/partition_power.log
+	$(POWER_ENV) LEVEL=top DESIGN=$(TOP) SCOPE=dm_power_tb/bench/dut NETLIST=$(TOP_FINAL).v SPEF=$(TOP_FINAL).spef \
+	  LIB_FILES="$(POWER_LIBS) $(MACRO_LIBS) $(PLL_TT_LIB) $(PARTITION_BUILD)/$(PARTITION)_tt.lib" \
+	  RESULT_FILE=$(POWER_BUILD)/top.power REPORT_FILE=$(POWER_BUILD)/top_power.rpt \
+	  $(TIMER) $(TARGET_SCRIPTS)/level_power.tcl 2>&1 | tee $(POWER_BUILD)/top_power.log
+	python3 $(TARGET_SCRIPTS)/idle_power.py --top $(POWER_BUILD)/top.power --partition $(POWER_BUILD)/partition.power \
+	  --copies $(PARTITION_COUNT) --limit $(IDLE_POWER_LIMIT) 2>&1 | tee $(TARGETS_BUILD)/power.log
 
 .PHONY: targets target-utilization target-top-floorplan target-slvt target-scan target-timing target-clock target-power
 targets: target-utilization target-top-floorplan target-slvt target-scan target-timing target-clock target-power

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Workload activity for the power target
+# Workload activity of the routed netlists
 set -euo pipefail
 
 if [[ $# -ne 1 ]]; then
@@ -14,48 +14,84 @@ pin=()
 if [[ -n ${PIN_CPUS:-} ]]; then
   pin=(taskset -c "$PIN_CPUS")
 fi
-
-# List the RTL, the PLL and SRAM models, the bench and the window recorder
-cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-{
-  ls rtl/common/*.sv rtl/partition/*.sv
-  ls rtl/spine/*.sv | grep -v '/dm_pll\.sv$'
-  echo views/pll/dm_pll_model.sv
-  ls views/sram/*.sv
-  echo tb/dm_tb.sv
-  echo scripts/targets/dm_power_tb.sv
-} > "$work/sources.f.new"
-for file in $(cat "$work/sources.f.new") "$cell_models"; do
-  [[ -f $file ]] || { echo "FAIL missing source $file"; exit 1; }
+fail() {
+  echo "FAIL $*"
+  exit 1
+}
+for name in TOP_NETLIST PARTITION_NETLIST LIB_FILES MACRO_MASTERS; do
+  [[ -n ${!name:-} ]] || fail "setting $name is missing"
 done
-if ! cmp -s "$work/sources.f.new" "$work/sources.f"; then
-  mv "$work/sources.f.new" "$work/sources.f"
-else
-  rm "$work/sources.f.new"
+for file in "$TOP_NETLIST" "$PARTITION_NETLIST" $LIB_FILES; do
+  [[ -s $file ]] || fail "missing input $file"
+done
+
+# Write zero-delay models of the cells that the netlists use
+models="$work/cells.v"
+if [[ ! -s $models ]] || [[ -n $(find "$TOP_NETLIST" "$PARTITION_NETLIST" scripts/targets/cell_models.py -newer "$models") ]]; then
+  echo "Writing cell models from the typical Liberty"
+  python3 scripts/targets/cell_models.py --output "$models.new" --netlists "$PARTITION_NETLIST" "$TOP_NETLIST" \
+    --macros $MACRO_MASTERS --liberty $LIB_FILES > "$work/cell_models.log" || { tail -n 3 "$work/cell_models.log"; exit 1; }
+  mv "$models.new" "$models"
 fi
 
-# Build the bench with SAIF recording, again when a source changes
+# Put the routed partition into u_partition0 and leave the other copies as RTL, as sign-off's top does
+#   The routed partition takes a name of its own so that the RTL partition can stand beside it.
+echo "Linking the routed partition into u_partition0"
+sed '0,/^module dm_partition (/s//module dm_partition_gates (/' "$PARTITION_NETLIST" > "$work/partition.v.new"
+sed 's/^\( *\)dm_partition u_partition0 (/\1dm_partition_gates u_partition0 (/' "$TOP_NETLIST" > "$work/top.v.new"
+grep -q '^module dm_partition_gates (' "$work/partition.v.new" || fail "no module dm_partition in $PARTITION_NETLIST"
+grep -q '^ *dm_partition_gates u_partition0 (' "$work/top.v.new" || fail "no instance u_partition0 in $TOP_NETLIST"
+for level in partition top; do
+  if cmp -s "$work/$level.v.new" "$work/$level.v"; then
+    rm "$work/$level.v.new"
+  else
+    mv "$work/$level.v.new" "$work/$level.v"
+  fi
+done
+
+# List the partition RTL, the PLL and SRAM models, both netlists and the bench
+{
+  ls rtl/common/*.sv rtl/partition/*.sv
+  echo views/pll/dm_pll_model.sv
+  ls views/sram/*.sv
+  echo "$work/partition.v"
+  echo "$work/top.v"
+  echo tb/dm_tb.sv
+  echo scripts/targets/dm_power_tb.sv
+} > "$work/sources.f"
+for file in $(cat "$work/sources.f"); do
+  [[ -f $file ]] || fail "missing source $file"
+done
+
+# Build the bench with activity recording, again when a source or an option changes
+#   SAIF needs --trace-underscore, or the netlists' generated net names are left out.
+options=(--binary --timing --trace-saif --trace-underscore --top-module dm_power_tb -Wno-fatal -Wno-lint -Wno-style
+  --timescale 1ns/1ps --x-initial unique --x-assign unique --output-split-cfuncs 1000
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1")
 binary="$work/verilator/dm_power_tb"
-if [[ ! -x $binary ]] || [[ -n $(find $(cat "$work/sources.f") "$cell_models" "$work/sources.f" -newer "$binary") ]]; then
-  echo "Building the bench with activity recording"
+{ sha256sum $(cat "$work/sources.f") "$models"; echo "${options[*]}"; } > "$work/bench.stamp.new"
+if [[ ! -x $binary ]] || ! cmp -s "$work/bench.stamp.new" "$work/bench.stamp"; then
+  echo "Building the gate-level bench (several minutes)"
   start=$SECONDS
-  "${pin[@]}" verilator --binary --timing --trace-saif --top-module dm_power_tb -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps -j "${THREADS:-3}" --Mdir "$work/verilator" -o dm_power_tb \
-    -f "$work/sources.f" -v "$cell_models" > "$work/build.log" 2>&1 || {
+  rm -f "$work/bench.stamp"
+  "${pin[@]}" verilator "${options[@]}" -j "${THREADS:-3}" --Mdir "$work/verilator" -o dm_power_tb \
+    -f "$work/sources.f" -v "$models" > "$work/build.log" 2>&1 || {
       grep -E '%Error' "$work/build.log" | head -n 20
-      echo "FAIL the bench does not build, see $work/build.log"
-      exit 1
+      fail "the bench does not build, see $work/build.log"
     }
+  mv "$work/bench.stamp.new" "$work/bench.stamp"
   echo "Built in $((SECONDS - start)) s"
+else
+  rm "$work/bench.stamp.new"
+  echo "The gate-level bench is up to date"
 fi
 
 # Run the workload once for its windows
 echo "Running the workload for its windows"
-"${pin[@]}" "$binary" +test=workload > "$work/workload.log" 2>&1 || true
+"${pin[@]}" "$binary" +test=workload +verilator+rand+reset+2 > "$work/workload.log" 2>&1 || true
 if ! grep -q '^BENCH PASS' "$work/workload.log"; then
   tail -n 5 "$work/workload.log"
-  echo "FAIL the workload run did not pass, see $work/workload.log"
-  exit 1
+  fail "the workload run on the routed netlists did not pass, see $work/workload.log"
 fi
 figure() {
   local value
@@ -74,11 +110,25 @@ rm -f "$work/windows.new"
 for window in full idle; do
   start_var=${window}_start
   end_var=${window}_end
-  rm -f "$work/$window.saif"
-  "${pin[@]}" "$binary" +test=workload +window_start_ns=${!start_var} +window_end_ns=${!end_var} \
-    +activity_file="$work/$window.saif" > "$work/${window}_run.log" 2>&1
-  [[ -s $work/$window.saif ]] || { echo "FAIL no activity recorded for the $window window"; exit 1; }
+  saif="$work/$window.saif"
+  rm -f "$saif"
+  echo "Recording the $window window"
+  "${pin[@]}" "$binary" +test=workload +verilator+rand+reset+2 +window_start_ns=${!start_var} \
+    +window_end_ns=${!end_var} +activity_file="$saif" > "$work/${window}_run.log" 2>&1 || true
+  grep -q "^power bench: recording from ${!start_var} ns" "$work/${window}_run.log" \
+    || fail "the $window run did not start recording at ${!start_var} ns, see $work/${window}_run.log"
+  grep -q "^power bench: window ends at ${!end_var} ns" "$work/${window}_run.log" \
+    || fail "the $window run did not reach the window's end at ${!end_var} ns, see $work/${window}_run.log"
+  [[ -s $saif ]] || fail "no activity recorded for the $window window"
+
+  # Write the window's length as the file's duration
+  #   The simulator writes the whole run's length, while it counts toggles and high time only over the window.
+  grep -q '^(TIMESCALE 1ps)$' "$saif" || fail "$saif does not count in 1 ps steps"
+  grep -q '^(DURATION [0-9]*)$' "$saif" || fail "$saif has no duration"
+  length=$(awk -v start="${!start_var}" -v end="${!end_var}" 'BEGIN { printf "%d", (end - start) * 1000 + 0.5 }')
+  [[ $length -gt 0 ]] || fail "the $window window is empty"
+  sed -i "0,/^(DURATION [0-9]*)$/s//(DURATION $length)/" "$saif"
   echo "$window ${!start_var} ${!end_var}" >> "$work/windows.new"
-  echo "Recorded the $window window in $work/$window.saif"
+  echo "Recorded the $window window, $length ps, in $saif"
 done
 mv "$work/windows.new" "$work/windows"

@@ -7,21 +7,31 @@ set scope [setting SCOPE]
 set least [setting LEAST_ANNOTATED]
 set result_file [setting RESULT_FILE]
 set report [setting REPORT_FILE]
-foreach name {LIB_FILES SPEF SDC_FILE FULL_ACTIVITY IDLE_ACTIVITY} {
+set macro_masters [setting MACRO_MASTERS]
+foreach name {LIB_FILES NETLIST SPEF FULL_ACTIVITY IDLE_ACTIVITY} {
   input_files $name
 }
 
-# Read the typical corner, the level's routed layout and its extracted parasitics
+# Read the typical corner, the level's routed netlist and its extracted parasitics
+puts "Reading the typical Liberty"
 foreach lib [input_files LIB_FILES] {
   read_liberty $lib
 }
-read_layout {TECH_LEF SC_LEF BLOCK_LEFS} DEF_FILE
+set netlist [input_files NETLIST]
+puts "Reading $netlist"
+read_verilog $netlist
+if {![link_design [setting DESIGN]]} {
+  stop "$netlist does not link"
+}
 set parasitics [input_files SPEF]
 puts "Reading $parasitics"
 read_spef $parasitics
-set ::clock_tree_built 1
-read_sdc [input_files SDC_FILE]
-set_propagated_clock [all_clocks]
+
+# Declare one virtual clock of 1 ns instead of the mode's clocks
+#   With real clocks the timer gives every pin fed straight from a clock port the clock's own rate and
+#   ignores the file. Every pin's activity must come from the simulation, including the clock pins that
+#   the spine stops at idle, so no clock reaches a pin. The clock tree is then booked as combinational.
+create_clock -name virtual_core -period 1000
 
 # List the signal pins of every cell that Liberty describes
 set cell_pins {}
@@ -34,7 +44,18 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "Signal pins of leaf cells: [llength $cell_pins]"
 if {[llength $cell_pins] == 0} {
-  stop "no cell pins in the layout"
+  stop "no cell pins in $netlist"
+}
+
+# Tell a macro's output pin, or a pin on a net that a macro drives, from other pins
+proc macro_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] in $::macro_masters} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set handle [open $report w]
@@ -51,14 +72,24 @@ foreach window {full idle} {
   # Report the groups, then count the pins that the simulation annotated
   with_output_to_variable text {report_power -digits 6}
   set annotated 0
+  set macro_pins 0
+  set other_pins {}
   foreach pin $cell_pins {
     set origin [lindex [get_property $pin activity] 2]
     if {$origin eq "saif"} {
       incr annotated
+    } elseif {[macro_net $pin]} {
+      incr macro_pins
+    } else {
+      lappend other_pins [get_full_name $pin]
     }
   }
   set share [expr {100.0 * $annotated / [llength $cell_pins]}]
   puts [format "%s window: %d of %d cell pins annotated (%.1f%%)" $window $annotated [llength $cell_pins] $share]
+  puts "$window window: not annotated, $macro_pins on nets that a macro drives, [llength $other_pins] others"
+  foreach name [lrange $other_pins 0 9] {
+    puts "  not annotated: $name"
+  }
   if {$share < $least} {
     stop [format "%s window of %s: only %.1f%% of the cell pins annotated from %s, at least %s%% needed" \
       $window $level $share $activity $least]
