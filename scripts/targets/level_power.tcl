@@ -66,6 +66,9 @@ set results [open $result_file w]
 # Measure each window from its own activity file
 foreach window {full idle} {
   set activity [input_files [string toupper $window]_ACTIVITY]
+  if {[file size $activity] == 0} {
+    stop "$activity of the $window window is empty"
+  }
   puts "Reading $activity with scope $scope"
   read_saif -scope $scope $activity
 
