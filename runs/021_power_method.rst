@@ -143,14 +143,15 @@ partition    50,434 / 53,709  3,269 (SRAM outputs)  6                        93.
 top          68,708 / 72,403  1,041                 2,654                    94.9%
 ===========  ===============  ====================  =======================  =========
 
-The file does hold these pins. The timer sets a pin's activity only on its forward pass from the design's inputs and
-registers, and that pass does not cross the SRAMs' or the partition view's output arcs. So the loads of an SRAM or
+The file does hold these pins. The likely cause, inferred from which pins are missed and not confirmed in the timer,
+is that the timer sets a pin's activity only on its forward pass from the design's inputs and registers, and that pass
+does not cross the SRAMs' or the partition view's output arcs. So the loads of an SRAM or
 partition output are never visited, nor is a cell whose only input is such a net (inverters in the partition, and the
 buffer chains that carry the partition outputs across the top). A probe of the top showed them with activity 0 and
 origin ``unknown``. They take no switching or internal power in either window. The partition's outputs and the
 SRAMs toggle at full load and stand still at idle, so the missing power lowers the full-load figure more than the
 idle one, and the ratio errs high. The floor of 90% leaves room for this loss at its measured 94% and fails on a file
-from another netlist or scope.
+recorded with another scope (below).
 
 Failure on bad inputs
 ---------------------
@@ -166,9 +167,15 @@ An empty file for the full-load window stopped the partition's power step before
 
     FAIL /tmp/hp_test/empty.saif of the full window is empty
 
+Reading the full-load file with the scope of the RTL copy ``u_partition1`` instead of ``u_partition0`` stopped it at
+the annotation floor::
+
+    full window: 0 of 53709 cell pins annotated (0.0%)
+    FAIL full window of partition: only 0.0% of the cell pins annotated from build/targets/power_first/full.saif, at least 90% needed
+
 A missing ``FIGURE`` window marker, a run that does not reach a window's start or end, a file without duration or
 with another time step, and a power report without one of its group rows each stop the target with a ``FAIL`` line
-as well. These were read in the scripts and not run.
+as well. These checks are in the scripts but were not run.
 
 Run time
 --------
