@@ -180,9 +180,11 @@ as well. These checks are in the scripts but were not run.
 Run time
 --------
 
-From a clean build folder the target took about 11.5 minutes on 4 threads: 7.5 minutes to build the bench, 50 s for
-the three workload runs and 3 minutes for the two power steps. With the bench built it takes 3 minutes 10 s. The
-bench is built again only when a netlist, a model, the bench or an option changes.
+With the routed stages present and an empty target folder, one ``make target-power TARGET_THREADS=4`` took 11 minutes
+16 s and gave the same figures as the first run: 7.7 minutes to build the bench, about 50 s for the three workload
+runs and 3 minutes for the two power steps. With the bench built it takes about 3.5 minutes, of which 22 s write the
+cell models again. The bench is built again only when the content of a netlist, a model, the bench or an option
+changes.
 
 Open
 ----

@@ -25,12 +25,14 @@ for file in "$TOP_NETLIST" "$PARTITION_NETLIST" $LIB_FILES; do
   [[ -s $file ]] || fail "missing input $file"
 done
 
-# Write zero-delay models of the cells that the netlists use
+# Write zero-delay models of the cells that the netlists use, keeping the old file when they are unchanged
 models="$work/cells.v"
-if [[ ! -s $models ]] || [[ -n $(find "$TOP_NETLIST" "$PARTITION_NETLIST" scripts/targets/cell_models.py -newer "$models") ]]; then
-  echo "Writing cell models from the typical Liberty"
-  python3 scripts/targets/cell_models.py --output "$models.new" --netlists "$PARTITION_NETLIST" "$TOP_NETLIST" \
-    --macros $MACRO_MASTERS --liberty $LIB_FILES > "$work/cell_models.log" || { tail -n 3 "$work/cell_models.log"; exit 1; }
+echo "Writing cell models from the typical Liberty"
+python3 scripts/targets/cell_models.py --output "$models.new" --netlists "$PARTITION_NETLIST" "$TOP_NETLIST" \
+  --macros $MACRO_MASTERS --liberty $LIB_FILES > "$work/cell_models.log" || { tail -n 3 "$work/cell_models.log"; exit 1; }
+if cmp -s "$models.new" "$models"; then
+  rm "$models.new"
+else
   mv "$models.new" "$models"
 fi
 
