@@ -66,14 +66,15 @@ The neighbours have no copy of ``clk_core``, so the block forwards it. ``clk_fec
 leave through one buffer beside the pin. That buffer is fed from the core clock tree at the level where the edge at the
 pin meets the mean arrival at the registers behind the ports, so the pin edge stands for the edge at which the block
 captures ``fec_*`` and launches ``dm_*``. The offset that remains, pin arrival minus the mean arrival at the port
-registers, is given below from flat timing of both levels with extracted parasitics (run 023). Both arrivals are midway
-between the early and the late figure with the 5% derates.
+registers, is given below from flat timing of both levels with extracted parasitics (run 027). Both arrivals are midway
+between the early and the late figure with the 5% derates. The tap is chosen on the placed tree, so routing and the
+post-route ECO leave the offsets below 15 ps rather than at zero.
 
 ===========  ===================================  =========  =========  =========
 Clock        Port registers                       SS         TT         FF
 ===========  ===================================  =========  =========  =========
-``clk_fec``  66 capture registers of ``fec_*``    +0.5 ps    -0.8 ps    -1.6 ps
-``clk_dm``   72 output registers of ``dm_*``      -5.3 ps    -4.9 ps    -5.9 ps
+``clk_fec``  66 capture registers of ``fec_*``    +11.1 ps   +7.0 ps    +4.7 ps
+``clk_dm``   72 output registers of ``dm_*``      -13.3 ps   -13.4 ps   -14.8 ps
 ===========  ===================================  =========  =========  =========
 
 You close your side against the pins with these budgets:
@@ -84,18 +85,18 @@ You close your side against the pins with these budgets:
   must stay within 0.40 ns, and its hold time must not exceed its wire delay.
 
 The block's own side meets these budgets with the slack below, with 30 ps setup and 8 ps hold uncertainty
-(``make target-timing-ports-ss``, ``-tt`` and ``-ff``, run 023).
+(``make target-timing-ports-ss``, ``-tt`` and ``-ff``, run 027).
 
 ===========  ==========  ===========  ==========  ===========
 Ports        Setup, SS   Hold, SS     Setup, FF   Hold, FF
 ===========  ==========  ===========  ==========  ===========
-``fec_*``    104.0 ps    239.1 ps     328.6 ps    118.5 ps
-``dm_*``     227.5 ps    118.5 ps     413.8 ps    52.7 ps
+``fec_*``    110.3 ps    216.1 ps     327.5 ps    104.7 ps
+``dm_*``     226.3 ps    124.2 ps     406.6 ps    60.9 ps
 ===========  ==========  ===========  ==========  ===========
 
-Read from these slacks, ``dm_*`` change at the pins no earlier than about 61 ps after the ``clk_dm`` edge (FF) and
-settle no later than about 343 ps after it (SS), uncertainty included. ``fec_*`` are still captured when they arrive
-up to about 554 ps after the ``clk_fec`` edge (SS), and held when they change up to about 118 ps before it (FF).
+Read from these slacks, ``dm_*`` change at the pins no earlier than about 69 ps after the ``clk_dm`` edge (FF) and
+settle no later than about 344 ps after it (SS), uncertainty included. ``fec_*`` are still captured when they arrive
+up to about 560 ps after the ``clk_fec`` edge (SS), and held when they change up to about 105 ps before it (FF).
 
 In test mode both outputs carry ``scan_clk``. A testbench can use ``clk_fec`` as its ``clk_core`` reference to drive
 ``fec_*`` and sample ``dm_*``.

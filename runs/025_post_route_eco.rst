@@ -70,7 +70,30 @@ hold at FF after the ECO            16.0 ps                12.3 ps
 setup at SS after the ECO           104.3 ps               58.4 ps
 ==================================  =====================  =====================
 
-The sign-off figures of the final layouts are in run 027.
+Sign-off read the same layouts in run 027 (the DEFs of this rebuild and of run 027 have the same checksums):
+
+.. code-block:: text
+
+   dm_partition  setup_slack_func_SS_ns 0.104304   hold_slack_func_FF_ns 0.016014   hold_slack_func_SS_ns 0.015928
+   vitoria_dm    setup_slack_func_SS_ns 0.055285   hold_slack_func_FF_ns 0.012304
+   flat          PASS setup/func/ss: worst slack 37.6 ps   PASS hold/func/ff: worst slack 12.7 ps
+
+==============================  ====================  ====================
+Sign-off figure                 run 018               run 027
+==============================  ====================  ====================
+partition hold at FF            +9.6 ps               +16.0 ps
+partition setup at SS           +104.4 ps             +104.3 ps
+partition placed cells          13,469                13,248
+top hold at FF                  +2.5 ps               +12.3 ps
+top setup at SS                 +49.1 ps              +55.3 ps
+top placed cells                20,078                19,226
+flat hold at FF                 +10.6 ps              +12.7 ps
+flat setup at SS                +23.7 ps              +37.6 ps
+==============================  ====================  ====================
+
+The ECO's own timing of each corner matched sign-off's at FF to the tenth of a picosecond (16.0 ps in the partition,
+12.3 ps at the top). The partition's worst hold is now at SS, where sign-off reads 15.9 ps and the ECO's own timing 16.5 ps,
+and hold inside the flat design came out 3.3 ps below the partition's own figure at FF.
 
 Open
 ----
