@@ -252,15 +252,15 @@ nearest the PLL, which the VDD net then loses, and runs to the PLL's M8 pins on 
 (2.8 mW at 0.70 V), so the 14 mV limit allows 3.5 ohm from the bumps to the pins. The straps are sized for about
 3 ohm, which gives 12 mV, or 1.7%, and keeps 2 mV of margin.
 
-Both levels meet their shares at full load (run 022):
+Both levels meet their shares at full load. Run 022 traced the figures, and run 027 gave these on the final layouts:
 
 ===========  ============  ========  ==================  ====================================
 Net          Level         Power     Worst drop          Where
 ===========  ============  ========  ==================  ====================================
-VDD          partition     31.5 mW   4.60 mV (0.66%)     a root clock buffer, (80.5, 21.9)
-VSS          partition     31.5 mW   5.25 mV (0.75%)     a root clock buffer, (80.7, 29.7)
-VDD          top           261 mW    10.25 mV (1.47%)    pins of ``u_partition4``
-VSS          top           266 mW    9.66 mV (1.38%)     pins of ``u_partition3``
+VDD          partition     31.5 mW   4.61 mV (0.66%)     a root clock buffer, (80.7, 30.0)
+VSS          partition     31.5 mW   5.07 mV (0.72%)     a root clock buffer, (80.7, 29.7)
+VDD          top           261 mW    10.3 mV (1.46%)     pins of ``u_partition4``
+VSS          top           266 mW    9.65 mV (1.38%)     pins of ``u_partition3``
 VDD_PLL      top           5.6 mW    9.82 mV (1.40%)     pins of ``u_pll``
 ===========  ============  ========  ==================  ====================================
 
@@ -283,13 +283,13 @@ feed cut into the VDD straps adds to it. Partition 4 and the spine cells beside 
 
 .. figure:: images/dm_partition_ir_vdd.png
 
-   Partition VDD drop in run 022, in tenths of its 7 mV limit. SRAMs are filled at their pins' drop.
+   Partition VDD drop in run 027, in tenths of its 7 mV limit. SRAMs are filled at their pins' drop.
 
 .. figure:: images/vitoria_dm_ir_vdd.png
 
-   Top VDD drop in run 022, in tenths of its 14 mV limit. Each partition is filled at the drop of its pins, and
+   Top VDD drop in run 027, in tenths of its 14 mV limit. Each partition is filled at the drop of its pins, and
    the small squares are the VDD bump points.
 
 .. figure:: images/vitoria_dm_ir_vdd_pll.png
 
-   ``VDD_PLL`` feed from its two bumps to the PLL in run 022. The PLL is filled at the drop of its pins.
+   ``VDD_PLL`` feed from its two bumps to the PLL in run 027. The PLL is filled at the drop of its pins.

@@ -78,9 +78,9 @@ In the chip's timing run, create the clocks as the block's constraints do, and k
 The register port's arcs are against the ``clk_reg`` pin. The check in ``make handoff`` compares each boundary figure
 of the model (setup and hold of every FEC and register input, both delays of every client and register output, and the
 forwarded clock delays, 446 figures a corner) with flat timing of both levels from the same constraints, and fails
-above 5 ps. In run 024 the largest difference was 1.8 ps at SS and 0.8 ps at FF, on ``reg_rdata[25]``, from the
-interpolation of the model's load table at 10 fF. Before the delay arcs were derated, the ``reg_rdata`` delays came out
-up to 39 ps short of flat timing.
+above 5 ps. In run 027 the largest difference was 2.0 ps at SS and 0.9 ps at FF, on ``reg_rdata[21]``, from the
+interpolation of the model's load table at 10 fF (run 024 gave 1.8 ps and 0.8 ps on an earlier layout). Before the
+delay arcs were derated, the ``reg_rdata`` delays came out up to 39 ps short of flat timing.
 
 Partition timing model
 ----------------------
@@ -135,18 +135,18 @@ model gives these figures against the PLL's clock edge, before the chip's own wi
 ============================================  ====================  ====================
 Figure                                        SS                    FF
 ============================================  ====================  ====================
-``clk_fec`` at its pin, early and late        402.2 ps, 472.5 ps    233.1 ps, 271.3 ps
-``clk_dm`` at its pin, early and late         449.9 ps, 524.2 ps    252.3 ps, 292.1 ps
-``fec_*`` setup, worst pin                    34.8 ps               -27.8 ps
-``fec_*`` hold, worst pin                     187.9 ps              125.0 ps
-``dm_*`` delay, latest                        740.6 ps              382.4 ps
-``dm_*`` delay, earliest                      514.2 ps              282.2 ps
+``clk_fec`` at its pin, early and late        376.6 ps, 443.1 ps    215.5 ps, 251.2 ps
+``clk_dm`` at its pin, early and late         358.5 ps, 421.7 ps    206.5 ps, 240.8 ps
+``fec_*`` setup, worst pin                    19.4 ps               -29.1 ps
+``fec_*`` hold, worst pin                     212.1 ps              138.7 ps
+``dm_*`` delay, latest                        737.1 ps              388.2 ps
+``dm_*`` delay, earliest                      518.6 ps              291.1 ps
 ============================================  ====================  ====================
 
-At SS the FEC decoder therefore has 463 ps from the ``clk_fec`` edge at the pin to its data at the ``fec_*`` pins
-(1000 ps less 30 ps of uncertainty, the setup and the late ``clk_fec``). The earliest ``dm_*`` change comes 9.9 ps before the late ``clk_dm`` edge at the
-pins at both corners, without removal of the common clock path, so the framer's clock wire must not exceed its data
-wires by more than its hold margin allows.
+At SS the FEC decoder therefore has 508 ps from the ``clk_fec`` edge at the pin to its data at the ``fec_*`` pins
+(1000 ps less 30 ps of uncertainty, the setup and the late ``clk_fec``). The earliest ``dm_*`` change comes 96.9 ps
+after the late ``clk_dm`` edge at the pins at SS and 50.3 ps after it at FF, without removal of the common clock path,
+so the framer's clock wire may exceed its data wires by that much less its hold time. These figures come from run 027.
 
 For a flat chip run, read both netlists, each partition copy's parasitics with ``read_spef -path``, and the SDC of the
 mode. Its budget lines name fixed reference pins, so it needs no helper. Drop its ``set_driving_cell`` and
@@ -192,32 +192,36 @@ The tables survive every reset, so you need not reload them after a core reset u
 Results
 =======
 
-Both levels reached SIGNOFF PASS from a clean checkout in runs 018 and 019. The hand-off of run 024 was built from a
-layout identical to theirs (the final DEFs have the same checksums).
+Release 1.0 (commit ``3e3241f``) was signed off in run 027: ``make signoff`` from a clean checkout gave SIGNOFF PASS at
+both levels, and the hand-off folder was built from that run's layouts.
+``signoff run --release`` then passed on each level.
 
 ==========================================  ==========================================  ==========
 Result                                      Figure                                      Run
 ==========================================  ==========================================  ==========
-flat timing, mode func, setup at SS         +23.7 ps (``fec_amp[45]`` to its capture)   018, 020
-flat timing, mode func, hold at FF          +10.6 ps                                    018, 020
-flat timing, mode shift, setup at FF        +797.8 ps                                   019
-static IR drop, top                         ``VDD`` 1.47%, ``VSS`` 1.38%,               019
+top timing, setup at SS and hold at FF      +55.3 ps, +12.3 ps                          027
+partition timing, setup and hold            +104.3 ps, +15.9 ps                         027
+flat timing, mode func, setup at SS         +37.6 ps                                    027
+flat timing, mode func, hold at FF          +12.7 ps                                    027
+flat timing, mode shift, setup at FF        +829.0 ps                                   027
+ports at the forwarded clocks' pins         setup +110.3 ps (SS), hold +60.9 ps (FF)    027
+static IR drop, top                         ``VDD`` 1.46%, ``VSS`` 1.38%,               027
                                             ``VDD_PLL`` 1.40% (at most 2% each)
-static IR drop, partition                   ``VDD`` 0.66%, ``VSS`` 0.75% (at most 1%)   019
-top model against flat timing               1.8 ps at SS, 0.8 ps at FF (at most 5 ps)   020
+static IR drop, partition                   ``VDD`` 0.66%, ``VSS`` 0.72% (at most 1%)   027
+top model against flat timing               2.0 ps at SS, 0.9 ps at FF (at most 5 ps)   027
 ==========================================  ==========================================  ==========
 
 
 What was not checked
 ====================
 
-* DRC ran on windows that the sign-off command drew (756 of the top's 1890 over two draws in run 019), not on the
-  whole die.
+* DRC ran on the windows that the sign-off command drew on the final layouts: 378 of the top's 1,890 and 38 of the
+  partition's 187 (run 027), not on the whole die.
 * The SRAM views are typical only, so every SRAM timing, power and IR figure is an estimate.
 * The PLL has no layout in the GDS. Its cell is empty until the PLL's own layout is merged.
 * The top's model covers mode ``func`` only, and its FEC and client arcs are scalars at the 10 fF load of the budget.
   It was read back in OpenSTA with the clocks above, and was compared with flat timing at SS and FF, not at TT.
-* The ``dm_*`` hold relation to ``clk_dm`` above is taken without common path pessimism removal.
+* The ``dm_*`` relation to ``clk_dm`` above is taken without common path pessimism removal.
 
 
 Limits

@@ -27,3 +27,8 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 020,dm_partition,placement,4,82befbba6c9b,11790,2192,1813.1,53.41,-0.006,-0.006,,,,020_fixed_outline.rst
 023,vitoria_dm,port timing,4,d05e3b0128e9,,,,,0.104,0.000,0.053,,,023_forwarded_clocks.rst
 024,vitoria_dm,hand-off views,4,d05e3b0128e9,,,,,0.024,0.000,0.011,,,024_handoff_views.rst
+025,dm_partition,post-route ECO,4,82befbba6c9b,,,,,0.104,0.000,0.016,,,025_post_route_eco.rst
+025,vitoria_dm,post-route ECO,4,d05e3b0128e9,,,,,0.058,0.000,0.012,,,025_post_route_eco.rst
+027,dm_partition,sign-off,4,82befbba6c9b,13248,2192,1946.4,54.14,0.104,0.000,0.016,0,0,027_release_signoff.rst
+027,vitoria_dm,sign-off,4,d05e3b0128e9,19226,3432,,,0.055,0.000,0.012,0,0,027_release_signoff.rst
+027,vitoria_dm,flat targets,4,d05e3b0128e9,,,,,0.038,0.000,0.013,,,027_release_signoff.rst
