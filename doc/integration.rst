@@ -149,7 +149,7 @@ after the late ``clk_dm`` edge at the pins at SS and 50.3 ps after it at FF, wit
 so the framer's clock wire may exceed its data wires by that much less its hold time. These figures come from run 027.
 
 For a flat chip run, read both netlists, each partition copy's parasitics with ``read_spef -path``, and the SDC of the
-mode. Its budget lines name fixed reference pins, so it needs no helper. Drop its ``set_driving_cell`` and
+mode. Its budget lines name fixed reference pins, so it needs none of the block's procedures. Drop its ``set_driving_cell`` and
 ``set_load`` lines and the budgets of ports that the chip connects, whose paths the chip then times.
 
 The partition's port budgets (``budgets/``) are the ones that every copy was signed off against, as given in
