@@ -140,14 +140,15 @@ Address          Name         Access  Fields
 0x0000           PLL_CTRL     RW      [0] reset, [1] bypass, [14:8] fb_div, [18:16] ref_div, other bits read 0
 0x0001           PLL_STATUS   RO      [0] lock, [1] PLL reset applied, [2] bypass applied, [3] core ready, [4] PLL control busy
 0x0002           ERROR        RW1C    [0] table write during core reset, [1] class length over 40 written,
-                                      [2] table write may be lost by a core reset
-0x0003           ID           RO      0x444D_0100
+                                      [2] table write may be lost by a core reset, [3] frame realigned
+0x0003           ID           RO      0x444D_0101 (0x444D_0100 in release 1.0)
 0x1000-0x1FFF    count banks  WO      [11:10] bank, [9:2] entry, [1:0] count ``j`` (word bits ``32j+31:32j``)
 0x2000-0x21FF    class map    WO      [8:3] row, [2:0] part ``p`` (row bits ``32p+31:32p``)
 0x2400-0x25FF    class table  WO      [8:1] class, [0] part, see below
 ===============  ===========  ======  ===================================================================================
 
-``PLL_CTRL`` resets to ``0x0005_2001``, which is reset 1, bypass 0, fb_div 32 and ref_div 5. ``ERROR`` resets to 0.
+``PLL_CTRL`` resets to ``0x0005_2001``, which is reset 1, bypass 0, fb_div 32 and ref_div 5. ``ERROR`` resets to 0 with
+``rst_reg_n``, and a core reset leaves it unchanged.
 ``PLL_STATUS`` shows the state of the PLL and its control through synchronizers, so a change appears after 2 to 3
 ``clk_reg`` cycles.
 
@@ -173,6 +174,76 @@ A block is ranked with the new content if its first amplitude is sampled at a ``
 
 To keep the output stream parseable, you should change the length of a class only while no block of that class is in
 flight. A block in flight during the change can take the old or the new length.
+
+
+Frame realignment flag
+----------------------
+
+A realignment is a valid input cycle with ``fec_block_start`` high while the input capture is aligned and at phase 1
+to 4. It cuts the frame in progress short, and the incomplete blocks of that frame are dropped (*vitoria-dm
+specification*, section Frames and blocks). The first block start after a core reset, which aligns the capture, is
+not a realignment, and neither is a block start at phase 0, which follows a complete frame.
+
+Every realignment sets ``ERROR[3]``. The bit tells you that at least one realignment has happened since you last
+cleared it, not how many. Like bits 2:0 it is cleared at once by writing 1 to it, unless it is set again at the same
+``clk_reg`` edge, and it is cleared by ``rst_reg_n`` but not by a core reset. No realignment is lost: each one sets the
+bit at a ``clk_reg`` edge after the realigning cycle, so a realignment during or after a clearing write is seen after
+that write.
+
+The latency is measured between two edges:
+
+* ``t0`` is the rising ``clk_core`` edge at which the input register samples the realigning cycle. At the pins this is
+  the rising ``clk_fec`` edge that captures ``fec_valid`` and ``fec_block_start`` high.
+* The end is the rising ``clk_reg`` edge that samples ``reg_req`` of a read of ``ERROR``. The read returns the value
+  that ``ERROR`` had just before that edge, with ``reg_ack`` in the next cycle.
+
+A handshake is in flight when another realignment was sampled in the 15 ``clk_core`` and 16 ``clk_reg`` cycles before
+``t0`` (95 ns at 1 GHz, 176 ns in bypass). With ``ERROR[3]`` clear at ``t0`` and no clearing write after it, a read of
+``ERROR`` gives bit 3 as follows. Bypass means ``PLL_CTRL[1]`` set, so that ``clk_core`` runs from ``clk_ref`` at
+6.4 ns. The cycles are whole periods of each clock, added to give the time after ``t0``.
+
+=================================  ====================  ========  =======  ===========
+Case                               Read of ``ERROR``     clk_core  clk_reg  After ``t0``
+=================================  ====================  ========  =======  ===========
+1 GHz, no handshake in flight      0 if sampled by       1         3        16.0 ns
+1 GHz, no handshake in flight      1 if sampled after    1         4        21.0 ns
+bypass, no handshake in flight     0 if sampled by       1         3        21.4 ns
+bypass, no handshake in flight     1 if sampled after    1         4        27.4 ns
+1 GHz, handshake in flight         1 if sampled after    8         12       68.0 ns
+bypass, handshake in flight        1 if sampled after    8         12       111.2 ns
+=================================  ====================  ========  =======  ===========
+
+A read sampled between the two bounds can return 0 or 1. With a handshake in flight there is no lower bound, because
+the earlier realignment can set the bit at any time after ``t0``. The upper bounds count every crossing as 3 edges of
+the receiving clock, one of them for the uncertainty of the crossing, and they hold for every realignment. For other
+clock periods, put them into the cycle counts. *vitoria-dm specification*, section Frame realignment flag, derives
+these figures.
+
+A clearing write of ``ERROR[3]`` sampled at the ``clk_reg`` edge ``w`` meets the realignments before it as follows,
+with the times counted back from ``w``:
+
+=========================================  ========  =======  =========  =========  ===================================
+Realignment sampled at ``t0``              clk_core  clk_reg  1 GHz      bypass     ``ERROR[3]`` after the write
+=========================================  ========  =======  =========  =========  ===================================
+at most this long before ``w``, or after   1         2        11.0 ns    16.4 ns    1, within the bounds above
+more than this before ``w``, no handshake  1         4        21.0 ns    27.4 ns    0, the bit was set before the write
+more than this before ``w``                8         12       68.0 ns    111.2 ns   0, the bit was set before the write
+between these                                                                       0 or 1
+=========================================  ========  =======  =========  =========  ===================================
+
+After you clear the bit, it can therefore read 1 again for a realignment that came up to 68.0 ns (1 GHz) or 111.2 ns
+(bypass) before the write, and it always does for one that came less than 11.0 ns or 16.4 ns before it. A 0 in the
+last column holds unless another realignment sets the bit.
+
+A realignment sets the bit only while the register port sees the core running, which ``PLL_STATUS[3]`` shows. A
+realignment sampled at least 16.0 ns (1 GHz) or 21.4 ns (bypass) before ``rst_core_n`` falls sets the bit, or 63.0 ns
+and 106.2 ns with a handshake in flight. One sampled later may or may not set it. A core reset from a ``PLL_CTRL``
+write behaves the same, with the ``clk_reg`` edge that samples the write in place of the falling ``rst_core_n``.
+
+While ``PLL_STATUS[3]`` reads 0, the register port ignores the core's realignment request. After ``rst_reg_n`` with the
+core in reset, ``ERROR`` therefore reads 0 in every access until the core runs again, although the core's registers
+hold unknown power-up values before its clock starts. A realignment shortly before ``rst_reg_n`` falls can set
+``ERROR[3]`` after the register reset ends, but only while ``PLL_STATUS[3]`` still reads 1.
 
 
 Partition ports
@@ -257,6 +328,11 @@ Registers
      - Acknowledged and stored. A second sequence applies the latest value when the current one ends.
    * - ``ERROR`` bit cleared in the cycle that sets it
      - The bit stays set.
+   * - clearing write of ``ERROR[3]`` shortly after a realignment
+     - The bit is cleared at once and can be set again after the write, within the window given in `Frame
+       realignment flag`_. The realignment is never lost.
+   * - several realignments before ``ERROR`` is read
+     - ``ERROR[3]`` reads 1 once. The number of realignments is not recorded.
    * - class table part 1 with bits 13:8 above 40
      - The word is written with the raw length and ``ERROR[1]`` is set. Every read of that class uses length 40.
    * - read of a table region or an unused address
@@ -284,6 +360,12 @@ Resets
        the hold.
    * - core reset while a table write is recent or a word is partly written
      - ``ERROR[2]`` is set, and the tables must be reloaded.
+   * - core reset with ``ERROR[3]`` set
+     - ``ERROR[3]`` stays set.
+   * - realignment in the last cycles before a core reset
+     - ``ERROR[3]`` may or may not be set, within the window given in `Frame realignment flag`_.
+   * - ``ERROR`` read after ``rst_reg_n`` while ``PLL_STATUS[3]`` reads 0
+     - 0, even before the core clock has started.
    * - table write just after the core leaves reset
      - Discarded with ``ERROR[0]`` until ``PLL_STATUS[3]`` reads 1, accepted after that.
    * - ``fec_*`` after ``rst_core_n`` rises
@@ -309,7 +391,14 @@ Input stream
      - Outcome
    * - ``fec_block_start`` in a valid cycle at phase 1 to 4
      - A new frame starts and the incomplete blocks of the old frame are dropped. The order of all other blocks is
-       kept, and the dispatch pointer continues.
+       kept, and the dispatch pointer continues. This is a realignment, and ``ERROR[3]`` is set.
+   * - ``fec_block_start`` in a valid cycle at phase 0
+     - A new frame starts, as it would without the block start. This is not a realignment.
+   * - first ``fec_block_start`` after a core reset
+     - The capture aligns. This is not a realignment.
+   * - ``fec_block_start`` in several consecutive valid cycles
+     - Every cycle after the first is at phase 1, so each is a realignment. Each one gives one frame cycle that
+       completes block 0 only, and ``ERROR[3]`` is set within the bound for a handshake in flight.
    * - ``fec_block_start`` with ``fec_valid`` low
      - Ignored.
    * - ``fec_valid`` low inside a block or a frame
