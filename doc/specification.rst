@@ -14,6 +14,10 @@ The RTL is frozen at commit ``1ba5fd0``: both levels have been routed to GDS fro
 partition's lines and 99.4% of its branches, and the partition signs off. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
 
+Release 1.1 adds the frame realignment flag ``ERROR[3]`` and the identification ``0x444D_0101``, as a functional ECO on
+the top's routed database of release 1.0. The RTL change is a patch in ``eco/`` that make applies to a copy of the
+sources, so the 1.0 RTL stays as it is. The partitions, the ports and the outline do not change.
+
 
 Structure
 =========
@@ -39,7 +43,8 @@ Units
 ==============================  =========  ==========================================================================
 Module                          Level      Function
 ==============================  =========  ==========================================================================
-``dm_input_capture``            spine      input register, frame alignment, block assembly
+``dm_input_capture``            spine      input register, frame alignment, block assembly, realignment
+``dm_realign_sender``           spine      realignment request to the register port (release 1.1)
 ``dm_dispatch``                 spine      round-robin dispatch, dispatch relays, marks, partition clock enables
 ``dm_reg_port``                 spine      register port, ``PLL_CTRL``, status and error registers
 ``dm_async_fifo``               spine      table write crossing from ``clk_reg`` to ``clk_core`` (Gray pointers)
@@ -95,6 +100,10 @@ Blocks 1, 3, 4 and 6 span two valid cycles. The input capture follows these rule
   valid cycle is phase 0 of a new frame, even without a block start.
 * A cycle with ``fec_valid`` low is idle. Nothing advances, and a block may be split across idle cycles.
 * ``fec_block_start`` is ignored while ``fec_valid`` is low.
+
+A valid cycle with ``fec_block_start`` while the capture is aligned and at phase 1 to 4 is a realignment. It restarts
+the frame like any block start, and in release 1.1 it also sets ``ERROR[3]`` (see `Frame realignment flag`_). The
+first block start after a core reset and a block start at phase 0 drop nothing, so they are not realignments.
 
 Dispatch
 --------
@@ -407,6 +416,112 @@ The table address space holds 5,120 words, of which 3,828 carry content (2,868 c
 rows 0 to 55, and 512 class table words).
 
 
+Frame realignment flag
+======================
+
+Release 1.1 reports every realignment to the host in ``ERROR[3]``. The input capture flags a realignment in the cycle
+after the input register samples it (``realign``, from the registered block start, alignment and phase).
+``dm_realign_sender`` in ``clk_core`` passes it to the register port by a four-phase handshake, and the register port
+keeps the flag in ``clk_reg``. The flag is set and cleared in ``clk_reg`` alone, so a clearing write takes effect at
+once whatever the ratio of the clocks. Each signal that crosses is a level that holds until the other side answers,
+so the handshake works at any ratio, bypass included.
+
+==================  ==========  ============================================================================
+Register            Clock       Function
+==================  ==========  ============================================================================
+``request``         clk_core    raised by a realignment, dropped when the acknowledge is seen
+``pending``         clk_core    holds a realignment that comes while a handshake is in flight
+``realign_ack``     clk_reg     raised on the synchronized request, dropped when the request has fallen
+``error[3]``        clk_reg     ``ERROR[3]``, set together with the rise of ``realign_ack``
+==================  ==========  ============================================================================
+
+The request crosses into ``clk_reg`` through ``u_sync_realign`` in ``dm_reg_port``, and the acknowledge returns
+through ``u_sync_acknowledge`` in ``dm_realign_sender``. Both are two-flop ``dm_sync`` instances.
+
+A realignment raises ``request`` at the next ``clk_core`` edge if both ``request`` and the synchronized acknowledge are
+low. Otherwise it sets ``pending``, which raises ``request`` once both are low. The register port may already have set
+the flag for the handshake in flight, and the host may clear it before that handshake ends, so the realignment needs a
+handshake of its own. Realignments that come while ``pending`` is set share one handshake, because the flag records
+only that a realignment happened. In ``clk_reg``, ``ERROR[3]`` is set at the edge at which the synchronized request is
+high, ``realign_ack`` is still low and the core is not in reset, and ``realign_ack`` rises at the same edge, so each
+handshake sets the flag exactly once.
+
+Latency
+-------
+
+``Tc`` is the ``clk_core`` period (1.0 ns, or 6.4 ns in bypass) and ``Tr`` the ``clk_reg`` period (5.0 ns). Time is
+counted from ``t0``, the ``clk_core`` edge at which the input register samples the realigning cycle. A synchronizer's
+output changes at the 2nd or 3rd edge of its clock after its input, and the 3rd edge carries the uncertainty of the
+crossing. The first edge comes within one period, so the output changes more than 1 and at most 3 periods after the
+input, and a register that acts on it changes more than 2 and at most 4 periods after the input.
+
+==============================================  ==========  ===============  ===============
+Step                                            Clock       Earliest         Latest
+==============================================  ==========  ===============  ===============
+input register samples the realigning cycle     clk_core    0                0
+``request`` rises                               clk_core    Tc               Tc
+``u_sync_realign`` output rises                 clk_reg     over Tc + Tr     Tc + 3Tr
+``ERROR[3]`` and ``realign_ack`` set            clk_reg     over Tc + 2Tr    Tc + 4Tr
+==============================================  ==========  ===============  ===============
+
+A read returns the value that ``ERROR`` had before the edge that samples it. Reads sampled up to ``Tc + 3Tr`` after
+``t0`` therefore return the old value, and every read sampled later than ``Tc + 4Tr`` returns 1.
+
+When the realignment finds a handshake in flight, it waits in ``pending``. The latest case is a request that rose at
+``t0`` itself, so that the realignment finds it high at the next edge. That handshake runs through its four phases,
+each a crossing and one register, before the waiting request rises and is flagged:
+
+=====  ====================================================================  ==========
+Phase  Event                                                                 Latest
+=====  ====================================================================  ==========
+1      ``clk_reg`` sees the request and raises ``realign_ack``                4Tr
+2      ``clk_core`` sees the acknowledge and drops ``request``                4Tc
+3      ``clk_reg`` sees the request low and drops ``realign_ack``             4Tr
+4      ``clk_core`` sees the acknowledge low, and ``pending`` raises          4Tc
+       ``request``
+then   ``clk_reg`` sets ``ERROR[3]`` for the waiting realignment              4Tr
+=====  ====================================================================  ==========
+
+``ERROR[3]`` is thus set at most ``8Tc + 12Tr`` after ``t0``. A realignment without a handshake in flight needs the
+last handshake to have ended. The previous realignment raises its request at most ``8Tc + 8Tr`` after it, and that
+handshake ends at most ``7Tc + 8Tr`` later, when the acknowledge is low in ``clk_core``. A gap of ``15Tc + 16Tr``
+since the previous realignment is therefore enough.
+
+=============================  ========================  ==================  ==================
+Bound                          Formula                   1 GHz               Bypass
+=============================  ========================  ==================  ==================
+read returns 0 up to           ``Tc + 3Tr``              16.0 ns             21.4 ns
+read returns 1 later than      ``Tc + 4Tr``              21.0 ns             27.4 ns
+same, handshake in flight      ``8Tc + 12Tr``            68.0 ns             111.2 ns
+no handshake in flight after   ``15Tc + 16Tr``           95.0 ns             176.0 ns
+=============================  ========================  ==================  ==================
+
+*vitoria-dm interface*, section Frame realignment flag, states these bounds at the ports.
+
+Clearing write and resets
+-------------------------
+
+A clearing write sampled at the ``clk_reg`` edge ``w`` clears every set before ``w``, and a set at ``w`` wins. A
+realignment sampled at ``w - Tc - 2Tr`` or later is set after ``w``, so it is never lost. One sampled earlier than
+``w - Tc - 4Tr``, or ``w - 8Tc - 12Tr`` with a handshake in flight, was set before the write and is cleared by it.
+Between these the outcome depends on the phase of the clocks.
+
+The register port sees a core reset through ``u_sync_status`` no earlier than the 2nd ``clk_reg`` edge after
+``rst_core_n`` falls, which is more than ``Tr`` after the fall. A set at most ``Tr`` after the fall is therefore always
+made, which covers a realignment sampled at least ``Tc + 3Tr`` (or ``8Tc + 11Tr`` with a handshake in flight) before
+the fall. The core reset clears ``request`` and ``pending`` at the 4th ``clk_core`` edge after the fall, so a later
+realignment may or may not be flagged. A core reset leaves ``ERROR[3]`` as it is, and ``rst_reg_n`` clears it.
+
+Before bring-up the PLL keeps ``clk_core`` stopped, so ``request`` and ``pending`` hold their power-up values and the
+synchronous core reset cannot clear them. The register port therefore neither sets ``ERROR[3]`` nor raises
+``realign_ack`` while it sees the core in reset, from ``rst_core_n``, the PLL control's hold, lock and bypass, or the
+core-ready flag. The core reset clears both registers once the core clock runs, and the core-ready flag rises one
+``clk_core`` edge after the core reset ends, so the register port sees the core running only after ``request`` holds
+its reset value. ``ERROR`` thus reads 0 after ``rst_reg_n`` for as long as the core stays in reset. A realignment in
+the first cycles after the core reset ends raises ``request`` at least two edges after the core-ready flag, so the
+register port never sees that request while it still sees the core in reset.
+
+
 Resets and clocks
 =================
 
@@ -446,12 +561,13 @@ While the core is in reset:
 * FEC input is dropped and ``dm_valid`` is low.
 * The dispatch pointer, the capture alignment, the queues and the packer are cleared.
 * The read side of the table FIFO skips every entry, and the partitions' staging registers are cleared.
+* The realignment ``request`` and ``pending`` registers are cleared.
 * Every clock gate is forced on, so the synchronous reset reaches every register.
 
 The register port decides in ``clk_reg`` whether the core is in reset, from ``rst_core_n``, the PLL control's core hold,
 lock and bypass, and the core-ready flag returned from ``clk_core``, each through its own synchronizer. It never waits
 on ``clk_core``. While it sees the core in reset, it acknowledges every table write at once, discards it and sets
-``ERROR[0]``.
+``ERROR[0]``. It also ignores the realignment request then, and a core reset leaves ``ERROR`` as it is.
 
 When the register port first sees the core enter reset, it sets ``ERROR[2]`` if a table write was accepted in the last 8
 ``clk_reg`` cycles, if the FIFO still held a write, or if a table word was partly written (lower parts written, highest
