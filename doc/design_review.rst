@@ -5,7 +5,12 @@ vitoria-dm design review
 The plan was reviewed twice before design work, each time by working concrete cases through it. The first review found
 DR-1 to DR-8. The second review, after the plan was fixed, found R2-1 to R2-5. Every finding below changed the plan
 except where the fix column says otherwise. All five cases of the second review held for the plan, which was shown by
-reasoning. Every testbench run named below passes on the RTL in both simulators. Run ``tb/run.sh all`` to repeat them.
+reasoning. Every testbench run named in rows DR-1 to R2-5 passes on the RTL in both simulators. Run ``tb/run.sh all``
+to repeat them.
+
+Release 1.1 changed the architecture, so its plan was reviewed the same way, against the released interface, RTL and
+constraints. That review found E-1 to E-3. Their tests run on the patched design that ``make eco-source`` builds, and
+on the layout of the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +107,38 @@ reasoning. Every testbench run named below passes on the RTL in both simulators.
      - ``rst_reg_n`` changed bypass and dividers in the same reference cycle as the PLL reset.
      - The PLL reset rises first, and bypass and dividers return to their reset values one ``clk_ref`` cycle later.
      - ``tb/dm_tb.sv`` run ``test=reg_reset``, with the PLL model checking the order
+   * - E-1
+     - high
+     - The first plan kept the realignment flag in ``clk_core`` and cleared it by a toggle from ``clk_reg``, with a
+       read after a clear bounded at 4 ``clk_reg`` cycles for a 1 GHz core. In bypass the core runs from ``clk_ref``
+       at 6.4 ns, so a read 6 cycles after the clearing write still returned 1, and a realignment 8 ns after the
+       write's acknowledge was erased by the late clear.
+     - ``ERROR[3]`` is a sticky bit in ``clk_reg``, cleared there at once. Each realignment crosses by a four-phase
+       request and acknowledge of held levels, and one that comes during a handshake waits in a pending register,
+       so the ratio of the clocks does not matter and no realignment is lost. The latency is derived for 1 GHz and
+       for bypass.
+     - bench run ``realign`` at 1 GHz and in bypass: the bit is set within the stated latency, set again after a
+       clear when a realignment came within the stated window, and cleared at once
+   * - E-2
+     - medium
+     - Before bring-up the PLL keeps ``clk_core`` stopped, so the synchronous core reset never reaches the new core
+       registers. Their power-up value crossed the synchronizer, and ``ERROR`` read bit 3 as X in RTL simulation
+       (1 in gate simulation from all ones) at the 3rd ``clk_reg`` edge after ``rst_reg_n``, against the reset
+       value 0.
+     - The register port ignores the synchronized request while it sees the core in reset, and ``ERROR[3]`` resets
+       with ``rst_reg_n`` like bits 2:0.
+     - bench run ``reg_reset``: ``ERROR`` reads 0 in the first accepted access after ``rst_reg_n`` with the core
+       still in reset, on the RTL and on the netlist from all ones; the four-state reset simulation with no unknown
+       ``ERROR`` bit
+   * - E-3
+     - medium
+     - Copying the fan-in cones of the new registers left their clock pins on the root net at the clock mux south of
+       the PLL, because the ECO may not rebuild the tree. About 200 um north they saw a few hundred ps less insertion
+       than the 460.6 ps mean, which broke the 100 ps skew target and cost hold buffers on their paths and scan hops.
+     - Each new register's clock pin joins a leaf net of the 1.0 tree that clocks nearby registers of the same clock.
+       Insertion and skew are measured again on the changed top.
+     - the ECO run's insertion and skew over every register, with the new registers listed with their arrival, and
+       the hold report of their paths
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin
