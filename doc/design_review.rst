@@ -117,8 +117,8 @@ on the layout of the ECO.
        request and acknowledge of held levels, and one that comes during a handshake waits in a pending register,
        so the ratio of the clocks does not matter and no realignment is lost. The latency is derived for 1 GHz and
        for bypass.
-     - bench run ``realign`` at 1 GHz and in bypass: the bit is set within the stated latency, set again after a
-       clear when a realignment came within the stated window, and cleared at once
+     - bench run ``realign`` at 1 GHz and in bypass, which checks that the bit is set within the stated latency, set
+       again after a clear when a realignment came within the stated window, and cleared at once
    * - E-2
      - medium
      - Before bring-up the PLL keeps ``clk_core`` stopped, so the synchronous core reset never reaches the new core
@@ -128,7 +128,7 @@ on the layout of the ECO.
      - The register port ignores the synchronized request while it sees the core in reset, and ``ERROR[3]`` resets
        with ``rst_reg_n`` like bits 2:0.
      - bench run ``reg_reset``: ``ERROR`` reads 0 in the first accepted access after ``rst_reg_n`` with the core
-       still in reset, on the RTL and on the netlist from all ones; the four-state reset simulation with no unknown
+       still in reset, on the RTL and on the netlist from all ones, and the four-state reset simulation with no unknown
        ``ERROR`` bit
    * - E-3
      - medium

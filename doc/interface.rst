@@ -184,10 +184,10 @@ to 4. It cuts the frame in progress short, and the incomplete blocks of that fra
 specification*, section Frames and blocks). The first block start after a core reset, which aligns the capture, is
 not a realignment, and neither is a block start at phase 0, which follows a complete frame.
 
-Every realignment sets ``ERROR[3]``. The bit tells you that at least one realignment has happened since you last
-cleared it, not how many. Like bits 2:0 it is cleared at once by writing 1 to it, unless it is set again at the same
-``clk_reg`` edge, and it is cleared by ``rst_reg_n`` but not by a core reset. No realignment is lost: each one sets the
-bit at a ``clk_reg`` edge after the realigning cycle, so a realignment during or after a clearing write is seen after
+Every realignment sets ``ERROR[3]``. The bit tells you that at least one realignment has happened since you last cleared
+it, not how many. Like bits 2:0 it is cleared at once by writing 1 to it, unless it is set again at the same ``clk_reg``
+edge, and it is cleared by ``rst_reg_n`` but not by a core reset. No realignment is lost, because each one sets the bit
+at a ``clk_reg`` edge after the realigning cycle. A realignment during or after a clearing write is therefore seen after
 that write.
 
 The latency is measured between two edges:
