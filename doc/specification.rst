@@ -103,7 +103,7 @@ Blocks 1, 3, 4 and 6 span two valid cycles. The input capture follows these rule
 
 A valid cycle with ``fec_block_start`` while the capture is aligned and at phase 1 to 4 is a realignment. It restarts
 the frame like any block start, and in release 1.1 it also sets ``ERROR[3]`` (see `Frame realignment flag`_). The
-first block start after a core reset and a block start at phase 0 drop nothing, so they are not realignments.
+first block start after a core reset and a block start at phase 0 cut no frame short, so they are not realignments.
 
 Dispatch
 --------
