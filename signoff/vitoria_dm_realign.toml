@@ -4,7 +4,7 @@ design = "designs/vitoria_dm_realign.json"
 # Release 1.1: the 1.0 top with the frame realignment flag, patched on its final database
 [files]
 synth = "build/eco/synth/vitoria_dm.v"
-def = "build/eco/top/5_finish.def"
+def = "build/eco/top/8_finish.def"
 gds = "build/eco/top/vitoria_dm.gds"
 
 # Hardened partition, placed eight times
@@ -13,6 +13,32 @@ name = "dm_partition"
 lef = "build/partition/dm_partition.lef"
 gds = "build/partition/dm_partition.gds"
 lib = { slow = "build/partition/dm_partition_ss.lib", typical = "build/partition/dm_partition_tt.lib", fast = "build/partition/dm_partition_ff.lib" }
+
+# The 1.0 top's final layout is the start: ports, pins, outline, every 1.0 cell's place and the top
+# straps stay as they were
+[frozen]
+start = "build/top/8_finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+layers = ["M8", "M9"]
+
+# ECO targets
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed_or_resized"
+value = "cells_removed + cells_resized"
+max = 30
+
+# One percent of the 19,508 signal nets of the 1.0 top
+[[goal]]
+figure = "nets_rerouted"
+max = 195
 
 # PLL black box with the project's views
 [[macro]]
