@@ -118,3 +118,11 @@ eco-patch: $(ECO_TOP)/7_patch.odb
 eco-repair: $(ECO_CORNERS:%=$(ECO_TOP)/7_repair_%.rpt)
 eco-finish: $(ECO_TOP)/8_finish.odb
 eco-gds: $(ECO_GDS)
+
+# The rebuilt 1.0 layouts against release 1.0's final DEF checksums (eco/release_1.0.sha256, written from
+# the release's build), since the ECO and its frozen check start from them
+.PHONY: release-1.0-checksums
+release-1.0-checksums: $(PARTITION_BUILD)/8_finish.odb $(TOP_BUILD)/8_finish.odb
+	@echo "DEF checksums of the rebuilt 1.0 layouts against release 1.0:"
+	@sha256sum $(PARTITION_BUILD)/8_finish.def $(TOP_BUILD)/8_finish.def
+	@sha256sum --check --strict eco/release_1.0.sha256

@@ -20,6 +20,8 @@ lib = { slow = "build/partition/dm_partition_ss.lib", typical = "build/partition
 start = "build/top/8_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9"]
+except = ["_17260_", "_17262_", "_17263_", "_17275_"]
+reason = "the four 1.0 gates that drove only the old read data inputs of reg_rdata[0] and reg_rdata[3], which the copied cones replace"
 
 # ECO targets
 [[goal]]
