@@ -252,18 +252,22 @@ pll-views:
 	rm -rf $(PLL_VIEWS_BUILD)
 	tclsh views/pll/dm_pll_views.tcl $(PLL_VIEWS_BUILD)
 
-# Sign-off of both levels: layouts to GDS, the sign-off command on each level with its figures written to
-# runs/signoff.csv, the project's own checks beside them, and the hand-off folder
-#   The top's run follows the partition's, whose whole run on the same GDS it requires. SIGNOFF_FLAGS=--release
-#   gives the release runs.
+# Sign-off of both levels and of the changed top: layouts to GDS, the release 1.0 checksums, the ECO, the
+# sign-off command on each configuration with its figures written to runs/signoff.csv, the project's own
+# checks beside them, and the hand-off folder
+#   The tops' runs follow the partition's, whose whole run on the same GDS they require, and go side by
+#   side. The release runs are `make release`, on the same build after this.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: partition top-gds top-image pll-views
+signoff: partition top-gds top-image pll-views eco-source eco-gds eco-image
 	status=0; \
-	$(MAKE) -k checks targets > $(BUILD)/checks_targets.log 2>&1 & checks=$$!; \
-	signoff run signoff/dm_partition.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/vitoria_dm.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) release-1.0-checksums || status=1; \
+	$(MAKE) -k checks targets $(ECO_CHECKS) > $(BUILD)/checks_targets.log 2>&1 & checks=$$!; \
+	signoff run signoff/dm_partition.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/vitoria_dm.toml --record -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_vitoria_dm.log 2>&1 & top=$$!; \
+	signoff run signoff/vitoria_dm_realign.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$top || status=1; \
+	cat $(BUILD)/signoff_vitoria_dm.log; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks_targets.log; \
 	$(MAKE) ir-maps || status=1; \

@@ -126,3 +126,18 @@ release-1.0-checksums: $(PARTITION_BUILD)/8_finish.odb $(TOP_BUILD)/8_finish.odb
 	@echo "DEF checksums of the rebuilt 1.0 layouts against release 1.0:"
 	@sha256sum $(PARTITION_BUILD)/8_finish.def $(TOP_BUILD)/8_finish.def
 	@sha256sum --check --strict eco/release_1.0.sha256
+
+# Picture of the added cells on the changed top, with the M2 to M4 wires round them
+ECO_IMAGE = doc/images/vitoria_dm_realign_eco.png
+
+$(ECO_TOP)/image.sum: $(ECO_TOP)/8_finish.odb FORCE
+	$(call stamp,$(ECO_TOP)/8_finish.def $(ECO_TOP)/7_patch_added.txt $(ECO_TOP)/7_repair_added.txt eco/eco_image.py,)
+
+$(ECO_IMAGE): $(ECO_TOP)/image.sum
+	cat $(ECO_TOP)/7_patch_added.txt $(ECO_TOP)/7_repair_added.txt | sort -u > $(ECO_TOP)/added.txt
+	$(PIN) klayout -zz -r eco/eco_image.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TOP_ABSOLUTE_LEFS)" \
+	  -rd def_file=$(ECO_TOP)/8_finish.def -rd added=$(ECO_TOP)/added.txt -rd width=480 -rd output=$@ \
+	  2>&1 | grep -v '^Warning' | tee $(ECO_TOP)/image.log
+
+.PHONY: eco-image
+eco-image: $(ECO_IMAGE)
