@@ -254,18 +254,52 @@ pll-views:
 
 # Sign-off of both levels: layouts to GDS, the sign-off command on each level with its figures written to
 # runs/signoff.csv, the project's own checks beside them, and the hand-off folder
-#   The top's run follows the partition's, whose whole run on the same GDS it requires. SIGNOFF_FLAGS=--release
-#   gives the release runs.
+#   The top's run follows the partition's, whose whole run on the same GDS it requires. make release
+#   gives the release runs afterwards.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: partition top-gds top-image pll-views
 	status=0; \
 	$(MAKE) -k checks targets > $(BUILD)/checks_targets.log 2>&1 & checks=$$!; \
-	signoff run signoff/dm_partition.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/vitoria_dm.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/dm_partition.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/vitoria_dm.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks_targets.log; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# Release runs of every configuration, after make signoff on the same build
+#   The sign-off command refuses --release beside --record, so these runs come second, each in a
+#   folder of its own beside make signoff's. They start only while every input is as make signoff
+#   judged it. The top runs follow the partition's, side by side where the free memory holds two
+#   (a top run took up to 20 GB at -j 8), else one after the other.
+RELEASE_CONFIGS = dm_partition vitoria_dm vitoria_dm_realign
+RELEASE_TOPS = $(filter-out dm_partition,$(RELEASE_CONFIGS))
+RELEASE_BUILD = $(BUILD)/signoff_release
+RELEASE_TOP_MEMORY_GB = 20
+release_run = signoff run signoff/$(1).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_BUILD)/$(1)
+
+.PHONY: release
+release:
+	python3 scripts/release_inputs.py $(RELEASE_CONFIGS:%=$(BUILD)/signoff/%/report.json)
+	@mkdir -p $(RELEASE_BUILD)
+	status=0; \
+	$(call release_run,dm_partition) 2>&1 | tee $(RELEASE_BUILD)/dm_partition.log || status=1; \
+	free_gb=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	if [ "$$free_gb" -ge $$(( $(words $(RELEASE_TOPS)) * $(RELEASE_TOP_MEMORY_GB) )) ]; then \
+	  echo "release: $$free_gb GB free, the top runs go side by side"; \
+	  runs=""; \
+	  for config in $(RELEASE_TOPS); do \
+	    $(call release_run,$$config) > $(RELEASE_BUILD)/$$config.log 2>&1 & runs="$$runs $$!"; \
+	  done; \
+	  for run in $$runs; do wait $$run || status=1; done; \
+	  for config in $(RELEASE_TOPS); do cat $(RELEASE_BUILD)/$$config.log; done; \
+	else \
+	  echo "release: $$free_gb GB free, the top runs go one after the other"; \
+	  for config in $(RELEASE_TOPS); do \
+	    $(call release_run,$$config) 2>&1 | tee $(RELEASE_BUILD)/$$config.log || status=1; \
+	  done; \
+	fi; \
+	grep -h '^SIGNOFF ' $(RELEASE_CONFIGS:%=$(RELEASE_BUILD)/%.log) || status=1; \
 	exit $$status

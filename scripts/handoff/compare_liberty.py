@@ -138,9 +138,15 @@ def liberty_arcs(path, load):
                 check = "setup" if timing_type == "setup_rising" else "hold"
                 names = ("rise_constraint", "fall_constraint")
                 pick = max
-            elif timing_type in ("rising_edge", "combinational"):
+            elif timing_type == "rising_edge":
                 check = "delay_min" if early else "delay_max"
                 names = ("cell_rise", "cell_fall")
+                pick = min if early else max
+            elif timing_type == "combinational":
+                # Forwarded clocks are measured flat at their rising edge, the one that the neighbours
+                # time against, so only that edge's table is compared.
+                check = "delay_min" if early else "delay_max"
+                names = ("cell_rise",)
                 pick = min if early else max
             else:
                 continue

@@ -7,8 +7,16 @@ source $here/../targets/flat_design.tcl
 source [input_files PORT_ARCS]
 
 # Measure every FEC, client and register port, and the forwarded clocks
+#   In mode shift the tester drives and strobes every port on the scan clock, the scan pins too.
+set groups [dict create \
+  func {fec_* clk_core clk_core dm_* clk_core clk_core reg_* clk_reg clk_reg} \
+  shift {fec_* scan_clk scan_clk dm_* scan_clk scan_clk reg_* scan_clk scan_clk scan_in* scan_clk scan_clk
+    scan_out* scan_clk scan_clk}]
+if {![dict exists $groups $mode]} {
+  stop "no port groups for mode $mode"
+}
 set rows {}
-foreach {pattern clock reference} {fec_* clk_core clk_core dm_* clk_core clk_core reg_* clk_reg clk_reg} {
+foreach {pattern clock reference} [dict get $groups $mode] {
   set ports [get_ports $pattern]
   if {[llength $ports] == 0} {
     stop "no port matches $pattern"
@@ -21,9 +29,10 @@ foreach {pattern clock reference} {fec_* clk_core clk_core dm_* clk_core clk_cor
     lappend rows {*}$found
   }
 }
+set source [dict get {func clk_core shift scan_clk} $mode]
 foreach name {clk_fec clk_dm} {
   lassign [clock_pin_arrival $name] early late
-  lappend rows [list $name delay_max clk_core $late] [list $name delay_min clk_core $early]
+  lappend rows [list $name delay_max $source $late] [list $name delay_min $source $early]
 }
 
 # Write the table
