@@ -11,24 +11,29 @@ bring up one instance.
 Views
 =====
 
-``make handoff`` builds ``build/handoff/`` from the final database of each level (``8_finish``, after the post-route
-ECO), and ``make signoff`` ends with it. ``MANIFEST.tsv`` in that folder lists every file with
-its size, checksum, the stage that made it, the commit of the checkout and whether its figures are estimates. The rule
-fails when an input is missing, when a flat timing report is older than the final layouts, or when a sign-off report
-was made from another layout. Nothing of the folder is committed.
+``make handoff`` builds ``build/handoff/`` with the views of both releases, and ``make signoff`` ends with it. The top
+of release 1.0 comes from its final database (``8_finish``, after the post-route ECO), and the top of release 1.1 from
+the final database of the release 1.1 ECO (``build/eco/top/5_finish``). The partition and the PLL are the same in both
+releases. The top's files of each release stand in a folder named after it (``1.0/`` and ``1.1/``), with the same
+names in both, and the partition's and the PLL's files stand at the root. ``MANIFEST.tsv`` lists every file with the
+releases that it belongs to, its size, checksum, the stage that made it, the commit of the checkout and whether its
+figures are estimates. The rule fails when an input is missing, when a flat timing report is older than the final
+layouts of its release, or when a sign-off report was made from another layout. Nothing of the folder is committed.
 
 ==============  ============================================  ========================================================
 Folder          Files                                         How they are made
 ==============  ============================================  ========================================================
-``gds/``        ``vitoria_dm.gds``, ``dm_partition.gds``      KLayout merge of the final DEF with the cells' layouts.
-                                                              The top holds the eight partitions. The PLL and the
+``gds/``        ``vitoria_dm.gds`` (top of each release),     KLayout merge of the final DEF with the cells' layouts.
+                ``dm_partition.gds``                          The top holds the eight partitions. The PLL and the
                                                               SRAMs are empty cells that their own layouts fill.
 ``lef/``        ``vitoria_dm.lef``, ``dm_partition.lef``      Abstract of the final database, from the slow corner's
                                                               session. Every layer in use is obstructed over the whole
                                                               outline.
-``lib/``        ``vitoria_dm_{ss,tt,ff}.lib``,                Timing model of the final database, one session a corner
-                ``dm_partition_{ss,tt,ff}.lib``               with only that corner's Liberty loaded, from the mode
-                                                              ``func`` constraints without ``set_driving_cell``.
+``lib/``        ``vitoria_dm_{ss,tt,ff}.lib``,                Timing models of the final database, one session a
+                ``vitoria_dm_shift_{ss,ff}.lib``,             corner with only that corner's Liberty loaded, from the
+                ``dm_partition_{ss,tt,ff}.lib``               constraints of the mode without ``set_driving_cell``:
+                                                              mode ``func`` at three corners, mode ``shift`` at SS and
+                                                              FF. The partition has models of mode ``func``.
 ``netlist/``    ``vitoria_dm.v``, ``dm_partition.v``          Routed netlists of the final database.
 ``spef/``       ``vitoria_dm_{ss,tt,ff}.spef``,               Extraction of the final database. The kit has one set of
                 ``dm_partition_{ss,tt,ff}.spef``              extraction rules, so the three files of a level are equal.
@@ -38,22 +43,29 @@ Folder          Files                                         How they are made
                 ``dm_partition_shift.sdc``
 ``pll/``        ``dm_pll.lef``, ``dm_pll_{ss,tt,ff}.lib``,    The project's PLL views, as committed.
                 ``dm_pll_model.sv``
-``timing/``     ``timing_{func,shift}-{ss,ff}.rpt``,          Flat timing of both levels (``make target-timing``), port
-                ``ports_{ss,tt,ff}.rpt``,                     timing against ``clk_fec`` and ``clk_dm``, and the check of
-                ``liberty_compare.csv``                       the top's model against flat timing.
-``ir/``         ``vitoria_dm_{VDD,VSS,VDD_PLL}.rpt``,         Static IR reports of the sign-off runs of both levels, the
-                ``dm_partition_{VDD,VSS}.rpt``,               worst drop of each net and where it lies, and the drop
-                ``*_ir_check.txt``, drop maps                 maps of ``make ir-maps``.
+``timing/``     ``timing_{func,shift}-{ss,ff}.rpt``,          Flat timing of both levels (``make target-timing`` for
+                ``ports_{ss,tt,ff}.rpt``,                     1.0, ``make eco-flat-timing`` for 1.1), port timing
+                ``liberty_compare.csv``,                      against ``clk_fec`` and ``clk_dm``, and the check of the
+                ``liberty_compare_shift.csv``                 top's models against flat timing.
+``ir/``         ``vitoria_dm_{VDD,VSS,VDD_PLL}.rpt``,         Static IR reports of the sign-off runs of each level and
+                ``dm_partition_{VDD,VSS}.rpt``,               release, the worst drop of each net and where it lies,
+                ``*_ir_check.txt``, drop maps                 and the drop maps of ``make ir-maps`` (release 1.0 and
+                                                              the partition).
 ==============  ============================================  ========================================================
+
+The ``sdc/``, ``timing/`` and the top's ``ir/`` files exist in each release folder, the ``budgets/`` and ``pll/``
+files only at the root. The top's ``gds/``, ``lef/``, ``lib/``, ``netlist/`` and ``spef/`` files stand in the release
+folders, and the partition's in the folders of the same name at the root.
 
 The SRAM macros have typical-only views. The partition's Liberty, the flat timing reports and the IR figures include
 SRAM paths or SRAM power, so they are estimates and the manifest marks them so. The top's boundary arcs run between
 its ports and spine registers, so no SRAM lies on them.
 
-Top timing model
-----------------
+Top timing models
+-----------------
 
-The model of ``vitoria_dm`` differs from a plain extracted model in four ways, each needed to match flat timing:
+The model of ``vitoria_dm`` in mode ``func`` differs from a plain extracted model in four ways, each needed to match
+flat timing:
 
 * ``clk_core`` starts at the PLL inside the block, so the model writer gives no arc against it. The model has an
   internal clock pin ``clk_core`` in its place, with scalar arcs measured in the same session: setup and hold of every
@@ -62,7 +74,7 @@ The model of ``vitoria_dm`` differs from a plain extracted model in four ways, e
 * Delay arcs hold the block's 5% on-chip variation, as the setup and hold arcs do. Exclude the instance from the
   chip's own cell derate, or its paths are derated twice (see below).
 * ``rst_core_n`` and ``rst_reg_n`` carry no arc. They are asynchronous, so treat them as such in the chip's run.
-* The model is of mode ``func``. The scan pins have no arcs in it, and shift mode is timed from the netlists.
+* The scan pins have no arcs in it. The model of mode ``shift`` below times them.
 
 In the chip's timing run, create the clocks as the block's constraints do, and keep the chip's derate off the block:
 
@@ -81,6 +93,33 @@ forwarded clock delays, 446 figures a corner) with flat timing of both levels fr
 above 5 ps. In run 027 the largest difference was 2.0 ps at SS and 0.9 ps at FF, on ``reg_rdata[21]``, from the
 interpolation of the model's load table at 10 fF (run 024 gave 1.8 ps and 0.8 ps on an earlier layout). Before the
 delay arcs were derated, the ``reg_rdata`` delays came out up to 39 ps short of flat timing.
+
+The models ``vitoria_dm_shift_{ss,ff}.lib`` time the block while the chains shift, for the chip's scan timing. The
+scan clock enters at the ``scan_clk`` pin, so every arc is against that pin: setup and hold of every ``fec_*``,
+``reg_*`` and ``scan_in`` input, both delays of every ``dm_*``, ``reg_*`` and ``scan_out`` output, and combinational
+arcs from ``scan_clk`` to ``clk_fec`` and ``clk_dm``, which carry the scan clock in this mode. The mode holds
+``test_mode`` and ``scan_en`` at 1, ``rst_core_n`` and ``rst_reg_n`` at 1 and ``clk_reg`` at 0, so these pins have no
+arcs, and the chip's scan constraints must hold them the same way. The delay arcs hold the block's 5% on-chip
+variation, as in mode ``func``. The timer passes no clock edge through a clock gate whose enable is constant 1, which
+would leave the capture and merge registers, and every FEC and client arc, out of the model. The test enable of each
+gate that the mode holds at 1 is therefore set to 0 before the model is written, and flat timing does the same.
+
+In the chip's scan run, keep the chip's derate off the block as above, propagate the clocks, and create the forwarded
+clocks on the chip's scan clock. Take the chip's own scan clock pin as their source (``scan_clk`` below): with the
+block's pin ``u_dm/scan_clk`` as the source, ``report_checks`` in OpenSTA did not end within five minutes. With ideal
+clocks the timer takes the block's internal clock latency off its output delays.
+
+.. code-block:: tcl
+
+   create_generated_clock -name clk_fec -source [get_ports scan_clk] -divide_by 1 [get_pins u_dm/clk_fec]
+   create_generated_clock -name clk_dm -source [get_ports scan_clk] -divide_by 1 [get_pins u_dm/clk_dm]
+   set_propagated_clock [all_clocks]
+
+The same check compares the shift model's 510 figures a corner (every FEC, client, register and scan pin, and the
+forwarded clocks) with flat timing of mode ``shift``. On the layouts of run 027 the largest difference was 2.8 ps at
+SS, on the late delay of ``scan_out[0]``, and 1.3 ps at FF, on that of ``scan_out[1]``, again from the interpolation of
+the load table at 10 fF. Flat timing gives the forwarded clocks' rising edge, the one that the neighbours time against,
+so only the model's rising-edge tables of those arcs are compared.
 
 Partition timing model
 ----------------------
@@ -194,7 +233,8 @@ Results
 
 Release 1.0 (commit ``3e3241f``) was signed off in run 027: ``make signoff`` from a clean checkout gave SIGNOFF PASS at
 both levels, and the hand-off folder was built from that run's layouts.
-``signoff run --release`` then passed on each level.
+``signoff run --release`` then passed on each level. ``make release`` gives these runs on every configuration, release
+1.1 included, after ``make signoff`` on the same build.
 
 ==========================================  ==========================================  ==========
 Result                                      Figure                                      Run
@@ -209,6 +249,7 @@ static IR drop, top                         ``VDD`` 1.46%, ``VSS`` 1.38%,       
                                             ``VDD_PLL`` 1.40% (at most 2% each)
 static IR drop, partition                   ``VDD`` 0.66%, ``VSS`` 0.72% (at most 1%)   027
 top model against flat timing               2.0 ps at SS, 0.9 ps at FF (at most 5 ps)   027
+top shift model against flat timing         2.8 ps at SS, 1.3 ps at FF (at most 5 ps)   027 layouts
 ==========================================  ==========================================  ==========
 
 
@@ -219,8 +260,9 @@ What was not checked
   partition's 187 (run 027), not on the whole die.
 * The SRAM views are typical only, so every SRAM timing, power and IR figure is an estimate.
 * The PLL has no layout in the GDS. Its cell is empty until the PLL's own layout is merged.
-* The top's model covers mode ``func`` only, and its FEC and client arcs are scalars at the 10 fF load of the budget.
-  It was read back in OpenSTA with the clocks above, and was compared with flat timing at SS and FF, not at TT.
+* The top's model of mode ``func`` has scalar FEC and client arcs at the 10 fF load of the budget. Both models were
+  read back in OpenSTA with the clocks above, the shift model at SS only. Both modes' models were compared with flat timing at SS and FF only, and mode
+  ``shift`` has no TT model. The falling-edge arcs of the forwarded clocks in the shift model are not compared.
 * The ``dm_*`` relation to ``clk_dm`` above is taken without common path pessimism removal.
 
 

@@ -127,17 +127,17 @@ comma = ,
 # final database without the extension, its GDS, the folder of its flat checks, its timing and port
 # reports, its sign-off run and the name of its final stage
 top_handoff_files = \
-  $(call handoff_entry,$(1)/gds/$(TOP).gds,$(4),top GDS merge of $(8) with the partition GDS,no,$(1)) \
-  $(call handoff_entry,$(1)/lef/$(TOP).lef,$(2)/$(TOP).lef,top abstract of $(8),no,$(1)) \
+  $(call handoff_entry,$(1)/gds/$(TOP).gds,$(4),top GDS merge of $(9) with the partition GDS,no,$(1)) \
+  $(call handoff_entry,$(1)/lef/$(TOP).lef,$(2)/$(TOP).lef,top abstract of $(9),no,$(1)) \
   $(foreach corner,$(TOP_VIEW_CORNERS), \
-    $(call handoff_entry,$(1)/lib/$(TOP)_$(corner).lib,$(2)/$(TOP)_$(corner).lib,top abstract of $(8) (func $(corner)),no,$(1)) \
-    $(call handoff_entry,$(1)/spef/$(TOP)_$(corner).spef,$(3).spef,top $(8) extraction (one RC corner),no,$(1))) \
+    $(call handoff_entry,$(1)/lib/$(TOP)_$(corner).lib,$(2)/$(TOP)_$(corner).lib,top abstract of $(9) (func $(corner)),no,$(1)) \
+    $(call handoff_entry,$(1)/spef/$(TOP)_$(corner).spef,$(3).spef,top $(9) extraction (one RC corner),no,$(1))) \
   $(foreach corner,$(TOP_SHIFT_VIEW_CORNERS), \
-    $(call handoff_entry,$(1)/lib/$(TOP)_shift_$(corner).lib,$(2)/$(TOP)_shift_$(corner).lib,top abstract of $(8) (shift $(corner)),no,$(1))) \
-  $(call handoff_entry,$(1)/netlist/$(TOP).v,$(3).v,top $(8),no,$(1)) \
+    $(call handoff_entry,$(1)/lib/$(TOP)_shift_$(corner).lib,$(2)/$(TOP)_shift_$(corner).lib,top abstract of $(9) (shift $(corner)),no,$(1))) \
+  $(call handoff_entry,$(1)/netlist/$(TOP).v,$(3).v,top $(9),no,$(1)) \
   $(foreach mode,$(MODES), \
-    $(call handoff_entry,$(1)/sdc/$(TOP)_$(mode).sdc,$(2)/$(TOP)_chip_$(mode).sdc,constraints/$(TOP)_$(mode).sdc with reference pins of $(8),no,$(1))) \
-  $(foreach report,$(6),$(call handoff_entry,$(1)/timing/$(notdir $(report)),$(report),flat timing of $(9) (make target-timing),yes,$(1))) \
+    $(call handoff_entry,$(1)/sdc/$(TOP)_$(mode).sdc,$(2)/$(TOP)_chip_$(mode).sdc,constraints/$(TOP)_$(mode).sdc with reference pins of $(9),no,$(1))) \
+  $(foreach report,$(6),$(call handoff_entry,$(1)/timing/$(notdir $(report)),$(report),flat timing of $(9) at both levels,yes,$(1))) \
   $(foreach report,$(7),$(call handoff_entry,$(1)/timing/$(notdir $(report)),$(report),flat port timing of $(9) against clk_fec and clk_dm,no,$(1))) \
   $(call handoff_entry,$(1)/timing/liberty_compare.csv,$(5)/liberty_compare.csv,top func Liberty against flat port timing,no,$(1)) \
   $(call handoff_entry,$(1)/timing/liberty_compare_shift.csv,$(5)/liberty_compare_shift.csv,top shift Liberty against flat port timing,no,$(1)) \
