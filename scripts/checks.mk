@@ -18,8 +18,9 @@ scan-shift-partition: $(PARTITION_BUILD)/$(SCAN_SHIFT_STAGE).odb
 	  2>&1 | tee $(CHECKS_BUILD)/scan_partition_$(SCAN_SHIFT_STAGE).log
 
 # Scan shift through every chain of the top, on into the partitions' chains
-#   The partition netlist is the one that the top's partition views were written from.
-TOP_SCAN_SHIFT_STAGE ?= 5_place
+#   The final netlist is shifted, with the repair and ECO buffers on its scan paths, against the placement's
+#   chain list. The partition netlist is the one that the top's partition views were written from.
+TOP_SCAN_SHIFT_STAGE ?= 8_finish
 PARTITION_SCAN_SHIFT_NETLIST ?= $(PARTITION_BUILD)/$(PARTITION_ABSTRACT_SOURCE).v
 PARTITION_CHAIN_LIST ?= $(PARTITION_BUILD)/5_place_scan_chains.txt
 
