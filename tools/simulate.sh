@@ -20,6 +20,13 @@ while read -r file; do
   [ -n "$file" ] && arguments+=(-v "$file")
 done < "$libraries"
 
+# Start the design from all ones where asked (START_STATE=ones, START_MODULE=the design's top), in two states
+case "${START_STATE:-unknown}" in
+  unknown) ;;
+  ones) arguments+=(--two-state=1 --two-state-module "${START_MODULE:?START_MODULE names the design}") ;;
+  *) echo "simulate.sh: unknown START_STATE ${START_STATE}" >&2; exit 2 ;;
+esac
+
 # Pin to the given CPU list where jobs run side by side
 pin=()
 if [ -n "${PIN_CPUS:-}" ]; then
