@@ -24,19 +24,21 @@ TOP_SCAN_SHIFT_STAGE ?= 8_finish
 PARTITION_SCAN_SHIFT_NETLIST ?= $(PARTITION_BUILD)/$(PARTITION_ABSTRACT_SOURCE).v
 PARTITION_CHAIN_LIST ?= $(PARTITION_BUILD)/5_place_scan_chains.txt
 
+# Shift a top netlist (1) through the chains of a list (2), in a work folder (3)
+scan_shift_top = tclsh scripts/scan_shift.tcl -top $(TOP) -netlists "$(1) $(PARTITION_SCAN_SHIFT_NETLIST)" \
+  -chains $(2) -block_chains "$(PARTITION) $(PARTITION_CHAIN_LIST)" \
+  -clock scan_clk -hold "test_mode 1 scan_en 1 rst_core_n 1 rst_reg_n 1" \
+  -sources "$(SRAM_MODELS) views/pll/dm_pll_model.sv" -work $(3) 2>&1 | tee $(3).log
+
 scan-shift-top: $(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).odb
 	@mkdir -p $(CHECKS_BUILD)
-	tclsh scripts/scan_shift.tcl -top $(TOP) \
-	  -netlists "$(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).v $(PARTITION_SCAN_SHIFT_NETLIST)" \
-	  -chains $(TOP_BUILD)/5_place_scan_chains.txt -block_chains "$(PARTITION) $(PARTITION_CHAIN_LIST)" \
-	  -clock scan_clk -hold "test_mode 1 scan_en 1 rst_core_n 1 rst_reg_n 1" \
-	  -sources "$(SRAM_MODELS) views/pll/dm_pll_model.sv" -work $(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE) \
-	  2>&1 | tee $(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE).log
+	$(call scan_shift_top,$(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).v,$(TOP_BUILD)/5_place_scan_chains.txt,$(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE))
 
 # Four-state simulation of the RTL from unknown state through both resets and the PLL bring-up
-RESET_XCHECK_SOURCES = tests/reset/dm_reset_xcheck_tb.sv $(sort $(wildcard rtl/common/*.sv)) \
-  $(sort $(wildcard rtl/partition/*.sv)) $(filter-out rtl/spine/dm_pll.sv,$(sort $(wildcard rtl/spine/*.sv))) \
+reset_xcheck_sources = tests/reset/dm_reset_xcheck_tb.sv $(sort $(wildcard $(1)/common/*.sv)) \
+  $(sort $(wildcard $(1)/partition/*.sv)) $(filter-out $(1)/spine/dm_pll.sv,$(sort $(wildcard $(1)/spine/*.sv))) \
   views/pll/dm_pll_model.sv $(SRAM_MODELS)
+RESET_XCHECK_SOURCES = $(call reset_xcheck_sources,rtl) tests/reset/dm_reset_xcheck_probes.sv
 
 reset-xcheck:
 	@mkdir -p $(CHECKS_BUILD)
@@ -51,3 +53,39 @@ reset-length:
 
 .PHONY: scan-shift-partition scan-shift-top reset-xcheck reset-length checks
 checks: scan-shift-partition scan-shift-top reset-xcheck reset-length
+
+# Release 1.1: the same checks on the changed top
+#   The variables name the ECO's final netlist, its chain list and the patched RTL, so that the checks can be
+#   pointed at other files, such as the 1.0 top's, without a change to the 1.0 checks.
+REALIGN_LAYOUT ?= $(BUILD)/eco/top
+REALIGN_FINAL ?= $(REALIGN_LAYOUT)/5_finish
+REALIGN_CHAIN_LIST ?= $(REALIGN_LAYOUT)/scan_chains.txt
+REALIGN_SOURCE ?= $(BUILD)/eco/source
+REALIGN_RTL ?= $(REALIGN_SOURCE)/rtl
+REALIGN_ID ?= 444D0101
+REALIGN_CHECKS_BUILD = $(BUILD)/checks_realign
+REALIGN_RESET_SOURCES = $(call reset_xcheck_sources,$(REALIGN_RTL)) tests/reset/dm_reset_xcheck_probes.sv \
+  tests/reset/dm_reset_realign_probes.sv
+
+# Scan shift through every chain at its new length
+scan-shift-realign: $(REALIGN_FINAL).v $(REALIGN_CHAIN_LIST)
+	@mkdir -p $(REALIGN_CHECKS_BUILD)
+	$(call scan_shift_top,$(REALIGN_FINAL).v,$(REALIGN_CHAIN_LIST),$(REALIGN_CHECKS_BUILD)/scan_top)
+
+# Four-state reset simulation of the patched RTL, with ERROR read at once after each register reset
+reset-xcheck-realign: $(if $(filter $(REALIGN_SOURCE)/rtl,$(REALIGN_RTL)),$(REALIGN_SOURCE)/applied)
+	@mkdir -p $(REALIGN_CHECKS_BUILD)
+	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset -sources "$(REALIGN_RESET_SOURCES)" \
+	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_xcheck.log
+
+# The same bench on the changed top's final netlist from all ones, where a core register that never saw its
+# reset holds 1 before the core clock runs
+reset-ones-realign: $(REALIGN_FINAL).v
+	@mkdir -p $(REALIGN_CHECKS_BUILD)
+	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset_ones -start ones -design $(TOP) \
+	  -netlists "$(REALIGN_FINAL).v $(PARTITION_SCAN_SHIFT_NETLIST)" \
+	  -sources "tests/reset/dm_reset_xcheck_tb.sv views/pll/dm_pll_model.sv $(SRAM_MODELS)" \
+	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_ones.log
+
+.PHONY: scan-shift-realign reset-xcheck-realign reset-ones-realign checks-realign
+checks-realign: scan-shift-realign reset-xcheck-realign reset-ones-realign

@@ -1,6 +1,7 @@
 # Four-state reset simulation
 
-set usage "usage: tclsh reset_xcheck.tcl -work DIR -sources {FILES} \[-time_limit SECONDS\]"
+set usage "usage: tclsh reset_xcheck.tcl -work DIR -sources {FILES} \[-netlists {FILES}\] \[-start unknown|ones\] \[-design MODULE\]
+       \[-plusargs {+NAME=VALUE ...}\] \[-time_limit SECONDS\]"
 
 proc fail {message} {
   puts "RESET XCHECK FAIL: $message"
@@ -14,12 +15,12 @@ proc write_text {file text} {
 }
 
 # Read the options
-array set option {-time_limit 600}
+array set option {-time_limit 600 -netlists {} -start unknown -design vitoria_dm -plusargs {}}
 if {[llength $argv] % 2} {
   fail "odd argument list\n$usage"
 }
 foreach {key value} $argv {
-  if {$key ni {-work -sources -time_limit}} {
+  if {$key ni {-work -sources -netlists -start -design -plusargs -time_limit}} {
     fail "unknown option $key\n$usage"
   }
   set option($key) $value
@@ -35,6 +36,12 @@ if {![info exists ::env(FLOW_HOME)]} {
 if {![info exists ::env(SIMULATE)]} {
   fail "SIMULATE is not set"
 }
+if {$option(-start) ni {unknown ones}} {
+  fail "unknown start state $option(-start)\n$usage"
+}
+if {$option(-start) eq "ones" && [llength $option(-netlists)] == 0} {
+  fail "a start from all ones needs the netlists"
+}
 set work [file normalize $option(-work)]
 file mkdir $work
 
@@ -46,20 +53,72 @@ foreach file $option(-sources) {
   }
   lappend sources [file normalize $file]
 }
-set models [glob -nocomplain $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v]
+set model_dir $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
+set models [glob -nocomplain $model_dir/asap7sc7p5t_SEQ_RVT_*.v]
 if {[llength $models] != 1} {
   fail "expected one sequential cell model file of the kit, found [llength $models]"
 }
+
+# Add the netlists of a gate-level run, with every cell model and wrappers for the flavours that the kit lacks
+if {[llength $option(-netlists)]} {
+  set models [lsort [glob -nocomplain $model_dir/asap7sc7p5t_*.v]]
+  lappend models $model_dir/empty.v
+  set flavours [dict create]
+  foreach file $option(-netlists) {
+    if {![file readable $file]} {
+      fail "cannot read $file"
+    }
+    lappend sources [file normalize $file]
+    set handle [open $file]
+    foreach flavour [regexp -all -inline {_ASAP7_75t_[A-Z]+\M} [read $handle]] {
+      dict set flavours [string range $flavour 11 end] 1
+    }
+    close $handle
+  }
+  set wrappers {}
+  foreach file $models {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach chunk [split [string map {endmodule \x01} $text] \x01] {
+      if {![regexp {\nmodule\s+(\w+)_ASAP7_75t_R\s*(?:\(([^)]*)\))?\s*;} $chunk -> base port_text]} {
+        continue
+      }
+      set names [lmap name [split $port_text ,] {string trim $name}]
+      set names [lsearch -all -inline -not -exact $names ""]
+      set declarations {}
+      foreach {match direction list} [regexp -all -inline {\n\s*(input|output)\s+([^;]+);} $chunk] {
+        lappend declarations "  $direction [string trim $list];"
+      }
+      foreach flavour [dict keys $flavours] {
+        if {$flavour eq "R"} {
+          continue
+        }
+        lappend wrappers "module ${base}_ASAP7_75t_$flavour ([join $names {, }]);" {*}$declarations
+        if {[llength $names]} {
+          lappend wrappers "  ${base}_ASAP7_75t_R u_cell ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+        }
+        lappend wrappers "endmodule"
+      }
+    }
+  }
+  write_text $work/flavours.v "[join $wrappers \n]\n"
+  lappend models $work/flavours.v
+  puts "Netlists: [llength $option(-netlists)] files, cell flavours [lsort [dict keys $flavours]]"
+}
 puts "Sources: [llength $sources] files"
-puts "Cell models: [lindex $models 0]"
+puts "Cell models: [llength $models] files"
+puts "Start state: $option(-start)"
 write_text $work/sources.f "[join $sources \n]\n"
 write_text $work/libraries.f "[join $models \n]\n"
 
 # Run the bench from unknown state, with a time limit
 puts "Simulating in $work"
 set log $work/reset_xcheck.log
+set ::env(START_STATE) $option(-start)
+set ::env(START_MODULE) $option(-design)
 set command [concat [list timeout $option(-time_limit)] $::env(SIMULATE) \
-  [list dm_reset_xcheck_tb $work/sources.f $work/libraries.f]]
+  [list dm_reset_xcheck_tb $work/sources.f $work/libraries.f] $option(-plusargs)]
 set status 0
 if {[catch {exec {*}$command |& tee $log >@ stdout} message options]} {
   set code [dict get $options -errorcode]
