@@ -86,9 +86,18 @@ if {[llength $option(-netlists)]} {
       }
       set names [lmap name [split $port_text ,] {string trim $name}]
       set names [lsearch -all -inline -not -exact $names ""]
-      set declarations {}
+      set directions [dict create]
       foreach {match direction list} [regexp -all -inline {\n\s*(input|output)\s+([^;]+);} $chunk] {
-        lappend declarations "  $direction [string trim $list];"
+        foreach name [split $list ,] {
+          dict set directions [string trim $name] $direction
+        }
+      }
+      set declarations {}
+      foreach name $names {
+        if {![dict exists $directions $name]} {
+          fail "cell model ${base}_ASAP7_75t_R gives no direction for port $name"
+        }
+        lappend declarations "  [dict get $directions $name] $name;"
       }
       foreach flavour [dict keys $flavours] {
         if {$flavour eq "R"} {

@@ -65,11 +65,12 @@ flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
 # Flat timing in one mode at one corner, such as target-timing-func-ss
+#   Hold is judged against the corner's margin in ps, none unless it is set.
 TIMING_SCENES = func-ss func-ff shift-ss shift-ff
 
 target-timing-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(TARGETS_BUILD)
-	$(FLAT_ENV) MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
+	$(FLAT_ENV) MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) HOLD_MARGIN=$($(call flat_corner,$*)_HOLD_MARGIN) \
 	  LIB_FILES="$($(call flat_corner,$*)_FLAT_LIBS)" SDC_FILE=constraints/$(TOP)_$(call flat_mode,$*).sdc \
 	  REPORT_FILE=$(TARGETS_BUILD)/timing_$*.rpt \
 	  $(TIMER) $(TARGET_SCRIPTS)/flat_timing.tcl 2>&1 | tee $(TARGETS_BUILD)/timing_$*.log
@@ -91,12 +92,14 @@ target-timing-ports-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 target-timing-ports: $(FORWARDED_CORNERS:%=target-timing-ports-%)
 
 # Clock insertion and skew of the core clock, flat, at one corner
+#   OTHER_CLOCKS adds the skew of more clocks, and LISTED_REGISTERS lists registers with their clock's arrival.
 CLOCK_CORNERS = ss tt
 
 target-clock-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(TARGETS_BUILD)
 	$(FLAT_ENV) MODE=func CORNER=$* LIB_FILES="$($*_FLAT_LIBS)" SDC_FILE=constraints/$(TOP)_func.sdc \
 	  CLOCK=clk_core CLOCK_SOURCE=u_pll/clk_out INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	  OTHER_CLOCKS="$(OTHER_CLOCKS)" LISTED_REGISTERS="$(LISTED_REGISTERS)" \
 	  $(TIMER) $(TARGET_SCRIPTS)/clock_tree.tcl 2>&1 | tee $(TARGETS_BUILD)/clock_$*.log
 
 target-clock: $(CLOCK_CORNERS:%=target-clock-%)
@@ -106,6 +109,7 @@ POWER_BUILD = $(TARGETS_BUILD)/power
 POWER_LIBS = $(TT_LIB_FILES)
 POWER_MACRO_MASTERS = $(SRAM_MACROS) dm_pll
 POWER_ANNOTATED = 90
+POWER_BENCH = tb/dm_tb.sv
 POWER_ENV = TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=$(PARTITION_COUNT) \
   FULL_ACTIVITY=$(POWER_BUILD)/full.saif IDLE_ACTIVITY=$(POWER_BUILD)/idle.saif LEAST_ANNOTATED=$(POWER_ANNOTATED) \
   MACRO_MASTERS="$(POWER_MACRO_MASTERS) $(PARTITION)"
@@ -113,6 +117,7 @@ POWER_ENV = TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=$(PARTITION_COUNT)
 target-power: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(POWER_BUILD)
 	PIN_CPUS=$(PIN_CPUS) THREADS=$(TARGET_THREADS) TOP_NETLIST=$(TOP_FINAL).v PARTITION_NETLIST=$(PARTITION_FINAL).v \
+	  BENCH_FILE=$(POWER_BENCH) \
 	  LIB_FILES="$(POWER_LIBS)" MACRO_MASTERS="$(POWER_MACRO_MASTERS)" \
 	  $(TARGET_SCRIPTS)/activity.sh $(POWER_BUILD) 2>&1 | tee $(POWER_BUILD)/activity.log
 	$(POWER_ENV) LEVEL=partition DESIGN=$(PARTITION) SCOPE=dm_power_tb/bench/dut/u_partition0 NETLIST=$(PARTITION_FINAL).v \
@@ -130,3 +135,22 @@ target-power: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
   target-clock target-power
 targets: target-utilization target-top-floorplan target-slvt target-scan target-timing target-timing-ports target-clock \
   target-power
+
+# Release 1.1: the same targets on the changed top
+#   Each runs in a make of its own with the changed top's final layout, chain list and bench, and its own folder,
+#   such as make target-realign-timing-func-ff. The partition is that of 1.0. Hold at FF must keep the ECO's
+#   margin of 10 ps, and the clock targets list the new registers at SS and FF.
+REALIGN_REGISTERS = u_realign_sender.request u_realign_sender.pending u_realign_sender.u_sync_acknowledge.stage1 \
+  u_realign_sender.u_sync_acknowledge.stage2 u_reg_port.u_sync_realign.stage1 u_reg_port.u_sync_realign.stage2 \
+  u_reg_port.realign_ack u_reg_port.error[3]
+REALIGN_TARGETS_BUILD = $(BUILD)/targets_realign
+REALIGN_TARGET_SETTINGS = TOP_FINAL=$(REALIGN_FINAL) TOP_CHAINS=$(REALIGN_CHAIN_LIST) \
+  TARGETS_BUILD=$(REALIGN_TARGETS_BUILD) ff_HOLD_MARGIN=10 CLOCK_CORNERS="ss ff" OTHER_CLOCKS=clk_reg \
+  LISTED_REGISTERS="$(REALIGN_REGISTERS)" POWER_BENCH=$(REALIGN_SOURCE)/tb/dm_tb.sv
+REALIGN_TARGETS = top-floorplan slvt scan timing timing-ports clock power
+
+target-realign-%: $(REALIGN_SOURCE)/applied
+	$(MAKE) --no-print-directory $(REALIGN_TARGET_SETTINGS) target-$*
+
+.PHONY: targets-realign
+targets-realign: $(REALIGN_TARGETS:%=target-realign-%)

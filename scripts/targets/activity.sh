@@ -58,7 +58,7 @@ done
   ls views/sram/*.sv
   echo "$work/partition.v"
   echo "$work/top.v"
-  echo tb/dm_tb.sv
+  echo "${BENCH_FILE:-tb/dm_tb.sv}"
   echo scripts/targets/dm_power_tb.sv
 } > "$work/sources.f"
 for file in $(cat "$work/sources.f"); do

@@ -21,8 +21,7 @@ set period [get_property $clock period]
 
 # Measure without the on-chip variation derates, which would add their spread to the skew
 #   The late insertion with the derates is printed beside it.
-proc register_arrivals {} {
-  global clock_name
+proc register_arrivals {clock_name} {
   set arrivals {}
   foreach pin [all_registers -clock $clock_name -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -32,14 +31,14 @@ proc register_arrivals {} {
   return $arrivals
 }
 puts "Reading the arrivals with the derates"
-set derated [register_arrivals]
+set derated [register_arrivals $clock_name]
 foreach side {-early -late} {
   foreach kind {-cell_delay -net_delay} {
     set_timing_derate $side $kind 1.0
   }
 }
 puts "Reading the arrivals without the derates"
-set arrivals [register_arrivals]
+set arrivals [register_arrivals $clock_name]
 if {[llength $arrivals] == 0} {
   stop "no register is clocked by $clock_name"
 }
@@ -91,4 +90,50 @@ puts [format "FIGURE clock_skew_ps %.1f (%s)" $skew $corner]
 puts [format "Latest insertion with the derates %.1f ps (%s)" $derated_high $corner]
 judge insertion/$corner [expr {$high <= $insertion_limit}] [format "%.1f ps, at most %s ps" $high $insertion_limit]
 judge skew/$corner [expr {$skew <= $skew_limit}] [format "%.1f ps over every register, at most %s ps" $skew $skew_limit]
+
+# Measure the skew of the other clocks named, from their own sources
+set clock_arrivals [dict create $clock_name $arrivals]
+set other_clocks [expr {[info exists ::env(OTHER_CLOCKS)] ? $::env(OTHER_CLOCKS) : ""}]
+foreach other $other_clocks {
+  if {[llength [get_clocks -quiet $other]] == 0} {
+    stop "mode $mode has no clock $other"
+  }
+  set other_arrivals [register_arrivals $other]
+  if {[llength $other_arrivals] == 0} {
+    stop "no register is clocked by $other"
+  }
+  foreach entry $other_arrivals {
+    if {![string is double -strict [lindex $entry 1]]} {
+      stop "no arrival of $other at [lindex $entry 0]"
+    }
+  }
+  lassign [spread [lmap entry $other_arrivals {lindex $entry 1}]] other_low other_high other_mean
+  set other_skew [expr {$other_high - $other_low}]
+  puts [format "FIGURE clock_skew_ps %.1f (%s, %s, %d registers, insertion min %.1f max %.1f mean %.1f ps)" \
+    $other_skew $corner $other [llength $other_arrivals] $other_low $other_high $other_mean]
+  judge skew/$other/$corner [expr {$other_skew <= $skew_limit}] \
+    [format "%.1f ps over every register of %s, at most %s ps" $other_skew $other $skew_limit]
+  dict set clock_arrivals $other $other_arrivals
+}
+
+# List the named registers, each with its clock's arrival beside the mean and spread of that clock's registers
+#   A name is the RTL register's, and matches the flip-flop of each of its bits.
+set listed [expr {[info exists ::env(LISTED_REGISTERS)] ? $::env(LISTED_REGISTERS) : ""}]
+foreach name $listed {
+  set found 0
+  dict for {clock entries} $clock_arrivals {
+    lassign [spread [lmap entry $entries {lindex $entry 1}]] clock_low clock_high clock_mean
+    foreach entry $entries {
+      lassign $entry pin time
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {$cell ne $name && [string first "$name\$" $cell] != 0 && [string first "$name\[" $cell] != 0} {
+        continue
+      }
+      incr found
+      puts [format "FIGURE register_arrival_ps %.1f (%s, %s, %s): mean of %d registers %.1f ps, %+.1f ps from it, spread %.1f to %.1f ps" \
+        $time $corner $clock $cell [llength $entries] $clock_mean [expr {$time - $clock_mean}] $clock_low $clock_high]
+    }
+  }
+  judge listed/$name/$corner [expr {$found > 0}] "$found flip-flops clocked by [join [dict keys $clock_arrivals] {, }]"
+}
 finish "CLOCK TREE ($corner)"

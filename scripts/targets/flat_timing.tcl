@@ -86,13 +86,17 @@ foreach name [lrange [concat $unclocked $unconstrained] 0 9] {
 judge constrained/$mode/$corner [expr {[llength $unclocked] == 0 && [llength $unconstrained] == 0}] \
   "[llength $unclocked] register clock pins without a clock, [llength $unconstrained] endpoints without a check besides clock outputs"
 
-# Judge setup and hold over every endpoint
-foreach side {max min} check {setup hold} {
+# Judge setup and hold over every endpoint, hold against the margin given for the corner
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne "" ? $::env(HOLD_MARGIN) : 0}]
+if {![string is double -strict $hold_margin]} {
+  stop "hold margin '$hold_margin' is no number"
+}
+foreach side {max min} check {setup hold} least [list 0 $hold_margin] {
   set worst [report_value "report_worst_slack -$side -digits 1" "worst slack $side (\\S+)"]
   set total [report_value "report_tns -$side -digits 1" "tns $side (\\S+)"]
   puts "FIGURE ${check}_wns_ps $worst ($scene)"
   puts "FIGURE ${check}_tns_ps $total ($scene)"
-  judge $check/$mode/$corner [expr {$worst >= 0}] "worst slack $worst ps, total negative $total ps"
+  judge $check/$mode/$corner [expr {$worst >= $least}] "worst slack $worst ps, at least $least ps, total negative $total ps"
   append_report "report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1"
 }
 
