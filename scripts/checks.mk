@@ -87,5 +87,12 @@ reset-ones-realign: $(REALIGN_FINAL).v
 	  -sources "tests/reset/dm_reset_xcheck_tb.sv views/pll/dm_pll_model.sv $(SRAM_MODELS)" \
 	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_ones.log
 
-.PHONY: scan-shift-realign reset-xcheck-realign reset-ones-realign checks-realign
-checks-realign: scan-shift-realign reset-xcheck-realign reset-ones-realign
+# Length of every partition core reset, in the patched bench's core reset run on the patched RTL
+reset-length-realign: $(REALIGN_SOURCE)/applied
+	@mkdir -p $(REALIGN_CHECKS_BUILD)
+	SIMULATE=$(abspath $(SIMULATE)) BENCH_BUILD=$(abspath $(REALIGN_CHECKS_BUILD))/bench \
+	  $(REALIGN_SOURCE)/tb/run.sh --four-state core_reset \
+	  2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_length.log
+
+.PHONY: scan-shift-realign reset-xcheck-realign reset-ones-realign reset-length-realign checks-realign
+checks-realign: scan-shift-realign reset-xcheck-realign reset-ones-realign reset-length-realign
