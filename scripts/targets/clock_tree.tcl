@@ -134,6 +134,6 @@ foreach name $listed {
         $time $corner $clock $cell [llength $entries] $clock_mean [expr {$time - $clock_mean}] $clock_low $clock_high]
     }
   }
-  judge listed/$name/$corner [expr {$found > 0}] "$found flip-flops clocked by [join [dict keys $clock_arrivals] {, }]"
+  judge listed/$name/$corner [expr {$found > 0}] "$found flip-flops among the registers of [join [dict keys $clock_arrivals] {, }]"
 }
 finish "CLOCK TREE ($corner)"
