@@ -58,7 +58,7 @@ checks: scan-shift-partition scan-shift-top reset-xcheck reset-length
 #   The variables name the ECO's final netlist, its chain list and the patched RTL, so that the checks can be
 #   pointed at other files, such as the 1.0 top's, without a change to the 1.0 checks.
 REALIGN_LAYOUT ?= $(BUILD)/eco/top
-REALIGN_FINAL ?= $(REALIGN_LAYOUT)/5_finish
+REALIGN_FINAL ?= $(REALIGN_LAYOUT)/8_finish
 REALIGN_CHAIN_LIST ?= $(REALIGN_LAYOUT)/scan_chains.txt
 REALIGN_SOURCE ?= $(BUILD)/eco/source
 REALIGN_RTL ?= $(REALIGN_SOURCE)/rtl
