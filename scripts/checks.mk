@@ -68,7 +68,7 @@ REALIGN_RESET_SOURCES = $(call reset_xcheck_sources,$(REALIGN_RTL)) tests/reset/
   tests/reset/dm_reset_realign_probes.sv
 
 # Scan shift through every chain at its new length
-scan-shift-realign: $(REALIGN_FINAL).v $(REALIGN_CHAIN_LIST)
+scan-shift-realign: $(REALIGN_FINAL).odb
 	@mkdir -p $(REALIGN_CHECKS_BUILD)
 	$(call scan_shift_top,$(REALIGN_FINAL).v,$(REALIGN_CHAIN_LIST),$(REALIGN_CHECKS_BUILD)/scan_top)
 
@@ -80,7 +80,7 @@ reset-xcheck-realign: $(if $(filter $(REALIGN_SOURCE)/rtl,$(REALIGN_RTL)),$(REAL
 
 # The same bench on the changed top's final netlist from all ones, where a core register that never saw its
 # reset holds 1 before the core clock runs
-reset-ones-realign: $(REALIGN_FINAL).v
+reset-ones-realign: $(REALIGN_FINAL).odb
 	@mkdir -p $(REALIGN_CHECKS_BUILD)
 	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset_ones -start ones -design $(TOP) \
 	  -netlists "$(REALIGN_FINAL).v $(PARTITION_SCAN_SHIFT_NETLIST)" \
