@@ -65,12 +65,14 @@ flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 
 # Flat timing in one mode at one corner, such as target-timing-func-ss
-#   Hold is judged against the corner's margin in ps, none unless it is set.
+#   Hold is judged against the corner's margin in ps, none unless it is set. LISTED_REGISTERS adds the worst paths
+#   into and out of the registers named.
 TIMING_SCENES = func-ss func-ff shift-ss shift-ff
 
 target-timing-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(TARGETS_BUILD)
 	$(FLAT_ENV) MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) HOLD_MARGIN=$($(call flat_corner,$*)_HOLD_MARGIN) \
+	  LISTED_REGISTERS="$(LISTED_REGISTERS)" \
 	  LIB_FILES="$($(call flat_corner,$*)_FLAT_LIBS)" SDC_FILE=constraints/$(TOP)_$(call flat_mode,$*).sdc \
 	  REPORT_FILE=$(TARGETS_BUILD)/timing_$*.rpt \
 	  $(TIMER) $(TARGET_SCRIPTS)/flat_timing.tcl 2>&1 | tee $(TARGETS_BUILD)/timing_$*.log

@@ -151,5 +151,48 @@ foreach side {max min} check {setup hold} {
     append_report "report_checks -path_delay $side -through \$::crossing_pins -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -digits 1"
   }
 }
+# Report the worst paths into and out of the named registers, whose slack the judgement above includes
+#   A name is the RTL register's, and matches the flip-flop of each of its bits.
+set listed [expr {[info exists ::env(LISTED_REGISTERS)] ? $::env(LISTED_REGISTERS) : ""}]
+if {[llength $listed]} {
+  set register_cells [all_registers -cells]
+}
+foreach name $listed {
+  set matched {}
+  foreach cell $register_cells {
+    set cell_name [get_full_name $cell]
+    if {$cell_name eq $name || [string first "$name\$" $cell_name] == 0 || [string first "$name\[" $cell_name] == 0} {
+      lappend matched $cell
+    }
+  }
+  judge listed/$name/$mode/$corner [expr {[llength $matched] > 0}] "[llength $matched] flip-flops"
+  foreach cell_object $matched {
+    set cell [get_full_name $cell_object]
+    set clock_pins {}
+    set data_pins {}
+    foreach pin [get_pins -of_objects $cell_object -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins $pin
+      } else {
+        lappend data_pins $pin
+      }
+    }
+    foreach side {max min} check {setup hold} {
+      foreach direction {into out_of} option {-to -from} targets [list $data_pins $clock_pins] {
+        set worst ""
+        if {[llength $targets]} {
+          set worst [worst_of -path_delay $side $option $targets]
+        }
+        if {$worst eq ""} {
+          puts [format "FIGURE listed_%s_%s_ps none (%s, %s): no timed path" $check $direction $scene $cell]
+          continue
+        }
+        puts [format "FIGURE listed_%s_%s_ps %s (%s, %s): %s to %s" $check $direction [sta::format_time [$worst slack] 1] \
+          $scene $cell [get_full_name [[[$worst path] start_path] pin]] [get_full_name [$worst pin]]]
+      }
+    }
+  }
+}
+
 puts "Wrote $report"
 finish "FLAT TIMING ($scene)"
