@@ -86,13 +86,17 @@ foreach name [lrange [concat $unclocked $unconstrained] 0 9] {
 judge constrained/$mode/$corner [expr {[llength $unclocked] == 0 && [llength $unconstrained] == 0}] \
   "[llength $unclocked] register clock pins without a clock, [llength $unconstrained] endpoints without a check besides clock outputs"
 
-# Judge setup and hold over every endpoint
-foreach side {max min} check {setup hold} {
+# Judge setup and hold over every endpoint, hold against the margin given for the corner
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne "" ? $::env(HOLD_MARGIN) : 0}]
+if {![string is double -strict $hold_margin]} {
+  stop "hold margin '$hold_margin' is no number"
+}
+foreach side {max min} check {setup hold} least [list 0 $hold_margin] {
   set worst [report_value "report_worst_slack -$side -digits 1" "worst slack $side (\\S+)"]
   set total [report_value "report_tns -$side -digits 1" "tns $side (\\S+)"]
   puts "FIGURE ${check}_wns_ps $worst ($scene)"
   puts "FIGURE ${check}_tns_ps $total ($scene)"
-  judge $check/$mode/$corner [expr {$worst >= 0}] "worst slack $worst ps, total negative $total ps"
+  judge $check/$mode/$corner [expr {$worst >= $least}] "worst slack $worst ps, at least $least ps, total negative $total ps"
   append_report "report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1"
 }
 
@@ -147,5 +151,48 @@ foreach side {max min} check {setup hold} {
     append_report "report_checks -path_delay $side -through \$::crossing_pins -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -digits 1"
   }
 }
+# Report the worst paths into and out of the named registers, whose slack the judgement above includes
+#   A name is the RTL register's, and matches the flip-flop of each of its bits.
+set listed [expr {[info exists ::env(LISTED_REGISTERS)] ? $::env(LISTED_REGISTERS) : ""}]
+if {[llength $listed]} {
+  set register_cells [all_registers -cells]
+}
+foreach name $listed {
+  set matched {}
+  foreach cell $register_cells {
+    set cell_name [get_full_name $cell]
+    if {$cell_name eq $name || [string first "$name\$" $cell_name] == 0 || [string first "$name\[" $cell_name] == 0} {
+      lappend matched $cell
+    }
+  }
+  judge listed/$name/$mode/$corner [expr {[llength $matched] > 0}] "[llength $matched] flip-flops"
+  foreach cell_object $matched {
+    set cell [get_full_name $cell_object]
+    set clock_pins {}
+    set data_pins {}
+    foreach pin [get_pins -of_objects $cell_object -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins $pin
+      } else {
+        lappend data_pins $pin
+      }
+    }
+    foreach side {max min} check {setup hold} {
+      foreach direction {into out_of} option {-to -from} targets [list $data_pins $clock_pins] {
+        set worst ""
+        if {[llength $targets]} {
+          set worst [worst_of -path_delay $side $option $targets]
+        }
+        if {$worst eq ""} {
+          puts [format "FIGURE listed_%s_%s_ps none (%s, %s): no timed path" $check $direction $scene $cell]
+          continue
+        }
+        puts [format "FIGURE listed_%s_%s_ps %s (%s, %s): %s to %s" $check $direction [sta::format_time [$worst slack] 1] \
+          $scene $cell [get_full_name [[[$worst path] start_path] pin]] [get_full_name [$worst pin]]]
+      }
+    }
+  }
+}
+
 puts "Wrote $report"
 finish "FLAT TIMING ($scene)"
