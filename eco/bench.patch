@@ -1,6 +1,6 @@
 diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 --- a/tb/dm_tb.sv	2026-12-22 00:32:03.000421779 +0000
-+++ b/tb/dm_tb.sv	2026-12-22 00:51:08.959428100 +0000
++++ b/tb/dm_tb.sv	2026-12-22 01:14:33.178097921 +0000
 @@ -7,7 +7,7 @@
    // Limits and register map
    localparam int          LATENCY_LIMIT       = 44;
@@ -82,7 +82,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +    last_reg_rise = $realtime;
 +  end
 +
-+  // Bounds from the interface, as times after the realigning edge
++  // Bounds from the interface, counted from the realigning clk_core edge
 +  function automatic realtime flag_not_before(input realignment_t realignment, input bit for_read);
 +    int reg_cycles = (for_read && !realignment.in_flight) ? 3 : 2;
 +    return realignment.sampled + realignment.core_period + reg_cycles * realignment.reg_period;
@@ -314,11 +314,13 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // Register port
  
    int          requests_sent = 0;
-@@ -514,6 +804,24 @@
+@@ -514,6 +804,26 @@
      end
    end
  
-+  // Edge that samples each request, and the last transfer for the flag model
++  // Edge that samples each request, and the last transfer for the flag model.
++  // The model runs in a process of its own, because the two-state simulator
++  // would otherwise copy it into every inlined transfer and the build triples.
 +  realtime     request_edge = 0.0;
 +  bit          transfer_write;
 +  logic [15:0] transfer_address;
@@ -339,7 +341,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // One transfer: request for one cycle, then wait for the acknowledge
    task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                              output logic [31:0] read_data, output int wait_cycles);
-@@ -540,6 +848,11 @@
+@@ -540,6 +850,11 @@
        @(negedge reg_clock);
      end
      read_data = ack_data;
@@ -351,7 +353,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
-@@ -764,6 +1077,10 @@
+@@ -764,6 +1079,10 @@
        end
        return;
      end
@@ -362,7 +364,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      if (beat.start) begin
        phase = 0;
        aligned = 1'b1;
-@@ -1280,6 +1597,7 @@
+@@ -1280,6 +1599,7 @@
      wait_core(4);
      accept_from = core_cycle + 1;
      core_quiet = 1'b0;
@@ -370,7 +372,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    // Read-only, unmapped and write-only addresses
-@@ -1306,12 +1624,13 @@
+@@ -1306,12 +1626,13 @@
      rst_reg_n = 1'b1;
      say("rst_reg_n released");
  
@@ -387,7 +389,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      check_register_map();
      wait_reg(4);
      rst_core_n = 1'b1;
-@@ -1371,6 +1690,7 @@
+@@ -1371,6 +1692,7 @@
      core_quiet = 1'b0;
      late_check = 1'b1;
      accept_from = release_cycle + CORE_RESET_EXIT;
@@ -395,7 +397,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      send_frame(CORE_RESET_EXIT - 1, 0, 0, 0, 0, 1);
      send_frame();
      say($sformatf("rst_core_n high; frame start in cycle %0d and frame from cycle %0d after it",
-@@ -2126,6 +2446,7 @@
+@@ -2126,6 +2448,7 @@
      wait_status(32'h0000_001E, 32'h0000_000C, 200, "core ready in bypass");
      wait_core(4);
      accept_from = core_cycle + 1;
@@ -403,7 +405,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    task automatic run_test_mode();
-@@ -2231,6 +2552,442 @@
+@@ -2231,6 +2554,442 @@
      drain("random");
    endtask
  
@@ -673,7 +675,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +    repeat (20) @(posedge clk_ref);
 +    reg_write_word(ADDR_ERROR, 32'h8);
 +    flag_expect(1'b0, "ERROR[3] cleared in test mode");
-+    flag_expect(1'b0, "ERROR[3] in test mode");
++    flag_expect(1'b0, "ERROR[3] still clear in test mode");
 +    test_mode = 1'b0;
 +    say("test_mode low");
 +    repeat (4) @(negedge scan_clk);
@@ -846,7 +848,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // Turn the design's assertions on once both resets have acted
    initial begin
      $assertoff;
-@@ -2285,10 +3042,12 @@
+@@ -2285,10 +3044,12 @@
        "pll": run_pll();
        "test_mode": run_test_mode();
        "random": run_random();
