@@ -268,6 +268,9 @@ signoff: partition top-gds top-image pll-views eco-source eco-gds eco-image
 	signoff run signoff/vitoria_dm_realign.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$top || status=1; \
 	cat $(BUILD)/signoff_vitoria_dm.log; \
+	for name in dm_partition vitoria_dm vitoria_dm_realign; do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "FAIL record: no rows of $$name in runs/signoff.csv"; status=1; }; \
+	done; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks_targets.log; \
 	$(MAKE) ir-maps || status=1; \
@@ -277,12 +280,11 @@ signoff: partition top-gds top-image pll-views eco-source eco-gds eco-image
 # Release runs of every configuration, after make signoff on the same build
 #   The sign-off command refuses --release beside --record, so these runs come second, each in a
 #   folder of its own beside make signoff's. They start only while every input is as make signoff
-#   judged it. The top runs follow the partition's, side by side where the free memory holds two
-#   (a top run took up to 20 GB at -j 8), else one after the other.
+#   judged it. They go side by side where the free memory holds them all (a top run held up to 8 GB
+#   besides its DRC windows, which take about half a GB each), else one after the other.
 RELEASE_CONFIGS = dm_partition vitoria_dm vitoria_dm_realign
-RELEASE_TOPS = $(filter-out dm_partition,$(RELEASE_CONFIGS))
 RELEASE_BUILD = $(BUILD)/signoff_release
-RELEASE_TOP_MEMORY_GB = 20
+RELEASE_MEMORY_GB = 36
 release_run = signoff run signoff/$(1).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_BUILD)/$(1)
 
 .PHONY: release
@@ -290,19 +292,18 @@ release:
 	python3 scripts/release_inputs.py $(RELEASE_CONFIGS:%=$(BUILD)/signoff/%/report.json)
 	@mkdir -p $(RELEASE_BUILD)
 	status=0; \
-	$(call release_run,dm_partition) 2>&1 | tee $(RELEASE_BUILD)/dm_partition.log || status=1; \
 	free_gb=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
-	if [ "$$free_gb" -ge $$(( $(words $(RELEASE_TOPS)) * $(RELEASE_TOP_MEMORY_GB) )) ]; then \
-	  echo "release: $$free_gb GB free, the top runs go side by side"; \
+	if [ "$$free_gb" -ge $(RELEASE_MEMORY_GB) ]; then \
+	  echo "release: $$free_gb GB free, the runs go side by side"; \
 	  runs=""; \
-	  for config in $(RELEASE_TOPS); do \
+	  for config in $(RELEASE_CONFIGS); do \
 	    $(call release_run,$$config) > $(RELEASE_BUILD)/$$config.log 2>&1 & runs="$$runs $$!"; \
 	  done; \
 	  for run in $$runs; do wait $$run || status=1; done; \
-	  for config in $(RELEASE_TOPS); do cat $(RELEASE_BUILD)/$$config.log; done; \
+	  for config in $(RELEASE_CONFIGS); do cat $(RELEASE_BUILD)/$$config.log; done; \
 	else \
-	  echo "release: $$free_gb GB free, the top runs go one after the other"; \
-	  for config in $(RELEASE_TOPS); do \
+	  echo "release: $$free_gb GB free, the runs go one after the other"; \
+	  for config in $(RELEASE_CONFIGS); do \
 	    $(call release_run,$$config) 2>&1 | tee $(RELEASE_BUILD)/$$config.log || status=1; \
 	  done; \
 	fi; \

@@ -48,6 +48,9 @@ ECO_BASE_CHAINS = $(TOP_BUILD)/5_place_scan_chains.txt
 ECO_SCAN_CELL = SDFHx1_ASAP7_75t_R
 ECO_INVERTER = INVx1_ASAP7_75t_R
 ECO_PROVE = u_reg_port\.|u_input_capture\.
+
+# Own checks and targets of the changed top, which make signoff runs beside the 1.0 ones
+ECO_CHECKS = checks-realign targets-realign
 ECO_ENV = $(TOP_BACKEND_ENV) RESULTS_DIR=$(ECO_TOP)
 ECO_OPEN_ENV = $(TOP_OPEN_ENV)
 ECO_LIBERTY = $(SS_LIB_FILES) $(PARTITION_SS_LIB) $(PLL_SS_LIB)
