@@ -13,7 +13,7 @@ Views
 
 ``make handoff`` builds ``build/handoff/`` with the views of both releases, and ``make signoff`` ends with it. The top
 of release 1.0 comes from its final database (``8_finish``, after the post-route ECO), and the top of release 1.1 from
-the final database of the release 1.1 ECO (``build/eco/top/5_finish``). The partition and the PLL are the same in both
+the final database of the release 1.1 ECO (``build/eco/top/8_finish``). The partition and the PLL are the same in both
 releases. The top's files of each release stand in a folder named after it (``1.0/`` and ``1.1/``), with the same
 names in both, and the partition's and the PLL's files stand at the root. ``MANIFEST.tsv`` lists every file with the
 releases that it belongs to, its size, checksum, the stage that made it, the commit of the checkout and whether its

@@ -2,7 +2,7 @@
 
 # Release 1.1 top, the ECO on the final 1.0 database, with its views in folders of its own
 #   ECO_TOP_FINAL and ECO_TOP_GDS may name other files, such as the 1.0 top's while the ECO is not built.
-ECO_TOP_FINAL ?= $(BUILD)/eco/top/5_finish
+ECO_TOP_FINAL ?= $(BUILD)/eco/top/8_finish
 ECO_TOP_GDS ?= $(BUILD)/eco/top/$(TOP).gds
 ECO_VIEWS_BUILD = $(BUILD)/eco/views
 ECO_TARGETS_BUILD = $(BUILD)/eco/targets
