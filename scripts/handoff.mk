@@ -5,7 +5,7 @@
 ECO_TOP_FINAL ?= $(BUILD)/eco/top/8_finish
 ECO_TOP_GDS ?= $(BUILD)/eco/top/$(TOP).gds
 ECO_VIEWS_BUILD = $(BUILD)/eco/views
-ECO_TARGETS_BUILD = $(BUILD)/eco/targets
+ECO_TARGETS_BUILD = $(REALIGN_TARGETS_BUILD)
 ECO_SIGNOFF_NAME ?= $(TOP)_realign
 
 # Views of each mode and corner, one session a corner, with the partition and PLL views of that corner
@@ -93,11 +93,10 @@ $(PARTITION_BUILD)/$(PARTITION)_budgets_%.sdc: $(PARTITION_BUILD)/8_finish.odb c
 	  SDC_FILE=constraints/$(PARTITION)_$*.sdc SPEF_FILE=$(PARTITION_BUILD)/8_finish.spef OUTPUT_FILE=$@ \
 	  $(LAYOUT) scripts/handoff/chip_sdc.tcl 2>&1 | tee $(PARTITION_BUILD)/budgets_sdc_$*.log
 
-# Flat timing and port timing of the release 1.1 top, as make target-timing and target-timing-ports
-# give them for 1.0
+# Flat timing and port timing of the release 1.1 top, as make targets-realign gives them
 .PHONY: eco-flat-timing
 eco-flat-timing:
-	$(MAKE) -k target-timing target-timing-ports TOP_FINAL=$(ECO_TOP_FINAL) TARGETS_BUILD=$(ECO_TARGETS_BUILD)
+	$(MAKE) -k target-realign-timing target-realign-timing-ports
 
 # Inputs that other rules and the sign-off command make
 #   make handoff fails where one of them is missing, or older than the final databases, or where a
