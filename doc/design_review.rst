@@ -118,7 +118,8 @@ on the layout of the ECO.
        so the ratio of the clocks does not matter and no realignment is lost. The latency is derived for 1 GHz and
        for bypass.
      - bench run ``realign`` at 1 GHz and in bypass, which checks that the bit is set within the stated latency, set
-       again after a clear when a realignment came within the stated window, and cleared at once
+       again after a clear when a realignment came within the stated window, and cleared at once; it runs in the
+       changed top's sign-off bench (run 029)
    * - E-2
      - medium
      - Before bring-up the PLL keeps ``clk_core`` stopped, so the synchronous core reset never reaches the new core
@@ -127,9 +128,11 @@ on the layout of the ECO.
        value 0.
      - The register port ignores the synchronized request while it sees the core in reset, and ``ERROR[3]`` resets
        with ``rst_reg_n`` like bits 2:0.
-     - bench run ``reg_reset``: ``ERROR`` reads 0 in the first accepted access after ``rst_reg_n`` with the core
-       still in reset, on the RTL and on the netlist from all ones, and the four-state reset simulation with no unknown
-       ``ERROR`` bit
+     - every bench run: ``ERROR`` reads 0 in the first accepted access after ``rst_reg_n`` with the core still in
+       reset; bench run ``power_up`` in the four-state simulator (run by hand, not by make); the reset bench, which
+       reads ``ERROR`` at once after each register reset, on the patched RTL in four states with no unknown
+       ``ERROR`` bit (``make reset-xcheck-realign``) and on the final netlist from all ones
+       (``make reset-ones-realign``), both in run 029
    * - E-3
      - medium
      - Copying the fan-in cones of the new registers left their clock pins on the root net at the clock mux south of
@@ -138,7 +141,7 @@ on the layout of the ECO.
      - Each new register's clock pin joins a leaf net of the 1.0 tree that clocks nearby registers of the same clock.
        Insertion and skew are measured again on the changed top.
      - the ECO run's insertion and skew over every register, with the new registers listed with their arrival, and
-       the hold report of their paths
+       the hold report of their paths (runs 028 and 029, ``make target-realign-clock``)
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin

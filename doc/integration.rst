@@ -214,11 +214,12 @@ Bring-up
 The host brings the block up through the register port:
 
 #. Power up with ``rst_core_n`` and ``rst_reg_n`` low, then release both.
-#. Read ``ID`` and check for ``0x444D_0100``.
+#. Read ``ID`` and check for ``0x444D_0101`` (release 1.1) or ``0x444D_0100`` (release 1.0).
 #. Write ``PLL_CTRL`` with ``0x0005_2000`` (reset 0, bypass 0, fb_div 32, ref_div 5).
 #. Poll ``PLL_STATUS`` until bit 0 (lock) and bit 3 (core ready) are 1 and bit 4 (busy) is 0.
 #. Load the count banks, the class map and the class table, each word lowest part first.
-#. Read ``ERROR`` and check that it is 0, then clear it.
+#. Read ``ERROR`` and check that it is 0, then clear it. In release 1.1, bit 3 reports a frame cut short by a
+   realignment from then on.
 #. Start the FEC traffic. The first frame must carry ``fec_block_start``.
 
 After any core reset, and after any ``PLL_CTRL`` write (which resets the core), poll ``PLL_STATUS[3]`` before you

@@ -97,13 +97,18 @@ SIGNOFF PASS counts.
 | `bash scripts/ci.sh` | the checks run on every landing (the test command that `.ci/run` calls) |
 | `make partition` | dm_partition from RTL to GDS through the post-route ECO, and its timing views |
 | `make top-gds` | vitoria_dm from RTL to GDS with the eight partition copies (`make top` stops at placement and the picture) |
-| `make signoff` | both levels from a clean checkout, `signoff run` on each level, the project's own scripts, the drop maps and the hand-off folder |
-| `make handoff` | `build/handoff/` with GDS, LEF, Liberty, netlists, SPEF, SDC, budgets, PLL views, flat timing and IR reports, and a manifest |
+| `make eco-source` | the release 1.1 copy of the RTL, bench and model with the patches of `eco/` applied, in `build/eco/source/` |
+| `make eco-gds` | the release 1.1 top: the patched RTL synthesized, the ECO on the final 1.0 top, its GDS with the partition merged in |
+| `make signoff` | both levels of 1.0 and the changed top from a clean checkout, the 1.0 layouts checked against release 1.0's DEF checksums, `signoff run` on each configuration, the project's own scripts, the drop maps and the hand-off folder |
+| `make release` | after `make signoff` on the same build, `signoff run --release` on every configuration |
+| `make handoff` | `build/handoff/` with GDS, LEF, Liberty of both modes, netlists, SPEF, SDC, budgets, PLL views, flat timing and IR reports of both releases, and a manifest that gives each file's release |
 | `tb/run.sh TEST` | one testbench run (`tb/run.sh all` for every run, `--four-state` for the four-state simulator) |
 | `PYTHONPATH=model python3 -m dm_model selftest --cases tests/cases` | the reference model's self-test |
 
-A release adds `signoff run signoff/NAME.toml --release` on each level after `make signoff`, which compares its figures
-with the record that `make signoff` writes to `runs/signoff.csv`.
+The release runs compare their figures with the record that `make signoff` writes to `runs/signoff.csv`. The 1.0
+sources (`rtl/`, `tb/`, `model/`, `constraints/`, `flow/`) are those of release 1.0, so `make signoff` rebuilds the
+1.0 layouts unchanged before the ECO reads them. To build release 1.0 alone, check out commit `3e3241f` and run
+`make signoff` there.
 
 `build/` holds every result and is never committed; a stage is redone when the content of its inputs changes.
 
@@ -117,5 +122,6 @@ with the record that `make signoff` writes to `runs/signoff.csv`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | one Tcl script per stage and level, driven by the Makefile, with the ECO and extraction steps in `flow/common/` |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, reset, flat timing, ports and the other targets), drop maps, DRC window count and the hand-off |
-| `signoff/`, `designs/` | sign-off configurations and locked limits |
+| `eco/` | release 1.1: the RTL, bench and model patches, the cone patch, the ECO stages and release 1.0's DEF checksums |
+| `signoff/`, `designs/` | sign-off configurations (`vitoria_dm_realign` for the changed top) and locked limits |
 | `runs/` | `runs.csv` and a record of each run that decided something |
