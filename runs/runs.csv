@@ -33,3 +33,7 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 027,vitoria_dm,sign-off,4,d05e3b0128e9,19226,3432,,,0.055,0.000,0.012,0,0,027_release_signoff.rst
 027,vitoria_dm,flat targets,4,d05e3b0128e9,,,,,0.038,0.000,0.013,,,027_release_signoff.rst
 028,vitoria_dm_realign,ECO,4,a1311834a0f3,19256,3440,,,0.056,0.000,0.012,0,0,028_realignment_eco.rst
+029,dm_partition,sign-off,4,82befbba6c9b,13248,2192,1946.4,54.14,0.104,0.000,0.016,0,0,029_release_1_1.rst
+029,vitoria_dm,sign-off without drc,4,d05e3b0128e9,19226,3432,,,0.055,0.000,0.012,0,,029_release_1_1.rst
+029,vitoria_dm_realign,sign-off,4,a1311834a0f3,19256,3440,,,0.055,0.000,0.012,0,0,029_release_1_1.rst
+029,vitoria_dm_realign,flat targets,4,a1311834a0f3,,,,,0.038,0.000,0.013,,,029_release_1_1.rst

@@ -40,3 +40,30 @@ vitoria_dm,setup_slack_ns,0.055285
 vitoria_dm,synth_cells,13253
 vitoria_dm,timed_endpoints,15260
 vitoria_dm,wire_length_um,285213
+vitoria_dm_realign,bench_amplitudes_per_cycle,32
+vitoria_dm_realign,bench_full_end_ns,61084.7
+vitoria_dm_realign,bench_full_start_ns,59583.7
+vitoria_dm_realign,bench_idle_end_ns,63222.7
+vitoria_dm_realign,bench_idle_start_ns,61222.7
+vitoria_dm_realign,bench_latency_cycles,39
+vitoria_dm_realign,bench_latency_short_cycles,41
+vitoria_dm_realign,bench_latency_sustained_cycles,38
+vitoria_dm_realign,bench_realign_one_earliest_bypass_ns,21.5
+vitoria_dm_realign,bench_realign_one_earliest_ns,16.4
+vitoria_dm_realign,bench_realign_zero_latest_bypass_ns,19.2
+vitoria_dm_realign,bench_realign_zero_latest_ns,13.4
+vitoria_dm_realign,bench_realignments,193
+vitoria_dm_realign,cell_area_um2,2716.94
+vitoria_dm_realign,cells_removed_or_resized,4
+vitoria_dm_realign,core_area_um2,33988.1
+vitoria_dm_realign,die_area_um2,187732
+vitoria_dm_realign,excepted_endpoints,258
+vitoria_dm_realign,exceptions,26
+vitoria_dm_realign,hold_slack_ns,0.012342
+vitoria_dm_realign,max_delays_ns,1
+vitoria_dm_realign,period_ns,6.4
+vitoria_dm_realign,power_mw,266.209
+vitoria_dm_realign,setup_slack_ns,0.055331
+vitoria_dm_realign,synth_cells,12894
+vitoria_dm_realign,timed_endpoints,15284
+vitoria_dm_realign,wire_length_um,286855

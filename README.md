@@ -8,12 +8,17 @@ PLL at the centre of its spine.
 
 ![vitoria_dm routed](doc/images/vitoria_dm_routed.png)
 
-**Release 1.0** is commit `3e3241f`. Run 027 signed it off: `make signoff` on a fresh clone with an empty build folder
-rebuilt both levels to GDS and gave **SIGNOFF PASS** at both levels with every own check passing (exit status 0), and
-`signoff run --release` then gave **SIGNOFF PASS** on each level. A first call of `make signoff` had asked for the
-release flag, which sign-off refuses beside `--record`, so the call was repeated without it on the same build (run 027
-has the details). The commits after `3e3241f` add only the run's records, figures, pictures and this text. The items
-that the runs leave open or unchecked are listed under Status.
+**Release 1.1** is commit `b4d9561`: release 1.0 with the frame realignment flag `ERROR[3]` and `ID` 0x444D_0101,
+made as an ECO on the final routed database of the 1.0 top (runs 028 and 029, figures under Release 1.1 below).
+Run 029's release runs gave **SIGNOFF PASS** on the partition (29 checks) and on the changed top (32 checks, with
+DRC, the frozen table, the ECO goals and the record). Its `make signoff` did not pass cleanly: both top runs lost
+their `drc` item to a write error when the build disk filled for about a minute (every other check passed), and the
+1.0 top's release run was stopped before its DRC so that the changed top's could finish in the session. Status lists
+both.
+
+**Release 1.0** is commit `3e3241f`, signed off by run 027. Its sources are unchanged in release 1.1, and `make signoff`
+rebuilds its layouts with release 1.0's DEF checksums before the ECO reads them. The commits after `b4d9561` add only
+records, figures and text. The items that the runs leave open or unchecked are listed under Status.
 
 ## Targets and results
 
@@ -49,6 +54,37 @@ The specification's size is an estimate made before the RTL: it planned 26,000 c
 2,000 cells, so the planned size is corrected to 11,000 a partition (the locked ceiling is twice that) and 13,000 for
 the spine.
 
+### Release 1.1
+
+Figures come from run 029: `make signoff` and then `make release` on a fresh clone of commit `b4d9561`. The changed
+top's sign-off configuration is `signoff/vitoria_dm_realign.toml`, with the locked limits of `vitoria_dm`, a frozen
+table whose start is the final 1.0 top, the patched bench and the goals of the ECO. Its layout is the ECO of run 028.
+The partition is that of release 1.0.
+
+| ECO target | limit | measured | run |
+|---|---|---|---|
+| cells added | at most 100 | 34 (8 registers, 24 gates, 2 repair buffers) | 028, 029 |
+| 1.0 cells moved | 0 | 0 | 028, 029 |
+| 1.0 cells removed or resized | at most 30, each listed | 4 removed (listed in the frozen table), 0 resized | 028, 029 |
+| nets rerouted | at most 1% of the 19,508 signal nets (195) | 83 | 028, 029 |
+| ports, pins, pin order, outline, M8 and M9 | unchanged | 0 changes of each (sign-off `frozen`); the partition GDS is the 1.0 one | 029 |
+| top timing, SS and FF, both modes | no negative slack, hold at FF at least 10 ps | setup +55.3 ps, hold +12.3 ps | 029 |
+| flat timing across both levels | no negative slack, hold at FF at least 10 ps | setup +37.5 ps, hold +12.7 ps | 029 |
+| clock insertion and skew over every register | at most 600 ps and 100 ps | insertion 460.6 ps at SS, skew 65.8 ps over 20,655 `clk_core` registers; the new registers arrive 10.6 to 19.5 ps before their clock's mean (`clk_core`) or 3.3 to 5.9 ps after it (`clk_reg`), inside each clock's spread | 029 |
+| 1.0 databases | rebuilt with release 1.0's DEF checksums | both checksums equal | 029 |
+| sign-off | SIGNOFF PASS of all three configurations in one `make signoff` | `make signoff`: partition SIGNOFF PASS (28 checks); both tops SIGNOFF FAIL on `drc` alone, a write error with the disk full (29 and 30 checks passed). `make release`: partition SIGNOFF PASS (29), changed top SIGNOFF PASS (32); the 1.0 top's run stopped before DRC, its other checks passed | 029 |
+
+| target of the specification, changed top | limit | measured | run |
+|---|---|---|---|
+| throughput and latency | 32 amplitudes per cycle, at most 44 cycles | 32.0, 39 (38 sustained, 41 with 2-bit indices) | 029 |
+| realignment to `ERROR[3]` reading 1 | within 21.0 ns at 1 GHz, 27.4 ns in bypass | earliest 1 read at 16.4 ns and 21.5 ns; the bench judged 98 reads that had to be 1 and 693 that had to be 0 | 029, bench `test=realign` |
+| static IR drop, top | 2% of VDD, 2% of VDD_PLL | VDD 1.46%, VSS 1.38%, VDD_PLL 1.40% | 029 |
+| idle standard-cell power | at most 15% of full load | not measured: the gate-level power bench does not build on the patched bench (a simulator internal error at its `run_realign` task); sign-off's own power check of the changed top passed (266.2 mW) | 029 |
+| FEC and framer ports at the forwarded clocks' pins | no negative slack | setup +110.3 ps (SS), hold +60.9 ps (FF) | 029 |
+| top Liberty against flat timing, both modes | within the hand-off check's 5 ps | func 2.0 ps, shift 2.8 ps, for 1.0 and 1.1 alike | 029 |
+| scan | every chain shifts | 16 chains of 1,305 to 1,307 stages, all shifted on the final netlist | 029 |
+| coverage and mutants | sign-off bars | lines 98.9%, branches 96.7%; mutants 100% of all and of control | 029 |
+
 ## Status
 
 The RTL is frozen at commit `1ba5fd0` (see the specification). Closed:
@@ -68,12 +104,21 @@ The RTL is frozen at commit `1ba5fd0` (see the specification). Closed:
 - the traced top IR figure and drop maps of both levels (run 022);
 - `make handoff`, which builds the views of both levels for chip integration (run 024, *vitoria-dm integration notes*);
 - every target of the specification that the own scripts measure, flat timing with every endpoint checked (the seven
-  synchronizer first stages fed from `rst_core_n`, `rst_reg_n` and `u_pll/lock` by their `set_max_delay` bounds).
+  synchronizer first stages fed from `rst_core_n`, `rst_reg_n` and `u_pll/lock` by their `set_max_delay` bounds);
+- release 1.1: the realignment flag in the specification and interface, the RTL, bench and model patches, the ECO on
+  the final 1.0 top with its cells placed and clocked from leaves of the 1.0 tree and stitched into spine chains,
+  the changed top's own checks (scan shift, four-state reset on the patched RTL and from all ones on the final netlist,
+  flat and port timing, clock with the new registers listed, IR, power), and its views in the hand-off folder
+  (runs 028, 029);
+- the top's Liberty models of mode `shift` at SS and FF, within 2.8 ps of flat timing; `make release`; the top's scan
+  shift on the final netlist.
 
 Open, weak or unchecked:
 
-- DRC reads the windows that the sign-off command draws, not the whole die. On the final layouts: 38 of the partition's 187 windows and 378 of the top's 1,890 (run 027; the release runs read the same
-  windows, and run 019's second draw was on an earlier layout);
+- DRC reads the windows that the sign-off command draws, not the whole die. On the final layouts: 69 of the
+  partition's 187 windows over three draws (the default and `--seed 2` and `3`, each passing), and 378 of the top's
+  1,890 for both the 1.0 and the changed top (the default draw of run 029). No further draw of a top ran, since one
+  takes about eight CPU hours;
 - one partition mutant survives (the lost reset of `map_read`): after a one-cycle partition reset it makes one extra
   class lookup but changes no output, and the spine always holds the partition reset for 16 cycles (run 026); no
   proof of the equivalence was completed;
@@ -83,8 +128,29 @@ Open, weak or unchecked:
 - sign-off adds the specification's SRAM and PLL power on top of their Liberty power, so its `power_mw` (266.2 mW)
   and the IR figures count 69.6 mW of SRAM power and 2.8 mW of PLL power twice (runs 021, 022);
 - the idle target leaves about 6% of pins unannotated (SRAM and partition outputs), and counts no glitch power;
-- the top's timing model covers mode `func` only; the SRAM views are typical only;
+- the SRAM views are typical only; the top's shift model has no TT corner, and the forwarded clocks' falling-edge
+  arcs in it are not compared with flat timing;
 - the bench keeps `scan_en` low in test mode, and its assertions are off until reset has acted.
+- release 1.1, run 029: `make signoff` ended with status 1, because both top runs lost `drc` to a write error
+  (errno 28) when a swap file, set up on the build disk outside the project, filled it for about a minute; `make
+  release` was started on the same build while `make signoff` still ran its own checks, and the 1.0 top's release
+  run was stopped before its DRC to leave the machine to the changed top's. The 1.0 top's layouts equal release 1.0's,
+  whose release run passed (run 027). A clean `make signoff` and `make release` in one sequence is still to be run;
+- release 1.1: the idle power target of the changed top (`make target-realign-power`) fails, since the simulator stops
+  with an internal error while building the gate-level power bench from the patched bench (at its `run_realign`
+  task; `-fno-localize` only moved the fault). The bench itself builds and passes in the simulator's normal build;
+- the ECO's solver proves the reused nets and the registers of the two changed modules only; elsewhere the signature
+  comparison stands, and sign-off's `equiv` (passed) proves the whole netlist (run 028);
+- two faults of the new logic pass the bench, since no port shows them: an acknowledge raised while the core is in
+  reset (only metastability could order the two synchronizers so), and a lost reset of `realign_ack`, which clears
+  itself two cycles after the reset inside the window that the interface leaves open; the gate-level E-2 check
+  (`make reset-ones-realign`) was not seen to fail on a netlist with the E-2 fault, only on the RTL;
+- a second mutant draw on the patched design (`--seed 2`, a probe) left five survivors in 1.0 logic (the dispatch
+  in-flight count and drain, the PLL control's bypass value, the register port's PLL toggle, the result queue's
+  mark) with no new tests yet; the default draw caught every mutant;
+- `make ir-maps` draws the 1.0 drop maps only;
+- the interface leaves three points loose that the bench follows: bit 3 in the cycle that a late realignment sets it
+  while a write clears it, `ERROR` bits 31:4 reading 0, and the end of the window before a core reset.
 
 ## Using the repository
 
