@@ -20,12 +20,25 @@ while read -r file; do
   [ -n "$file" ] && arguments+=(-v "$file")
 done < "$libraries"
 
-# Start the design from all ones where asked (START_STATE=ones, START_MODULE=the design's top), in two states
+# Start the design from all ones or all zeros where asked (START_STATE=ones or zeros), in two states
+#   START_SCOPES lists instances that start so while the rest of the design starts unknown, in four states.
+#   Without it the whole design (START_MODULE, its top) starts so.
 case "${START_STATE:-unknown}" in
   unknown) ;;
-  ones) arguments+=(--two-state=1 --two-state-module "${START_MODULE:?START_MODULE names the design}") ;;
+  ones) arguments+=(--two-state=1) ;;
+  zeros) arguments+=(--two-state=0) ;;
   *) echo "simulate.sh: unknown START_STATE ${START_STATE}" >&2; exit 2 ;;
 esac
+if [ "${START_STATE:-unknown}" != unknown ]; then
+  if [ -n "${START_SCOPES:-}" ]; then
+    read -r -a scopes <<< "$START_SCOPES"
+    for scope in "${scopes[@]}"; do
+      arguments+=(--two-state-scope "$scope")
+    done
+  else
+    arguments+=(--two-state-module "${START_MODULE:?START_MODULE names the design}")
+  fi
+fi
 
 # Pin to the given CPU list where jobs run side by side
 pin=()
