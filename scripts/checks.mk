@@ -78,14 +78,31 @@ reset-xcheck-realign: $(if $(filter $(REALIGN_SOURCE)/rtl,$(REALIGN_RTL)),$(REAL
 	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset -sources "$(REALIGN_RESET_SOURCES)" \
 	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_xcheck.log
 
-# The same bench on the changed top's final netlist from all ones, where a core register that never saw its
-# reset holds 1 before the core clock runs
-reset-ones-realign: $(REALIGN_FINAL).odb
+# The same bench on the changed top's final netlist from all ones, from all zeros, and with the core's realignment
+# registers high and the rest unknown
+#   The kit's flip-flops store the complement of their output, so all ones starts every register low and all zeros
+#   starts every register high. Neither start holds a realignment request from power-up: with every register high,
+#   the PLL control's bypass passes clk_ref to the core until the register reset clears it, and the core reset then
+#   clears the request. The third start keeps the core clock stopped with the request high, which the register port
+#   must ignore while the core is in reset.
+#   REALIGN_ONES_NETLIST can name another netlist of the changed top, such as the patched RTL's synthesis, which
+#   make then builds in place of the final layout.
+REALIGN_ONES_NETLIST ?= $(REALIGN_FINAL).v
+REALIGN_HIGH_REGISTERS = u_realign_sender.request u_realign_sender.pending
+REALIGN_ONES_SOURCES = tests/reset/dm_reset_xcheck_tb.sv views/pll/dm_pll_model.sv $(SRAM_MODELS)
+
+reset-ones-realign: $(if $(filter $(REALIGN_FINAL).v,$(REALIGN_ONES_NETLIST)),$(REALIGN_FINAL).odb,$(REALIGN_ONES_NETLIST))
 	@mkdir -p $(REALIGN_CHECKS_BUILD)
 	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset_ones -start ones -design $(TOP) \
-	  -netlists "$(REALIGN_FINAL).v $(PARTITION_SCAN_SHIFT_NETLIST)" \
-	  -sources "tests/reset/dm_reset_xcheck_tb.sv views/pll/dm_pll_model.sv $(SRAM_MODELS)" \
+	  -netlists "$(REALIGN_ONES_NETLIST) $(PARTITION_SCAN_SHIFT_NETLIST)" \
+	  -sources "$(REALIGN_ONES_SOURCES)" \
 	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_ones.log
+	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset_zeros -start zeros -design $(TOP) \
+	  -netlists "$(REALIGN_ONES_NETLIST) $(PARTITION_SCAN_SHIFT_NETLIST)" -sources "$(REALIGN_ONES_SOURCES)" \
+	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_zeros.log
+	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset_request_high -high "$(REALIGN_HIGH_REGISTERS)" \
+	  -netlists "$(REALIGN_ONES_NETLIST) $(PARTITION_SCAN_SHIFT_NETLIST)" -sources "$(REALIGN_ONES_SOURCES)" \
+	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_request_high.log
 
 # Length of every partition core reset, in the patched bench's core reset run on the patched RTL
 reset-length-realign: $(REALIGN_SOURCE)/applied

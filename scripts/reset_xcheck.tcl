@@ -1,7 +1,7 @@
 # Four-state reset simulation
 
-set usage "usage: tclsh reset_xcheck.tcl -work DIR -sources {FILES} \[-netlists {FILES}\] \[-start unknown|ones\] \[-design MODULE\]
-       \[-plusargs {+NAME=VALUE ...}\] \[-time_limit SECONDS\]"
+set usage "usage: tclsh reset_xcheck.tcl -work DIR -sources {FILES} \[-netlists {FILES}\] \[-start unknown|ones|zeros\] \[-design MODULE\]
+       \[-high {REGISTERS}\] \[-plusargs {+NAME=VALUE ...}\] \[-time_limit SECONDS\]"
 
 proc fail {message} {
   puts "RESET XCHECK FAIL: $message"
@@ -15,12 +15,12 @@ proc write_text {file text} {
 }
 
 # Read the options
-array set option {-time_limit 600 -netlists {} -start unknown -design vitoria_dm -plusargs {}}
+array set option {-time_limit 600 -netlists {} -start unknown -design vitoria_dm -high {} -plusargs {}}
 if {[llength $argv] % 2} {
   fail "odd argument list\n$usage"
 }
 foreach {key value} $argv {
-  if {$key ni {-work -sources -netlists -start -design -plusargs -time_limit}} {
+  if {$key ni {-work -sources -netlists -start -design -high -plusargs -time_limit}} {
     fail "unknown option $key\n$usage"
   }
   set option($key) $value
@@ -36,11 +36,14 @@ if {![info exists ::env(FLOW_HOME)]} {
 if {![info exists ::env(SIMULATE)]} {
   fail "SIMULATE is not set"
 }
-if {$option(-start) ni {unknown ones}} {
+if {$option(-start) ni {unknown ones zeros}} {
   fail "unknown start state $option(-start)\n$usage"
 }
-if {$option(-start) eq "ones" && [llength $option(-netlists)] == 0} {
-  fail "a start from all ones needs the netlists"
+if {$option(-start) in {ones zeros} && [llength $option(-netlists)] == 0} {
+  fail "a start from all $option(-start) needs the netlists"
+}
+if {[llength $option(-high)] && ($option(-start) ne "unknown" || [llength $option(-netlists)] == 0)} {
+  fail "registers started high need the netlists and an unknown start of the rest"
 }
 set work [file normalize $option(-work)]
 file mkdir $work
@@ -64,16 +67,18 @@ if {[llength $option(-netlists)]} {
   set models [lsort [glob -nocomplain $model_dir/asap7sc7p5t_*.v]]
   lappend models $model_dir/empty.v
   set flavours [dict create]
+  set netlist_text [dict create]
   foreach file $option(-netlists) {
     if {![file readable $file]} {
       fail "cannot read $file"
     }
     lappend sources [file normalize $file]
     set handle [open $file]
-    foreach flavour [regexp -all -inline {_ASAP7_75t_[A-Z]+\M} [read $handle]] {
+    dict set netlist_text $file [read $handle]
+    close $handle
+    foreach flavour [regexp -all -inline {_ASAP7_75t_[A-Z]+\M} [dict get $netlist_text $file]] {
       dict set flavours [string range $flavour 11 end] 1
     }
-    close $handle
   }
   set wrappers {}
   foreach file $models {
@@ -115,9 +120,39 @@ if {[llength $option(-netlists)]} {
   lappend models $work/flavours.v
   puts "Netlists: [llength $option(-netlists)] files, cell flavours [lsort [dict keys $flavours]]"
 }
+
+# Find the registers that start high, each as one flip-flop of the netlists, the rest starting unknown
+#   Synthesis adds a suffix to a register's name, so an instance matches by the name and any suffix. The kit's
+#   flip-flops store the complement of Q and drive QN, so a zero state starts such a register high.
+set scopes {}
+foreach register $option(-high) {
+  set name_pattern [string map {. {\.} [ {\[} ] {\]}} $register]
+  set pattern [format {\n\s*(\w+)\s+\\?(%s(?:\$\S*)?)\s+\(([^;]*);} $name_pattern]
+  set found {}
+  foreach file $option(-netlists) {
+    foreach {match cell instance connections} [regexp -all -inline $pattern [dict get $netlist_text $file]] {
+      lappend found [list $cell $instance $connections]
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "expected one flip-flop for register $register in the netlists, found [llength $found]"
+  }
+  lassign [lindex $found 0] cell instance connections
+  if {![regexp {\.QN\s*\(} $connections]} {
+    fail "register $register is held by $cell without a QN output, so its start value is not known"
+  }
+  lappend scopes dm_reset_xcheck_tb.dut.$instance
+  puts "Register $register starts high: $cell $instance"
+}
+if {[llength $scopes]} {
+  set option(-start) zeros
+  set ::env(START_SCOPES) [join $scopes " "]
+} else {
+  unset -nocomplain ::env(START_SCOPES)
+}
 puts "Sources: [llength $sources] files"
 puts "Cell models: [llength $models] files"
-puts "Start state: $option(-start)"
+puts "Start state: [expr {[llength $scopes] ? "unknown, [llength $scopes] registers high" : $option(-start)}]"
 write_text $work/sources.f "[join $sources \n]\n"
 write_text $work/libraries.f "[join $models \n]\n"
 
