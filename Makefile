@@ -20,11 +20,11 @@ export FLOW_COMMON = flow/common
 
 # Write a content stamp: the sums of the inputs and the settings, replaced only when they change,
 # so that a stage is redone when its inputs change and never for their dates alone
+#   Each shell writes its own temporary file, since makes that run side by side can stamp the same stage.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo '$(2)' >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE
@@ -252,60 +252,79 @@ pll-views:
 	rm -rf $(PLL_VIEWS_BUILD)
 	tclsh views/pll/dm_pll_views.tcl $(PLL_VIEWS_BUILD)
 
-# Sign-off of both levels and of the changed top: layouts to GDS, the release 1.0 checksums, the ECO, the
-# sign-off command on each configuration with its figures written to runs/signoff.csv, the project's own
-# checks beside them, and the hand-off folder
-#   The tops' runs follow the partition's, whose whole run on the same GDS they require, and go side by
-#   side. The release runs are `make release`, on the same build after this.
-SIGNOFF_JOBS ?= 8
+# Sign-off of release 1.1: the 1.0 layouts rebuilt and checked against release 1.0's DEF checksums, since
+# the ECO starts from them, the ECO, the sign-off command on the partition and the changed top with their
+# figures written to runs/signoff.csv, the project's own checks of both beside them, the drop maps and the
+# hand-off folder
+#   The changed top's run follows the partition's, whose whole run on the same GDS it requires. The
+#   status of the whole target goes to $(SIGNOFF_STATUS), which make release reads.
+#   Cores: a sign-off run takes SIGNOFF_JOBS and the own checks CHECK_JOBS jobs of up to TARGET_THREADS
+#   threads each, 9 + 3 x 2 = 15 together. Memory: a top sign-off run held up to 8 GB besides its DRC windows
+#   (about half a GB each, so 13 GB at 9 jobs), a flat timing session of both levels about 6 GB, and the
+#   gate-level power bench's build about 5 GB, so the peak stays near 13 + 3 x 6 = 31 GB of the 48.
+SIGNOFF_JOBS ?= 9
+CHECK_JOBS ?= 3
+CHECK_THREADS ?= 2
+SIGNOFF_CONFIGS = dm_partition vitoria_dm_realign
+SIGNOFF_STATUS = $(BUILD)/signoff.status
+RELEASE_CHECKS = scan-shift-partition target-utilization $(ECO_CHECKS)
+
 .PHONY: signoff
-signoff: partition top-gds top-image pll-views eco-source eco-gds eco-image
+signoff: partition top-gds top-image pll-views
+	rm -f $(SIGNOFF_STATUS)
+	$(MAKE) release-1.0-checksums
+	$(MAKE) eco-source eco-gds eco-image
 	status=0; \
-	$(MAKE) release-1.0-checksums || status=1; \
-	$(MAKE) -k checks targets $(ECO_CHECKS) > $(BUILD)/checks_targets.log 2>&1 & checks=$$!; \
-	signoff run signoff/dm_partition.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/vitoria_dm.toml --record -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_vitoria_dm.log 2>&1 & top=$$!; \
-	signoff run signoff/vitoria_dm_realign.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	wait $$top || status=1; \
-	cat $(BUILD)/signoff_vitoria_dm.log; \
-	for name in dm_partition vitoria_dm vitoria_dm_realign; do \
-	  grep -q "^$$name," runs/signoff.csv || { echo "FAIL record: no rows of $$name in runs/signoff.csv"; status=1; }; \
+	$(MAKE) -k -j $(CHECK_JOBS) TARGET_THREADS=$(CHECK_THREADS) $(RELEASE_CHECKS) > $(BUILD)/checks_targets.log 2>&1 & checks=$$!; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	  grep -q "^$$config," runs/signoff.csv || { echo "FAIL record: no rows of $$config in runs/signoff.csv"; status=1; }; \
 	done; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks_targets.log; \
-	$(MAKE) ir-maps || status=1; \
+	$(MAKE) ir-maps-partition ir-maps-realign || status=1; \
 	$(MAKE) handoff || status=1; \
+	echo "$$status $$(git rev-parse HEAD)" > $(SIGNOFF_STATUS); \
 	exit $$status
 
-# Release runs of every configuration, after make signoff on the same build
-#   The sign-off command refuses --release beside --record, so these runs come second, each in a
-#   folder of its own beside make signoff's. They start only while every input is as make signoff
-#   judged it. They go side by side where the free memory holds them all (a top run held up to 8 GB
-#   besides its DRC windows, which take about half a GB each), else one after the other.
-RELEASE_CONFIGS = dm_partition vitoria_dm vitoria_dm_realign
+# Sign-off of the 1.0 top on the same build, after make signoff: its own run, checks, targets and drop maps
+#   Release 1.0's run signed off this layout (run 027), and make signoff shows by checksum that the rebuilt
+#   one is the same, so this target is not part of release 1.1.
+.PHONY: signoff-1.0
+signoff-1.0:
+	@[ -f $(BUILD)/signoff/$(PARTITION)/report.json ] || { echo "FAIL signoff-1.0: run make signoff first"; exit 1; }
+	status=0; \
+	$(MAKE) -k -j $(CHECK_JOBS) TARGET_THREADS=$(CHECK_THREADS) checks targets > $(BUILD)/checks_targets_1.0.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/checks_targets_1.0.log; \
+	$(MAKE) ir-maps-top || status=1; \
+	exit $$status
+
+# Release runs of the partition and the changed top, after make signoff has ended with status 0 on the
+# same build
+#   The sign-off command refuses --release beside --record, so these runs come second, each in a folder of
+#   its own beside make signoff's, and only while every input is as make signoff judged it. They go side by
+#   side at 5 + 10 jobs. Memory: the top's run held up to 8 GB besides its DRC windows (13 GB at 10 jobs), the
+#   partition's less, so together under 25 GB.
+RELEASE_CONFIGS = $(SIGNOFF_CONFIGS)
 RELEASE_BUILD = $(BUILD)/signoff_release
-RELEASE_MEMORY_GB = 36
-release_run = signoff run signoff/$(1).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_BUILD)/$(1)
+dm_partition_RELEASE_JOBS = 5
+vitoria_dm_realign_RELEASE_JOBS = 10
+release_run = signoff run signoff/$(1).toml --release -j $($(1)_RELEASE_JOBS) --out $(RELEASE_BUILD)/$(1)
 
 .PHONY: release
 release:
+	@read status commit < $(SIGNOFF_STATUS) || { echo "FAIL release: no $(SIGNOFF_STATUS), run make signoff first"; exit 1; }; \
+	  [ "$$status" = 0 ] || { echo "FAIL release: make signoff ended with status $$status"; exit 1; }; \
+	  [ "$$commit" = "$$(git rev-parse HEAD)" ] || { echo "FAIL release: make signoff ran on $$commit"; exit 1; }; \
+	  echo "release: make signoff ended with status 0 on $$commit"
 	python3 scripts/release_inputs.py $(RELEASE_CONFIGS:%=$(BUILD)/signoff/%/report.json)
 	@mkdir -p $(RELEASE_BUILD)
 	status=0; \
-	free_gb=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
-	if [ "$$free_gb" -ge $(RELEASE_MEMORY_GB) ]; then \
-	  echo "release: $$free_gb GB free, the runs go side by side"; \
-	  runs=""; \
-	  for config in $(RELEASE_CONFIGS); do \
-	    $(call release_run,$$config) > $(RELEASE_BUILD)/$$config.log 2>&1 & runs="$$runs $$!"; \
-	  done; \
-	  for run in $$runs; do wait $$run || status=1; done; \
-	  for config in $(RELEASE_CONFIGS); do cat $(RELEASE_BUILD)/$$config.log; done; \
-	else \
-	  echo "release: $$free_gb GB free, the runs go one after the other"; \
-	  for config in $(RELEASE_CONFIGS); do \
-	    $(call release_run,$$config) 2>&1 | tee $(RELEASE_BUILD)/$$config.log || status=1; \
-	  done; \
-	fi; \
+	runs=""; \
+	$(foreach config,$(RELEASE_CONFIGS),$(call release_run,$(config)) > $(RELEASE_BUILD)/$(config).log 2>&1 & runs="$$runs $$!"; ) \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for config in $(RELEASE_CONFIGS); do cat $(RELEASE_BUILD)/$$config.log; done; \
 	grep -h '^SIGNOFF ' $(RELEASE_CONFIGS:%=$(RELEASE_BUILD)/%.log) || status=1; \
 	exit $$status

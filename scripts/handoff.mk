@@ -106,7 +106,8 @@ HANDOFF_TIMING_REPORTS ?= $(TIMING_SCENES:%=$(TARGETS_BUILD)/timing_%.rpt)
 HANDOFF_PORT_REPORTS ?= $(foreach corner,ss tt ff,$(TARGETS_BUILD)/ports_$(corner).rpt)
 ECO_HANDOFF_TIMING_REPORTS ?= $(TIMING_SCENES:%=$(ECO_TARGETS_BUILD)/timing_%.rpt)
 ECO_HANDOFF_PORT_REPORTS ?= $(foreach corner,ss tt ff,$(ECO_TARGETS_BUILD)/ports_$(corner).rpt)
-HANDOFF_IR_MAPS ?= $(wildcard doc/images/*ir*.png)
+HANDOFF_IR_MAPS ?= $(wildcard doc/images/$(PARTITION)_ir_*.png doc/images/$(TOP)_realign_ir_*.png) \
+  $(if $(has_1.0),$(wildcard doc/images/$(TOP)_ir_*.png))
 
 # Kinds of input left out on purpose, such as HANDOFF_WAIVE=IR_drop_maps; the manifest lists them
 HANDOFF_WAIVE ?=
@@ -114,13 +115,19 @@ HANDOFF_BUILD = $(BUILD)/handoff
 HANDOFF_SIGNOFF = $(BUILD)/signoff
 SUPPLY_NETS = VDD VSS VDD_PLL
 PARTITION_SUPPLY_NETS = VDD VSS
-RELEASES = 1.0 1.1
+
+# Releases in the folder: the partition and the changed top of release 1.1, and with HANDOFF_RELEASES="1.0 1.1"
+# the 1.0 top as well, after make signoff-1.0
+HANDOFF_RELEASES ?= 1.1
+space := $(subst ,, )
+has_1.0 = $(filter 1.0,$(HANDOFF_RELEASES))
 
 # Every file of the hand-off: destination, source, stage that made it, whether it is an estimate and
 # the releases that it belongs to
 #   SRAM timing and power rest on typical-only views, so every figure that includes them is one.
 handoff_entry = --file '$(1)' '$(2)' '$(3)' '$(4)' '$(5)'
 comma = ,
+PARTITION_RELEASES = $(subst $(space),$(comma),$(strip $(HANDOFF_RELEASES)))
 
 # Files of one top in a folder named after its release: the release, the folder of its views, its
 # final database without the extension, its GDS, the folder of its flat checks, its timing and port
@@ -143,40 +150,41 @@ top_handoff_files = \
   $(foreach net,$(SUPPLY_NETS),$(call handoff_entry,$(1)/ir/$(TOP)_$(net).rpt,$(HANDOFF_SIGNOFF)/$(8)/ir/$(net).log,signoff $(8) ir,yes,$(1)))
 
 HANDOFF_FILES = \
-  $(call top_handoff_files,1.0,$(TOP_BUILD),$(TOP_FINAL),$(TOP_GDS),$(TARGETS_BUILD),$(HANDOFF_TIMING_REPORTS),$(HANDOFF_PORT_REPORTS),$(TOP),8_finish) \
+  $(if $(has_1.0),$(call top_handoff_files,1.0,$(TOP_BUILD),$(TOP_FINAL),$(TOP_GDS),$(TARGETS_BUILD),$(HANDOFF_TIMING_REPORTS),$(HANDOFF_PORT_REPORTS),$(TOP),8_finish)) \
   $(call top_handoff_files,1.1,$(ECO_VIEWS_BUILD),$(ECO_TOP_FINAL),$(ECO_TOP_GDS),$(ECO_TARGETS_BUILD),$(ECO_HANDOFF_TIMING_REPORTS),$(ECO_HANDOFF_PORT_REPORTS),$(ECO_SIGNOFF_NAME),$(notdir $(ECO_TOP_FINAL))) \
-  $(call handoff_entry,gds/$(PARTITION).gds,$(PARTITION_GDS),partition GDS merge of 8_finish,no,1.0$(comma)1.1) \
-  $(call handoff_entry,lef/$(PARTITION).lef,$(PARTITION_BUILD)/$(PARTITION).lef,partition abstract of 8_finish,no,1.0$(comma)1.1) \
+  $(call handoff_entry,gds/$(PARTITION).gds,$(PARTITION_GDS),partition GDS merge of 8_finish,no,$(PARTITION_RELEASES)) \
+  $(call handoff_entry,lef/$(PARTITION).lef,$(PARTITION_BUILD)/$(PARTITION).lef,partition abstract of 8_finish,no,$(PARTITION_RELEASES)) \
   $(foreach corner,$(TOP_VIEW_CORNERS), \
-    $(call handoff_entry,lib/$(PARTITION)_$(corner).lib,$(PARTITION_BUILD)/$(PARTITION)_$(corner).lib,partition abstract of 8_finish ($(corner)),yes,1.0$(comma)1.1) \
-    $(call handoff_entry,spef/$(PARTITION)_$(corner).spef,$(PARTITION_BUILD)/8_finish.spef,partition 8_finish extraction (one RC corner),no,1.0$(comma)1.1) \
-    $(call handoff_entry,pll/dm_pll_$(corner).lib,views/pll/dm_pll_$(corner).lib,committed PLL view (make pll-views),no,1.0$(comma)1.1)) \
-  $(call handoff_entry,netlist/$(PARTITION).v,$(PARTITION_BUILD)/8_finish.v,partition 8_finish,no,1.0$(comma)1.1) \
+    $(call handoff_entry,lib/$(PARTITION)_$(corner).lib,$(PARTITION_BUILD)/$(PARTITION)_$(corner).lib,partition abstract of 8_finish ($(corner)),yes,$(PARTITION_RELEASES)) \
+    $(call handoff_entry,spef/$(PARTITION)_$(corner).spef,$(PARTITION_BUILD)/8_finish.spef,partition 8_finish extraction (one RC corner),no,$(PARTITION_RELEASES)) \
+    $(call handoff_entry,pll/dm_pll_$(corner).lib,views/pll/dm_pll_$(corner).lib,committed PLL view (make pll-views),no,$(PARTITION_RELEASES))) \
+  $(call handoff_entry,netlist/$(PARTITION).v,$(PARTITION_BUILD)/8_finish.v,partition 8_finish,no,$(PARTITION_RELEASES)) \
   $(foreach mode,$(MODES), \
-    $(call handoff_entry,budgets/$(PARTITION)_$(mode).sdc,$(PARTITION_BUILD)/$(PARTITION)_budgets_$(mode).sdc,constraints/$(PARTITION)_$(mode).sdc with reference pins of 8_finish,no,1.0$(comma)1.1)) \
-  $(call handoff_entry,pll/dm_pll.lef,views/pll/dm_pll.lef,committed PLL view (make pll-views),no,1.0$(comma)1.1) \
-  $(call handoff_entry,pll/dm_pll_model.sv,views/pll/dm_pll_model.sv,committed PLL simulation model,no,1.0$(comma)1.1) \
-  $(foreach net,$(PARTITION_SUPPLY_NETS),$(call handoff_entry,ir/$(PARTITION)_$(net).rpt,$(HANDOFF_SIGNOFF)/$(PARTITION)/ir/$(net).log,signoff $(PARTITION) ir,yes,1.0$(comma)1.1)) \
-  $(foreach map,$(filter $(PARTITION)_%,$(notdir $(HANDOFF_IR_MAPS))),$(call handoff_entry,ir/$(map),doc/images/$(map),make ir-maps,yes,1.0$(comma)1.1)) \
-  $(foreach map,$(filter $(TOP)_%,$(notdir $(HANDOFF_IR_MAPS))),$(call handoff_entry,1.0/ir/$(map),doc/images/$(map),make ir-maps,yes,1.0))
+    $(call handoff_entry,budgets/$(PARTITION)_$(mode).sdc,$(PARTITION_BUILD)/$(PARTITION)_budgets_$(mode).sdc,constraints/$(PARTITION)_$(mode).sdc with reference pins of 8_finish,no,$(PARTITION_RELEASES))) \
+  $(call handoff_entry,pll/dm_pll.lef,views/pll/dm_pll.lef,committed PLL view (make pll-views),no,$(PARTITION_RELEASES)) \
+  $(call handoff_entry,pll/dm_pll_model.sv,views/pll/dm_pll_model.sv,committed PLL simulation model,no,$(PARTITION_RELEASES)) \
+  $(foreach net,$(PARTITION_SUPPLY_NETS),$(call handoff_entry,ir/$(PARTITION)_$(net).rpt,$(HANDOFF_SIGNOFF)/$(PARTITION)/ir/$(net).log,signoff $(PARTITION) ir,yes,$(PARTITION_RELEASES))) \
+  $(foreach map,$(filter $(PARTITION)_%,$(notdir $(HANDOFF_IR_MAPS))),$(call handoff_entry,ir/$(map),doc/images/$(map),make ir-maps-partition,yes,$(PARTITION_RELEASES))) \
+  $(foreach map,$(filter $(TOP)_realign_%,$(notdir $(HANDOFF_IR_MAPS))),$(call handoff_entry,1.1/ir/$(map),doc/images/$(map),make ir-maps-realign,yes,1.1)) \
+  $(if $(has_1.0),$(foreach map,$(filter-out $(TOP)_realign_%,$(filter $(TOP)_%,$(notdir $(HANDOFF_IR_MAPS)))),$(call handoff_entry,1.0/ir/$(map),doc/images/$(map),make ir-maps-top,yes,1.0)))
 
-HANDOFF_BUILT = $(TOP_GDS) $(ECO_TOP_GDS) $(PARTITION_GDS) $(TOP_VIEWS) $(ECO_TOP_VIEWS) $(PARTITION_VIEWS) \
-  $(MODES:%=$(TOP_BUILD)/$(TOP)_chip_%.sdc) $(MODES:%=$(ECO_VIEWS_BUILD)/$(TOP)_chip_%.sdc) \
-  $(MODES:%=$(PARTITION_BUILD)/$(PARTITION)_budgets_%.sdc) \
-  $(TARGETS_BUILD)/liberty_compare.csv $(TARGETS_BUILD)/liberty_compare_shift.csv \
-  $(ECO_TARGETS_BUILD)/liberty_compare.csv $(ECO_TARGETS_BUILD)/liberty_compare_shift.csv
+HANDOFF_BUILT = $(ECO_TOP_GDS) $(PARTITION_GDS) $(ECO_TOP_VIEWS) $(PARTITION_VIEWS) \
+  $(MODES:%=$(ECO_VIEWS_BUILD)/$(TOP)_chip_%.sdc) $(MODES:%=$(PARTITION_BUILD)/$(PARTITION)_budgets_%.sdc) \
+  $(ECO_TARGETS_BUILD)/liberty_compare.csv $(ECO_TARGETS_BUILD)/liberty_compare_shift.csv \
+  $(if $(has_1.0),$(TOP_GDS) $(TOP_VIEWS) $(MODES:%=$(TOP_BUILD)/$(TOP)_chip_%.sdc) \
+    $(TARGETS_BUILD)/liberty_compare.csv $(TARGETS_BUILD)/liberty_compare_shift.csv)
 
 .PHONY: handoff
 handoff: $(HANDOFF_BUILT)
 	python3 scripts/handoff/manifest.py --out $(HANDOFF_BUILD) --commit "$$(git describe --always --dirty)" \
-	  --releases $(RELEASES) \
-	  --fresh $(TOP_FINAL).def,$(PARTITION_FINAL).def $(HANDOFF_TIMING_REPORTS) $(HANDOFF_PORT_REPORTS) \
+	  --releases $(HANDOFF_RELEASES) \
 	  --fresh $(ECO_TOP_FINAL).def,$(PARTITION_FINAL).def $(ECO_HANDOFF_TIMING_REPORTS) $(ECO_HANDOFF_PORT_REPORTS) \
-	  --signoff $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(TOP_FINAL).def 1.0/ir 1.0 \
 	  --signoff $(HANDOFF_SIGNOFF)/$(ECO_SIGNOFF_NAME)/report.json $(ECO_TOP_FINAL).def 1.1/ir 1.1 \
-	  --signoff $(HANDOFF_SIGNOFF)/$(PARTITION)/report.json $(PARTITION_FINAL).def ir 1.0,1.1 \
+	  --signoff $(HANDOFF_SIGNOFF)/$(PARTITION)/report.json $(PARTITION_FINAL).def ir $(PARTITION_RELEASES) \
+	  $(if $(has_1.0),--fresh $(TOP_FINAL).def$(comma)$(PARTITION_FINAL).def $(HANDOFF_TIMING_REPORTS) $(HANDOFF_PORT_REPORTS) \
+	    --signoff $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(TOP_FINAL).def 1.0/ir 1.0 \
+	    --count "port timing reports" $(words $(HANDOFF_PORT_REPORTS))) \
 	  --count "IR drop maps" $(words $(HANDOFF_IR_MAPS)) \
-	  --count "port timing reports" $(words $(HANDOFF_PORT_REPORTS)) \
 	  --count "release 1.1 port timing reports" $(words $(ECO_HANDOFF_PORT_REPORTS)) \
 	  $(if $(HANDOFF_WAIVE),--waive $(foreach what,$(HANDOFF_WAIVE),"$(subst _, ,$(what))")) \
 	  $(HANDOFF_FILES)
