@@ -165,9 +165,10 @@ SIGNOFF PASS counts.
 | `make top-gds` | vitoria_dm from RTL to GDS with the eight partition copies (`make top` stops at placement and the picture) |
 | `make eco-source` | the release 1.1 copy of the RTL, bench and model with the patches of `eco/` applied, in `build/eco/source/` |
 | `make eco-gds` | the release 1.1 top: the patched RTL synthesized, the ECO on the final 1.0 top, its GDS with the partition merged in |
-| `make signoff` | both levels of 1.0 and the changed top from a clean checkout, the 1.0 layouts checked against release 1.0's DEF checksums, `signoff run` on each configuration, the project's own scripts, the drop maps and the hand-off folder |
-| `make release` | after `make signoff` on the same build, `signoff run --release` on every configuration |
-| `make handoff` | `build/handoff/` with GDS, LEF, Liberty of both modes, netlists, SPEF, SDC, budgets, PLL views, flat timing and IR reports of both releases, and a manifest that gives each file's release |
+| `make signoff` | release 1.1 from a clean checkout: the 1.0 layouts rebuilt and checked against release 1.0's DEF checksums, the ECO, `signoff run` on the partition and the changed top, the project's own checks of both, the drop maps and the hand-off folder; its status goes to `build/signoff.status` |
+| `make release` | after `make signoff` has ended with status 0 on the same commit and build, `signoff run --release` on the partition and the changed top |
+| `make signoff-1.0` | after `make signoff` on the same build, the 1.0 top's `signoff run`, own checks, targets and drop maps |
+| `make handoff` | `build/handoff/` with GDS, LEF, Liberty of both modes, netlists, SPEF, SDC, budgets, PLL views, flat timing, IR reports and drop maps of release 1.1, and a manifest that gives each file's release; `HANDOFF_RELEASES="1.0 1.1"` adds the 1.0 top |
 | `tb/run.sh TEST` | one testbench run (`tb/run.sh all` for every run, `--four-state` for the four-state simulator) |
 | `PYTHONPATH=model python3 -m dm_model selftest --cases tests/cases` | the reference model's self-test |
 
