@@ -1,6 +1,6 @@
 diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
---- a/tb/dm_tb.sv	2026-12-22 00:32:03.000421779 +0000
-+++ b/tb/dm_tb.sv	2026-12-22 01:14:33.178097921 +0000
+--- a/tb/dm_tb.sv	2026-12-22 05:27:57.875877016 +0000
++++ b/tb/dm_tb.sv	2026-12-22 05:31:48.061219633 +0000
 @@ -7,7 +7,7 @@
    // Limits and register map
    localparam int          LATENCY_LIMIT       = 44;
@@ -405,28 +405,30 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    task automatic run_test_mode();
-@@ -2231,6 +2554,442 @@
+@@ -2231,6 +2554,441 @@
      drain("random");
    endtask
  
 +  // Register traffic beside the stream: ERROR reads, and clears when bit 3 reads 1 or at random
-+  bit poll_on = 1'b0;
-+  bit poll_busy = 1'b0;
-+  int poll_clear_percent = 0;
++  //   The poller is a process of its own, idle until run realign sets poll_on. It is not
++  //   forked from run realign, because the simulator's gate-level build fails on that fork.
++  bit          poll_on = 1'b0;
++  bit          poll_busy = 1'b0;
++  int          poll_clear_percent = 0;
++  logic [31:0] poll_data;
 +
-+  task automatic flag_poller();
-+    logic [31:0] data;
++  initial begin : flag_poller
 +    forever begin
 +      wait (poll_on);
 +      poll_busy = 1'b1;
-+      reg_read(ADDR_ERROR, data);
-+      if (data[ERROR_REALIGNED] || random_below(100) < poll_clear_percent) begin
++      reg_read(ADDR_ERROR, poll_data);
++      if (poll_data[ERROR_REALIGNED] || random_below(100) < poll_clear_percent) begin
 +        reg_write_word(ADDR_ERROR, 32'h8);
 +      end
 +      wait_reg(random_below(3));
 +      poll_busy = 1'b0;
 +    end
-+  endtask
++  end
 +
 +  task automatic poll_stop();
 +    poll_on = 1'b0;
@@ -741,9 +743,6 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +    real offsets [0:3] = '{0.0, 1.0, 3.0, 9.0};
 +
 +    bring_up("tests/cases/classes_realistic.hex");
-+    fork
-+      flag_poller();
-+    join_none
 +
 +    // Clean traffic: block starts at phase 0 only, gaps, frames without a start
 +    poll_on = 1'b1;
@@ -848,7 +847,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // Turn the design's assertions on once both resets have acted
    initial begin
      $assertoff;
-@@ -2285,10 +3044,12 @@
+@@ -2285,10 +3043,12 @@
        "pll": run_pll();
        "test_mode": run_test_mode();
        "random": run_random();
@@ -863,8 +862,8 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      end
      say($sformatf("%0d blocks checked in %0d words (%0d partial), worst latency %0d cycles",
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-22 00:32:03.000711118 +0000
-+++ b/tb/run.sh	2026-12-22 00:33:17.092737744 +0000
+--- a/tb/run.sh	2026-12-22 05:27:57.876006058 +0000
++++ b/tb/run.sh	2026-12-22 05:27:57.890366004 +0000
 @@ -21,7 +21,7 @@
  test_name=$1
  shift
