@@ -140,7 +140,7 @@ Address          Name         Access  Fields
 0x0000           PLL_CTRL     RW      [0] reset, [1] bypass, [14:8] fb_div, [18:16] ref_div, other bits read 0
 0x0001           PLL_STATUS   RO      [0] lock, [1] PLL reset applied, [2] bypass applied, [3] core ready, [4] PLL control busy
 0x0002           ERROR        RW1C    [0] table write during core reset, [1] class length over 40 written,
-                                      [2] table write may be lost by a core reset, [3] frame realigned
+                                      [2] table write may be lost by a core reset, [3] frame realigned, other bits read 0
 0x0003           ID           RO      0x444D_0101 (0x444D_0100 in release 1.0)
 0x1000-0x1FFF    count banks  WO      [11:10] bank, [9:2] entry, [1:0] count ``j`` (word bits ``32j+31:32j``)
 0x2000-0x21FF    class map    WO      [8:3] row, [2:0] part ``p`` (row bits ``32p+31:32p``)
@@ -157,8 +157,9 @@ length in bits 13:8 and ``offset[39:32]`` in bits 7:0. The layout of the three t
 specification*, section Ranking.
 
 All other addresses are acknowledged, read 0 and ignore writes. The table regions read 0. A write to ``PLL_STATUS`` or
-``ID`` has no effect. Writing 1 to an ``ERROR`` bit clears it, unless the same bit is set again in that cycle, in which
-case it stays set.
+``ID`` has no effect. Writing 1 to one of ``ERROR`` bits 3:0 clears it at the ``clk_reg`` edge that samples
+``reg_req`` of the write, unless the same edge sets the bit again. The set then wins, and the next read returns the bit
+as 1. Writing 0 leaves a bit as it is, and bits 31:4 of ``ERROR`` ignore writes and always read 0.
 
 Writing tables
 --------------
@@ -237,8 +238,12 @@ last column holds unless another realignment sets the bit.
 
 A realignment sets the bit only while the register port sees the core running, which ``PLL_STATUS[3]`` shows. A
 realignment sampled at least 16.0 ns (1 GHz) or 21.4 ns (bypass) before ``rst_core_n`` falls sets the bit, or 63.0 ns
-and 106.2 ns with a handshake in flight. One sampled later may or may not set it. A core reset from a ``PLL_CTRL``
-write behaves the same, with the ``clk_reg`` edge that samples the write in place of the falling ``rst_core_n``.
+and 106.2 ns with a handshake in flight. One sampled later, up to the 2nd rising ``clk_fec`` edge after the fall, may
+or may not set it. A block start sampled from the 3rd rising edge after the fall on never sets the bit, because the
+core reset then clears the request before it rises. A core reset from a ``PLL_CTRL`` write behaves the same, with the
+``clk_reg`` edge that samples the write in place of the falling ``rst_core_n``. Its end is not seen at the ports, so for
+this reset, and for ``rst_reg_n`` and test mode, the window ends at the first read of ``PLL_STATUS`` that returns bit 3
+as 0. From that read on, only a realignment sampled after the core has left reset can set the bit.
 
 While ``PLL_STATUS[3]`` reads 0, the register port ignores the core's realignment request. After ``rst_reg_n`` with the
 core in reset, ``ERROR`` therefore reads 0 in every access until the core runs again, although the core's registers
@@ -326,8 +331,11 @@ Registers
      - Outcome
    * - ``PLL_CTRL`` written while ``PLL_STATUS[4]`` is high
      - Acknowledged and stored. A second sequence applies the latest value when the current one ends.
-   * - ``ERROR`` bit cleared in the cycle that sets it
-     - The bit stays set.
+   * - ``ERROR`` bit set at the ``clk_reg`` edge that samples a write of 1 to it
+     - The bit stays set, and the next read returns it as 1. For ``ERROR[3]`` this is a realignment inside the window
+       given in `Frame realignment flag`_.
+   * - write of 1 to ``ERROR`` bits 31:4
+     - No effect. The bits read 0.
    * - clearing write of ``ERROR[3]`` shortly after a realignment
      - The bit is cleared at once and can be set again after the write, within the window given in `Frame
        realignment flag`_. The realignment is never lost.
@@ -362,8 +370,11 @@ Resets
      - ``ERROR[2]`` is set, and the tables must be reloaded.
    * - core reset with ``ERROR[3]`` set
      - ``ERROR[3]`` stays set.
-   * - realignment in the last cycles before a core reset
+   * - realignment in the last cycles before a core reset, up to the 2nd rising ``clk_fec`` edge after
+       ``rst_core_n`` falls
      - ``ERROR[3]`` may or may not be set, within the window given in `Frame realignment flag`_.
+   * - block start from the 3rd rising ``clk_fec`` edge after ``rst_core_n`` falls
+     - ``ERROR[3]`` is not set.
    * - ``ERROR`` read after ``rst_reg_n`` while ``PLL_STATUS[3]`` reads 0
      - 0, even before the core clock has started.
    * - table write just after the core leaves reset
