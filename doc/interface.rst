@@ -388,6 +388,9 @@ Resets
    * - ``rst_reg_n`` alone
      - The PLL goes into reset with bypass off, which holds the core in reset until ``PLL_CTRL`` is written and the
        PLL locks or is bypassed.
+   * - register access in test mode
+     - The port runs on ``scan_clk``. ``PLL_STATUS[2:0]`` reads 6 (PLL in reset and bypassed) from 16 ``clk_ref``
+       cycles after ``test_mode`` rises, or after ``rst_reg_n`` rises if it was low when ``test_mode`` rose.
 
 The edge counts assume that the reset pin meets setup to the first edge. Otherwise every count moves by one edge.
 

@@ -1,6 +1,6 @@
 diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 --- a/tb/dm_tb.sv	2026-12-22 05:27:57.875877016 +0000
-+++ b/tb/dm_tb.sv	2026-12-22 05:31:48.061219633 +0000
++++ b/tb/dm_tb.sv	2026-12-22 06:14:09.164621415 +0000
 @@ -7,7 +7,7 @@
    // Limits and register map
    localparam int          LATENCY_LIMIT       = 44;
@@ -18,7 +18,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
  
    // The core accepts input from this many clk_core cycles after the edge
    // that first samples rst_core_n high (synchronizer and 16-cycle hold).
-@@ -473,6 +474,295 @@
+@@ -473,6 +474,304 @@
      end
    endtask
  
@@ -47,6 +47,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +  realtime      core_period_seen = 1.0;
 +  realtime      reg_period_seen = 5.0;
 +  realtime      reg_reset_release = 0.0;
++  realtime      core_reset_fall = -1.0e9;
 +  bit           core_stopping = 1'b0;
 +  bit           status_watch = 1'b0;
 +  int           accesses_since_reg_reset = 0;
@@ -56,6 +57,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +  int           realignments_at_phase [0:4] = '{0, 0, 0, 0, 0};
 +  int           realignments_in_flight = 0;
 +  int           realignments_optional = 0;
++  int           realignments_in_reset = 0;
 +  int           realignments_after_clear = 0;
 +  int           flag_reads_one = 0;
 +  int           flag_reads_zero = 0;
@@ -107,6 +109,12 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +  function automatic void flag_realignment(input int phase_reached);
 +    realignment_t realignment;
 +    realignment.sampled = last_core_rise + core_period_seen;
++
++    // Leave out a block start sampled from the 3rd clk_fec edge after rst_core_n falls
++    if (rst_core_n === 1'b0 && realignment.sampled > core_reset_fall + 2 * core_period_seen) begin
++      realignments_in_reset++;
++      return;
++    end
 +    realignment.core_period = core_period_seen;
 +    realignment.reg_period = reg_period_seen;
 +    realignment.in_flight = realignment.sampled - last_realignment <= 15 * core_period_seen + 16 * reg_period_seen;
@@ -199,6 +207,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +  end
 +
 +  always @(negedge rst_core_n) begin
++    core_reset_fall = $realtime;
 +    flag_core_stop($realtime);
 +  end
 +
@@ -314,7 +323,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // Register port
  
    int          requests_sent = 0;
-@@ -514,6 +804,26 @@
+@@ -514,6 +813,26 @@
      end
    end
  
@@ -341,7 +350,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // One transfer: request for one cycle, then wait for the acknowledge
    task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                              output logic [31:0] read_data, output int wait_cycles);
-@@ -540,6 +850,11 @@
+@@ -540,6 +859,11 @@
        @(negedge reg_clock);
      end
      read_data = ack_data;
@@ -353,7 +362,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
-@@ -764,6 +1079,10 @@
+@@ -764,6 +1088,10 @@
        end
        return;
      end
@@ -364,7 +373,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      if (beat.start) begin
        phase = 0;
        aligned = 1'b1;
-@@ -1280,6 +1599,7 @@
+@@ -1280,6 +1608,7 @@
      wait_core(4);
      accept_from = core_cycle + 1;
      core_quiet = 1'b0;
@@ -372,7 +381,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    // Read-only, unmapped and write-only addresses
-@@ -1306,12 +1626,13 @@
+@@ -1306,12 +1635,13 @@
      rst_reg_n = 1'b1;
      say("rst_reg_n released");
  
@@ -389,7 +398,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      check_register_map();
      wait_reg(4);
      rst_core_n = 1'b1;
-@@ -1371,6 +1692,7 @@
+@@ -1371,6 +1701,7 @@
      core_quiet = 1'b0;
      late_check = 1'b1;
      accept_from = release_cycle + CORE_RESET_EXIT;
@@ -397,7 +406,40 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      send_frame(CORE_RESET_EXIT - 1, 0, 0, 0, 0, 1);
      send_frame();
      say($sformatf("rst_core_n high; frame start in cycle %0d and frame from cycle %0d after it",
-@@ -2126,6 +2448,7 @@
+@@ -1655,6 +1986,14 @@
+     // First cycle after the core reset
+     core_reset_release_with_frame();
+     drain("first frame after core reset");
++
++    // Complete 32 frames since the reset, then stop: every partition has taken exactly 32 blocks
++    // and must still deliver the last of them
++    /* verilator unroll_disable */
++    for (int frame = 1; frame < 32; frame++) begin
++      send_frame();
++    end
++    drain("32 frames since the core reset, then idle");
+     types_of_class(class_x, types_x);
+     focus_types = types_x;
+     focus_percent = 60;
+@@ -2120,12 +2459,25 @@
+     check_clock_period(ref_period_ns * 5.0 / 32.0, 10, "fb_div 32");
+     run_traffic(6, "traffic at fb_div 32");
+     drain("fb_div 32");
++
++    // Two PLL_CTRL writes back to back: the second comes while the first is still on its way
++    // to the PLL control, and its value must be applied once the first sequence ends
++    say("PLL_CTRL written twice back to back");
++    reg_write_word(ADDR_PLL_CTRL, PLL_CTRL_RESET | 32'h2);
++    reg_write_word(ADDR_PLL_CTRL, PLL_CTRL_RUN);
++    model_core_reset();
++    expect_register(ADDR_PLL_CTRL, 32'hFFFF_FFFF, PLL_CTRL_RUN, "PLL_CTRL after two writes back to back");
++    wait_core_ready("PLL lock after two PLL_CTRL writes back to back");
++    check_clock_period(ref_period_ns * 5.0 / 32.0, 10, "after two PLL_CTRL writes back to back");
++    run_traffic(6, "traffic after two PLL_CTRL writes back to back");
++    drain("two PLL_CTRL writes back to back");
+   endtask
+ 
+   task automatic wait_core_ready_bypass();
      wait_status(32'h0000_001E, 32'h0000_000C, 200, "core ready in bypass");
      wait_core(4);
      accept_from = core_cycle + 1;
@@ -405,7 +447,41 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    task automatic run_test_mode();
-@@ -2231,6 +2554,441 @@
+@@ -2178,6 +2530,33 @@
+     expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after test mode");
+     expect_register(ADDR_PLL_CTRL, 32'hFFFF_FFFF, PLL_CTRL_RESET, "PLL_CTRL after test mode and rst_reg_n");
+     wait_status(32'h0000_000F, 32'h0000_0002, 50, "PLL in reset after test mode");
++
++    // Third entry in the order of the specification: rst_reg_n is released in test mode,
++    // and the PLL must then be in reset and bypassed
++    rst_reg_n = 1'b0;
++    repeat (20) @(posedge clk_ref);
++    scan_clock_on = 1'b1;
++    repeat (2) @(posedge scan_clk);
++    test_mode = 1'b1;
++    say("test_mode high with rst_reg_n low");
++    repeat (20) @(posedge clk_ref);
++    @(negedge scan_clk);
++    rst_reg_n = 1'b1;
++    repeat (16) @(posedge clk_ref);
++    expect_register(ADDR_PLL_STATUS, 32'h0000_0007, 32'h0000_0006, "PLL_STATUS in test mode after rst_reg_n");
++    @(negedge scan_clk);
++    rst_reg_n = 1'b0;
++    repeat (2) @(posedge scan_clk);
++    test_mode = 1'b0;
++    say("test_mode low");
++    repeat (2) @(posedge scan_clk);
++    scan_clock_on = 1'b0;
++    repeat (20) @(posedge clk_ref);
++    @(negedge clk_reg);
++    rst_reg_n = 1'b1;
++    @(negedge clk_reg);
++    expect_register(ADDR_PLL_CTRL, 32'hFFFF_FFFF, PLL_CTRL_RESET, "PLL_CTRL after the third test mode");
++    wait_status(32'h0000_000F, 32'h0000_0002, 50, "PLL in reset after the third test mode");
+     rst_core_n = 1'b1;
+     core_quiet = 1'b0;
+     outputs_ignored = 1'b0;
+@@ -2231,6 +2610,492 @@
      drain("random");
    endtask
  
@@ -613,6 +689,49 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +                  first_chance ? "realignment at the first chance set it" : "first alignment left it clear"));
 +  endtask
 +
++  // rst_core_n alone with ERROR[3] clear, and block starts at phases 1 to 4 sampled
++  // from the 3rd clk_fec edge after the fall on, which must leave the bit clear
++  task automatic realign_in_core_reset(input string what);
++    logic [31:0] status;
++
++    // Leave the capture aligned at phase 2, then let every handshake end
++    send_frame();
++    send_frame(0, 0, 0, 0, 0, 2);
++    drain($sformatf("%s: before the core reset", what));
++    wait_core(100);
++    reg_write_word(ADDR_ERROR, 32'h8);
++    flag_expect(1'b0, $sformatf("%s: ERROR[3] cleared before the core reset", what));
++
++    late_check = 1'b0;
++    @(posedge clk_fec);
++    #0.2;
++    rst_core_n = 1'b0;
++    say($sformatf("%s: rst_core_n low, block starts from its 3rd clk_fec edge on", what));
++    @(posedge clk_fec);
++    @(posedge clk_fec);
++    /* verilator unroll_disable */
++    for (int k = 0; k < 8; k++) begin
++      send_frame(0, 0, 0, 0, 0, 1);
++    end
++    wait_inputs_sent();
++    /* verilator unroll_disable */
++    for (int k = 0; k < 12; k++) begin
++      flag_expect(1'b0, $sformatf("%s: ERROR[3] after block starts in the core reset", what));
++    end
++    reg_read(ADDR_PLL_STATUS, status);
++    if (status[STATUS_CORE_READY] !== 1'b0) begin
++      fail($sformatf("%s: PLL_STATUS %h during the core reset", what, status));
++    end
++
++    model_core_reset();
++    wait_core(20);
++    core_quiet = 1'b1;
++    wait_core(30);
++    core_reset_release_with_frame();
++    drain($sformatf("%s: after the core reset", what));
++    flag_expect(1'b0, $sformatf("%s: ERROR[3] after the core reset", what));
++  endtask
++
 +  // rst_reg_n alone in mid-traffic with ERROR[3] set, offset_ns after the
 +  // capture model has seen another realignment, so that its handshake is cut
 +  // at different points
@@ -771,7 +890,12 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +    realign_clear_race(-20, 4, 20, "clears against realignments at 1 GHz");
 +    realign_core_reset(1'b0, 1'b1, 20, "1 GHz");
 +    realign_core_reset(1'b1, 1'b0, 20, "1 GHz");
++    realign_in_core_reset("1 GHz");
 +    flag_set(20, "ERROR[3] before rst_reg_n");
++
++    // Bits 31:4 ignore a write of 1, and bit 3 stays set
++    reg_write_word(ADDR_ERROR, 32'hFFFF_FFF0);
++    expect_register(ADDR_ERROR, 32'hFFFF_FFF8, 32'h8, "ERROR after a write of 1 to bits 31:4");
 +    /* verilator unroll_disable */
 +    foreach (offsets[k]) begin
 +      realign_reg_reset(offsets[k]);
@@ -783,6 +907,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +    realign_bursts(30, 6, "realignment bursts in bypass");
 +    realign_clear_race(-5, 1, 6, "clears against realignments in bypass");
 +    realign_core_reset(1'b1, 1'b1, 6, "bypass");
++    realign_in_core_reset("bypass");
 +    realign_clock_change(1'b0);
 +
 +    realign_test_mode();
@@ -790,6 +915,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +    say($sformatf("%0d realignments (%0d, %0d, %0d and %0d at phases 1 to 4), %0d with a handshake in flight, %0d near a reset",
 +                  realignments_seen, realignments_at_phase[1], realignments_at_phase[2], realignments_at_phase[3],
 +                  realignments_at_phase[4], realignments_in_flight, realignments_optional));
++    say($sformatf("%0d block starts at phases 1 to 4 sampled once the core reset held the capture", realignments_in_reset));
 +    say($sformatf("ERROR[3] reads: %0d had to be 1, %0d had to be 0, %0d could be either", flag_reads_one, flag_reads_zero,
 +                  flag_reads_free));
 +    say($sformatf("%0d clears: %0d came at most 1 clk_core and 2 clk_reg cycles after a realignment, %0d in the window after that, %0d met a realignment at or after their edge",
@@ -802,7 +928,8 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 +      end
 +    end
 +    if (isolated_reads[0] == 0 || isolated_reads[1] == 0 || ones_after_clear == 0 || clears_after_realignment == 0
-+        || realignments_after_clear == 0 || realignments_in_flight == 0 || flag_reads_one == 0) begin
++        || realignments_after_clear == 0 || realignments_in_flight == 0 || flag_reads_one == 0
++        || realignments_in_reset == 0) begin
 +      fail("the run did not reach every case of the realignment flag");
 +    end
 +    $display("FIGURE realign_zero_latest_ns %0.1f", zero_latest[0]);
@@ -847,7 +974,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // Turn the design's assertions on once both resets have acted
    initial begin
      $assertoff;
-@@ -2285,10 +3043,12 @@
+@@ -2285,10 +3150,12 @@
        "pll": run_pll();
        "test_mode": run_test_mode();
        "random": run_random();
