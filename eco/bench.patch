@@ -1,6 +1,6 @@
 diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
 --- a/tb/dm_tb.sv	2026-12-22 05:27:57.875877016 +0000
-+++ b/tb/dm_tb.sv	2026-12-22 06:14:09.164621415 +0000
++++ b/tb/dm_tb.sv	2026-12-22 06:34:23.181096121 +0000
 @@ -7,7 +7,7 @@
    // Limits and register map
    localparam int          LATENCY_LIMIT       = 44;
@@ -406,22 +406,24 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      send_frame(CORE_RESET_EXIT - 1, 0, 0, 0, 0, 1);
      send_frame();
      say($sformatf("rst_core_n high; frame start in cycle %0d and frame from cycle %0d after it",
-@@ -1655,6 +1986,14 @@
+@@ -1655,6 +1986,16 @@
      // First cycle after the core reset
      core_reset_release_with_frame();
      drain("first frame after core reset");
 +
-+    // Complete 32 frames since the reset, then stop: every partition has taken exactly 32 blocks
-+    // and must still deliver the last of them
++    // Send 31 frames since the reset and let them drain, then one lone frame: each partition's
++    // 32nd block since the reset is then alone in it, and no other event keeps its clock running
 +    /* verilator unroll_disable */
-+    for (int frame = 1; frame < 32; frame++) begin
++    for (int frame = 1; frame < 31; frame++) begin
 +      send_frame();
 +    end
-+    drain("32 frames since the core reset, then idle");
++    drain("31 frames since the core reset");
++    send_frame();
++    drain("32nd frame since the core reset, alone");
      types_of_class(class_x, types_x);
      focus_types = types_x;
      focus_percent = 60;
-@@ -2120,12 +2459,25 @@
+@@ -2120,12 +2461,25 @@
      check_clock_period(ref_period_ns * 5.0 / 32.0, 10, "fb_div 32");
      run_traffic(6, "traffic at fb_div 32");
      drain("fb_div 32");
@@ -447,7 +449,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    task automatic run_test_mode();
-@@ -2178,6 +2530,33 @@
+@@ -2178,6 +2532,33 @@
      expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after test mode");
      expect_register(ADDR_PLL_CTRL, 32'hFFFF_FFFF, PLL_CTRL_RESET, "PLL_CTRL after test mode and rst_reg_n");
      wait_status(32'h0000_000F, 32'h0000_0002, 50, "PLL in reset after test mode");
@@ -481,7 +483,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      rst_core_n = 1'b1;
      core_quiet = 1'b0;
      outputs_ignored = 1'b0;
-@@ -2231,6 +2610,492 @@
+@@ -2231,6 +2612,492 @@
      drain("random");
    endtask
  
@@ -974,7 +976,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // Turn the design's assertions on once both resets have acted
    initial begin
      $assertoff;
-@@ -2285,10 +3150,12 @@
+@@ -2285,10 +3152,12 @@
        "pll": run_pll();
        "test_mode": run_test_mode();
        "random": run_random();
