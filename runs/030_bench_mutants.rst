@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 030: power bench of the changed top, survivors and interface
-===========================================================
+============================================================
 
 Idle power bench
 ----------------
