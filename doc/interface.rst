@@ -239,11 +239,12 @@ last column holds unless another realignment sets the bit.
 A realignment sets the bit only while the register port sees the core running, which ``PLL_STATUS[3]`` shows. A
 realignment sampled at least 16.0 ns (1 GHz) or 21.4 ns (bypass) before ``rst_core_n`` falls sets the bit, or 63.0 ns
 and 106.2 ns with a handshake in flight. One sampled later, up to the 2nd rising ``clk_fec`` edge after the fall, may
-or may not set it. A block start sampled from the 3rd rising edge after the fall on never sets the bit, because the
-core reset then clears the request before it rises. A core reset from a ``PLL_CTRL`` write behaves the same, with the
-``clk_reg`` edge that samples the write in place of the falling ``rst_core_n``. Its end is not seen at the ports, so for
-this reset, and for ``rst_reg_n`` and test mode, the window ends at the first read of ``PLL_STATUS`` that returns bit 3
-as 0. From that read on, only a realignment sampled after the core has left reset can set the bit.
+or may not set it. A block start sampled at the 3rd rising edge after the fall or later never sets the bit, because
+the core reset then clears the request before it can rise. A core reset from a ``PLL_CTRL`` write behaves the same,
+with the ``clk_reg`` edge that samples the write in place of the falling ``rst_core_n``. For that reset, and for
+``rst_reg_n`` and test mode, the edge at which the core reset takes effect is not seen at the ports, so the window ends
+at the first read of ``PLL_STATUS`` that returns bit 3 as 0. From that read on, only a realignment sampled after the
+core has left reset can set the bit.
 
 While ``PLL_STATUS[3]`` reads 0, the register port ignores the core's realignment request. After ``rst_reg_n`` with the
 core in reset, ``ERROR`` therefore reads 0 in every access until the core runs again, although the core's registers
