@@ -243,6 +243,7 @@ include scripts/targets.mk
 include scripts/ir_maps.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include scripts/figures.mk
 
 # PLL views from their generator, which sign-off compares with the committed ones
 PLL_VIEWS_BUILD = $(BUILD)/pll_views
