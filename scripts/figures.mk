@@ -25,7 +25,7 @@ figures-cells:
 	python3 $(FIGURE_SCRIPTS)/cells.py --lef $(FIGURE_LEFS) --level top --stages $(TOP_STAGE_DEFS) \
 	  --output $(FIGURES_BUILD) 2>&1 | tee $(FIGURES_BUILD)/cells_top.log
 
-# Setup at SS and the hold buffers' endpoints at FF of each level alone
+# Setup at SS in both modes and the hold buffers' endpoints at FF of each level alone
 #   The partition's scan enable is freed at FF, as its hold repair freed it. The top is timed at FF in both
 #   modes, since its repair covered both.
 partition_FIGURE_ENV = SCOPE=partition DESIGN=$(PARTITION) NETLIST=$(FIGURES_PARTITION).v SPEF=$(FIGURES_PARTITION).spef
@@ -35,9 +35,11 @@ partition_ff_FIGURE_LIBS = $(FF_LIB_FILES) $(MACRO_LIBS)
 top_ss_FIGURE_LIBS = $(SS_LIB_FILES) $(PLL_SS_LIB) $(PARTITION_BUILD)/$(PARTITION)_ss.lib
 top_ff_FIGURE_LIBS = $(FF_LIB_FILES) $(PLL_FF_LIB) $(PARTITION_BUILD)/$(PARTITION)_ff.lib
 partition_func_SDC = $(PARTITION_SDC)
+partition_shift_SDC = constraints/$(PARTITION)_shift.sdc
 top_func_SDC = $(TOP_SDC)
 top_shift_SDC = $(TOP_SHIFT_SDC)
-FIGURE_LEVEL_SCENES = partition-func-ss partition-func-ff top-func-ss top-func-ff top-shift-ff
+FIGURE_LEVEL_SCENES = partition-func-ss partition-shift-ss partition-func-ff top-func-ss top-shift-ss top-func-ff \
+  top-shift-ff
 figure_level = $(word 1,$(subst -, ,$(1)))
 figure_mode = $(word 2,$(subst -, ,$(1)))
 figure_corner = $(word 3,$(subst -, ,$(1)))

@@ -289,15 +289,15 @@ def main():
 
         # First failing period of each clock
         rows = []
-        for label in ("partition-func-ss", "top-func-ss", "flat-func-ss"):
+        for label in ("partition-func-ss", "partition-shift-ss", "top-func-ss", "top-shift-ss", "flat-func-ss"):
             for row in read_table(folder, f"{label}_clocks.tsv"):
                 slack = number(row["slack_ps"])
                 period = number(row["period_ps"])
-                rows.append([label.split("-")[0], row["clock"], row["paths"], row["period_ps"], row["slack_ps"],
+                rows.append([label.split("-")[0], label.split("-")[1], row["clock"], row["paths"], row["period_ps"], row["slack_ps"],
                              f"{period - slack:.1f}", f"{row['start_unit']} to {row['end_unit']}", row["cells"],
                              row["wire_delay_ps"], row["skew_ps"], limit_of(row)])
         out.append("Period at which the first path fails (SS, same OCV and uncertainty)\n\n" + table(
-            ["level", "clock", "paths", "period ps", "slack ps", "fails below ps", "path", "cells", "wire ps", "skew ps",
+            ["level", "mode", "clock", "paths", "period ps", "slack ps", "fails below ps", "path", "cells", "wire ps", "skew ps",
              "limit"], rows))
 
         # Power by group at full load and idle

@@ -33,6 +33,16 @@ if {$scope eq "flat"} {
   puts "Reading $constraints"
   read_sdc $constraints
   set_propagated_clock [all_clocks]
+
+  # Time the registers behind clock gates that the mode holds open, as the flat timing target does:
+  #   the timer passes no clock edge through a gate whose test enable is constant 1
+  foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      set_case_analysis 0 $enable
+      puts "Test enable of [get_full_name $cell] set to 0"
+    }
+  }
 }
 
 # Free the scan enable where asked, as the flow's hold repair did, so that scan paths are timed too
@@ -50,6 +60,8 @@ proc unit_of {pin_name} {
   set cell [lindex $parts end-1]
   if {[regexp {^([^.]+)\.} $cell -> head]} {
     regsub -all {\[[0-9]+\]} $head {} unit
+  } elseif {[regexp {^([A-Za-z][A-Za-z_]*[A-Za-z])_[0-9]} $cell -> head]} {
+    set unit $head
   } else {
     set unit "(gate)"
   }
