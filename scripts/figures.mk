@@ -12,8 +12,8 @@ FIGURE_LEFS = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220
 # The changed top of release 1.1, with the partition of 1.0
 FIGURES_PARTITION = $(PARTITION_BUILD)/8_finish
 FIGURES_TOP = $(REALIGN_FINAL)
-PARTITION_STAGE_DEFS = $(foreach stage,5_place 6_cts 7_route 7_eco_pass1 7_eco 8_finish,$(PARTITION_BUILD)/$(stage).def)
-TOP_STAGE_DEFS = $(foreach stage,5_place 6_cts 7_route 7_eco_pass1 7_eco 8_finish,$(TOP_BUILD)/$(stage).def) \
+PARTITION_STAGE_DEFS = $(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 7_eco_pass1 7_eco 8_finish,$(PARTITION_BUILD)/$(stage).def)
+TOP_STAGE_DEFS = $(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 7_eco_pass1 7_eco 8_finish,$(TOP_BUILD)/$(stage).def) \
   $(foreach stage,7_patch 7_repair_pass1 7_repair 8_finish,$(ECO_TOP)/$(stage).def)
 
 # Cells by kind and flavour, and what each stage added, removed or resized

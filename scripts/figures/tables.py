@@ -185,6 +185,14 @@ def limit_of(row):
     return f"logic depth ({row['cells']} cells)"
 
 
+def unit(row, side):
+    """Return the unit of a path's start or end, the port's name for a port."""
+    if row[f"{side}_unit"] == "port":
+        name = row["start" if side == "start" else "end"]
+        return name.split("[", 1)[0]
+    return row[f"{side}_unit"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="tables of the next release's figures")
     parser.add_argument("--input", required=True, help="folder of the figure scripts' files")
@@ -244,13 +252,18 @@ def main():
         out.append("Threshold flavours of the standard cells\n\n" + table(
             ["level", "R", "%", "R um2", "%", "L", "%", "L um2", "%", "SL", "%", "SL um2", "%"], rows))
 
-        # Hold repair by stage
+        # Hold and repair buffers by stage
         rows = []
         for level in LEVELS:
+            changes = collections.defaultdict(dict)
             for row in read_table(folder, f"stages_{level}.tsv"):
-                if row["kind"] == "hold buffer":
-                    rows.append([level, row["stage"], row["change"], row["count"]])
-        out.append("Hold buffers by stage\n\n" + table(["level", "stage", "change", "buffers"], rows))
+                if row["kind"] in ("hold buffer", "repair buffer"):
+                    changes[row["stage"]][(row["kind"], row["change"])] = row["count"]
+            for stage, counts in changes.items():
+                rows.append([level, stage] + [counts.get((kind, change), "") for kind in ("hold buffer", "repair buffer")
+                                              for change in ("added", "removed", "resized")])
+        out.append("Hold and repair buffers by stage\n\n" + table(
+            ["level", "stage", "hold added", "removed", "resized", "repair added", "removed", "resized"], rows))
 
         # Hold repair by cause
         rows = []
@@ -282,10 +295,10 @@ def main():
         # Worst flat paths
         rows = []
         for row in read_table(folder, "flat-func-ss_paths.tsv"):
-            rows.append([row["rank"], row["slack_ps"], row["start_unit"], row["end_unit"], row["cells"], row["cell_delay_ps"],
-                         row["wire_delay_ps"], row["skew_ps"], limit_of(row)])
+            rows.append([row["rank"], row["slack_ps"], unit(row, "start"), unit(row, "end"), row["cells"], row["cell_delay_ps"],
+                         row["hold_buffer_delay_ps"], row["wire_delay_ps"], row["skew_ps"], limit_of(row)])
         out.append("Twenty worst flat setup paths at SS\n\n" + table(
-            ["rank", "slack ps", "start unit", "end unit", "cells", "cell ps", "wire ps", "skew ps", "limit"], rows))
+            ["rank", "slack ps", "start", "end", "cells", "cell ps", "hold buffer ps", "wire ps", "skew ps", "limit"], rows))
 
         # First failing period of each clock
         rows = []
@@ -294,7 +307,7 @@ def main():
                 slack = number(row["slack_ps"])
                 period = number(row["period_ps"])
                 rows.append([label.split("-")[0], label.split("-")[1], row["clock"], row["paths"], row["period_ps"], row["slack_ps"],
-                             f"{period - slack:.1f}", f"{row['start_unit']} to {row['end_unit']}", row["cells"],
+                             f"{period - slack:.1f}", f"{unit(row, 'start')} to {unit(row, 'end')}", row["cells"],
                              row["wire_delay_ps"], row["skew_ps"], limit_of(row)])
         out.append("Period at which the first path fails (SS, same OCV and uncertainty)\n\n" + table(
             ["level", "mode", "clock", "paths", "period ps", "slack ps", "fails below ps", "path", "cells", "wire ps", "skew ps",
