@@ -137,9 +137,22 @@ def hold_rows(folder, cells, power, level, scenes):
     rows.append(row("all", list(endpoints.values()), list(buffers)))
     shares = []
     for window in ("full", "idle"):
-        level_power = sum(power[window].values())
+        level_power = sum(watts for name, watts in power[window].items()
+                          if cells.get(name, {}).get("kind") not in ("SRAM", "PLL", "partition"))
         shares.append(100 * sum(power[window].get(name, 0.0) for name in buffers) / level_power)
-    return rows, shares
+
+    # Split the chip ports' endpoints by port
+    ports = collections.defaultdict(lambda: [0, set(), []])
+    for name, end in endpoints.items():
+        if causes[name] != "chip port":
+            continue
+        port = end["start"] if end["start_kind"] == "port" else end["end"]
+        entry = ports[port.split("[", 1)[0]]
+        entry[0] += 1
+        entry[1].update(buffer.rsplit("/", 1)[-1] for buffer in end["hold_buffers"].split(","))
+        entry[2].append(number(end["hold_buffer_delay_ps"]))
+    port_rows = [[port, count, len(members), median(delays)] for port, (count, members, delays) in sorted(ports.items())]
+    return rows, shares, port_rows
 
 
 def kind_power(cells, power):
@@ -268,12 +281,16 @@ def main():
         # Hold repair by cause
         rows = []
         shares = {}
+        port_rows = []
         for level, scenes in (("partition", ["partition-func-ff"]), ("top", ["top-func-ff", "top-shift-ff"])):
-            level_rows, shares[level] = hold_rows(folder, cells[level], power[level], level, scenes)
+            level_rows, shares[level], level_ports = hold_rows(folder, cells[level], power[level], level, scenes)
             rows += level_rows
+            port_rows += level_ports
         out.append("Hold buffers by cause (FF; power at TT per partition copy or for the spine)\n\n" + table(
             ["level", "cause", "endpoints", "buffers", "um2", "full mW", "idle mW", "slack ps", "buffer ps", "skew ps"], rows))
-        out.append("\n".join(f"Hold buffers' share of {level} standard-cell power: {shares[level][0]:.1f}% at full load, "
+        out.append("Hold buffers on the worst hold paths of the chip ports\n\n" + table(
+            ["port", "endpoints", "buffers", "buffer ps"], port_rows))
+        out.append("\n".join(f"Hold buffers' share of the {level}'s standard-cell power: {shares[level][0]:.1f}% at full load, "
                              f"{shares[level][1]:.1f}% idle" for level in LEVELS))
 
         # Setup slack distribution of clk_core endpoints
