@@ -123,16 +123,17 @@ on the layout of the ECO.
    * - E-2
      - medium
      - Before bring-up the PLL keeps ``clk_core`` stopped, so the synchronous core reset never reaches the new core
-       registers. Their power-up value crossed the synchronizer, and ``ERROR`` read bit 3 as X in RTL simulation
-       (1 in gate simulation from all ones) at the 3rd ``clk_reg`` edge after ``rst_reg_n``, against the reset
-       value 0.
+       registers. Their power-up value crossed the synchronizer, and ``ERROR`` read bit 3 as X in RTL simulation at
+       the 3rd ``clk_reg`` edge after ``rst_reg_n``, against the reset value 0. At gate level the case needs the
+       request register high at power-up, since the kit's flip-flops start low from all ones.
      - The register port ignores the synchronized request while it sees the core in reset, and ``ERROR[3]`` resets
        with ``rst_reg_n`` like bits 2:0.
      - every bench run: ``ERROR`` reads 0 in the first accepted access after ``rst_reg_n`` with the core still in
        reset; bench run ``power_up`` in the four-state simulator (run by hand, not by make); the reset bench, which
        reads ``ERROR`` at once after each register reset, on the patched RTL in four states with no unknown
-       ``ERROR`` bit (``make reset-xcheck-realign``) and on the final netlist from all ones
-       (``make reset-ones-realign``), both in run 029
+       ``ERROR`` bit (``make reset-xcheck-realign``, run 029) and on the final netlist from all ones, from all zeros,
+       and with ``request`` and ``pending`` high and the rest unknown (``make reset-ones-realign``, which fails on a
+       netlist without the mask, run 031)
    * - E-3
      - medium
      - Copying the fan-in cones of the new registers left their clock pins on the root net at the clock mux south of
