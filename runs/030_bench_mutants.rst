@@ -130,6 +130,24 @@ the four-state simulator:
    FIGURE realign_one_earliest_ns 16.4, FIGURE realign_one_earliest_bypass_ns 23.0
    four-state realign: 207 realignments, ERROR[3] reads: 102 had to be 1, 681 had to be 0, 136 could be either
 
+``signoff run signoff/vitoria_dm_realign.toml --only lock,design,bench,coverage -j 2`` passed on the final bench:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  bench        17 of 17 items passed, 209 s
+   PASS  coverage     3 of 3 items passed, 213 s
+   lines     98.882 % (at least 90), 796 of 805 covered
+   branches  96.742 % (at least 90), 386 of 399 covered
+
+The default draw on the final bench caught every mutant:
+
+.. code-block:: text
+
+   all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
 The seed-2 draw ran again on the bench with the tests for 97 and 102 and the first test for 17:
 
 .. code-block:: text
@@ -148,11 +166,12 @@ idle standard-cell power, changed top                  not measured             
 seed-2 draw, all / control                             29 of 30 / 16 of 20          29 of 30 / 18 of 20
 seed-2 survivors                                       5                            3, then 2 by argument
 bench runs passing on the patched RTL                  12 of 12                     12 of 12
+default draw, all / control                            30 of 30 / 20 of 20          30 of 30 / 20 of 20
+coverage, lines / branches                             98.9 / 96.7%                 98.9 / 96.7%
 =====================================================  ===========================  ===========================
 
 Open
 ----
 
-* The default draw and the draws with seeds 2 and 3 are still to be run on the final bench.
-* The power bench is to be built again from the final bench.
+* The draws with seeds 2 and 3 are still to be run on the final bench.
 * Mutants 92 and 104 stand on the arguments above, without a proof.
