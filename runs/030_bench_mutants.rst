@@ -34,8 +34,8 @@ and ``run_realign`` forks nothing. The offset table is kept as it was. The simul
    idle: spine 1.400 mW, partition copy 0.0070 mW, 8 copies, standard cells 1.456 mW
    PASS idle_power: idle 1.456 mW is 2.73% of full load 53.307 mW, at most 15%
 
-The bench that built here is that of the first fix. The later tests below change other runs of the bench, so the
-power bench builds again from them.
+The later tests below change other runs of the bench. The power bench built again from the final bench (720 s) and
+gave the same figures and the same PASS line. The 1.0 top measures 2.72% by the same method (runs 021 and 027).
 
 Survivors of the seed-2 draw
 ----------------------------
@@ -107,8 +107,8 @@ interface* now states them, and the patched RTL does what the text says:
   bits 31:4 set. Run ``realign`` now also writes ``0xFFFF_FFF0`` with bit 3 set and reads bit 3 as 1 and bits 31:4 as
   0.
 * The window before a core reset ends at the 2nd rising ``clk_fec`` edge after ``rst_core_n`` falls. A block start
-  sampled at the 3rd edge raises no request, because the core reset is applied at that edge and clears the request at
-  the next one. For a reset from ``PLL_CTRL``, ``rst_reg_n`` or test mode the window ends at the first read of
+  sampled at the 3rd edge raises no request, because the core reset register rises at that edge and holds the
+  request low at the next one, where it would have risen. For a reset from ``PLL_CTRL``, ``rst_reg_n`` or test mode the window ends at the first read of
   ``PLL_STATUS`` with bit 3 at 0, as the bench already modelled. The bench used to treat every realignment after the
   falling ``rst_core_n`` as optional. It now leaves out those sampled from the 3rd edge on, so that one of them
   setting the bit fails the run. The new step ``realign_in_core_reset`` (at 1 GHz and in bypass) clears the bit,
