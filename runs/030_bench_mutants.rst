@@ -155,6 +155,16 @@ The seed-2 draw ran again on the bench with the tests for 97 and 102 and the fir
    before: all 29 of 30 caught (1 set aside), control 16 of 20 caught; survivors 17, 92, 97, 102, 104
    after:  all 29 of 30 caught (1 set aside), control 18 of 20 caught; survivors 17, 92, 104
 
+On the final bench, with the test of the lone 32nd frame:
+
+.. code-block:: text
+
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   survivor 92 (control): dm_dispatch.sv:86: u_dispatch.drain[0] stuck at 1 (Yosys's $dff, pin Q, bit 0 of 4)
+   survivor 104 (control): dm_result_queue.sv:60: u_partition1.res_valid stuck at 1 as the condition of
+       'if (res_valid) begin', in the logic of gen_queue[1].u_result_queue.entry_mark
+
 Before and after
 ----------------
 
@@ -163,8 +173,8 @@ item                                                   run 029                  
 =====================================================  ===========================  ===========================
 changed top's power bench                              does not build               builds, PASS
 idle standard-cell power, changed top                  not measured                 2.73% (1.456 of 53.307 mW)
-seed-2 draw, all / control                             29 of 30 / 16 of 20          29 of 30 / 18 of 20
-seed-2 survivors                                       5                            3, then 2 by argument
+seed-2 draw, all / control                             29 of 30 / 16 of 20          30 of 30 / 18 of 20
+seed-2 survivors                                       5                            2, argued (92, 104)
 bench runs passing on the patched RTL                  12 of 12                     12 of 12
 default draw, all / control                            30 of 30 / 20 of 20          30 of 30 / 20 of 20
 coverage, lines / branches                             98.9 / 96.7%                 98.9 / 96.7%
@@ -173,5 +183,5 @@ coverage, lines / branches                             98.9 / 96.7%             
 Open
 ----
 
-* The draws with seeds 2 and 3 are still to be run on the final bench.
+* The draw with seed 3 is still to be run on the final bench.
 * Mutants 92 and 104 stand on the arguments above, without a proof.
