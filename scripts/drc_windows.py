@@ -3,8 +3,10 @@
 # Run with: klayout -zz -r scripts/drc_windows.py -rd dirs="RUN/drc ..."
 #   Each sign-off DRC folder keeps one clipped GDS per window of 10 um that its deck read. Layers that run
 #   the die's whole height are cut only at the window's sides, and those that run its whole width only at
-#   its top and bottom, so their middles give the window's column and row. Without such a layer, the
-#   layers that stay within the window's size place it.
+#   its top and bottom, so their middles give the window's column and row. Without such a layer, a strap
+#   cut on both sides to the window's size places it, and without that the layers that stay within the
+#   window's size. Around a black box a window can hold a few small shapes outside its square, so the
+#   strap comes before them.
 import glob
 import os
 import statistics
@@ -31,6 +33,8 @@ def window_of(path):
     die = top.dbbox()
     columns = []
     rows = []
+    strap_columns = []
+    strap_rows = []
     narrow_columns = []
     narrow_rows = []
     for index in layout.layer_indexes():
@@ -41,12 +45,16 @@ def window_of(path):
             columns.append(box.center().x)
         if box.width() > 0.5 * die.width() and box.height() < 3 * PITCH:
             rows.append(box.center().y)
+        if box.height() > 2 * PITCH and 0.8 * PITCH < box.width() < 1.2 * PITCH:
+            strap_columns.append(box.center().x)
+        if box.width() > 2 * PITCH and 0.8 * PITCH < box.height() < 1.2 * PITCH:
+            strap_rows.append(box.center().y)
         if box.width() < 1.2 * PITCH:
             narrow_columns.append(box.center().x)
         if box.height() < 1.2 * PITCH:
             narrow_rows.append(box.center().y)
-    columns = columns or narrow_columns
-    rows = rows or narrow_rows
+    columns = columns or strap_columns or narrow_columns
+    rows = rows or strap_rows or narrow_rows
     if not columns or not rows:
         raise ValueError(f"{path} has no layer that places its window")
     return int(statistics.median(columns) // PITCH), int(statistics.median(rows) // PITCH)
