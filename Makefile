@@ -242,6 +242,7 @@ include scripts/checks.mk
 include scripts/targets.mk
 include scripts/ir_maps.mk
 include scripts/handoff.mk
+include scripts/proofs.mk
 include eco/eco.mk
 
 # PLL views from their generator, which sign-off compares with the committed ones
