@@ -9,7 +9,7 @@ PROOF_MODELS = $(sort $(wildcard scripts/proofs/models/*))
 #   the proof can be pointed at another mutant.
 MAP_READ_TASK ?= spine
 MAP_READ_MUTANT ?= scripts/proofs/map_read/map_read_mutant.patch
-MAP_READ_PROOF = $(PROOFS_BUILD)/map_read
+MAP_READ_PROOF = $(PROOFS_BUILD)/map_read/$(MAP_READ_TASK)
 MAP_READ_SOURCE = $(MAP_READ_PROOF)/source
 
 .PHONY: proof-map-read
@@ -22,5 +22,4 @@ proof-map-read:
 	cp rtl/partition/dm_front_end.sv $(MAP_READ_SOURCE)/dm_front_end_mutant.sv
 	cp rtl/partition/dm_partition.sv $(MAP_READ_SOURCE)/dm_partition_mutant.sv
 	patch -d $(MAP_READ_SOURCE) -p1 < $(MAP_READ_MUTANT)
-	cd $(MAP_READ_SOURCE) && sby -f -d ../$(MAP_READ_TASK) map_read.sby $(MAP_READ_TASK) 2>&1 \
-	  | tee ../$(MAP_READ_TASK).log
+	cd $(MAP_READ_SOURCE) && sby -f -d ../run map_read.sby $(MAP_READ_TASK) 2>&1 | tee ../sby.log

@@ -213,6 +213,12 @@ module map_read_miter #(
 
   assign state_same = (&engine_same) && front_same && stage_same && banks_same && rest_same;
 
+  // Reach a reset edge that meets a class lookup, so that the two designs differ inside, and a result
+  always_comb begin
+    cover (!`SAME(u_front_end.map_read));
+    cover (original_res_valid);
+  end
+
   // A partition that a reset edge has just cleared
   assign quiet = !original.reset_n_q && engine_active == '0
     && !original.u_front_end.u_table_stage.write_valid
