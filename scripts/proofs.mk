@@ -4,10 +4,16 @@ PROOFS_BUILD = $(BUILD)/proofs
 PROOF_MODELS = $(sort $(wildcard scripts/proofs/models/*))
 
 # Partition against its mutant without the reset of map_read
-#   MAP_READ_TASK picks the reset that the environment gives: spine (16 cycles or more, the default)
-#   or single (one cycle). MAP_READ_MUTANT names the patch that makes the mutant from the RTL, so that
-#   the proof can be pointed at another mutant.
+#   MAP_READ_TASK picks the task: spine (k-induction with a reset of 16 cycles or more, the default),
+#   spine_bmc and spine_cover (bounded check and reachability under that reset) or single (one-cycle
+#   reset, where the mutant's extra class lookup must be found). MAP_READ_MUTANT names the patch that
+#   makes the mutant from the RTL, so that the proof can be pointed at another mutant.
 MAP_READ_TASK ?= spine
+MAP_READ_EXPECT_spine = PASS
+MAP_READ_EXPECT_spine_bmc = PASS
+MAP_READ_EXPECT_spine_cover = PASS
+MAP_READ_EXPECT_single = FAIL
+MAP_READ_EXPECT ?= $(MAP_READ_EXPECT_$(MAP_READ_TASK))
 MAP_READ_MUTANT ?= scripts/proofs/map_read/map_read_mutant.patch
 MAP_READ_PROOF = $(PROOFS_BUILD)/map_read/$(MAP_READ_TASK)
 MAP_READ_SOURCE = $(MAP_READ_PROOF)/source
@@ -22,4 +28,17 @@ proof-map-read:
 	cp rtl/partition/dm_front_end.sv $(MAP_READ_SOURCE)/dm_front_end_mutant.sv
 	cp rtl/partition/dm_partition.sv $(MAP_READ_SOURCE)/dm_partition_mutant.sv
 	patch -d $(MAP_READ_SOURCE) -p1 < $(MAP_READ_MUTANT)
-	cd $(MAP_READ_SOURCE) && sby -f -d ../run map_read.sby $(MAP_READ_TASK) 2>&1 | tee ../sby.log
+	cd $(MAP_READ_SOURCE) && { sby -f -d ../run map_read.sby $(MAP_READ_TASK) 2>&1 || true; } | tee ../sby.log
+
+	# Compare the solver's result with the one expected, so that an unknown result or a time-out fails
+	@result=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $(MAP_READ_PROOF)/sby.log); \
+	  echo "proof-map-read $(MAP_READ_TASK): $${result:-no result}, expected $(MAP_READ_EXPECT)"; \
+	  test -n "$(MAP_READ_EXPECT)" && test "$$result" = "$(MAP_READ_EXPECT)"
+
+# Every task of the map_read proof, each with its expected result
+.PHONY: proofs
+proofs:
+	$(MAKE) proof-map-read MAP_READ_TASK=spine
+	$(MAKE) proof-map-read MAP_READ_TASK=spine_bmc
+	$(MAKE) proof-map-read MAP_READ_TASK=spine_cover
+	$(MAKE) proof-map-read MAP_READ_TASK=single
