@@ -1,0 +1,46 @@
+==============================================
+032: proof of the partition's map_read mutant
+==============================================
+
+The miter in ``scripts/proofs/map_read/`` holds two copies of the partition's RTL at this commit, the original and
+sign-off mutant 91 (``map_read`` without reset), with shared free inputs (block, table write, test and scan ports) and
+one reset that the miter drives: low from power-up and after every free reset request, for at least
+``RESET_CYCLES`` edges. The SRAMs are proof models whose read word is a free input, shared by both copies. The miter
+asserts that both copies write the same words at the same addresses and read one address when both read, so any
+contents that the real SRAMs (``views/sram``, read old word, output held while ``ce_in`` is low) can hold are
+covered. The clock gate model holds its enable through the high phase, and a script turns every gated register
+into an enabled register of ``clk_core``. Every register starts at zero, in both copies, so a power-up value of the
+mutant's ``map_read`` other than 0 is not covered.
+
+``make proof-map-read`` now compares the solver's result with the expected one for each task and exits 1 on any
+other, an unknown result or a time-out included. ``make proofs`` runs every task.
+
+.. code-block:: text
+
+   make proof-map-read MAP_READ_TASK=spine
+   SBY [../run] summary: engine_0 (smtbmc z3) returned pass for induction
+   SBY [../run] summary: successful proof by k-induction.                    13 s
+   make proof-map-read MAP_READ_TASK=spine_cover
+   reached cover statement ... map_read_miter.sv:218 step 38  (copies differ in map_read, inside a reset)
+   reached cover statement ... map_read_miter.sv:219 step 45  (first result)      DONE (PASS)
+   make proof-map-read MAP_READ_TASK=spine MAP_READ_MUTANT=tests/cases/map_read_bad_mutant.patch
+   failed assertion ... map_read_miter.sv:117 (res_valid)    DONE (UNKNOWN, rc=4), make exit 2
+
+============================  ==================================  ==========================================
+Task                          Before                              After
+============================  ==================================  ==========================================
+spine, k-induction, 16 cycles never run                           PASS, 13 s, induction depth 3
+spine_cover, depth 64         never run (depth 44: FAIL)          PASS, both covers reached (step 38, 45)
+single, one-cycle reset       prove: UNKNOWN after 319 s          bmc depth 32: not finished, see below
+bad mutant, spine             never run                           UNKNOWN, make fails as required
+============================  ==================================  ==========================================
+
+What is open
+------------
+
+- The single task, now a bounded check to depth 32, had reached step 17 after 13 minutes when this record was
+  written, without a result. The difference of run 026 was not yet found by the solver.
+- The bad mutant fails the check only as an undecided induction (base case of depth 3 from power-up is too short to
+  reach a result), not as a trace. A deeper base case would show the trace.
+- The spine_bmc task (depth 24) was not run.
+- Ports equal under a one-cycle reset was not tried. Gate level, scan and other mutants are not covered.
