@@ -30,7 +30,7 @@ other, an unknown result or a time-out included. ``make proofs`` runs every task
 Task                          Before                              After
 ============================  ==================================  ==========================================
 spine, k-induction, 16 cycles never run                           PASS, 13 s, induction depth 3
-spine_cover, depth 64         never run (depth 44: FAIL)          PASS, both covers reached (step 38, 45)
+spine_cover, depth 64         never run (depth 44: FAIL)          PASS, 56 s, covers at step 38 and 45
 single, one-cycle reset       prove: UNKNOWN after 319 s          bmc depth 32: not finished, see below
 bad mutant, spine             never run                           UNKNOWN, make fails as required
 ============================  ==================================  ==========================================
