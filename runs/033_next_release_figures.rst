@@ -14,11 +14,14 @@ each level alone at SS (setup, both modes) and at FF (hold, the top in both mode
 changed. The run took 26 minutes at 3 threads, one session at a time. The cell and stage tables and the tables below
 were written again by commit ``49dd683``, whose timing and power sessions are those of the full run.
 
-The activity is that of run 029's power target (``build/targets/power/full.saif`` and ``idle.saif``), simulated on the
-1.0 top, because the changed top's power bench does not build (run 029). The changed top's 32 ECO cells therefore carry
-the timer's default activity. 94.5% of the partition's output pins and 93.4% of the top's were annotated (at least 90%
-required). The partition's power is that of copy 0, counted eight times, as in the power target. SRAM timing and power
-come from typical-only views and are estimates.
+The activity first used was that of run 029's power target, simulated on the 1.0 top, since the changed top's power
+bench did not build then. Once it built (run 030), ``make figures`` ran again (11 minutes at 3 threads) on the build of
+run 034 (release 1.1.1, the same layouts by DEF checksum) with the changed top's own activity
+(``build/targets_realign/power/full.saif`` and ``idle.saif``), so that the ECO cells carry simulated activity too. The
+cell, stage and timing tables came out the same line for line. The power tables below are those of the second run, whose
+figures differ from the first by at most 0.02 mW a group. 94.5% of the partition's output pins and 93.6% of the top's
+were annotated (at least 90% required). The partition's power is that of copy 0, counted eight times, as in the power
+target. SRAM timing and power come from typical-only views and are estimates.
 
 Cells and area
 --------------
@@ -93,14 +96,14 @@ partition  scan shift path       444        468      34.1   0.051    0.0002   23
 partition  SRAM input pin        476        897      77.0   0.013    0.0005   24.3      33.5       11.9
 partition  register to register  111        0        0.0    0.000    0.0000   98.4      33.4       0.0
 partition  on no worst path      0          28       2.7    0.000    0.0000   --        --         --
-partition  all                   1031       1393     113.8  0.064    0.0007   24.5      24.1       12.7
+partition  all                   1031       1393     113.8  0.065    0.0007   24.5      24.1       12.7
 top        scan shift path       224        307      24.4   0.016    0.0001   25.4      16.1       16.0
 top        partition pin         246        402      31.6   0.008    0.0001   19.6      24.0       -55.6
-top        chip port             115        1046     89.1   0.314    0.3144   65.8      111.3      49.9
-top        register to register  128        236      20.3   0.001    0.0001   66.3      18.3       0.0
+top        chip port             115        1046     89.1   0.314    0.3132   65.8      111.3      49.9
+top        register to register  128        236      20.3   0.000    0.0001   66.3      18.3       0.0
 top        other                 12         22       1.6    0.000    0.0000   21.8      28.2       -4.9
 top        on no worst path      0          290      28.0   0.000    0.0001   --        --         --
-top        all                   725        2303     195.1  0.339    0.3149   26.5      20.5       0.3
+top        all                   725        2303     195.1  0.338    0.3136   26.5      20.5       0.3
 =========  ====================  =========  =======  =====  =======  =======  ========  =========  =======
 
 ===============  =========  =======  =========
@@ -118,8 +121,8 @@ reg_write        5          6        72.6
 
 .. code-block:: text
 
-   Hold buffers' share of the partition's standard-cell power: 1.1% at full load, 9.6% idle
-   Hold buffers' share of the top's standard-cell power: 3.9% at full load, 22.5% idle
+   Hold buffers' share of the partition's standard-cell power: 1.2% at full load, 9.8% idle
+   Hold buffers' share of the top's standard-cell power: 3.9% at full load, 22.4% idle
 
 Almost all hold repair happens at the clock tree stage (1,137 of the partition's 1,393 buffers, 2,061 of the top's
 2,303). In the partition, two thirds of the buffers (897, 77.0 um2) hold the SRAM input pins, and the rest the scan
@@ -227,23 +230,23 @@ flip-flop the power of its own clock pin.
 window  group                partition copy  8 copies  spine   design  %
 ======  ===================  ==============  ========  ======  ======  =====
 full    clock tree           1.457           11.66     2.258   13.92   7.3
-full    registers            2.944           23.55     3.679   27.23   14.2
+full    registers            2.948           23.58     3.671   27.26   14.2
 full    clock gates          0.013           0.10      0.026   0.13    0.1
-full    combinational logic  0.916           7.33      1.244   8.57    4.5
-full    hold buffers         0.064           0.51      0.339   0.85    0.4
-full    repair buffers       0.185           1.48      1.117   2.59    1.4
+full    combinational logic  0.918           7.34      1.231   8.57    4.5
+full    hold buffers         0.065           0.52      0.338   0.85    0.4
+full    repair buffers       0.183           1.46      1.118   2.58    1.3
 full    SRAMs                16.924          135.39    0.000   135.39  70.7
-full    PLL                  0.000           0.00      2.802   2.80    1.5
-full    total                22.502          180.02    11.466  191.48  100.0
+full    PLL                  0.000           0.00      2.803   2.80    1.5
+full    total                22.507          180.06    11.446  191.50  100.0
 idle    clock tree           0.001           0.01      0.519   0.52    5.0
 idle    registers            0.002           0.01      0.445   0.46    4.4
 idle    clock gates          0.000           0.00      0.004   0.00    0.0
-idle    combinational logic  0.003           0.02      0.116   0.14    1.3
-idle    hold buffers         0.001           0.01      0.315   0.32    3.1
+idle    combinational logic  0.003           0.02      0.115   0.14    1.3
+idle    hold buffers         0.001           0.01      0.314   0.32    3.1
 idle    repair buffers       0.001           0.01      0.003   0.01    0.1
 idle    SRAMs                0.773           6.19      0.000   6.19    59.2
 idle    PLL                  0.000           0.00      2.802   2.80    26.8
-idle    total                0.780           6.24      4.204   10.45   100.0
+idle    total                0.780           6.24      4.201   10.44   100.0
 ======  ===================  ==============  ========  ======  ======  =====
 
 Clock gate enables in the full-load window, from the activity of each gate's ``ENA``, ``CLK`` and ``GCLK`` pins (high
@@ -261,8 +264,8 @@ top        u_merge_gate                      1.0        0.0007        2.0
 top        u_table_gate                      0.0        0.0           0.0
 =========  ================================  =========  ============  ===================
 
-The standard cells take 53.3 mW at full load, the same as the power target's 53.25 mW on the 1.0 top, and 1.46 mW
-idle. Registers and the clock tree take 41.2 mW of it (77%). Every partition root gate and engine gate is open at least
+The standard cells take 53.3 mW at full load, the same as the changed top's power target (53.307 mW, run 034), and
+1.45 mW idle. Registers and the clock tree take 41.2 mW of it (77%). Every partition root gate and engine gate is open at least
 98.4% of the time at full load, so gating saves nothing there. At full load only the front end's two gates (open 20%
 and 80% of the time) and the table loader's gate (closed, no table writes in the window) save clock power.
 
@@ -291,4 +294,4 @@ Not read or not run
   covered the scan paths in mode ``func`` with ``scan_en`` free, as done here.
 * Run 029's sign-off reports were not used for these figures. Sign-off's own per-instance power covers the top alone on
   the activity of its own bench.
-* Power is at TT only, over the power bench's windows. The 32 ECO cells carry the timer's default activity.
+* Power is at TT only, over the power bench's windows.

@@ -1,6 +1,6 @@
 # Figures for planning the next release, from the final layouts and the power target's activity
 #   They read what make signoff left in the build folder (both levels' final layouts, the changed top's ECO
-#   stages and the workload's activity of make target-power) and rebuild none of it, so a missing input
+#   stages and the activity of the changed top's power target) and rebuild none of it, so a missing input
 #   stops them. Each scene is a session of its own.
 
 FIGURES_BUILD = $(BUILD)/figures
@@ -66,9 +66,9 @@ figures-timing-flat:
 	@grep -q '^FIGURES DONE' $(FIGURES_BUILD)/timing_flat-func-ss.log
 
 # Power of every instance and the clock gates' enables, over the workload's full and idle windows
-#   The activity is the power target's, simulated on the 1.0 top: the changed top's own power bench does not
-#   build. The ECO's cells are then the only ones without simulated activity.
-FIGURE_ACTIVITY = FULL_ACTIVITY=$(POWER_BUILD)/full.saif IDLE_ACTIVITY=$(POWER_BUILD)/idle.saif \
+#   The activity is that of the changed top's power target, which make signoff runs
+FIGURE_POWER_BUILD = $(BUILD)/targets_realign/power
+FIGURE_ACTIVITY = FULL_ACTIVITY=$(FIGURE_POWER_BUILD)/full.saif IDLE_ACTIVITY=$(FIGURE_POWER_BUILD)/idle.saif \
   LEAST_ANNOTATED=$(POWER_ANNOTATED) OUTPUT_DIR=$(FIGURES_BUILD)
 
 .PHONY: figures-power

@@ -30,7 +30,7 @@ proof-map-read:
 	patch -d $(MAP_READ_SOURCE) -p1 < $(MAP_READ_MUTANT)
 	cd $(MAP_READ_SOURCE) && { sby -f -d ../run map_read.sby $(MAP_READ_TASK) 2>&1 || true; } | tee ../sby.log
 
-	# Compare the solver's result with the one expected, so that an unknown result or a time-out fails
+# Compare the solver's result with the one expected, so that an unknown result or a time-out fails
 	@result=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' $(MAP_READ_PROOF)/sby.log); \
 	  echo "proof-map-read $(MAP_READ_TASK): $${result:-no result}, expected $(MAP_READ_EXPECT)"; \
 	  test -n "$(MAP_READ_EXPECT)" && test "$$result" = "$(MAP_READ_EXPECT)"
