@@ -19,7 +19,7 @@ bench did not build then. Once it built (run 030), ``make figures`` ran again (1
 run 034 (release 1.1.1, the same layouts by DEF checksum) with the changed top's own activity
 (``build/targets_realign/power/full.saif`` and ``idle.saif``), so that the ECO cells carry simulated activity too. The
 cell, stage and timing tables came out the same line for line. The power tables below are those of the second run, whose
-figures differ from the first by at most 0.02 mW a group. 94.5% of the partition's output pins and 93.6% of the top's
+figures differ from the first by at most 0.04 mW a group. 94.5% of the partition's output pins and 93.6% of the top's
 were annotated (at least 90% required). The partition's power is that of copy 0, counted eight times, as in the power
 target. SRAM timing and power come from typical-only views and are estimates.
 

@@ -48,11 +48,11 @@ vitoria_dm_realign,bench_idle_start_ns,61222.7
 vitoria_dm_realign,bench_latency_cycles,39
 vitoria_dm_realign,bench_latency_short_cycles,41
 vitoria_dm_realign,bench_latency_sustained_cycles,38
-vitoria_dm_realign,bench_realign_one_earliest_bypass_ns,21.5
+vitoria_dm_realign,bench_realign_one_earliest_bypass_ns,23
 vitoria_dm_realign,bench_realign_one_earliest_ns,16.4
-vitoria_dm_realign,bench_realign_zero_latest_bypass_ns,19.2
+vitoria_dm_realign,bench_realign_zero_latest_bypass_ns,21
 vitoria_dm_realign,bench_realign_zero_latest_ns,13.4
-vitoria_dm_realign,bench_realignments,193
+vitoria_dm_realign,bench_realignments,199
 vitoria_dm_realign,cell_area_um2,2716.94
 vitoria_dm_realign,cells_removed_or_resized,4
 vitoria_dm_realign,core_area_um2,33988.1
