@@ -261,9 +261,10 @@ pll-views:
 #   The changed top's run follows the partition's, whose whole run on the same GDS it requires. The
 #   status of the whole target goes to $(SIGNOFF_STATUS), which make release reads.
 #   Cores: a sign-off run takes SIGNOFF_JOBS and the own checks CHECK_JOBS jobs of up to TARGET_THREADS
-#   threads each, 9 + 3 x 2 = 15 together. Memory: a top sign-off run held up to 8 GB besides its DRC windows
+#   threads each, 9 + 3 x 2 = 15 together. Memory: a top sign-off run holds up to 8 GB besides its DRC windows
 #   (about half a GB each, so 13 GB at 9 jobs), a flat timing session of both levels about 6 GB, and the
-#   gate-level power bench's build about 5 GB, so the peak stays near 13 + 3 x 6 = 31 GB of the 48.
+#   gate-level power bench's build about 5 GB, so the plan is 13 + 3 x 6 = 31 GB of the 48. Run 034 measured
+#   32.8 GB in use on the whole machine at the peak of make signoff, with a mutant draw and a proof beside it.
 SIGNOFF_JOBS ?= 9
 CHECK_JOBS ?= 3
 CHECK_THREADS ?= 2
@@ -307,8 +308,9 @@ signoff-1.0:
 # same build
 #   The sign-off command refuses --release beside --record, so these runs come second, each in a folder of
 #   its own beside make signoff's, and only while every input is as make signoff judged it. They go side by
-#   side at 5 + 10 jobs. Memory: the top's run held up to 8 GB besides its DRC windows (13 GB at 10 jobs), the
-#   partition's less, so together under 25 GB.
+#   side at 5 + 10 jobs. Memory: the top's run holds up to 8 GB besides its DRC windows (13 GB at 10 jobs), the
+#   partition's less, so together under 25 GB. Run 034 measured 31.7 GB in use on the whole machine at the peak
+#   of make release, with three niced DRC draws and a proof beside it.
 RELEASE_CONFIGS = $(SIGNOFF_CONFIGS)
 RELEASE_BUILD = $(BUILD)/signoff_release
 dm_partition_RELEASE_JOBS = 5
