@@ -33,14 +33,33 @@ spine, k-induction, 16 cycles never run                           PASS, 13 s, in
 spine_cover, depth 64         never run (depth 44: FAIL)          PASS, 56 s, covers at step 38 and 45
 single, one-cycle reset       prove: UNKNOWN after 319 s          bmc depth 32: not finished, see below
 bad mutant, spine             never run                           UNKNOWN, make fails as required
+bad mutant, spine_bmc         never run                           FAIL, trace at step 18, 24 s, make fails
+spine_bmc, depth 24           never run                           PASS, 84 s
 ============================  ==================================  ==========================================
+
+Second run
+----------
+
+The tasks left open above ran again on commit ``207b0bc`` beside the release sequence of run 034:
+
+.. code-block:: text
+
+   make proof-map-read MAP_READ_TASK=spine_bmc MAP_READ_MUTANT=tests/cases/map_read_bad_mutant.patch PROOFS_BUILD=build/proofs_bad
+   summary:   failed assertion map_read_miter._witness_.check_5679 at map_read_miter.sv:117.5-117.53 step 18
+   DONE (FAIL, rc=2)  proof-map-read spine_bmc: FAIL, expected PASS  (make exit 2)
+   make proof-map-read MAP_READ_TASK=spine_bmc
+   DONE (PASS, rc=0), 84 s
+   make proof-map-read MAP_READ_TASK=single
+   step 18 of 32 reached after about 1,600 s; DONE (TIMEOUT, rc=8)  proof-map-read single: TIMEOUT, expected FAIL  (make exit 2)
+
+The bad mutant now fails the check with a real trace: ``res_valid`` differs at step 18, just after the 16-cycle
+reset. The bounded check of the real mutant holds to depth 24 under the spine's reset, which the k-induction
+proof already covers for all time. The one-cycle search timed out at the task's 1,800 s limit, so the check failed
+as an undecided result, as it must.
 
 What is open
 ------------
 
-- The single task, now a bounded check to depth 32, had reached step 17 after 13 minutes when this record was
-  written, without a result. The difference of run 026 was not yet found by the solver.
-- The bad mutant fails the check only as an undecided induction (base case of depth 3 from power-up is too short to
-  reach a result), not as a trace. A deeper base case would show the trace.
-- The spine_bmc task (depth 24) was not run.
+- The single task, a bounded check to depth 32, times out at step 18 (second run). The difference of run 026 inside
+  the partition is not found by the solver, so the proof is not seen to tell the mutant apart under a one-cycle reset.
 - Ports equal under a one-cycle reset was not tried. Gate level, scan and other mutants are not covered.
