@@ -98,8 +98,9 @@ Read from these slacks, ``dm_*`` change at the pins no earlier than about 69 ps 
 settle no later than about 344 ps after it (SS), uncertainty included. ``fec_*`` are still captured when they arrive
 up to about 560 ps after the ``clk_fec`` edge (SS), and held when they change up to about 105 ps before it (FF).
 
-In test mode both outputs carry ``scan_clk``. A testbench can use ``clk_fec`` as its ``clk_core`` reference to drive
-``fec_*`` and sample ``dm_*``.
+In test mode both outputs carry ``scan_clk`` in phase, not inverted. Each rises one clock insertion delay after
+``scan_clk`` rises, and falls that delay after it falls. A testbench can use ``clk_fec`` as its ``clk_core`` reference
+to drive ``fec_*`` and sample ``dm_*``.
 
 
 FEC input and output words
