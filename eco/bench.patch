@@ -1,6 +1,6 @@
 diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
---- a/tb/dm_tb.sv	2026-12-22 05:27:57.875877016 +0000
-+++ b/tb/dm_tb.sv	2026-12-22 06:34:23.181096121 +0000
+--- a/tb/dm_tb.sv	2026-12-22 17:18:35.476609193 +0000
++++ b/tb/dm_tb.sv	2026-12-22 17:18:35.488260018 +0000
 @@ -7,7 +7,7 @@
    // Limits and register map
    localparam int          LATENCY_LIMIT       = 44;
@@ -373,7 +373,32 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      if (beat.start) begin
        phase = 0;
        aligned = 1'b1;
-@@ -1280,6 +1608,7 @@
+@@ -1252,6 +1580,24 @@
+     say($sformatf("%s: clk_fec and clk_dm run at %0.3f ns", what, expected_ns));
+   endtask
+ 
++  // Forwarded clocks against scan_clk, a quarter period after each of its edges
++  task automatic check_scan_clock_phase(input int cycles, input string what);
++    /* verilator unroll_disable */
++    for (int k = 0; k < cycles; k++) begin
++      @(posedge scan_clk);
++      #2.5;
++      if (clk_fec !== 1'b1 || clk_dm !== 1'b1) begin
++        fail($sformatf("%s: clk_fec %b and clk_dm %b while scan_clk is high, expected 1", what, clk_fec, clk_dm));
++      end
++      @(negedge scan_clk);
++      #2.5;
++      if (clk_fec !== 1'b0 || clk_dm !== 1'b0) begin
++        fail($sformatf("%s: clk_fec %b and clk_dm %b while scan_clk is low, expected 0", what, clk_fec, clk_dm));
++      end
++    end
++    say($sformatf("%s: clk_fec and clk_dm in phase with scan_clk", what));
++  endtask
++
+   // Write PLL_CTRL; the status shows the sequence busy at once
+   task automatic pll_write(input logic [31:0] value);
+     logic [31:0] status;
+@@ -1280,6 +1626,7 @@
      wait_core(4);
      accept_from = core_cycle + 1;
      core_quiet = 1'b0;
@@ -381,7 +406,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    // Read-only, unmapped and write-only addresses
-@@ -1306,12 +1635,13 @@
+@@ -1306,12 +1653,13 @@
      rst_reg_n = 1'b1;
      say("rst_reg_n released");
  
@@ -398,7 +423,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      check_register_map();
      wait_reg(4);
      rst_core_n = 1'b1;
-@@ -1371,6 +1701,7 @@
+@@ -1371,6 +1719,7 @@
      core_quiet = 1'b0;
      late_check = 1'b1;
      accept_from = release_cycle + CORE_RESET_EXIT;
@@ -406,7 +431,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      send_frame(CORE_RESET_EXIT - 1, 0, 0, 0, 0, 1);
      send_frame();
      say($sformatf("rst_core_n high; frame start in cycle %0d and frame from cycle %0d after it",
-@@ -1655,6 +1986,16 @@
+@@ -1655,6 +2004,16 @@
      // First cycle after the core reset
      core_reset_release_with_frame();
      drain("first frame after core reset");
@@ -423,7 +448,74 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      types_of_class(class_x, types_x);
      focus_types = types_x;
      focus_percent = 60;
-@@ -2120,12 +2461,25 @@
+@@ -1967,6 +2326,7 @@
+     traffic_on = 1'b0;
+     drain("table writes during traffic");
+     count_commit_mid_block();
++    count_write_other_banks();
+     if (blocks_checked < 500) begin
+       fail($sformatf("only %0d blocks checked", blocks_checked));
+     end
+@@ -2022,6 +2382,58 @@
+     end
+   endtask
+ 
++  // Count words at one entry number rewritten in banks 0 to 2 with their own
++  // values, then read from bank 3 in every partition. Each block is seventeen
++  // 0s, a 3, a 1 and a 0, so the read of position 17 (bank 3, multiset 1,1,1,0)
++  // adds the only large count. A write that also reaches bank 3 at that entry
++  // changes every index of the frame.
++  task automatic count_write_other_banks();
++    int           entry = bank_entry(1, 1, 1, 0);
++    int           class_number = class_of_type(type_index(18, 1, 0));
++    int           written = 0;
++    logic [63:0]  beats [0:4];
++
++    traffic_on = 1'b0;
++    wait_inputs_sent();
++    table_write(ADDR_CLASS_TABLE + 16'(2 * class_number), next_random());
++    table_write(ADDR_CLASS_TABLE + 16'(2 * class_number + 1), {18'd0, 6'd40, 8'(next_random())});
++    group_types();
++
++    // Rewrite the other banks' words of the same entry number
++    /* verilator unroll_disable */
++    for (int bank = 2; bank >= 0; bank--) begin
++      if (reference_used[bank][entry]) begin
++        /* verilator unroll_disable */
++        for (int j = 0; j < 4; j++) begin
++          table_write(16'h1000 + 16'(1024 * bank + 4 * entry + j), reference_count[bank][entry][32 * j +: 32]);
++        end
++        written++;
++      end
++    end
++    if (written != 3) begin
++      fail($sformatf("entry %0d is used in %0d of banks 0 to 2, expected 3", entry, written));
++    end
++    wait_core(20);
++
++    // One frame, one block per partition
++    /* verilator unroll_disable */
++    for (int p = 0; p < 5; p++) begin
++      /* verilator unroll_disable */
++      for (int lane = 0; lane < 32; lane++) begin
++        case ((32 * p + lane) % 20)
++          17: beats[p][2 * lane +: 2] = 2'd3;
++          18: beats[p][2 * lane +: 2] = 2'd1;
++          default: beats[p][2 * lane +: 2] = 2'd0;
++        endcase
++      end
++    end
++    /* verilator unroll_disable */
++    for (int p = 0; p < 5; p++) begin
++      push_beat(1'b1, p == 0, beats[p]);
++    end
++    drain($sformatf("entry %0d of banks 2, 1 and 0 rewritten, read from bank 3 in every partition", entry));
++  endtask
++
+   task automatic run_long_length();
+     int class_z;
+     int types_z [$];
+@@ -2120,12 +2532,25 @@
      check_clock_period(ref_period_ns * 5.0 / 32.0, 10, "fb_div 32");
      run_traffic(6, "traffic at fb_div 32");
      drain("fb_div 32");
@@ -449,7 +541,15 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    endtask
  
    task automatic run_test_mode();
-@@ -2178,6 +2532,33 @@
+@@ -2146,6 +2571,7 @@
+     test_mode = 1'b1;
+     repeat (20) @(posedge clk_ref);
+     check_clock_period(10.0, 4, "test mode");
++    check_scan_clock_phase(4, "test mode");
+     expect_register(ADDR_PLL_STATUS, 32'h0000_0007, 32'h0000_0006, "PLL_STATUS in test mode");
+ 
+     // Run on the scan clock with scan_en low: a shift would load chain data into the
+@@ -2178,6 +2604,33 @@
      expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after test mode");
      expect_register(ADDR_PLL_CTRL, 32'hFFFF_FFFF, PLL_CTRL_RESET, "PLL_CTRL after test mode and rst_reg_n");
      wait_status(32'h0000_000F, 32'h0000_0002, 50, "PLL in reset after test mode");
@@ -483,7 +583,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      rst_core_n = 1'b1;
      core_quiet = 1'b0;
      outputs_ignored = 1'b0;
-@@ -2231,6 +2612,492 @@
+@@ -2231,6 +2684,492 @@
      drain("random");
    endtask
  
@@ -976,7 +1076,7 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
    // Turn the design's assertions on once both resets have acted
    initial begin
      $assertoff;
-@@ -2285,10 +3152,12 @@
+@@ -2285,10 +3224,12 @@
        "pll": run_pll();
        "test_mode": run_test_mode();
        "random": run_random();
@@ -991,8 +1091,8 @@ diff -ruN a/tb/dm_tb.sv b/tb/dm_tb.sv
      end
      say($sformatf("%0d blocks checked in %0d words (%0d partial), worst latency %0d cycles",
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-22 05:27:57.876006058 +0000
-+++ b/tb/run.sh	2026-12-22 05:27:57.890366004 +0000
+--- a/tb/run.sh	2026-12-22 17:18:35.476713178 +0000
++++ b/tb/run.sh	2026-12-22 17:18:35.488375705 +0000
 @@ -21,7 +21,7 @@
  test_name=$1
  shift
