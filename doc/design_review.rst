@@ -147,3 +147,37 @@ on the layout of the ECO.
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin
 and 58 ps of skew at SS, by the flat clock script of ``scripts/targets``.
+
+Surviving mutants
+=================
+
+Each mutant that survives sign-off's draws on the patched design gets a test at the ports. The table keeps those that
+no port can show, with the case that would show them and why it does not occur. None of them has a proof yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Draw, mutant
+     - Change
+     - Case and reason
+   * - seed 2, 92
+     - Drain count of partition 0 held odd, so its root clock gate stays open while it is idle.
+     - A partition register that changes on an idle clock edge and reaches ``res_*``. None is known. Only the idle
+       power shows it (run 030).
+   * - seed 2, 104
+     - Result queue 1 writes the next mark into its free entry in every cycle.
+     - Four results of one partition waiting at once. A queue never holds more than two, and its overflow assertion
+       checks the bound in every run (run 030).
+   * - seed 3, 92
+     - ``scan_en`` taken out of the test enable of partition 5's engine clock gates.
+     - ``scan_en`` high with ``test_mode`` low, which is outside both modes, since ``scan_en`` is low in functional
+       mode and ``test_mode`` is high in shift. Even then the gates follow their own enables, which is the case below
+       seen from the other side (run 035).
+   * - seed 3, 93
+     - Partition 4's engine clock gates forced on, as if the partition were in reset.
+     - An engine clocked while it holds no block. Its valid bits stay low, and ``active`` can only rise with
+       ``start``, which opens the gate anyway. The other registers take new values, but each is overwritten before a
+       valid stage uses it: a start loads the block, the count and the remaining length, the first amplitude clears
+       the rank, and the bank entry and the sum and carry of the result are used only with ``read_valid`` and
+       ``result_valid``. Only the idle power shows it (run 035).
