@@ -37,3 +37,4 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 029,vitoria_dm,sign-off without drc,4,d05e3b0128e9,19226,3432,,,0.055,0.000,0.012,0,,029_release_1_1.rst
 029,vitoria_dm_realign,sign-off,4,a1311834a0f3,19256,3440,,,0.055,0.000,0.012,0,0,029_release_1_1.rst
 029,vitoria_dm_realign,flat targets,4,a1311834a0f3,,,,,0.038,0.000,0.013,,,029_release_1_1.rst
+035,vitoria_dm_realign,bench and mutants,4,a1311834a0f3,,,,,,,,,,035_seed3_survivors.rst
