@@ -145,9 +145,10 @@ Open, weak or unchecked:
   reset (only metastability could order the two synchronizers so), and a lost reset of `realign_ack`, which clears
   itself two cycles after the reset inside the window that the interface leaves open; the gate-level E-2 check
   (`make reset-ones-realign`) was not seen to fail on a netlist with the E-2 fault, only on the RTL;
-- a second mutant draw on the patched design (`--seed 2`, a probe) left five survivors in 1.0 logic (the dispatch
-  in-flight count and drain, the PLL control's bypass value, the register port's PLL toggle, the result queue's
-  mark) with no new tests yet; the default draw caught every mutant;
+- mutant draws on the patched design with `--seed 2` and `--seed 3` leave four survivors that no port shows (an
+  idle partition's root gate held open, a result queue's mark, and the engine clock gates of one partition forced
+  open or not forced by `scan_en`); they are argued in the design review's surviving-mutants table without a proof
+  (runs 030 and 035), and the default draw catches every mutant;
 - `make ir-maps` draws the 1.0 drop maps only;
 - the interface leaves three points loose that the bench follows: bit 3 in the cycle that a late realignment sets it
   while a write clears it, `ERROR` bits 31:4 reading 0, and the end of the window before a core reset.
