@@ -140,6 +140,7 @@ Open
   review, without a proof. A proof of one engine with its gate forced open against the engine as it is, comparing
   ``active``, ``last_position``, ``lookup_request``, ``read_valid`` and ``result_valid`` in every cycle and the bank
   entry and the result only while they are valid, was not started for lack of time.
-* The new checks ran in the simulator's two-state build and in sign-off's bench. They were not run in the four-state
-  simulator, and the gate-level runs (``gatesim``) were not run.
+* Runs ``test_mode`` and ``table_write`` also pass in the four-state simulator (``tb/run.sh --four-state``, the new
+  steps print the same lines). The other runs were not repeated there, and the gate-level runs (``gatesim``) were not
+  run.
 * The kills were shown through the draw's own mutated design, not by a hand-made mutant in a copy of the source.
