@@ -38,3 +38,7 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 029,vitoria_dm_realign,sign-off,4,a1311834a0f3,19256,3440,,,0.055,0.000,0.012,0,0,029_release_1_1.rst
 029,vitoria_dm_realign,flat targets,4,a1311834a0f3,,,,,0.038,0.000,0.013,,,029_release_1_1.rst
 032,dm_partition,proof,4,82befbba6c9b,,,,,,,,,,032_map_read_proof.rst
+034,dm_partition,sign-off,4,82befbba6c9b,13248,2192,1946.4,54.14,0.104,0.000,0.016,0,0,034_release_1_1_1.rst
+034,vitoria_dm_realign,sign-off,4,a1311834a0f3,19256,3440,,,0.055,0.000,0.012,0,0,034_release_1_1_1.rst
+034,vitoria_dm_realign,flat targets,4,a1311834a0f3,,,,,0.038,0.000,0.013,,,034_release_1_1_1.rst
+035,vitoria_dm_realign,bench and mutants,4,a1311834a0f3,,,,,,,,,,035_seed3_survivors.rst
