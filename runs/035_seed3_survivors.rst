@@ -141,6 +141,6 @@ Open
   ``active``, ``last_position``, ``lookup_request``, ``read_valid`` and ``result_valid`` in every cycle and the bank
   entry and the result only while they are valid, was not started for lack of time.
 * Runs ``test_mode`` and ``table_write`` also pass in the four-state simulator (``tb/run.sh --four-state``, the new
-  steps print the same lines). The other runs were not repeated there, and the gate-level runs (``gatesim``) were not
-  run.
+  steps print the same lines). The other runs were not repeated there. The gate-level runs passed later on commit ``459059f``
+  (``signoff run ... --only gatesim -j 8``, 24 of 24 items, 105 s, on copies of run 034's netlists).
 * The kills were shown through the draw's own mutated design, not by a hand-made mutant in a copy of the source.
