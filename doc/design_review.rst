@@ -152,7 +152,8 @@ Surviving mutants
 =================
 
 Each mutant that survives sign-off's draws on the patched design gets a test at the ports. The table keeps those that
-no port can show, with the case that would show them and why it does not occur. None of them has a proof yet.
+no port can show, with the case that would show them and why it does not occur. Only the partition's mutant 91 has
+a proof.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +182,8 @@ no port can show, with the case that would show them and why it does not occur. 
        valid stage uses it: a start loads the block, the count and the remaining length, the first amplitude clears
        the rank, and the bank entry and the sum and carry of the result are used only with ``read_valid`` and
        ``result_valid``. Only the idle power shows it (run 035).
+   * - partition, 91
+     - ``map_read`` in the front end without its reset.
+     - A partition reset of one cycle, after which the mutant makes one extra class lookup inside the partition. The
+       spine holds the partition reset for 16 cycles or more, and under that reset the partition's ports are proved
+       equal to the design's for all time by k-induction (``make proof-map-read``, run 032).

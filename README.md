@@ -8,17 +8,25 @@ PLL at the centre of its spine.
 
 ![vitoria_dm routed](doc/images/vitoria_dm_routed.png)
 
-**Release 1.1** is commit `b4d9561`: release 1.0 with the frame realignment flag `ERROR[3]` and `ID` 0x444D_0101,
-made as an ECO on the final routed database of the 1.0 top (runs 028 and 029, figures under Release 1.1 below).
-Run 029's release runs gave **SIGNOFF PASS** on the partition (29 checks) and on the changed top (32 checks, with
-DRC, the frozen table, the ECO goals and the record). Its `make signoff` did not pass cleanly: both top runs lost
-their `drc` item to a write error when the build disk filled for about a minute (every other check passed), and the
-1.0 top's release run was stopped before its DRC so that the changed top's could finish in the session. Status lists
-both.
+**Release 1.1.1** is commit `5d2f954`, signed off by run 034: on a fresh clone with an empty build folder and an empty
+home, `make signoff` and then `make release` each ended with status 0, with **SIGNOFF PASS** on the partition and the
+changed top in both (`make signoff` 28 and 31 checks, release runs 29 and 32). Its layouts are release 1.1's: the
+rebuilt DEFs have the same SHA-256 checksums (partition `764929b2...`, 1.0 top `4a05532c...`, changed top
+`7f09d105...`). Over release 1.1 it measures the changed top's idle power, adds tests for the surviving mutants of a
+second draw, sees the gate-level E-2 check fail on a faulty netlist, states three loose points of the interface, and
+makes `make signoff` sign off exactly the two configurations of the release. The commits after `5d2f954` add records,
+figures, proofs, a fix of the DRC window count and text, and tests for two survivors of a third mutant draw in the
+bench patch (run 035), which came after release 1.1.1's sign-off.
 
-**Release 1.0** is commit `3e3241f`, signed off by run 027. Its sources are unchanged in release 1.1, and `make signoff`
-rebuilds its layouts with release 1.0's DEF checksums before the ECO reads them. The commits after `b4d9561` add only
-records, figures and text. The items that the runs leave open or unchecked are listed under Status.
+**Release 1.1** is commit `b4d9561` (runs 028 and 029): release 1.0 with the frame realignment flag `ERROR[3]` and `ID`
+0x444D_0101, made as an ECO on the final routed database of the 1.0 top. Its release runs passed, but its `make
+signoff` ended with status 1 (both tops lost `drc` to a full disk) and the 1.0 top's release run was stopped. To
+build it, check out `b4d9561` and run `make signoff` and `make release`.
+
+**Release 1.0** is commit `3e3241f`, signed off by run 027. To build it, check out `3e3241f` and run `make signoff`
+there. Its sources are unchanged in the later releases, so `make signoff` on this commit rebuilds its layouts with
+release 1.0's DEF checksums before the ECO reads them, and `make signoff-1.0` then signs off the 1.0 top on the same
+build. The items that the runs leave open or unchecked are listed under Status.
 
 ## Targets and results
 
@@ -54,36 +62,41 @@ The specification's size is an estimate made before the RTL: it planned 26,000 c
 2,000 cells, so the planned size is corrected to 11,000 a partition (the locked ceiling is twice that) and 13,000 for
 the spine.
 
-### Release 1.1
+### Release 1.1.1
 
-Figures come from run 029: `make signoff` and then `make release` on a fresh clone of commit `b4d9561`. The changed
+Figures come from run 034: `make signoff` and then `make release` on a fresh clone of commit `5d2f954`. The changed
 top's sign-off configuration is `signoff/vitoria_dm_realign.toml`, with the locked limits of `vitoria_dm`, a frozen
-table whose start is the final 1.0 top, the patched bench and the goals of the ECO. Its layout is the ECO of run 028.
-The partition is that of release 1.0.
+table whose start is the final 1.0 top, the patched bench and the goals of the ECO. Its layout is the ECO of run 028,
+rebuilt byte for byte. The partition is that of release 1.0.
 
 | ECO target | limit | measured | run |
 |---|---|---|---|
-| cells added | at most 100 | 34 (8 registers, 24 gates, 2 repair buffers) | 028, 029 |
-| 1.0 cells moved | 0 | 0 | 028, 029 |
-| 1.0 cells removed or resized | at most 30, each listed | 4 removed (listed in the frozen table), 0 resized | 028, 029 |
-| nets rerouted | at most 1% of the 19,508 signal nets (195) | 83 | 028, 029 |
-| ports, pins, pin order, outline, M8 and M9 | unchanged | 0 changes of each (sign-off `frozen`); the partition GDS is the 1.0 one | 029 |
-| top timing, SS and FF, both modes | no negative slack, hold at FF at least 10 ps | setup +55.3 ps, hold +12.3 ps | 029 |
-| flat timing across both levels | no negative slack, hold at FF at least 10 ps | setup +37.5 ps, hold +12.7 ps | 029 |
-| clock insertion and skew over every register | at most 600 ps and 100 ps | insertion 460.6 ps at SS, skew 65.8 ps over 20,655 `clk_core` registers; the new registers arrive 10.6 to 19.5 ps before their clock's mean (`clk_core`) or 3.3 to 5.9 ps after it (`clk_reg`), inside each clock's spread | 029 |
-| 1.0 databases | rebuilt with release 1.0's DEF checksums | both checksums equal | 029 |
-| sign-off | SIGNOFF PASS of all three configurations in one `make signoff` | `make signoff`: partition SIGNOFF PASS (28 checks); both tops SIGNOFF FAIL on `drc` alone, a write error with the disk full (29 and 30 checks passed). `make release`: partition SIGNOFF PASS (29), changed top SIGNOFF PASS (32); the 1.0 top's run stopped before DRC, its other checks passed | 029 |
+| cells added | at most 100 | 34 (8 registers, 24 gates, 2 repair buffers) | 028, 034 |
+| 1.0 cells moved | 0 | 0 | 034 |
+| 1.0 cells removed or resized | at most 30, each listed | 4 removed (listed in the frozen table), 0 resized | 034 |
+| nets rerouted | at most 1% of the 19,508 signal nets (195) | 83 | 034 |
+| ports, pins, pin order, outline, M8 and M9 | unchanged | 0 changes of each (sign-off `frozen`); the partition GDS is the 1.0 one | 034 |
+| top timing, SS and FF, both modes | no negative slack, hold at FF at least 10 ps | setup +55.3 ps, hold +12.3 ps | 034 |
+| flat timing across both levels | no negative slack, hold at FF at least 10 ps | setup +37.5 ps, hold +12.7 ps (func); +656.3 ps, +12.7 ps (shift) | 034 |
+| clock insertion and skew over every register | at most 600 ps and 100 ps | insertion 460.6 ps at SS, skew 65.8 ps over 20,655 `clk_core` registers; the new registers arrive 12.1 to 19.5 ps before their clock's mean (`clk_core`) or 3.3 to 5.9 ps after it (`clk_reg`), inside each clock's spread | 034 |
+| 1.0 databases | rebuilt with release 1.0's DEF checksums | both checksums equal | 034 |
+| sign-off | SIGNOFF PASS of the partition and the changed top, `make signoff` then `make release`, each with status 0 | `make signoff` status 0: SIGNOFF PASS (28, 31 checks); `make release` status 0: SIGNOFF PASS (29, 32 checks) | 034 |
 
 | target of the specification, changed top | limit | measured | run |
 |---|---|---|---|
-| throughput and latency | 32 amplitudes per cycle, at most 44 cycles | 32.0, 39 (38 sustained, 41 with 2-bit indices) | 029 |
-| realignment to `ERROR[3]` reading 1 | within 21.0 ns at 1 GHz, 27.4 ns in bypass | earliest 1 read at 16.4 ns and 21.5 ns; the bench judged 98 reads that had to be 1 and 693 that had to be 0 | 029, bench `test=realign` |
-| static IR drop, top | 2% of VDD, 2% of VDD_PLL | VDD 1.46%, VSS 1.38%, VDD_PLL 1.40% | 029 |
-| idle standard-cell power | at most 15% of full load | not measured: the gate-level power bench does not build on the patched bench (a simulator internal error at its `run_realign` task); sign-off's own power check of the changed top passed (266.2 mW) | 029 |
-| FEC and framer ports at the forwarded clocks' pins | no negative slack | setup +110.3 ps (SS), hold +60.9 ps (FF) | 029 |
-| top Liberty against flat timing, both modes | within the hand-off check's 5 ps | func 2.0 ps, shift 2.8 ps, for 1.0 and 1.1 alike | 029 |
-| scan | every chain shifts | 16 chains of 1,305 to 1,307 stages, all shifted on the final netlist | 029 |
-| coverage and mutants | sign-off bars | lines 98.9%, branches 96.7%; mutants 100% of all and of control | 029 |
+| throughput and latency | 32 amplitudes per cycle, at most 44 cycles | 32.0, 39 (38 sustained, 41 with 2-bit indices) | 034 |
+| realignment to `ERROR[3]` reading 1 | within 21.0 ns at 1 GHz, 27.4 ns in bypass | earliest 1 read at 16.4 ns and 23.0 ns over 199 realignments | 034, bench `test=realign` |
+| static IR drop, top | 2% of VDD, 2% of VDD_PLL | VDD 1.46%, VSS 1.38%, VDD_PLL 1.40% | 034 |
+| idle standard-cell power | at most 15% of full load | 2.73% (1.456 of 53.307 mW at TT, on the final netlists' simulated activity) | 034 |
+| FEC and framer ports at the forwarded clocks' pins | no negative slack | setup +110.3 ps (SS), hold +60.9 ps (FF) | 034 |
+| top Liberty against flat timing, both modes | within the hand-off check's 5 ps | func 2.0 ps, shift 2.8 ps | 034 |
+| scan | every chain shifts | 16 chains of 1,305 to 1,307 stages, all shifted on the final netlist | 034 |
+| coverage and mutants | sign-off bars | lines 98.9%, branches 96.7%; sign-off's draw 100% of all and of control | 034 |
+| DRC | no violation | none in any draw; 1,107 of the top's 1,890 windows and 115 of the partition's 187 read over several draws | 034 |
+
+The figures that plan the next release (hold repair by stage and cause, setup slack and the first failing period of
+each level, power by group and clock gate enables, cells by kind and the Vt mix) are in run 033, read from these
+layouts with `make figures`.
 
 ## Status
 
@@ -111,47 +124,55 @@ The RTL is frozen at commit `1ba5fd0` (see the specification). Closed:
   flat and port timing, clock with the new registers listed, IR, power), and its views in the hand-off folder
   (runs 028, 029);
 - the top's Liberty models of mode `shift` at SS and FF, within 2.8 ps of flat timing; `make release`; the top's scan
-  shift on the final netlist.
+  shift on the final netlist;
+- release 1.1.1 (run 034): `make signoff` signs off the partition and the changed top after checking the rebuilt 1.0
+  layouts against release 1.0's checksums, writes its status for `make release`, which starts only after status 0
+  on the same commit; both ended with status 0 on a fresh clone, with pinned job counts (15 cores) and a measured
+  peak of 32.8 GB;
+- the changed top's idle power, 2.73% of full load, once the gate-level power bench builds (runs 030, 034);
+- tests at the ports for three of the five seed-2 survivors (the PLL control's bypass value, the register port's PLL
+  toggle, the dispatch's in-flight count), each written from the interface's tables (run 030);
+- the gate-level E-2 check (`make reset-ones-realign`) fails on a netlist built without the core-in-reset mask and
+  passes on the release netlist (run 031);
+- the interface states the three points that the bench used to follow without a text: bit 3 when a set meets a
+  clearing write, `ERROR` bits 31:4, and the end of the realignment window before a core reset (run 030);
+- the partition's `map_read` mutant (sign-off mutant 91) proved equal to the design at the partition's ports for
+  all time under the spine's reset of 16 cycles or more, by k-induction (`make proof-map-read`, run 032);
+- drop maps of the changed top (`make ir-maps-realign`, `doc/images/vitoria_dm_realign_ir_vdd*.png`);
+- tests at the ports for two of the seed-3 survivors (a count write reaching a second bank, the test clock inverted
+  in the core clock mux), in the bench patch after the release commit, with every bench, coverage, gate-level and
+  mutant run passing on it (run 035).
 
 Open, weak or unchecked:
 
-- DRC reads the windows that the sign-off command draws, not the whole die. On the final layouts: 69 of the
-  partition's 187 windows over three draws (the default and `--seed 2` and `3`, each passing), and 378 of the top's
-  1,890 for both the 1.0 and the changed top (the default draw of run 029). No further draw of a top ran, since one
-  takes about eight CPU hours;
-- one partition mutant survives (the lost reset of `map_read`): after a one-cycle partition reset it makes one extra
-  class lookup but changes no output, and the spine always holds the partition reset for 16 cycles (run 026); no
-  proof of the equivalence was completed;
+- DRC reads the windows that the sign-off command draws, not the whole die. On the final layouts of release 1.1.1 (run
+  034), every draw passed with no violation: 1,107 of the changed top's 1,890 windows over the default draw and `--seed
+  2` to `5`, and 115 of the partition's 187 over the default draw and `--seed 2` to `13`;
+- mutants: of sign-off's default draw every mutant is caught at both levels. Further draws on the patched design leave
+  survivors: 92 and 104 of the seed-2 draw, argued in *vitoria-dm design review* (run 030), and 92 and 93 of the seed-3
+  draw (run 035), where tests now catch 5 and 18; all four stand without a proof;
+- the `map_read` proof covers the RTL from an all-zero power-up with the spine's reset; the one-cycle reset, where the
+  mutant shows inside the partition, is not told apart by the solver (a bounded search timed out at step 18), and gate
+  level is not covered (run 032);
 - the check of every partition reset's length runs under `tb/run.sh` and `make reset-length`, not in sign-off's
   bench, which may not reach inside the design;
-- the hold repair after the clock tree is still the stock one, at about two buffers an endpoint (run 025);
+- the hold repair after the clock tree is still the stock one, at about two buffers an endpoint (runs 025, 033);
 - sign-off adds the specification's SRAM and PLL power on top of their Liberty power, so its `power_mw` (266.2 mW)
   and the IR figures count 69.6 mW of SRAM power and 2.8 mW of PLL power twice (runs 021, 022);
 - the idle target leaves about 6% of pins unannotated (SRAM and partition outputs), and counts no glitch power;
 - the SRAM views are typical only; the top's shift model has no TT corner, and the forwarded clocks' falling-edge
   arcs in it are not compared with flat timing;
-- the bench keeps `scan_en` low in test mode, and its assertions are off until reset has acted.
-- release 1.1, run 029: `make signoff` ended with status 1, because both top runs lost `drc` to a write error
-  (errno 28) when a swap file, set up on the build disk outside the project, filled it for about a minute; `make
-  release` was started on the same build while `make signoff` still ran its own checks, and the 1.0 top's release
-  run was stopped before its DRC to leave the machine to the changed top's. The 1.0 top's layouts equal release 1.0's,
-  whose release run passed (run 027). A clean `make signoff` and `make release` in one sequence is still to be run;
-- release 1.1: the idle power target of the changed top (`make target-realign-power`) fails, since the simulator stops
-  with an internal error while building the gate-level power bench from the patched bench (at its `run_realign`
-  task; `-fno-localize` only moved the fault). The bench itself builds and passes in the simulator's normal build;
+- the bench keeps `scan_en` low in test mode, and its assertions are off until reset has acted;
 - the ECO's solver proves the reused nets and the registers of the two changed modules only; elsewhere the signature
   comparison stands, and sign-off's `equiv` (passed) proves the whole netlist (run 028);
 - two faults of the new logic pass the bench, since no port shows them: an acknowledge raised while the core is in
   reset (only metastability could order the two synchronizers so), and a lost reset of `realign_ack`, which clears
-  itself two cycles after the reset inside the window that the interface leaves open; the gate-level E-2 check
-  (`make reset-ones-realign`) was not seen to fail on a netlist with the E-2 fault, only on the RTL;
-- mutant draws on the patched design with `--seed 2` and `--seed 3` leave four survivors that no port shows (an
-  idle partition's root gate held open, a result queue's mark, and the engine clock gates of one partition forced
-  open or not forced by `scan_en`); they are argued in the design review's surviving-mutants table without a proof
-  (runs 030 and 035), and the default draw catches every mutant;
-- `make ir-maps` draws the 1.0 drop maps only;
-- the interface leaves three points loose that the bench follows: bit 3 in the cycle that a late realignment sets it
-  while a write clears it, `ERROR` bits 31:4 reading 0, and the end of the window before a core reset.
+  itself two cycles after the reset inside the window that the interface leaves open;
+- the hand-off manifest of run 034 names commit `5d2f954-dirty`, because the `--record` runs rewrite
+  `runs/signoff.csv` in the clone before the hand-off is written; that file is the only change, committed after the
+  run;
+- the 1.0 top was not signed off again in run 034 (`make signoff-1.0`); its layout equals release 1.0's by checksum,
+  whose release run passed (run 027).
 
 ## Using the repository
 
@@ -164,12 +185,16 @@ SIGNOFF PASS counts.
 | `bash scripts/ci.sh` | the checks run on every landing (the test command that `.ci/run` calls) |
 | `make partition` | dm_partition from RTL to GDS through the post-route ECO, and its timing views |
 | `make top-gds` | vitoria_dm from RTL to GDS with the eight partition copies (`make top` stops at placement and the picture) |
-| `make eco-source` | the release 1.1 copy of the RTL, bench and model with the patches of `eco/` applied, in `build/eco/source/` |
+| `make eco-source` | the release 1.1 and 1.1.1 copy of the RTL, bench and model with the patches of `eco/` applied, in `build/eco/source/` |
 | `make eco-gds` | the release 1.1 top: the patched RTL synthesized, the ECO on the final 1.0 top, its GDS with the partition merged in |
-| `make signoff` | release 1.1 from a clean checkout: the 1.0 layouts rebuilt and checked against release 1.0's DEF checksums, the ECO, `signoff run` on the partition and the changed top, the project's own checks of both, the drop maps and the hand-off folder; its status goes to `build/signoff.status` |
+| `make signoff` | release 1.1.1 from a clean checkout: the 1.0 layouts rebuilt and checked against release 1.0's DEF checksums, the ECO, `signoff run` on the partition and the changed top, the project's own checks of both, the drop maps and the hand-off folder; its status goes to `build/signoff.status` |
 | `make release` | after `make signoff` has ended with status 0 on the same commit and build, `signoff run --release` on the partition and the changed top |
 | `make signoff-1.0` | after `make signoff` on the same build, the 1.0 top's `signoff run`, own checks, targets and drop maps |
 | `make handoff` | `build/handoff/` with GDS, LEF, Liberty of both modes, netlists, SPEF, SDC, budgets, PLL views, flat timing, IR reports and drop maps of release 1.1, and a manifest that gives each file's release; `HANDOFF_RELEASES="1.0 1.1"` adds the 1.0 top |
+| `make reset-ones-realign` | the changed top's reset check on the final netlist, from all ones, all zeros and with the realignment request held high |
+| `make figures` | after `make signoff`, the tables of run 033 (cells by kind, hold buffers by cause, setup slack, power by group) in `build/figures/` |
+| `make proof-map-read`, `make proofs` | the formal proof of the partition's `map_read` mutant (`MAP_READ_TASK` picks the task); fails on any result but the expected one |
+| `klayout -zz -r scripts/drc_windows.py -rd dirs="RUN/drc ..."` | distinct DRC windows read by one or more sign-off runs |
 | `tb/run.sh TEST` | one testbench run (`tb/run.sh all` for every run, `--four-state` for the four-state simulator) |
 | `PYTHONPATH=model python3 -m dm_model selftest --cases tests/cases` | the reference model's self-test |
 
