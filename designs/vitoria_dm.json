@@ -22,6 +22,7 @@
     "rtl/spine/dm_merge_packer.sv",
     "rtl/spine/dm_pll.sv",
     "rtl/spine/dm_pll_control.sv",
+    "rtl/spine/dm_realign_sender.sv",
     "rtl/spine/dm_reg_port.sv",
     "rtl/spine/dm_result_queue.sv",
     "rtl/spine/dm_table_loader.sv",
@@ -79,7 +80,8 @@
       "+test=long_length",
       "+test=pll",
       "+test=test_mode",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=realign"
     ]
   },
   "spec": "doc/specification.rst",

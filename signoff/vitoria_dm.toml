@@ -99,6 +99,11 @@ from = ["u_reg_port.request_value"]
 to = ["u_pll_control.target_bypass", "u_pll_control.target_fb_div", "u_pll_control.target_ref_div", "u_pll_control.target_reset"]
 reason = "PLL settings held in the register domain while their request toggle crosses through a synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_realign_sender.request", "u_reg_port.realign_ack"]
+reason = "realignment handshake: the request and its acknowledge are levels held until the other side answers, each through a two-flop synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

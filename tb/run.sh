@@ -21,7 +21,7 @@ fi
 test_name=$1
 shift
 
-all_tests=(workload gaps short restart core_reset reg_reset table_write long_length pll test_mode "random +seed=1")
+all_tests=(workload gaps short restart core_reset reg_reset table_write long_length pll test_mode "random +seed=1" realign)
 if [[ $test_name == all ]]; then
   runs=("${all_tests[@]}")
 else

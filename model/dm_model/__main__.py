@@ -55,6 +55,19 @@ def run_selftest(arguments):
     return 0 if selftest.run(arguments.cases) else 1
 
 
+def list_realignments(arguments):
+    cycles = []
+    for line in selftest.read_hex(arguments.stimulus):
+        control, word = int(line[0], 16), int(line[2:].replace("_", ""), 16)
+        cycles.append(stream.Cycle(control & 1, control >> 1, stream.lanes_of(word)))
+    realigned = stream.realignments(cycles)
+    print(f"{len(cycles)} input cycles, realignments: {len(realigned)}")
+    for number in realigned:
+        print(f"realignment in input cycle {number}")
+    print("ERROR[3] must be set" if realigned else "ERROR[3] must stay clear")
+    return 0
+
+
 def index_block(arguments):
     table_set = TABLE_SETS[arguments.tables]()
     amplitudes = [int(digit) for digit in arguments.amplitudes]
@@ -78,6 +91,9 @@ def main():
     check = commands.add_parser("selftest", help="check the model and, with --cases, the generated inputs")
     check.add_argument("--cases", default=None)
     check.set_defaults(action=run_selftest)
+    realign = commands.add_parser("realign", help="input cycles of a stimulus file that realign the frame")
+    realign.add_argument("stimulus", nargs="?", default="tests/cases/vectors_stimulus.hex")
+    realign.set_defaults(action=list_realignments)
     single = commands.add_parser("index", help="index of one block")
     single.add_argument("--tables", choices=sorted(TABLE_SETS), default="realistic")
     single.add_argument("amplitudes", help="20 digits 0..3, first amplitude first")

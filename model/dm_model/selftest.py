@@ -157,6 +157,38 @@ def check_stream():
     expect(any(result.raw_length > 40 for result in results), "no random-table block has a raw length above 40")
 
 
+def check_realignments():
+    lanes = list(range(4)) * 8
+
+    def cycles_of(pattern):
+        kinds = {"-": (0, 0), "v": (1, 0), "s": (1, 1), "x": (0, 1)}
+        return [stream.Cycle(*kinds[symbol], lanes) for symbol in pattern]
+
+    # First alignment, then a cut at each of the phases 1 to 4
+    for phase in range(1, stream.PHASES):
+        pattern = "-vs" + "v" * (phase - 1) + "s" + "vvvv"
+        expect(stream.realignments(cycles_of(pattern)) == [2 + phase], f"cut at phase {phase} is not a realignment")
+
+    # A block start at phase 0, after a whole frame, and the first alignment
+    expect(stream.realignments(cycles_of("vvsvvvvsvvvv")) == [], "a block start at phase 0 is a realignment")
+    expect(stream.realignments(cycles_of("svvvv" "svvvv" "vvvvv" "svvvv")) == [], "a frame with and without block start differs")
+    expect(stream.realignments(cycles_of("v-vs")) == [], "the first alignment is a realignment")
+
+    # Idle cycles and a block start without valid leave the phase alone
+    expect(stream.realignments(cycles_of("sv--vx-s")) == [7], "idle cycles move the phase")
+    expect(stream.realignments(cycles_of("svvvv-x-s")) == [], "a block start without valid counts")
+    expect(stream.realignments(cycles_of("ssss")) == [1, 2, 3], "consecutive block starts differ")
+
+    # Dispatch stays as before, and each cut drops the incomplete block of its frame
+    for phase in range(1, stream.PHASES):
+        cycles = cycles_of("s" + "v" * (phase - 1) + "s" + "vvvv")
+        blocks = stream.dispatch(stream.capture(cycles))
+        realigned = []
+        expect(stream.dispatch(stream.capture(cycles, realigned)) == blocks, "collecting realignments changes dispatch")
+        expect(realigned == [phase], f"cut at phase {phase} collected as {realigned}")
+        expect(len(blocks) == [1, 3, 4, 6][phase - 1] + 8, f"cut at phase {phase} dispatches {len(blocks)} blocks")
+
+
 def read_hex(path):
     lines = []
     for line in Path(path).read_text().splitlines():
@@ -191,6 +223,8 @@ def check_case_contents(directory):
         stimulus.append(stream.Cycle(control & 1, control >> 1, stream.lanes_of(word)))
     expected = read_hex(directory / "vectors_expected.hex")
     results = stream.run(stimulus, decoded)
+    realigned = stream.realignments(stimulus)
+    expect(realigned == [26], f"the stimulus realigns in cycles {realigned}, expected the restart in cycle 26 only")
     expect(len(results) == len(expected), f"{len(results)} blocks, {len(expected)} expected")
     for result, line in zip(results, expected):
         partition, mark, length, index = (int(field, 16) for field in line.split("_"))
@@ -210,6 +244,7 @@ def run(cases_directory=None, report=print):
         ("realistic code classes and tags", lambda: check_realistic_code(tables.realistic_code())),
         ("register images of every table set", check_images),
         ("capture, dispatch and marks", check_stream),
+        ("realignments: cut at phase 1 to 4, start at phase 0, first alignment", check_realignments),
     ]
     if cases_directory:
         checks.append((f"{cases_directory} matches its generator", lambda: check_case_files(cases_directory)))

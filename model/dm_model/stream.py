@@ -52,7 +52,8 @@ def word_of(amplitudes):
 
 
 # Capture: frame alignment, block assembly, drops and restarts
-def capture(cycles):
+# A block start while aligned at phase 1 to 4 cuts the frame short, and its cycle goes into realigned.
+def capture(cycles, realigned=None):
     dispatching = []
     aligned = False
     phase = 0
@@ -61,6 +62,8 @@ def capture(cycles):
     for number, cycle in enumerate(cycles):
         completed = []
         if cycle.valid and cycle.block_start:
+            if aligned and phase != 0 and realigned is not None:
+                realigned.append(number)
             aligned = True
             phase = 0
         if cycle.valid and aligned:
@@ -77,6 +80,13 @@ def capture(cycles):
             phase = (phase + 1) % PHASES
         dispatching.append(completed)
     return dispatching
+
+
+# Input cycles that set ERROR[3]
+def realignments(cycles):
+    realigned = []
+    capture(cycles, realigned)
+    return realigned
 
 
 # Round-robin dispatch, marking the last block before a cycle with no dispatch

@@ -8,6 +8,7 @@ module dm_input_capture (
   input  logic             fec_valid,
   input  logic             fec_block_start,
   output logic             capture_enable,
+  output logic             realign,
   output logic [1:0]       block_valid,
   output logic [1:0][39:0] block_amp
 );
@@ -56,6 +57,9 @@ module dm_input_capture (
       phase   <= (phase_current == 3'd4) ? 3'd0 : phase_current + 1'b1;
     end
   end
+
+  // Flag a block start that cuts an incomplete frame
+  assign realign = input_start && aligned && phase != 3'd0;
 
   // Assemble the blocks of this phase
   always_comb begin

@@ -1,7 +1,7 @@
 // Register port
 
 module dm_reg_port #(
-  parameter logic [31:0] IDENTIFICATION = 32'h444D_0100,
+  parameter logic [31:0] IDENTIFICATION = 32'h444D_0101,
   parameter int          RECENT_CYCLES  = 8,
   parameter int          LENGTH_LIMIT   = 40
 ) (
@@ -24,6 +24,8 @@ module dm_reg_port #(
   input  logic        pll_bypass_applied,
   input  logic        pll_busy,
   input  logic        core_ready,
+  input  logic        realign_request,
+  output logic        realign_ack,
   output logic        fifo_clear,
   output logic        fifo_push,
   output logic [45:0] fifo_data,
@@ -66,8 +68,9 @@ module dm_reg_port #(
   logic [2:0]             ctrl_ref_div;
   logic                   ctrl_pending;
   logic                   ctrl_in_flight;
-  logic [2:0]             error;
-  logic [2:0]             error_set;
+  logic                   realign_request_sync;
+  logic [3:0]             error;
+  logic [3:0]             error_set;
   logic [RECENT_BITS-1:0] recent_count;
   logic [2:0]             partial_word;
   logic                   loss_possible;
@@ -155,7 +158,7 @@ module dm_reg_port #(
           read_value = {27'd0, busy_sync || ctrl_pending || ctrl_in_flight, !core_in_reset, bypass_applied_sync, reset_applied_sync, lock_sync};
         end
         2'd2: begin
-          read_value = {29'd0, error};
+          read_value = {28'd0, error};
         end
         default: begin
           read_value = IDENTIFICATION;
@@ -237,16 +240,38 @@ module dm_reg_port #(
 
   assign loss_possible = recent_count != '0 || fifo_not_empty || partial_word != '0;
 
+  // Answer the core's realignment request
+  // A request seen while the core is in reset is not answered, since the core's registers may still hold their
+  // power-up values before the core clock runs. The core's reset then drops the request.
+  dm_sync #(
+    .WIDTH (1)
+  ) u_sync_realign (
+    .clk (clk),
+    .d   (realign_request),
+    .q   (realign_request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      realign_ack <= 1'b0;
+    end else if (!realign_request_sync) begin
+      realign_ack <= 1'b0;
+    end else if (!core_in_reset) begin
+      realign_ack <= 1'b1;
+    end
+  end
+
   // Collect the sticky errors
   assign error_set[0] = current_valid && complete && table_write && core_in_reset;
   assign error_set[1] = current_valid && complete && current_write && select_class && current_addr[0] && current_wdata[13:8] > 6'(LENGTH_LIMIT);
   assign error_set[2] = core_in_reset && !core_in_reset_seen && loss_possible;
+  assign error_set[3] = realign_request_sync && !realign_ack && !core_in_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       error <= '0;
     end else if (current_valid && current_write && select_register && current_addr[1:0] == 2'd2) begin
-      error <= (error & ~current_wdata[2:0]) | error_set;
+      error <= (error & ~current_wdata[3:0]) | error_set;
     end else begin
       error <= error | error_set;
     end

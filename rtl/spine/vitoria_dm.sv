@@ -52,6 +52,9 @@ module vitoria_dm (
   logic                        core_ready;
   logic                        register_reset;
   logic                        capture_enable;
+  logic                        realign;
+  logic                        realign_request;
+  logic                        realign_ack;
   logic                        relay_enable;
   logic                        table_enable;
   logic                        merge_enable;
@@ -178,6 +181,8 @@ module vitoria_dm (
     .pll_bypass_applied (pll_bypass),
     .pll_busy           (pll_busy),
     .core_ready         (core_ready),
+    .realign_request    (realign_request),
+    .realign_ack        (realign_ack),
     .fifo_clear         (fifo_clear),
     .fifo_push          (fifo_push),
     .fifo_data          (fifo_write_data),
@@ -221,8 +226,17 @@ module vitoria_dm (
     .fec_valid       (fec_valid),
     .fec_block_start (fec_block_start),
     .capture_enable  (capture_enable),
+    .realign         (realign),
     .block_valid     (block_valid),
     .block_amp       (block_amp)
+  );
+
+  dm_realign_sender u_realign_sender (
+    .clk         (clk_core),
+    .reset       (core_reset),
+    .realign     (realign),
+    .acknowledge (realign_ack),
+    .request     (realign_request)
   );
 
   dm_dispatch u_dispatch (
