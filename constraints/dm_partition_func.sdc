@@ -1,7 +1,7 @@
 # Partition constraints, functional mode
 
 # Core clock, gated by the spine before it reaches the port
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period 800 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -1,7 +1,7 @@
 # Top constraints, functional mode
 
 # Core clock, from the PLL output pin
-create_clock -name clk_core -period 1000 [get_pins u_pll/clk_out]
+create_clock -name clk_core -period 800 [get_pins u_pll/clk_out]
 
 # Reference and register clocks, asynchronous to the core and to each other
 create_clock -name clk_ref -period 6400 [get_ports clk_ref]
@@ -77,29 +77,29 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # Reset pins are asynchronous and reach only the first stages of their
 # synchronizers
 set reset_pins [get_ports {rst_core_n rst_reg_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_pins
+set_max_delay 800 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # PLL lock has no clock and is synchronized in each domain that reads it. It
 # has no hold check to remove, since its start has no clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
+set_max_delay 800 -ignore_clock_latency -from [get_pins u_pll/lock]
 
 # Every synchronizer input comes from another clock domain: the table FIFO
 # pointers, the PLL control handshake and status, and core ready
 set synchronizer_inputs [get_cells {*u_sync*stage1*}]
-set_max_delay 1000 -ignore_clock_latency -to $synchronizer_inputs
+set_max_delay 800 -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
 # Table FIFO words are written in clk_reg and read in clk_core once the
 # synchronized write pointer shows them, two core cycles at the earliest
 set fifo_words [get_cells {*u_table_fifo*storage*}]
 set loader_registers [get_cells {*u_table_loader*load_addr* *u_table_loader*load_data*}]
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to $loader_registers
+set_max_delay 800 -ignore_clock_latency -from $fifo_words -to $loader_registers
 set_false_path -hold -from $fifo_words -to $loader_registers
 
 # PLL settings are held in clk_reg while their request toggle crosses to
 # clk_ref, which takes at least two reference cycles
 set pll_request [get_cells {*u_reg_port*request_value*}]
 set pll_settings [get_cells {*u_pll_control*target_*}]
-set_max_delay 1000 -ignore_clock_latency -from $pll_request -to $pll_settings
+set_max_delay 800 -ignore_clock_latency -from $pll_request -to $pll_settings
 set_false_path -hold -from $pll_request -to $pll_settings

@@ -64,23 +64,23 @@ set_output_delay {*}$tester -min 0 $tester_outputs
 # clocks have no fixed phase.
 
 # PLL lock has no clock and is synchronized in each domain that reads it
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
+set_max_delay 800 -ignore_clock_latency -from [get_pins u_pll/lock]
 
 # Status and handshake from the PLL control reach synchronizers in the scan
 # clock domain
 set status_synchronizers [get_cells {*u_reg_port*u_sync*stage1* *u_clock_reset*u_sync_core_pll*stage1*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ref] -to $status_synchronizers
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_ref] -to $status_synchronizers
 set_false_path -hold -from [get_clocks clk_ref] -to $status_synchronizers
 
 # Request, register reset and lock reach the PLL control through its own
 # synchronizers
 set control_synchronizers [get_cells {*u_pll_control*u_sync*stage1*}]
-set_max_delay 1000 -ignore_clock_latency -to $control_synchronizers
+set_max_delay 800 -ignore_clock_latency -to $control_synchronizers
 set_false_path -hold -to $control_synchronizers
 
 # PLL settings are held while their request toggle crosses to clk_ref, which
 # takes at least two reference cycles
 set pll_request [get_cells {*u_reg_port*request_value*}]
 set pll_settings [get_cells {*u_pll_control*target_*}]
-set_max_delay 1000 -ignore_clock_latency -from $pll_request -to $pll_settings
+set_max_delay 800 -ignore_clock_latency -from $pll_request -to $pll_settings
 set_false_path -hold -from $pll_request -to $pll_settings

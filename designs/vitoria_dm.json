@@ -32,7 +32,7 @@
   "clocks": [
     {
       "port": "clk_ref",
-      "period_ns": 6.4,
+      "period_ns": 5.12,
       "target_ns": 6.4
     },
     {

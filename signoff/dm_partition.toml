@@ -70,3 +70,8 @@ reason = "the layout flow swaps every register but the synchronizer stages for a
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# The 1.25 GHz grade: clk_core at 0.8 ns, the bench and power at that period
+[[goal]]
+figure = "period_ns"
+max = 0.8

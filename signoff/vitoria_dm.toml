@@ -123,3 +123,8 @@ sources.VDD_PLL = [["M9", 172.696, 193.808], ["M9", 175.696, 193.808], ["M9", 17
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# The 1.25 GHz grade: clk_core at 0.8 ns, the bench and power at that period
+[[goal]]
+figure = "period_ns"
+max = 0.8
