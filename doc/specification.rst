@@ -5,7 +5,7 @@ vitoria-dm specification
 vitoria-dm is the distribution dematcher of an 800G coherent receiver. It takes 32 two-bit amplitudes per cycle from
 the FEC decoder, cuts them into blocks of 20, ranks each block among all sequences of the same composition, adds the
 offset of the composition's class and packs the resulting indices into 64-bit words for the client framer. It runs on
-ASAP7 at 1.0 GHz from a PLL placed at the centre of the die.
+ASAP7 from a PLL placed at the centre of the die, at 1.25 GHz in release 1.2 and at 1.0 GHz in the releases before it.
 
 You will find the ports, registers and the outcome of every conflict at the ports in *vitoria-dm interface*. The
 floorplan, clock tree and power budgets are derived in *vitoria-dm floorplan and clocking*.
@@ -17,6 +17,9 @@ report, a review or a failing test, named in its commit message.
 Release 1.1 adds the frame realignment flag ``ERROR[3]`` and the identification ``0x444D_0101``, as a functional ECO on
 the top's routed database of release 1.0. The RTL change is a patch in ``eco/`` that make applies to a copy of the
 sources, so the 1.0 RTL stays as it is. The partitions, the ports and the outline do not change.
+
+Release 1.2 is the 1.25 GHz grade. It keeps the function of release 1.1 and is implemented again at both levels from
+RTL, with ``clk_core`` at 0.8 ns. `The 1.25 GHz grade`_ states what changes and what stays.
 
 
 Structure
@@ -328,7 +331,8 @@ The sizes are set by the worst bunching of 40-bit indices after gaps and restart
 Each result queue is built with 4 entries, which leaves 2 entries of margin over this bound. The marks of the blocks in
 flight to a partition are kept in a 16-entry store. A block is in flight from dispatch to its pop for at most 44 cycles
 (dispatch relay 1, partition input 1, slot wait 4, engine 27, result and queue registers 2, queue wait 9), so at most 9
-blocks of one partition are in flight.
+blocks of one partition are in flight. The two stages that the 1.25 GHz grade may add make it 46 cycles and 10 blocks,
+which the 16 entries still hold.
 
 The held bits never exceed 63 and one cycle handles at most 127 bits, so the packer needs a 63-bit accumulator and a
 127-bit merge. Assertions in the RTL check every queue, every mark store and the accumulator for overflow.
@@ -350,10 +354,12 @@ block assembly and capture register                                        1    
 dispatch relay                                                             1       4
 partition input register (block buffer)                                    1       5
 composition, sort and bank address                                         2       7
+bank address stage (partition)                                             0 or 1
 20 positions, one amplitude per cycle                                      20      27
 SRAM read, rotation, count select and partial sum, accumulate with offset  5       32
 partition result register                                                  1       33
 spine queue write                                                          1       34
+packer feed-forward stage (spine)                                          0 or 1
 merge and pack                                                             1       35
 wait for the word to fill                                                  1       36
 output register                                                            1       37
@@ -365,6 +371,16 @@ Sustained traffic takes 37 cycles, because its slot wait is 0 and every word fil
 adds a slot wait of 4 cycles and replaces the 1-cycle fill wait with the 3-cycle timeout, which gives exactly 44. The
 budget has no spare cycle, so a third composition stage or a second merge stage is allowed only if the measured worst
 figure stays within 44. The single SRAM read cycle rests on the typical-only macro views and is an estimate.
+
+The bench measures the latency of every block. In run 034 (release 1.1.1, 1.0 GHz) the worst block of the workload
+took 39 cycles (``FIGURE latency_cycles``), the worst block of its sustained window 38, and the worst block with 2-bit
+indices 41 (bench runs ``test=workload`` and ``test=short``).
+
+The 1.25 GHz grade may add at most two stages to a block's path, the two rows marked 0 or 1 above. Their cycles are
+planned, not measured, and the grade's bench run confirms them. The cumulative column counts the stages of release
+1.1 only. The target stays at 44 cycles, and with both stages the measured worst case of 41 rises to at most 43. Note
+that every cycle that a stage adds also raises the derived worst case above 44, so the grade then rests on the
+measured figure under the rule above.
 
 ==============================  ==============================================================
 Quantity                        Value
@@ -405,7 +421,7 @@ content. *vitoria-dm interface* (section Writing tables) states the rule at the 
   synchronizer takes 3 edges, one of them for the uncertainty of the crossing. The loader, the table relay, the
   partition's input register, the bank port register and the SRAM write take one edge each. A class map or class
   table write has no port register, and a deferred commit takes its place.
-* The host samples ``reg_ack`` 5 ns, or 5 ``clk_core`` edges, after the FIFO write.
+* The host samples ``reg_ack`` 5 ns after the FIFO write, which is at least 5 ``clk_core`` edges.
 * A block's first SRAM read comes no earlier than the 6th ``clk_core`` edge after its first amplitude is sampled.
 
 The write therefore lands at least two edges before the read. The front end reads the class map and class table
@@ -449,7 +465,8 @@ handshake sets the flag exactly once.
 Latency
 -------
 
-``Tc`` is the ``clk_core`` period (1.0 ns, or 6.4 ns in bypass) and ``Tr`` the ``clk_reg`` period (5.0 ns). Time is
+``Tc`` is the ``clk_core`` period (0.8 ns in the 1.25 GHz grade, 1.0 ns at the reset dividers, 6.4 ns in bypass) and
+``Tr`` the ``clk_reg`` period (5.0 ns). Time is
 counted from ``t0``, the ``clk_core`` edge at which the input register samples the realigning cycle. A synchronizer's
 output changes at the 2nd or 3rd edge of its clock after its input, and the 3rd edge carries the uncertainty of the
 crossing. The first edge comes within one period, so the output changes more than 1 and at most 3 periods after the
@@ -487,14 +504,14 @@ last handshake to have ended. The previous realignment raises its request at mos
 handshake ends at most ``7Tc + 8Tr`` later, when the acknowledge is low in ``clk_core``. A gap of ``15Tc + 16Tr``
 since the previous realignment is therefore enough.
 
-=============================  ========================  ==================  ==================
-Bound                          Formula                   1 GHz               Bypass
-=============================  ========================  ==================  ==================
-read returns 0 up to           ``Tc + 3Tr``              16.0 ns             21.4 ns
-read returns 1 later than      ``Tc + 4Tr``              21.0 ns             27.4 ns
-same, handshake in flight      ``8Tc + 12Tr``            68.0 ns             111.2 ns
-no handshake in flight after   ``15Tc + 16Tr``           95.0 ns             176.0 ns
-=============================  ========================  ==================  ==================
+=============================  ========================  ==========  ==========  ==========
+Bound                          Formula                   1.25 GHz    1 GHz       Bypass
+=============================  ========================  ==========  ==========  ==========
+read returns 0 up to           ``Tc + 3Tr``              15.8 ns     16.0 ns     21.4 ns
+read returns 1 later than      ``Tc + 4Tr``              20.8 ns     21.0 ns     27.4 ns
+same, handshake in flight      ``8Tc + 12Tr``            66.4 ns     68.0 ns     111.2 ns
+no handshake in flight after   ``15Tc + 16Tr``           92.0 ns     95.0 ns     176.0 ns
+=============================  ========================  ==========  ==========  ==========
 
 *vitoria-dm interface*, section Frame realignment flag, states these bounds at the ports.
 
@@ -525,12 +542,13 @@ register port never sees that request while it still sees the core in reset.
 Resets and clocks
 =================
 
-The clocks are asynchronous to one another.
+The clocks are asynchronous to one another. ``clk_core`` is closed at 0.8 ns in the 1.25 GHz grade and at 1.0 ns in
+the releases before it.
 
 =============  ==============================  ========  =============================================
 Clock          Source                          Period    Domain
 =============  ==============================  ========  =============================================
-``clk_core``   ``u_pll/clk_out``, mode func    1.0 ns    spine datapath and all partitions
+``clk_core``   ``u_pll/clk_out``, mode func    0.8 ns    spine datapath and all partitions
 ``clk_ref``    port ``clk_ref``                6.4 ns    PLL reference and ``dm_pll_control``
 ``clk_reg``    port ``clk_reg``                5.0 ns    register port
 ``scan_clk``   port ``scan_clk``, mode shift   10.0 ns   every scanned register, through the clock muxes
@@ -587,7 +605,8 @@ The PLL control synchronizes ``rst_reg_n`` into ``clk_ref`` and then acts in thi
 #. One ``clk_ref`` cycle later it returns bypass to 0 and the dividers to 32 and 5.
 
 The PLL stays in reset with bypass off until ``PLL_CTRL`` is written, so a register reset alone also keeps the core in
-reset. A pulse of ``rst_reg_n`` completes the whole sequence if it lasts at least two ``clk_ref`` periods (12.8 ns).
+reset. The dividers are back at 1.0 GHz after every register reset, so the 1.25 GHz grade needs ``fb_div`` 40 written
+again. A pulse of ``rst_reg_n`` completes the whole sequence if it lasts at least two ``clk_ref`` periods (12.8 ns).
 
 PLL control
 -----------
@@ -611,7 +630,8 @@ Cycle  Action
 The core leaves reset when the PLL is locked or bypassed, then the synchronizers and ``CORE_RESET_CYCLES`` pass.
 ``PLL_STATUS[4]`` is high from the write until the sequence has ended. A write while the sequence runs updates
 ``PLL_CTRL`` and starts one more sequence with the latest value when the current one ends. The PLL output frequency is
-``f_ref * fb_div / ref_div``, which is 156.25 MHz * 32 / 5 = 1.000 GHz with the reset values.
+``f_ref * fb_div / ref_div``, which is 156.25 MHz * 32 / 5 = 1.000 GHz with the reset values and 156.25 MHz * 40 / 5 =
+1.250 GHz with ``fb_div`` 40, the setting of the 1.25 GHz grade.
 
 The PLL control also holds the core while lock is lost and bypass is off. A loss of lock with a running core is a fault
 of the PLL, and the tables must be reloaded if ``ERROR[2]`` is set.
@@ -650,8 +670,79 @@ Step  Exit
 2     Drive ``rst_core_n`` and ``rst_reg_n`` low.
 3     Lower ``test_mode`` and wait 16 ``clk_ref`` cycles. The PLL is then in reset with bypass off.
 4     Raise ``rst_reg_n`` and ``rst_core_n``.
-5     Write ``PLL_CTRL`` to release the PLL reset. The core leaves reset after lock.
+5     Write ``PLL_CTRL`` to release the PLL reset, with ``fb_div`` 40 for the 1.25 GHz grade. The core leaves reset
+      after lock.
 ====  ===========================================================================================
 
 No state survives test mode. The scanned register port holds no valid ``PLL_CTRL`` value until ``rst_reg_n`` has reset
 it, and the tables must be reloaded if their content matters.
+
+
+The 1.25 GHz grade
+==================
+
+Release 1.2 closes the function of release 1.1 with ``clk_core`` at 0.8 ns, so one instance carries 25% more
+amplitudes per second. 1.25 GHz is 8 times the 156.25 MHz reference, with ``fb_div`` 40 and ``ref_div`` 5. Both levels
+are implemented again from RTL. The ports, the register map and ``ID`` (``0x444D_0101``) do not change, and the
+outlines, pins, macro arrangement, layers and bump sites are those of release 1.0.
+
+A part closed at 0.8 ns also runs at 1.0 GHz (``fb_div`` 32). That stays the reset value of ``PLL_CTRL`` and is a safe
+setting for a part of either grade. Software runs the grade by writing ``fb_div`` 40 while the PLL is in reset, after
+every ``rst_reg_n`` and every test-mode exit, because both return ``PLL_CTRL`` to its reset value. *vitoria-dm
+interface*, section PLL programming, states the rule at the register port.
+
+Figures that stay
+-----------------
+
+Every other figure of this specification holds for the grade unchanged:
+
+==============================  =====================================================================
+Item                            Value
+==============================  =====================================================================
+clock uncertainty               30 ps setup, 8 ps hold, on every clock
+on-chip variation               5% early and late, on cells and nets
+corners                         setup at SS (0.63 V, 100 C), hold at FF
+hold margin                     at least 10 ps at FF, at each level and flat
+clock insertion                 at most 600 ps from the PLL output pin
+clock skew                      at most 100 ps
+latency                         at most 44 cycles
+throughput                      32 amplitudes per cycle
+idle power                      standard-cell power at most 15% of full load
+SLVT                            at most 32% of cells
+static IR drop                  1% of VDD in the partition, 2% of VDD at the top, 2% of ``VDD_PLL``
+==============================  =====================================================================
+
+Port budgets
+------------
+
+The top's port delays stay in picoseconds, because they are the neighbours' clock-to-output and wire, which do not
+shrink with the period. Each has a minimum of 0 ps. At 0.8 ns this leaves the block's own side the time below, after
+the 30 ps setup uncertainty:
+
+===========  =============================  ==========  ===========================================
+Ports        Maximum delay                  Clock       Left to the block
+===========  =============================  ==========  ===========================================
+``fec_*``    input 450 ps                   clk_core    320 ps to the FEC capture registers
+``dm_*``     output 400 ps                  clk_core    370 ps from the framer output registers
+``reg_*``    input and output 2.2 ns        clk_reg     2.77 ns, as before
+===========  =============================  ==========  ===========================================
+
+The partition port budgets are derived again for 0.8 ns, one set for all eight copies. *vitoria-dm interface*,
+section Partition ports, gives them, and *vitoria-dm floorplan and clocking*, section Port budgets, derives them.
+
+The latency stages that the grade may add are given in `Latency and throughput`_.
+
+Power
+-----
+
+Dynamic power grows with the clock, by about 25% at 1.25 GHz. The static drop is checked in two ways, and both must
+meet the limits:
+
+* The sign-off power and drop take this specification's SRAM and PLL figures, which are for 1.0 GHz, together with
+  the macros' Liberty power at the grade's clock.
+* The project's own drop estimate scales the macro figures with the clock: 2.0 mW per 256x128 bank, 1.75 mW for the
+  class map, 1.125 mW for the class table and 5 mA for the PLL. These are estimates.
+
+Scaled by the clock, release 1.1.1's top drop of 1.46% of VDD (run 034) becomes about 1.8%, and its ``VDD_PLL`` drop
+of 1.40% at 4 mA about 1.75% at 5 mA. Both are planned figures until the grade's first drop run, which judges the two
+grids together. *vitoria-dm floorplan and clocking*, section Power grid and IR drop, gives the rule for the straps.
