@@ -62,7 +62,8 @@ pins instead, with the same budgets.
 Forwarded clocks
 ----------------
 
-The neighbours have no copy of ``clk_core``, so the block forwards it. ``clk_fec`` (north) and ``clk_dm`` (south) each
+The neighbours have no copy of ``clk_core``, so the block forwards it, at 1.25 GHz in the grade and 1.0 GHz at the
+reset dividers. ``clk_fec`` (north) and ``clk_dm`` (south) each
 leave through one buffer beside the pin. That buffer is fed from the core clock tree at the level where the edge at the
 pin meets the mean arrival at the registers behind the ports, so the pin edge stands for the edge at which the block
 captures ``fec_*`` and launches ``dm_*``. The offset that remains, pin arrival minus the mean arrival at the port
@@ -84,8 +85,12 @@ You close your side against the pins with these budgets:
 * The client framer captures ``dm_*`` on the next rising edge of ``clk_dm``. Its setup time plus its wire from the pins
   must stay within 0.40 ns, and its hold time must not exceed its wire delay.
 
-The block's own side meets these budgets with the slack below, with 30 ps setup and 8 ps hold uncertainty
-(``make target-timing-ports-ss``, ``-tt`` and ``-ff``, run 027).
+The budgets are the same in the 1.25 GHz grade. With ``clk_core`` at 0.8 ns and 30 ps of setup uncertainty, they leave
+the block 320 ps from the ``clk_fec`` edge to its FEC capture registers and 370 ps from its framer output registers to
+the ``clk_dm`` edge.
+
+At 1.0 GHz (release 1.1) the block's own side meets these budgets with the slack below, with 30 ps setup and 8 ps hold
+uncertainty (``make target-timing-ports-ss``, ``-tt`` and ``-ff``, run 027). The grade's figures come from its own runs.
 
 ===========  ==========  ===========  ==========  ===========
 Ports        Setup, SS   Hold, SS     Setup, FF   Hold, FF
@@ -142,7 +147,7 @@ Address          Name         Access  Fields
 0x0001           PLL_STATUS   RO      [0] lock, [1] PLL reset applied, [2] bypass applied, [3] core ready, [4] PLL control busy
 0x0002           ERROR        RW1C    [0] table write during core reset, [1] class length over 40 written,
                                       [2] table write may be lost by a core reset, [3] frame realigned, other bits read 0
-0x0003           ID           RO      0x444D_0101 (0x444D_0100 in release 1.0)
+0x0003           ID           RO      0x444D_0101 in releases 1.1 and 1.2 (0x444D_0100 in release 1.0)
 0x1000-0x1FFF    count banks  WO      [11:10] bank, [9:2] entry, [1:0] count ``j`` (word bits ``32j+31:32j``)
 0x2000-0x21FF    class map    WO      [8:3] row, [2:0] part ``p`` (row bits ``32p+31:32p``)
 0x2400-0x25FF    class table  WO      [8:1] class, [0] part, see below
@@ -152,6 +157,34 @@ Address          Name         Access  Fields
 ``rst_reg_n``, and a core reset leaves it unchanged.
 ``PLL_STATUS`` shows the state of the PLL and its control through synchronizers, so a change appears after 2 to 3
 ``clk_reg`` cycles.
+
+PLL programming
+---------------
+
+``clk_core`` runs at ``156.25 MHz * fb_div / ref_div``. With the reset value of ``PLL_CTRL`` (``fb_div`` 32,
+``ref_div`` 5) that is 1.0 GHz, which is a safe setting for a part of either grade. A part of the 1.25 GHz grade runs
+at 1.25 GHz only with ``fb_div`` 40:
+
+==================  ===============  ====================================================
+``PLL_CTRL``        ``clk_core``     Use
+==================  ===============  ====================================================
+``0x0005_2001``     stopped          reset value: PLL in reset, ``fb_div`` 32, ``ref_div`` 5
+``0x0005_2000``     1.0 GHz          releases 1.0 to 1.1.1, or a 1.25 GHz part run slower
+``0x0005_2800``     1.25 GHz         the 1.25 GHz grade (``fb_div`` 40, ``ref_div`` 5)
+==================  ===============  ====================================================
+
+The dividers may change only while the PLL is in reset. A write of ``PLL_CTRL`` does this for you, because the PLL
+control asserts the PLL reset before it applies the dividers and releases it after (*vitoria-dm specification*,
+section PLL control). Writing ``0x0005_2800`` once therefore puts ``fb_div`` 40 in place while the PLL is in reset.
+
+Both ``rst_reg_n`` and a test-mode exit return ``PLL_CTRL`` to its reset value and leave the PLL in reset. On a part of
+the grade you must write ``fb_div`` 40 after every ``rst_reg_n`` and every test-mode exit. If you only release the PLL
+reset, for example with ``0x0005_2000``, the part runs at 1.0 GHz and no error is flagged. Read ``PLL_CTRL`` back to
+see which setting is in place.
+
+``ID`` is the same on both grades, because it names the function and the register map, which the grade keeps. The
+grade is a property of the chip that carries the block, and the chip's own identification tells software which
+setting to write.
 
 Part 0 of a class table word is ``offset[31:0]``. Part 1 is ``{18'b0, raw length, offset[39:32]}`` with the raw
 length in bits 13:8 and ``offset[39:32]`` in bits 7:0. The layout of the three tables is given in *vitoria-dm
@@ -200,17 +233,20 @@ The latency is measured between two edges:
   that ``ERROR`` had just before that edge, with ``reg_ack`` in the next cycle.
 
 A handshake is in flight when another realignment was sampled in the 15 ``clk_core`` and 16 ``clk_reg`` cycles before
-``t0`` (95 ns at 1 GHz, 176 ns in bypass). With ``ERROR[3]`` clear at ``t0`` and no clearing write after it, a read of
+``t0`` (92.0 ns at 1.25 GHz, 95 ns at 1 GHz, 176 ns in bypass). With ``ERROR[3]`` clear at ``t0`` and no clearing write after it, a read of
 ``ERROR`` gives bit 3 as follows. Bypass means ``PLL_CTRL[1]`` set, so that ``clk_core`` runs from ``clk_ref`` at
-6.4 ns. The cycles are whole periods of each clock, added to give the time after ``t0``.
+6.4 ns, on either grade. The cycles are whole periods of each clock, added to give the time after ``t0``.
 
 =================================  ====================  ========  =======  ===========
 Case                               Read of ``ERROR``     clk_core  clk_reg  After ``t0``
 =================================  ====================  ========  =======  ===========
+1.25 GHz, no handshake in flight   0 if sampled by       1         3        15.8 ns
+1.25 GHz, no handshake in flight   1 if sampled after    1         4        20.8 ns
 1 GHz, no handshake in flight      0 if sampled by       1         3        16.0 ns
 1 GHz, no handshake in flight      1 if sampled after    1         4        21.0 ns
 bypass, no handshake in flight     0 if sampled by       1         3        21.4 ns
 bypass, no handshake in flight     1 if sampled after    1         4        27.4 ns
+1.25 GHz, handshake in flight      1 if sampled after    8         12       66.4 ns
 1 GHz, handshake in flight         1 if sampled after    8         12       68.0 ns
 bypass, handshake in flight        1 if sampled after    8         12       111.2 ns
 =================================  ====================  ========  =======  ===========
@@ -224,22 +260,23 @@ these figures.
 A clearing write of ``ERROR[3]`` sampled at the ``clk_reg`` edge ``w`` meets the realignments before it as follows,
 with the times counted back from ``w``:
 
-=========================================  ========  =======  =========  =========  ===================================
-Realignment sampled at ``t0``              clk_core  clk_reg  1 GHz      bypass     ``ERROR[3]`` after the write
-=========================================  ========  =======  =========  =========  ===================================
-at most this long before ``w``, or after   1         2        11.0 ns    16.4 ns    1, within the bounds above
-more than this before ``w``, no handshake  1         4        21.0 ns    27.4 ns    0, the bit was set before the write
-more than this before ``w``                8         12       68.0 ns    111.2 ns   0, the bit was set before the write
-between these                                                                       0 or 1
-=========================================  ========  =======  =========  =========  ===================================
+=========================================  ========  =======  ========  =========  =========  ===================================
+Realignment sampled at ``t0``              clk_core  clk_reg  1.25 GHz  1 GHz      bypass     ``ERROR[3]`` after the write
+=========================================  ========  =======  ========  =========  =========  ===================================
+at most this long before ``w``, or after   1         2        10.8 ns   11.0 ns    16.4 ns    1, within the bounds above
+more than this before ``w``, no handshake  1         4        20.8 ns   21.0 ns    27.4 ns    0, the bit was set before the write
+more than this before ``w``                8         12       66.4 ns   68.0 ns    111.2 ns   0, the bit was set before the write
+between these                                                                                 0 or 1
+=========================================  ========  =======  ========  =========  =========  ===================================
 
-After you clear the bit, it can therefore read 1 again for a realignment that came up to 68.0 ns (1 GHz) or 111.2 ns
-(bypass) before the write, and it always does for one that came less than 11.0 ns or 16.4 ns before it. A 0 in the
+After you clear the bit, it can therefore read 1 again for a realignment that came up to 66.4 ns (1.25 GHz), 68.0 ns
+(1 GHz) or 111.2 ns (bypass) before the write, and it always does for one that came less than 10.8 ns, 11.0 ns or
+16.4 ns before it. A 0 in the
 last column holds unless another realignment sets the bit.
 
 A realignment sets the bit only while the register port sees the core running, which ``PLL_STATUS[3]`` shows. A
-realignment sampled at least 16.0 ns (1 GHz) or 21.4 ns (bypass) before ``rst_core_n`` falls sets the bit, or 63.0 ns
-and 106.2 ns with a handshake in flight. One sampled later, up to the 2nd rising ``clk_fec`` edge after the fall, may
+realignment sampled at least 15.8 ns (1.25 GHz), 16.0 ns (1 GHz) or 21.4 ns (bypass) before ``rst_core_n`` falls sets
+the bit, or 61.4 ns, 63.0 ns and 106.2 ns with a handshake in flight. One sampled later, up to the 2nd rising ``clk_fec`` edge after the fall, may
 or may not set it. A block start sampled at the 3rd rising edge after the fall or later never sets the bit, because
 the core reset then clears the request before it can rise. A core reset from a ``PLL_CTRL`` write behaves the same,
 with the ``clk_reg`` edge that samples the write in place of the falling ``rst_core_n``. For that reset, and for
@@ -294,7 +331,10 @@ Ports                                 Input or output delay, min, max  Mode     
 ``scan_in``, ``scan_out``             input and output 2.0 ns           shift          scan_clk
 ====================================  ===============================  =============  ==========
 
-*vitoria-dm floorplan and clocking* derives these budgets from the spine relays.
+These budgets hold for ``clk_core`` at 0.8 ns in the 1.25 GHz grade, and the 1.0 GHz releases used the same set. The
+partition's constraints of mode ``func`` and its sign-off configuration carry the same values, so a change of a
+budget changes this table and those two files together. *vitoria-dm floorplan and clocking* (section Port budgets)
+derives them from the spine relays.
 
 
 Outcomes where requests meet
