@@ -6,7 +6,9 @@ The die is close to square, 419.3 x 447.7 um. A vertical spine 80 um wide runs d
 partitions sit on either side of it in four rows of mirrored pairs. The PLL sits at the centre of the spine. Every
 partition pin faces the spine, so no signal crosses the channels between rows. This document derives the main sizes
 and margins. The partition outline and the die were fixed at RTL freeze from the netlist of run 018, and the flow takes
-them as settings, so a change to the netlist moves neither.
+them as settings, so a change to the netlist moves neither. The 1.25 GHz grade (release 1.2) keeps release 1.0's
+outlines, pin sides and pin order, macro arrangement, layers and bump sites, and adds the planned clock offsets of
+`Planned clock offsets`_.
 
 
 Partition
@@ -94,16 +96,30 @@ pins can go anywhere on the edge.
 Port budgets
 ------------
 
-The partition budgets in *vitoria-dm interface* (section Partition ports) come from the spine relays. The dispatch and
-table relays for partition ``k`` sit in the spine beside its block pins.
+The partition budgets in *vitoria-dm interface* (section Partition ports) come from the spine relays, one set for all
+eight copies. The dispatch and table relays for partition ``k`` sit in the spine beside its block pins. The budgets
+were derived for 1.0 ns and again for the 0.8 ns of the 1.25 GHz grade, which leaves 770 ps after the setup
+uncertainty to share between the spine and the partition on every path.
 
 * Inputs get 0.40 ns at most: the relay's clock-to-output of about 0.05 ns, up to about 200 um of buffered wire to the
   partition's input register, and margin. The minimum of 0.05 ns is the clock-to-output alone.
 * Outputs get 0.60 ns at most for the spine's wire and the setup of the queue register, and 0 ns at least. The queues
   sit at the south end, so the result wires of partitions 0 and 1 run about 370 um, and a placement of the top with
-  a partition view written from a 0.40 ns budget missed by about 10 ps on that wire. The partition's own side keeps
-  0.40 ns for a registered output, which needs about 0.20 ns (clock-to-output and the output buffer). Flat timing must
-  show that the path fits. The figures are estimates until that run.
+  a partition view written from a 0.40 ns budget missed by about 10 ps on that wire at 1.0 ns.
+
+=====================================  ===================  ====================  ====================
+Ports                                  Budget, max          Partition at 1.0 ns   Partition at 0.8 ns
+=====================================  ===================  ====================  ====================
+``blk_*``, ``tbl_*``, ``rst_core_n``   input 0.40 ns        570 ps                370 ps
+``res_*``                              output 0.60 ns       370 ps                170 ps
+=====================================  ===================  ====================  ====================
+
+The partition registers every input at its pins, so 370 ps is ample on the input side. A registered output needs about
+0.20 ns (clock-to-output and the output buffer) by release 1.0's estimate, so at 0.8 ns the output side of 170 ps is
+short by about 30 ps, and the spine's 0.60 ns has room that the partition lacks. The budgets above are therefore
+planned. The grade's first placement of the partition and of the top decides the output split, and flat timing must
+show that each path fits. If the split moves, *vitoria-dm interface* and this table change with the partition's
+constraints and sign-off configuration.
 
 
 Top
@@ -209,6 +225,37 @@ total                                                600
 Skew is at most 100 ps, measured flat across both levels. Both figures are measured by the project's flat timing
 script once the top is routed.
 
+Planned clock offsets
+---------------------
+
+In the 1.25 GHz grade a few groups are clocked apart from the mean arrival on purpose, in place of the hold buffers
+that release 1.1 needed. Each offset below is planned and stated apart from the register skew, which the 100 ps skew
+limit covers. The buffer counts are those of release 1.1, read by cause in run 033.
+
+===========================  ===============================================  =============================================
+Group                        Planned clock arrival                            Reason
+===========================  ===============================================  =============================================
+SRAM clock pins              early by about the SRAM's hold requirement,      stops hold repair on the SRAM inputs (897 of
+(partition)                  50 ps in its view plus the 10% derate            the partition's 1,393 hold buffers)
+FEC capture registers        at or before the mean arrival, registers         the FEC inputs need a few delay cells at FF,
+(top)                        placed at their pins                             not the 677 buffers of release 1.1
+framer output registers      at or after the mean arrival, registers          a 0 ps minimum output delay leaves no room
+(top)                        placed at their pins                             for an early clock on output hold
+===========================  ===============================================  =============================================
+
+The early SRAM clock is paid for in setup on the bank address into the count banks, which the grade's RTL moves one
+cycle ahead for that reason. The FEC and framer registers stay within sign-off's port register window, which holds
+the registers on port paths within 5% of the period or 30 ps of the mean arrival on ASAP7. Note that the framer
+registers must not be clocked early. A framer register 30 ps early gives about -2 ps of data change time at FF
+against the +8 ps that hold needs, which is about 20 ps of output hold violation on each of the 72 outputs.
+
+Each root clock gate's enable is registered next to its gate, because the gate's clock is about 450 ps ahead of the
+spine registers and leaves about 205 ps for the enable at 0.8 ns. The register delays the enable by one cycle, so it
+must be formed one cycle ahead of the relayed block or table write that it opens the gate for.
+
+Scan chains are ordered by placement once the cells are placed, so that each shift hop joins neighbours that the
+clock tree drives from one leaf. Release 1.1 needed 468 hold buffers on the partition's scan hops and 307 on the top's.
+
 Clock gates
 -----------
 
@@ -221,7 +268,7 @@ high. With the FEC input idle, the standard-cell power must fall to at most 15% 
 Scan
 ----
 
-Each partition has 4 scan chains. Top chain ``k`` starts with a segment of spine registers and then runs through two
+Each partition has 4 scan chains, ordered by placement in the 1.25 GHz grade. Top chain ``k`` starts with a segment of spine registers and then runs through two
 chains of partition ``k / 2`` (integer division), with a lockup latch at each change of clock branch. Synchronizer
 stages and the PLL control registers are not scanned.
 
@@ -280,6 +327,14 @@ that line. The top's margin is limited by the bump array, which gives VDD 22 sit
 and M9, which have M7's 0.401 ohm per square and give each net one third of the layer. The hole that the PLL and its
 feed cut into the VDD straps adds to it. Partition 4 and the spine cells beside the PLL see the highest drop.
 ``make ir-maps`` draws the maps below from the sign-off folders.
+
+In the 1.25 GHz grade both the sign-off figures and the project's own estimate with the scaled macro power and 5 mA
+for the PLL must meet the shares above (*vitoria-dm specification*, section The 1.25 GHz grade). Scaled from run
+034, the top's VDD drop is planned at about 1.8% and the ``VDD_PLL`` drop at about 1.75%. The ``VDD_PLL`` figure
+scales the 1.40% of release 1.1.1 by 5/4, although that figure counts the PLL at about 8 mA, so it is an upper
+estimate. At 1.2 ohm the 5 mA alone would drop about 6 mV. The first drop run of the grade checks ``VDD_PLL`` at 5 mA
+beside VDD, and the VDD and ``VDD_PLL`` straps are widened while the drop is still under 1.8%, not once the limit is
+reached.
 
 .. figure:: images/dm_partition_ir_vdd.png
 

@@ -743,6 +743,6 @@ meet the limits:
 * The project's own drop estimate scales the macro figures with the clock: 2.0 mW per 256x128 bank, 1.75 mW for the
   class map, 1.125 mW for the class table and 5 mA for the PLL. These are estimates.
 
-Scaled by the clock, release 1.1.1's top drop of 1.46% of VDD (run 034) becomes about 1.8%, and its ``VDD_PLL`` drop
-of 1.40% at 4 mA about 1.75% at 5 mA. Both are planned figures until the grade's first drop run, which judges the two
-grids together. *vitoria-dm floorplan and clocking*, section Power grid and IR drop, gives the rule for the straps.
+Scaled by the clock, release 1.1.1's top drop of 1.46% of VDD (run 034) becomes about 1.8%, and scaled from 4 mA to
+5 mA its ``VDD_PLL`` drop of 1.40% becomes about 1.75%. Both are planned figures until the grade's first drop run,
+which judges the two grids together. *vitoria-dm floorplan and clocking*, section Power grid and IR drop, gives the rule for the straps.
