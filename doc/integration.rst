@@ -76,7 +76,8 @@ flat timing:
 * ``rst_core_n`` and ``rst_reg_n`` carry no arc. They are asynchronous, so treat them as such in the chip's run.
 * The scan pins have no arcs in it. The model of mode ``shift`` below times them.
 
-In the chip's timing run, create the clocks as the block's constraints do, and keep the chip's derate off the block:
+In the chip's timing run, create the clocks as the block's constraints do, and keep the chip's derate off the block.
+The example is for 1.0 GHz. For the 1.25 GHz grade the period of ``clk_core`` is 800.
 
 .. code-block:: tcl
 
@@ -139,7 +140,7 @@ north and south edges, so keep that much more than the layer spacing to an abutt
 
 The block has three supply nets. ``VDD`` and ``VSS`` are fed from a 6 x 8 bump array at a 60 um pitch with 16 um pads.
 ``VDD_PLL`` is at core voltage and is fed from the two array sites nearest the PLL, which carry nothing else. The block
-draws 4 mA from ``VDD_PLL``. The bump centres in block coordinates are:
+draws 4 mA from ``VDD_PLL`` at 1.0 GHz, and an estimated 5 mA in the 1.25 GHz grade. The bump centres in block coordinates are:
 
 ============  ====================================  ====================================  ==============
 y (um)        ``VDD`` at x (um)                     ``VSS`` at x (um)                     ``VDD_PLL``
@@ -214,8 +215,9 @@ Bring-up
 The host brings the block up through the register port:
 
 #. Power up with ``rst_core_n`` and ``rst_reg_n`` low, then release both.
-#. Read ``ID`` and check for ``0x444D_0101`` (release 1.1) or ``0x444D_0100`` (release 1.0).
-#. Write ``PLL_CTRL`` with ``0x0005_2000`` (reset 0, bypass 0, fb_div 32, ref_div 5).
+#. Read ``ID`` and check for ``0x444D_0101`` (releases 1.1 and 1.2) or ``0x444D_0100`` (release 1.0).
+#. Write ``PLL_CTRL`` with ``0x0005_2000`` (reset 0, bypass 0, fb_div 32, ref_div 5), or with ``0x0005_2800``
+   (fb_div 40) to run a part of the 1.25 GHz grade at 1.25 GHz.
 #. Poll ``PLL_STATUS`` until bit 0 (lock) and bit 3 (core ready) are 1 and bit 4 (busy) is 0.
 #. Load the count banks, the class map and the class table, each word lowest part first.
 #. Read ``ERROR`` and check that it is 0, then clear it. In release 1.1, bit 3 reports a frame cut short by a
@@ -229,8 +231,53 @@ reset, so repeat the steps from step 3.
 The tables survive every reset, so you need not reload them after a core reset unless ``ERROR[2]`` is set.
 
 
+The 1.25 GHz grade
+==================
+
+Release 1.2 is the same block closed with ``clk_core`` at 0.8 ns, so one instance carries 25% more amplitudes per
+second. Its ports, pins, outline, bump sites and register map are those of release 1.1, and the FEC and framer
+budgets stay at 0.45 ns and 0.40 ns (*vitoria-dm specification*, section The 1.25 GHz grade).
+
+PLL output
+----------
+
+The grade needs ``clk_out`` at 1.25 GHz, 8 times the 156.25 MHz reference with ``fb_div`` 40 and ``ref_div`` 5. The
+PLL views state it in their headers. The project's PLL simulation model runs at any nonzero divider ratio, and nothing else
+in the project shows that the PLL reaches 1.25 GHz. These items are for the PLL's owner to confirm:
+
+* ``clk_out`` locks at 1.25 GHz with ``fb_div`` 40 and ``ref_div`` 5 at SS, TT and FF.
+* The ``VDD_PLL`` current at 1.25 GHz stays within the 5 mA that the drop estimate below assumes.
+* The control input window (200 ps setup, 50 ps hold to the reference) and the lock behaviour are the same at
+  ``fb_div`` 40.
+
+PLL programming
+---------------
+
+``PLL_CTRL`` resets to ``fb_div`` 32 and ``ref_div`` 5, which gives 1.0 GHz. Software runs the grade by writing
+``fb_div`` 40 while the PLL is in reset, after every ``rst_reg_n`` and every test-mode exit, because both return
+``PLL_CTRL`` to its reset value. One write of ``0x0005_2800`` does this, since the PLL control applies the dividers
+under the PLL reset. Software that only releases the PLL reset runs the part at 1.0 GHz without an error.
+*vitoria-dm interface*, section PLL programming, gives the register values.
+
+``ID`` reads ``0x444D_0101`` on both grades, because it names the function and the register map, which the grade
+keeps. The grade belongs to the chip that carries the block, so software must take it from the chip's own
+identification. 1.0 GHz is a safe setting for a part of either grade, so software that cannot tell the grade should
+write ``fb_div`` 32.
+
+Supply
+------
+
+The grade's drop is checked with the PLL at an estimated 5 mA on ``VDD_PLL`` and the SRAMs' power scaled with the
+clock, beside sign-off's own power. Scaled from release 1.1.1 (run 034), the ``VDD_PLL`` drop is planned at about
+1.75% of the 2% limit, an upper estimate. The two ``VDD_PLL`` bump sites stay as they are. The grade's figures
+replace these once its drop run exists.
+
+
 Results
 =======
+
+The figures below are those of release 1.0 at 1.0 GHz. The 1.25 GHz grade has no results yet, and its runs will give
+its own table.
 
 Release 1.0 (commit ``3e3241f``) was signed off in run 027: ``make signoff`` from a clean checkout gave SIGNOFF PASS at
 both levels, and the hand-off folder was built from that run's layouts.
@@ -261,6 +308,7 @@ What was not checked
   partition's 187 (run 027), not on the whole die.
 * The SRAM views are typical only, so every SRAM timing, power and IR figure is an estimate.
 * The PLL has no layout in the GDS. Its cell is empty until the PLL's own layout is merged.
+* The PLL's 1.25 GHz output, which the grade needs, is not shown by any run of the project (`PLL output`_).
 * The top's model of mode ``func`` has scalar FEC and client arcs at the 10 fF load of the budget. Both models were
   read back in OpenSTA with the clocks above, the shift model at SS only. Both modes' models were compared with flat timing at SS and FF only, and mode
   ``shift`` has no TT model. The falling-edge arcs of the forwarded clocks in the shift model are not compared.
