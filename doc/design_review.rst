@@ -12,6 +12,10 @@ Release 1.1 changed the architecture, so its plan was reviewed the same way, aga
 constraints. That review found E-1 to E-3. Their tests run on the patched design that ``make eco-source`` builds, and
 on the layout of the ECO.
 
+Release 1.2, the 1.25 GHz grade, was reviewed the same way against its budgets, clocking, power and mode changes. That
+review found G-1 to G-5. Four changed the plan, and G-3 was answered without a change. Each row names the test or
+make target that covers it, and the grade's run numbers are added once those runs exist.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 8 35 30 20
@@ -143,10 +147,57 @@ on the layout of the ECO.
        Insertion and skew are measured again on the changed top.
      - the ECO run's insertion and skew over every register, with the new registers listed with their arrival, and
        the hold report of their paths (runs 028 and 029, ``make target-realign-clock``)
+   * - G-1
+     - high
+     - The first plan split the result queue's count and pack mode over two stages. The packer's take in one cycle
+       sets the pointer, fill level and queue counts of the next, so a register inside that loop decides once every
+       two cycles: at most 2 indices per 2 cycles against the 8 per 5 cycles of full load. Each frame left 3 indices
+       behind, and with no backpressure the queues overflowed within a few frames.
+     - No register inside the take loop. Only its feed-forward inputs (non-empty flags, head lengths and pairwise
+       length sums of the next queues in dispatch order) move a cycle ahead, which round-robin order makes exact.
+     - the bench's sustained workload at 0.8 ns with back-to-back full-length frames (32 amplitudes per cycle, no
+       queue overflow, latency at most 44), and the placed path report of the packer loop
+   * - G-2
+     - high
+     - The bench's grade run at 0.8 ns scales the reference to 5.12 ns and keeps ``fb_div`` 32, so no run wrote
+       ``fb_div`` 40 at the real 6.4 ns reference. After ``rst_reg_n`` alone or a test-mode exit, ``PLL_CTRL`` is
+       back at ``fb_div`` 32, and software that only releases the PLL reset runs the part at 1.0 GHz without an error.
+     - The interface states that software writes ``fb_div`` 40 in reset after every ``rst_reg_n`` and test-mode
+       exit. A test of its own at the 6.4 ns reference writes 40, checks lock and the 0.8 ns core period, then
+       applies ``rst_reg_n`` alone in mid-traffic and a test-mode exit and checks ``fb_div`` 32 until 40 is written
+       again.
+     - the project's PLL grade test, ``make grade-pll`` on the RTL and ``make grade-pll-gates`` on the final netlist
+   * - G-3
+     - medium
+     - Parts of releases 1.1 and 1.2 read the same ``ID``, so software cannot tell from the block which divider the
+       part takes.
+     - No change. ``ID`` names the function and the register map, which the grade keeps. The grade belongs to the
+       chip and is told by the chip's own identification, and 1.0 GHz stays a safe setting for either part.
+     - *vitoria-dm integration notes*, section The 1.25 GHz grade (PLL programming)
+   * - G-4
+     - medium
+     - The plan's ``VDD_PLL`` feed of about 3 ohm gives 15 mV (2.14%) at the 5 mA estimate, over the 2% limit. The
+       measured drop of 1.40% (run 034) scales to about 1.75% at 5 mA, inside the limit but with little room.
+     - The first drop run checks ``VDD_PLL`` at 5 mA beside VDD, and both strap sets are widened while the drop is
+       still under 1.8%.
+     - the project's own drop estimate at 5 mA and sign-off's ``ir`` at the top
+   * - G-5
+     - medium
+     - The first plan clocked the FEC capture and framer output registers at or before the mean. With a 0 ps minimum
+       output delay, a framer register 30 ps early gives about -2 ps of data change time at FF against the +8 ps
+       required, about 20 ps of hold violation on each of the 72 outputs.
+     - Framer output registers at or after the mean, only the FEC capture registers at or before it.
+     - sign-off's ``output_hold`` at FF and the port register window of its ``clocks`` check
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin
 and 58 ps of skew at SS, by the flat clock script of ``scripts/targets``.
+
+The review of the grade also left lesser notes, which the plan took in. Each root clock gate's enable is registered
+next to its gate, because the gate's clock is about 450 ps ahead of the spine registers. The cause of each hold group
+of release 1.1 is shown from its paths before its fix is chosen. The early SRAM clock is a planned offset, stated apart
+from the register skew. The synchronizer MTBF into ``clk_core`` is computed again at 0.8 ns. *vitoria-dm floorplan and
+clocking*, section Planned clock offsets, states the offsets.
 
 Surviving mutants
 =================
