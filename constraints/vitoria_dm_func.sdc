@@ -71,6 +71,15 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
+# Scan lockup latches hand each chain from one clock branch to the next, and
+# each drives only the SI pin of the next flip-flop or a scan_out pin. With
+# scan_en held low no register captures SI, so setup from the lockups is not
+# checked in this mode. Their hold checks stay, and mode shift times both.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_false_path -setup -from $lockups
+}
+
 # Crossings. Each is bounded to one core period, with no clock latency, and has
 # no hold check because the clocks have no fixed phase.
 

@@ -10,8 +10,7 @@ set_wire_rc -clock -layer M5
 
 # Build the tree from the clock port, SRAMs and gated branches balanced with the registers
 #   LVT buffers keep the insertion near 230 ps at the slow corner, where RVT gave 285 ps.
-#   The SRAM clock pins stay on the tree: balanced with the registers, they left 15 ps of hold to
-#   repair at their inputs, while hung on leaf nets after the tree they came 200 ps late.
+#   The SRAM clock pins are built into the tree with the registers, and moved up it afterwards.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
   -buf_list $tree_buffers \
@@ -32,6 +31,11 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[*]}]
 
 # Time the tree on placement wires
 estimate_parasitics -placement
+
+# Clock the SRAMs early by about their hold requirement, a planned offset apart from the registers' skew,
+# so that their inputs need no delay cells; their inputs have over 100 ps of setup slack to pay for it
+source $::env(FLOW_COMMON)/clock_offset.tcl
+offset_sram_clocks $::env(SRAM_CLOCK_OFFSET) BUFx6f_ASAP7_75t_L {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Report the tree before repair
 report_clock_skew -setup -digits 1

@@ -4,7 +4,13 @@
 PARTITION_SETUP_MARGIN = 20
 PARTITION_HOLD_MARGIN = 10
 
-BACKEND_SETTINGS = SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN)
+# Planned offset of the SRAM clock pins before the registers' mean arrival, in ps at the fast corner: the
+# SRAM views ask 50 ps of hold, with 10% of derate on a typical-only view and the 8 ps of uncertainty, less
+# the launching register's clock-to-output and wire
+PARTITION_SRAM_CLOCK_OFFSET = 45
+
+BACKEND_SETTINGS = SETUP_MARGIN=$(PARTITION_SETUP_MARGIN) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
+  SRAM_CLOCK_OFFSET=$(PARTITION_SRAM_CLOCK_OFFSET)
 
 # Extraction rules of the routed layout
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
