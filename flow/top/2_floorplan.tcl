@@ -9,6 +9,12 @@ set block [ord::get_db_block]
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {microns} { return [ord::microns_to_dbu $microns] }
 
+# Map the test clock muxes to one arc a clock
+source $::env(TOP_FLOW)/clock_mux.tcl
+if {[replace_consensus_clock_muxes $block] != 2} {
+  error "expected the core and register test clock muxes as consensus OA222 cells"
+}
+
 # Read the partition outline, which must be the one that the die is planned around
 set partition_master [[ord::get_db] findMaster dm_partition]
 set partition_width [microns [$partition_master getWidth]]

@@ -26,7 +26,7 @@ TOP_ABSOLUTE_LEFS = $(TECH_LEF) $(SC_LEF) $(abspath $(TOP_BLOCK_LEFS))
 TOP_BLOCK_LIBS = $(PLL_SS_LIB) $(PARTITION_SS_LIB)
 
 TOP_FLOW = flow/top
-TOP_FLOW_FILES = $(TOP_FLOW)/constraints.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/corners.tcl
+TOP_FLOW_FILES = $(TOP_FLOW)/clock_mux.tcl $(TOP_FLOW)/constraints.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/corners.tcl
 TOP_ENV = TOP_FLOW=$(TOP_FLOW) DESIGN_NAME=$(TOP) SDC_FILE=$(TOP_SDC) SYNTH_DIR=$(SYNTH_TOP) RESULTS_DIR=$(TOP_BUILD) \
   LIB_FILES="$(SS_LIB_FILES)" MACRO_LEFS="$(TOP_BLOCK_LEFS)" MACRO_LIBS="$(TOP_BLOCK_LIBS)" \
   $(TOP_SETTINGS)
