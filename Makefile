@@ -82,6 +82,7 @@ BACKEND_STAGES = 6_cts 7_route 8_finish
 BACKEND_ENV = $(PARTITION_ENV) LIB_FILES= MACRO_LIBS= SRAM_LIBS="$(MACRO_LIBS)" $(BACKEND_SETTINGS) $(ECO_SETTINGS)
 
 # Routing reads the hold procedure and cell of the ECO, and the ECO stage its procedures and margins
+6_cts_FILES = flow/common/eco.tcl flow/partition/eco.mk
 7_route_FILES = flow/common/eco.tcl flow/partition/eco.mk
 7_eco_FILES = $(ECO_COMMON_FILES) flow/partition/eco.mk
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/eco.tcl
 open_stage_input
 read_constraints
 
@@ -46,9 +47,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair slew and load, then setup at the slow corner and hold at the fast one
+#   Hold takes the project's own delay buffers, path by path, in place of the stock repair, which put
+#   about two buffers on each endpoint and up to 100 ps more than the routed paths needed.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+eco_hold_buffers {ss ff} $::env(HOLD_MARGIN) $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_ROUNDS)
 
 # Legalize the new cells and join their supplies
 detailed_placement

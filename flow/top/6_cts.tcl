@@ -2,6 +2,7 @@
 
 source $::env(TOP_FLOW)/corners.tcl
 source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/eco.tcl
 source $::env(TOP_FLOW)/constraints.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 source $::env(TOP_FLOW)/scan_chains.tcl
@@ -296,9 +297,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair slew and load, then setup and hold in both modes and at both corners
+#   Hold takes the project's own delay buffers, path by path, in place of the stock repair, which put
+#   up to eight buffers on a register port output that kept 150 ps of hold slack once routed.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+eco_hold_buffers {ss ff shift_ss shift_ff} $::env(HOLD_MARGIN) $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_ROUNDS)
 
 # Legalize the new cells and join their supplies
 detailed_placement
