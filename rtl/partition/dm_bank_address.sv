@@ -123,7 +123,9 @@ module dm_bank_address (
     gap_mid_d   <= gap_mid_q;
   end
 
-  // Sum the halves and the middle gap
-  assign entry = lead_low_q + lead_high_q + tail_low_q + tail_high_q + {4'b0000, gap_mid_d};
+  // Sum the halves and the middle gap, registered a cycle ahead of the bank read
+  always_ff @(posedge clk) begin
+    entry <= lead_low_q + lead_high_q + tail_low_q + tail_high_q + {4'b0000, gap_mid_d};
+  end
 
 endmodule

@@ -17,11 +17,11 @@ module dm_count_banks #(
 
   logic [3:0][ENGINES-1:0] request;
   logic [3:0]              write_request;
-  logic [3:0][7:0]         read_address;
 
   logic [3:0]              select_q;
   logic [3:0]              write_q;
-  logic [3:0][7:0]         address_q;
+  logic [7:0]              write_entry_q;
+  logic [3:0][7:0]         address;
   logic [3:0][ENGINES-1:0] owner_q;
   logic [3:0][ENGINES-1:0] owner_data_q;
   logic [3:0][127:0]       read_data;
@@ -29,13 +29,9 @@ module dm_count_banks #(
   // Route each engine request to its bank
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      read_address[k]  = 8'd0;
       write_request[k] = write_valid && write_bank == 2'(k);
       for (int e = 0; e < ENGINES; e++) begin
         request[k][e] = read_valid[e] && read_bank[e] == 2'(k);
-        if (request[k][e]) begin
-          read_address[k] = read_address[k] | read_entry[e];
-        end
       end
     end
   end
@@ -58,11 +54,21 @@ module dm_count_banks #(
   end
 
   always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_entry_q <= write_entry;
+    end
+  end
+
+  // Select each bank address from the entry registers of its owner.
+  // The engines register their entries in the cycle of the request, so the
+  // path into the SRAM is this select alone and no adder stands before it.
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (write_request[k]) begin
-        address_q[k] <= write_entry;
-      end else if (|request[k]) begin
-        address_q[k] <= read_address[k];
+      address[k] = write_q[k] ? write_entry_q : 8'd0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (owner_q[k][e]) begin
+          address[k] = address[k] | read_entry[e];
+        end
       end
     end
   end
@@ -72,7 +78,7 @@ module dm_count_banks #(
     .clk        (clk),
     .select     (select_q[0]),
     .write      (write_q[0]),
-    .address    (address_q[0]),
+    .address    (address[0]),
     .write_data (write_data),
     .read_data  (read_data[0])
   );
@@ -81,7 +87,7 @@ module dm_count_banks #(
     .clk        (clk),
     .select     (select_q[1]),
     .write      (write_q[1]),
-    .address    (address_q[1]),
+    .address    (address[1]),
     .write_data (write_data),
     .read_data  (read_data[1])
   );
@@ -90,7 +96,7 @@ module dm_count_banks #(
     .clk        (clk),
     .select     (select_q[2]),
     .write      (write_q[2]),
-    .address    (address_q[2]),
+    .address    (address[2]),
     .write_data (write_data),
     .read_data  (read_data[2])
   );
@@ -99,7 +105,7 @@ module dm_count_banks #(
     .clk        (clk),
     .select     (select_q[3]),
     .write      (write_q[3]),
-    .address    (address_q[3]),
+    .address    (address[3]),
     .write_data (write_data),
     .read_data  (read_data[3])
   );

@@ -187,7 +187,8 @@ module dm_rank_engine (
     end
   end
 
-  // Compute the bank entry over two register stages
+  // Compute the bank entry over three register stages. The entry is registered
+  // together with the bank port, so it reaches the banks one cycle after its request.
   dm_bank_address u_bank_address (
     .clk       (gated_clk),
     .remaining (remaining),
