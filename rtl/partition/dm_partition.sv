@@ -50,6 +50,10 @@ module dm_partition #(
   logic                      result_any;
   logic [39:0]               selected_sum;
   logic [39:0]               selected_carry;
+  logic                      held_valid;
+  logic [39:0]               held_sum;
+  logic [39:0]               held_carry;
+  logic [5:0]                held_length;
   logic [39:0]               index;
   logic [39:0]               length_mask;
 
@@ -150,31 +154,49 @@ module dm_partition #(
     end
   end
 
+  assign result_any = |result_valid;
+
+  // Hold the finishing engine's rank and length for one cycle, so that the
+  // select and the 40-bit carry add fall in different cycles
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= result_any;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (result_any) begin
+      held_sum    <= selected_sum;
+      held_carry  <= selected_carry;
+      held_length <= class_length;
+    end
+  end
+
   // Resolve the carry-save index, modulo 2^40
-  assign index = selected_sum + selected_carry;
+  assign index = held_sum + held_carry;
 
   // Clear the bits at and above the length
   always_comb begin
     for (int b = 0; b < 40; b++) begin
-      length_mask[b] = 6'(b) < class_length;
+      length_mask[b] = 6'(b) < held_length;
     end
   end
-
-  assign result_any = |result_valid;
 
   // Result register at the partition boundary
   always_ff @(posedge clk_core) begin
     if (reset) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= result_any;
+      res_valid <= held_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (result_any) begin
+    if (held_valid) begin
       res_index  <= index & length_mask;
-      res_length <= class_length;
+      res_length <= held_length;
     end
   end
 
