@@ -29,6 +29,8 @@ module dm_front_end #(
   logic                     front_clk;
   logic                     front_enable;
 
+  logic [6:0][3:0][1:0]     arrival_count;
+  logic [6:0][3:0][1:0]     group_count;
   logic [3:0][4:0]          type_count;
 
   logic                     count_valid;
@@ -104,9 +106,23 @@ module dm_front_end #(
     .gated_clk   (buffer_clk)
   );
 
+  // Count each amplitude value in groups of three as the block arrives, so that
+  // the type count of the waiting block reaches the engines within one cycle
+  always_comb begin
+    for (int g = 0; g < 7; g++) begin
+      for (int b = 0; b < 4; b++) begin
+        arrival_count[g][b] = 2'd0;
+        for (int i = 3 * g; i < 3 * g + 3 && i < 20; i++) begin
+          arrival_count[g][b] = arrival_count[g][b] + {1'b0, blk_amp[2 * i +: 2] == 2'(b)};
+        end
+      end
+    end
+  end
+
   // The buffer clock runs only for a new block, or in test and reset
   always_ff @(posedge buffer_clk) begin
-    block_amp <= blk_amp;
+    block_amp   <= blk_amp;
+    group_count <= arrival_count;
   end
 
   always_ff @(posedge clk) begin
@@ -117,12 +133,12 @@ module dm_front_end #(
     end
   end
 
-  // Count each amplitude value in the waiting block
+  // Add the group counts of the waiting block
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       type_count[b] = 5'd0;
-      for (int i = 0; i < 20; i++) begin
-        type_count[b] = type_count[b] + {4'd0, block_amp[2 * i +: 2] == 2'(b)};
+      for (int g = 0; g < 7; g++) begin
+        type_count[b] = type_count[b] + {3'd0, group_count[g][b]};
       end
     end
   end
