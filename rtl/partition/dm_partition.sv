@@ -54,6 +54,10 @@ module dm_partition #(
   logic [39:0]               held_sum;
   logic [39:0]               held_carry;
   logic [5:0]                held_length;
+  logic [39:0]               generate_bits;
+  logic [39:0]               propagate_bits;
+  logic [39:0]               carry_generate;
+  logic [39:0]               carry_propagate;
   logic [39:0]               index;
   logic [39:0]               length_mask;
 
@@ -174,8 +178,22 @@ module dm_partition #(
     end
   end
 
-  // Resolve the carry-save index, modulo 2^40
-  assign index = held_sum + held_carry;
+  // Resolve the carry-save index, modulo 2^40, with a prefix adder. Its carries
+  // take six gate levels, where the adder that synthesis chose missed the clock
+  // after placement.
+  always_comb begin
+    generate_bits   = held_sum & held_carry;
+    propagate_bits  = held_sum ^ held_carry;
+    carry_generate  = generate_bits;
+    carry_propagate = propagate_bits;
+    for (int span = 1; span < 40; span = span * 2) begin
+      for (int b = 39; b >= span; b--) begin
+        carry_generate[b]  = carry_generate[b] | (carry_propagate[b] & carry_generate[b - span]);
+        carry_propagate[b] = carry_propagate[b] & carry_propagate[b - span];
+      end
+    end
+    index = propagate_bits ^ {carry_generate[38:0], 1'b0};
+  end
 
   // Clear the bits at and above the length
   always_comb begin
