@@ -41,13 +41,19 @@ module dm_front_end #(
 
   logic [10:0]              head;
   logic [4:0]               ones_weight;
-  logic [9:0]               product;
   logic [7:0]               triangle;
+  logic                     factor_valid;
+  logic [ENGINES-1:0]       factor_engine;
+  logic [10:0]              factor_head;
+  logic [4:0]               factor_ones;
+  logic [4:0]               factor_weight;
+  logic [7:0]               factor_triangle;
+  logic [10:0]              base;
+  logic [9:0]               product;
   logic                     part_valid;
   logic [ENGINES-1:0]       part_engine;
-  logic [10:0]              part_head;
+  logic [10:0]              part_base;
   logic [9:0]               part_product;
-  logic [7:0]               part_triangle;
   logic [10:0]              type_index;
   logic [ENGINES-1:0][10:0] engine_type;
 
@@ -146,8 +152,8 @@ module dm_front_end #(
   assign block_count = type_count;
 
   // Front-end clock, on for table writes and for the work of each started block
-  assign front_enable = tbl_valid | stage_busy | start_any | count_valid | part_valid
-                      | (|lookup_request) | map_read | table_read | class_ready;
+  assign front_enable = tbl_valid | stage_busy | start_any | count_valid | factor_valid
+                      | part_valid | (|lookup_request) | map_read | table_read | class_ready;
 
   dm_clock_gate u_clock_gate (
     .clk         (clk),
@@ -159,11 +165,13 @@ module dm_front_end #(
   // Register the composition of a started block
   always_ff @(posedge front_clk) begin
     if (reset) begin
-      count_valid <= 1'b0;
-      part_valid  <= 1'b0;
+      count_valid  <= 1'b0;
+      factor_valid <= 1'b0;
+      part_valid   <= 1'b0;
     end else begin
-      count_valid <= start_any;
-      part_valid  <= count_valid;
+      count_valid  <= start_any;
+      factor_valid <= count_valid;
+      part_valid   <= factor_valid;
     end
   end
 
@@ -176,22 +184,35 @@ module dm_front_end #(
     end
   end
 
-  // Type index in two stages, n1 (21 - n0) - n1 (n1 - 1) / 2 for the ones
+  // Type index in three stages, n1 (21 - n0) - n1 (n1 - 1) / 2 for the ones.
+  // The engine reads the index 19 cycles after its start, so the stages add no latency.
   assign head        = zero_offset(count_zero) + {6'd0, count_two};
   assign ones_weight = 5'd21 - count_zero;
-  assign product     = {5'd0, count_one} * {5'd0, ones_weight};
   assign triangle    = 8'(({5'd0, count_one} * {5'd0, count_one - 5'd1}) >> 1);
 
   always_ff @(posedge front_clk) begin
     if (count_valid) begin
-      part_engine   <= count_engine;
-      part_head     <= head;
-      part_product  <= product;
-      part_triangle <= triangle;
+      factor_engine   <= count_engine;
+      factor_head     <= head;
+      factor_ones     <= count_one;
+      factor_weight   <= ones_weight;
+      factor_triangle <= triangle;
     end
   end
 
-  assign type_index = part_head + {1'b0, part_product} - {3'd0, part_triangle};
+  // Multiply the ones beside the head less the triangle, modulo 2^11
+  assign base    = factor_head - {3'd0, factor_triangle};
+  assign product = {5'd0, factor_ones} * {5'd0, factor_weight};
+
+  always_ff @(posedge front_clk) begin
+    if (factor_valid) begin
+      part_engine  <= factor_engine;
+      part_base    <= base;
+      part_product <= product;
+    end
+  end
+
+  assign type_index = part_base + {1'b0, part_product};
 
   always_ff @(posedge front_clk) begin
     for (int e = 0; e < ENGINES; e++) begin

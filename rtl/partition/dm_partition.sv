@@ -211,11 +211,12 @@ module dm_partition #(
     end
   end
 
+  // The held registers change only with a new result, so the index register
+  // takes the index in every cycle and still changes only in the cycle after
+  // held_valid. Without a load enable it sits next to its port.
   always_ff @(posedge clk_core) begin
-    if (held_valid) begin
-      res_index  <= index & length_mask;
-      res_length <= held_length;
-    end
+    res_index  <= index & length_mask;
+    res_length <= held_length;
   end
 
   // Check that engines finish one at a time
