@@ -50,6 +50,14 @@ module dm_partition #(
   logic                      result_any;
   logic [39:0]               selected_sum;
   logic [39:0]               selected_carry;
+  logic                      held_valid;
+  logic [39:0]               held_sum;
+  logic [39:0]               held_carry;
+  logic [5:0]                held_length;
+  logic [39:0]               generate_bits;
+  logic [39:0]               propagate_bits;
+  logic [39:0]               carry_generate;
+  logic [39:0]               carry_propagate;
   logic [39:0]               index;
   logic [39:0]               length_mask;
 
@@ -150,32 +158,65 @@ module dm_partition #(
     end
   end
 
-  // Resolve the carry-save index, modulo 2^40
-  assign index = selected_sum + selected_carry;
+  assign result_any = |result_valid;
+
+  // Hold the finishing engine's rank and length for one cycle, so that the
+  // select and the 40-bit carry add fall in different cycles
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= result_any;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (result_any) begin
+      held_sum    <= selected_sum;
+      held_carry  <= selected_carry;
+      held_length <= class_length;
+    end
+  end
+
+  // Resolve the carry-save index, modulo 2^40, with a prefix adder. Its carries
+  // take six gate levels, where the adder that synthesis chose missed the clock
+  // after placement.
+  always_comb begin
+    generate_bits   = held_sum & held_carry;
+    propagate_bits  = held_sum ^ held_carry;
+    carry_generate  = generate_bits;
+    carry_propagate = propagate_bits;
+    for (int span = 1; span < 40; span = span * 2) begin
+      for (int b = 39; b >= span; b--) begin
+        carry_generate[b]  = carry_generate[b] | (carry_propagate[b] & carry_generate[b - span]);
+        carry_propagate[b] = carry_propagate[b] & carry_propagate[b - span];
+      end
+    end
+    index = propagate_bits ^ {carry_generate[38:0], 1'b0};
+  end
 
   // Clear the bits at and above the length
   always_comb begin
     for (int b = 0; b < 40; b++) begin
-      length_mask[b] = 6'(b) < class_length;
+      length_mask[b] = 6'(b) < held_length;
     end
   end
-
-  assign result_any = |result_valid;
 
   // Result register at the partition boundary
   always_ff @(posedge clk_core) begin
     if (reset) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= result_any;
+      res_valid <= held_valid;
     end
   end
 
+  // The held registers change only with a new result, so the index register
+  // takes the index in every cycle and still changes only in the cycle after
+  // held_valid. Without a load enable it sits next to its port.
   always_ff @(posedge clk_core) begin
-    if (result_any) begin
-      res_index  <= index & length_mask;
-      res_length <= class_length;
-    end
+    res_index  <= index & length_mask;
+    res_length <= held_length;
   end
 
   // Check that engines finish one at a time
