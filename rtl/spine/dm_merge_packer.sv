@@ -6,18 +6,20 @@ module dm_merge_packer #(
 ) (
   input  logic                        clk,
   input  logic                        reset,
-  input  logic [PARTITIONS-1:0]       head_valid,
-  input  logic [PARTITIONS-1:0]       head_mark,
-  input  logic [PARTITIONS-1:0][5:0]  head_length,
+  input  logic [PARTITIONS-1:0]       next_valid,
+  input  logic [PARTITIONS-1:0]       next_mark,
+  input  logic [PARTITIONS-1:0][5:0]  next_length,
   input  logic [PARTITIONS-1:0][39:0] head_index,
   output logic [PARTITIONS-1:0]       pop,
   output logic                        merge_busy,
+  output logic                        merge_continue,
   output logic [63:0]                 dm_data,
   output logic                        dm_valid,
   output logic [6:0]                  dm_bits
 );
 
   localparam int POINTER_BITS = $clog2(PARTITIONS);
+  localparam int CANDIDATES   = 4;
 
   typedef enum logic [1:0] {
     KEEP,
@@ -27,6 +29,16 @@ module dm_merge_packer #(
 
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_second;
+  logic [1:0]              last_take;
+  logic [1:0]              take_count;
+  logic [CANDIDATES-1:0]   candidate_valid;
+  logic [CANDIDATES-1:0]   candidate_mark;
+  logic [5:0]              candidate_length [CANDIDATES];
+  logic [6:0]              candidate_pair [CANDIDATES-1];
+  logic [CANDIDATES-1:0]   upcoming_valid;
+  logic [CANDIDATES-1:0]   upcoming_mark;
+  logic [5:0]              upcoming_length [CANDIDATES];
+  logic [6:0]              pair_length;
   logic [5:0]              held_bits;
   logic [5:0]              held_bits_next;
   logic [1:0]              held_age;
@@ -38,7 +50,6 @@ module dm_merge_packer #(
   logic [39:0]             first_index;
   logic                    second_valid;
   logic                    second_mark;
-  logic [5:0]              second_length;
   logic [39:0]             second_index;
   logic [6:0]              first_total;
   logic [7:0]              second_total;
@@ -56,23 +67,60 @@ module dm_merge_packer #(
   logic [62:0]             accumulator;
   logic [126:0]            combined;
 
-  // Look at the next two results in dispatch order
+  // Prepare the heads of the next cycle
+  // The queues that the packer looks at next are never the ones it pops now, because it takes in dispatch order.
+  // Their heads are therefore known a cycle ahead for each take count, and the take decision only selects them.
+  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : gen_candidate
+    logic [POINTER_BITS-1:0] queue;
+
+    assign queue                      = read_pointer + POINTER_BITS'(candidate);
+    assign upcoming_valid[candidate]  = next_valid[queue];
+    assign upcoming_mark[candidate]   = next_mark[queue];
+    assign upcoming_length[candidate] = next_length[queue];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_take       <= '0;
+      candidate_valid <= '0;
+      candidate_mark  <= '0;
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        candidate_length[candidate] <= '0;
+      end
+      for (int candidate = 0; candidate < CANDIDATES - 1; candidate++) begin
+        candidate_pair[candidate] <= '0;
+      end
+    end else begin
+      last_take       <= take_count;
+      candidate_valid <= upcoming_valid;
+      candidate_mark  <= upcoming_mark;
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        candidate_length[candidate] <= upcoming_length[candidate];
+      end
+      for (int candidate = 0; candidate < CANDIDATES - 1; candidate++) begin
+        candidate_pair[candidate] <= 7'(upcoming_length[candidate]) + 7'(upcoming_length[candidate + 1]);
+      end
+    end
+  end
+
+  // Select the next two results by the last take count
   assign read_pointer_second = read_pointer + 1'b1;
-  assign first_valid         = head_valid[read_pointer];
-  assign first_mark          = head_mark[read_pointer];
-  assign first_length        = head_length[read_pointer];
+  assign first_valid         = candidate_valid[last_take];
+  assign first_mark          = candidate_mark[last_take];
+  assign first_length        = candidate_length[last_take];
   assign first_index         = head_index[read_pointer];
-  assign second_valid        = head_valid[read_pointer_second];
-  assign second_mark         = head_mark[read_pointer_second];
-  assign second_length       = head_length[read_pointer_second];
+  assign second_valid        = candidate_valid[last_take + 1'b1];
+  assign second_mark         = candidate_mark[last_take + 1'b1];
+  assign pair_length         = candidate_pair[last_take];
   assign second_index        = head_index[read_pointer_second];
 
   // Take up to two indices that fit the accumulator
   // A marked index ends the pair, so its partial word follows it at once.
   assign first_total  = 7'(held_bits) + 7'(first_length);
-  assign second_total = 8'(first_total) + 8'(second_length);
+  assign second_total = 8'(held_bits) + 8'(pair_length);
   assign take_first   = !flush_pending && first_valid;
-  assign take_second  = take_first && !first_mark && second_valid && second_total <= 8'd127;
+  assign take_second  = take_first && !first_mark && second_valid && !second_total[7];
+  assign take_count   = {take_second, take_first && !take_second};
 
   always_comb begin
     if (take_second) begin
@@ -124,7 +172,7 @@ module dm_merge_packer #(
       held_age      <= '0;
       flush_pending <= 1'b0;
     end else begin
-      read_pointer  <= read_pointer + POINTER_BITS'(take_first) + POINTER_BITS'(take_second);
+      read_pointer  <= read_pointer + POINTER_BITS'(take_count);
       held_bits     <= held_bits_next;
       flush_pending <= flush_pending_next;
       if (mode != KEEP || held_bits_next == '0) begin
@@ -184,7 +232,12 @@ module dm_merge_packer #(
     end
   end
 
-  assign merge_busy = (|head_valid) || held_bits != '0 || flush_pending || pack_active || pack_mode != KEEP || dm_valid;
+  // Report activity for the merge clock gate
+  // merge_continue holds exactly the terms that keep the gate open in the next cycle. The gate also stays open
+  // while a word is registered or on the port (pack_active, dm_valid), but those follow from the terms a cycle
+  // earlier, so merge_busy serves only the check of the registered enable.
+  assign merge_busy     = (|next_valid) || held_bits != '0 || flush_pending || pack_active || pack_mode != KEEP || dm_valid;
+  assign merge_continue = (|next_valid) || held_bits != '0 || flush_pending || pack_mode != KEEP;
 
   // Check the accumulator limits
   always_ff @(posedge clk) begin

@@ -12,9 +12,9 @@ module dm_result_queue #(
   input  logic [39:0] res_index,
   input  logic [5:0]  res_length,
   input  logic        pop,
-  output logic        head_valid,
-  output logic        head_mark,
-  output logic [5:0]  head_length,
+  output logic        next_valid,
+  output logic        next_mark,
+  output logic [5:0]  next_length,
   output logic [39:0] head_index
 );
 
@@ -31,6 +31,10 @@ module dm_result_queue #(
   logic [ADDRESS_BITS-1:0]     write_pointer;
   logic [ADDRESS_BITS-1:0]     read_pointer;
   logic [ADDRESS_BITS:0]       count;
+  logic [ADDRESS_BITS:0]       count_kept;
+  logic [ADDRESS_BITS:0]       count_popped;
+  logic                        written;
+  logic                        head_valid;
 
   // Keep the marks of blocks in flight
   always_ff @(posedge clk) begin
@@ -64,11 +68,15 @@ module dm_result_queue #(
     end
   end
 
+  // Count a result one cycle after its write
+  // The packer decides from the heads of the next cycle, so a result must be written a cycle before it can be
+  // taken. This adds one cycle to every result.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      written       <= 1'b0;
     end else begin
       if (res_valid) begin
         write_pointer <= write_pointer + 1'b1;
@@ -76,20 +84,30 @@ module dm_result_queue #(
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (ADDRESS_BITS + 1)'(res_valid) - (ADDRESS_BITS + 1)'(pop);
+      written <= res_valid;
+      count   <= pop ? count_popped : count_kept;
     end
   end
 
+  // Prepare both counts, so the pop from the packer's take loop only selects one
+  assign count_kept   = written ? count + 1'b1 : count;
+  assign count_popped = written ? count : count - 1'b1;
+
   // Present the oldest result
-  assign head_valid  = count != '0;
-  assign head_mark   = entry_mark[read_pointer];
-  assign head_length = entry_length[read_pointer];
-  assign head_index  = entry_index[read_pointer];
+  assign head_valid = count != '0;
+  assign head_index = entry_index[read_pointer];
+
+  // Present the head of the next cycle, for a queue that is not popped in this one
+  // A result written in the last cycle already stands at the read pointer when the queue is empty.
+  assign next_valid  = head_valid || written;
+  assign next_mark   = entry_mark[read_pointer];
+  assign next_length = entry_length[read_pointer];
 
   // Check the queue limits
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(res_valid && count == (ADDRESS_BITS + 1)'(DEPTH) && !pop)) else $error("result queue overflow");
+      assert (!(res_valid && (ADDRESS_BITS + 2)'(count) + (ADDRESS_BITS + 2)'(written) - (ADDRESS_BITS + 2)'(pop)
+                >= (ADDRESS_BITS + 2)'(DEPTH))) else $error("result queue overflow");
       assert (!(pop && count == '0)) else $error("result queue underflow");
       assert (!(tag_push && tag_count == (TAG_ADDRESS_BITS + 1)'(TAG_DEPTH) && !res_valid)) else $error("tag queue overflow");
       assert (!(res_valid && tag_count == '0)) else $error("result without a dispatch tag");

@@ -59,6 +59,7 @@ module vitoria_dm (
   logic                        table_enable;
   logic                        merge_enable;
   logic                        merge_busy;
+  logic                        merge_continue;
   logic                        any_in_flight;
   logic                        fifo_clear;
   logic                        fifo_push;
@@ -81,9 +82,9 @@ module vitoria_dm (
   logic [PARTITIONS-1:0][39:0] res_index;
   logic [PARTITIONS-1:0][5:0]  res_length;
   logic [PARTITIONS-1:0][3:0]  partition_scan_out;
-  logic [PARTITIONS-1:0]       head_valid;
-  logic [PARTITIONS-1:0]       head_mark;
-  logic [PARTITIONS-1:0][5:0]  head_length;
+  logic [PARTITIONS-1:0]       next_valid;
+  logic [PARTITIONS-1:0]       next_mark;
+  logic [PARTITIONS-1:0][5:0]  next_length;
   logic [PARTITIONS-1:0][39:0] head_index;
   logic [PARTITIONS-1:0]       pop;
 
@@ -404,26 +405,27 @@ module vitoria_dm (
       .res_index   (res_index[partition]),
       .res_length  (res_length[partition]),
       .pop         (pop[partition]),
-      .head_valid  (head_valid[partition]),
-      .head_mark   (head_mark[partition]),
-      .head_length (head_length[partition]),
+      .next_valid  (next_valid[partition]),
+      .next_mark   (next_mark[partition]),
+      .next_length (next_length[partition]),
       .head_index  (head_index[partition])
     );
   end
 
   // Merge packer and output register
   dm_merge_packer u_merge_packer (
-    .clk         (clk_merge),
-    .reset       (core_reset),
-    .head_valid  (head_valid),
-    .head_mark   (head_mark),
-    .head_length (head_length),
-    .head_index  (head_index),
-    .pop         (pop),
-    .merge_busy  (merge_busy),
-    .dm_data     (dm_data),
-    .dm_valid    (dm_valid),
-    .dm_bits     (dm_bits)
+    .clk            (clk_merge),
+    .reset          (core_reset),
+    .next_valid     (next_valid),
+    .next_mark      (next_mark),
+    .next_length    (next_length),
+    .head_index     (head_index),
+    .pop            (pop),
+    .merge_busy     (merge_busy),
+    .merge_continue (merge_continue),
+    .dm_data        (dm_data),
+    .dm_valid       (dm_valid),
+    .dm_bits        (dm_bits)
   );
 
 endmodule
