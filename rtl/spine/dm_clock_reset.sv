@@ -19,6 +19,11 @@ module dm_clock_reset #(
   input  logic                  relay_enable,
   input  logic                  table_enable,
   input  logic                  merge_enable,
+  input  logic [PARTITIONS-1:0] partition_enable_next,
+  input  logic                  capture_enable_next,
+  input  logic                  relay_enable_next,
+  input  logic                  table_enable_next,
+  input  logic                  merge_enable_next,
   output logic                  clk_core,
   output logic                  clk_register,
   output logic [PARTITIONS-1:0] partition_clock,
@@ -43,6 +48,11 @@ module dm_clock_reset #(
   logic [COUNT_BITS-1:0] release_count;
   logic [COUNT_BITS-1:0] release_count_next;
   logic                  gate_force;
+  logic [PARTITIONS-1:0] partition_gate_enable;
+  logic                  capture_gate_enable;
+  logic                  relay_gate_enable;
+  logic                  table_gate_enable;
+  logic                  merge_gate_enable;
 
   // Select the test clock
   dm_clock_mux u_core_clock_mux (
@@ -108,13 +118,24 @@ module dm_clock_reset #(
 
   assign register_reset = test_mode ? !rst_reg_n : !rst_reg_sync_n;
 
+  // Register the gate enables beside the gates
+  // A gate's clock runs about half a period ahead of the registers that compute its enable, so each enable is
+  // computed a cycle early and registered here. Every next value includes the core reset.
+  always_ff @(posedge clk_core) begin
+    partition_gate_enable <= partition_enable_next;
+    capture_gate_enable   <= capture_enable_next;
+    relay_gate_enable     <= relay_enable_next;
+    table_gate_enable     <= table_enable_next;
+    merge_gate_enable     <= merge_enable_next;
+  end
+
   // Gate the partition root clocks
   assign gate_force = test_mode || scan_en || core_reset;
 
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : gen_root_gate
     dm_clock_gate u_root_gate (
       .clk         (clk_core),
-      .enable      (partition_enable[partition]),
+      .enable      (partition_gate_enable[partition]),
       .test_enable (gate_force),
       .gated_clk   (partition_clock[partition])
     );
@@ -123,30 +144,41 @@ module dm_clock_reset #(
   // Gate the spine stages
   dm_clock_gate u_capture_gate (
     .clk         (clk_core),
-    .enable      (capture_enable),
+    .enable      (capture_gate_enable),
     .test_enable (gate_force),
     .gated_clk   (clk_capture)
   );
 
   dm_clock_gate u_relay_gate (
     .clk         (clk_core),
-    .enable      (relay_enable),
+    .enable      (relay_gate_enable),
     .test_enable (gate_force),
     .gated_clk   (clk_relay)
   );
 
   dm_clock_gate u_table_gate (
     .clk         (clk_core),
-    .enable      (table_enable),
+    .enable      (table_gate_enable),
     .test_enable (gate_force),
     .gated_clk   (clk_table)
   );
 
   dm_clock_gate u_merge_gate (
     .clk         (clk_core),
-    .enable      (merge_enable),
+    .enable      (merge_gate_enable),
     .test_enable (gate_force),
     .gated_clk   (clk_merge)
   );
+
+  // Check the registered enables against the enables of the cycle
+  always_ff @(posedge clk_core) begin
+    if (!core_reset && !test_mode) begin
+      assert (partition_gate_enable == partition_enable) else $error("partition gate enable differs from its reference");
+      assert (capture_gate_enable == capture_enable) else $error("capture gate enable differs from its reference");
+      assert (relay_gate_enable == relay_enable) else $error("relay gate enable differs from its reference");
+      assert (table_gate_enable == table_enable) else $error("table gate enable differs from its reference");
+      assert (merge_gate_enable == merge_enable) else $error("merge gate enable differs from its reference");
+    end
+  end
 
 endmodule

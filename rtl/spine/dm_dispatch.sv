@@ -12,13 +12,15 @@ module dm_dispatch #(
   input  logic [1:0][39:0]            block_amp,
   input  logic [PARTITIONS-1:0]       res_valid,
   input  logic [PARTITIONS-1:0]       tbl_valid,
+  input  logic                        table_write_next,
   output logic                        relay_enable,
   output logic [PARTITIONS-1:0]       blk_valid,
   output logic [PARTITIONS-1:0][39:0] blk_amp,
   output logic [PARTITIONS-1:0]       tag_push,
   output logic [PARTITIONS-1:0]       tag_mark,
   output logic                        any_in_flight,
-  output logic [PARTITIONS-1:0]       partition_enable
+  output logic [PARTITIONS-1:0]       partition_enable,
+  output logic [PARTITIONS-1:0]       partition_enable_next
 );
 
   localparam int POINTER_BITS = $clog2(PARTITIONS);
@@ -99,6 +101,13 @@ module dm_dispatch #(
 
     assign flight_nonzero[partition]   = in_flight[partition] != '0;
     assign partition_enable[partition] = flight_nonzero[partition] || drain[partition] != '0 || blk_valid[partition] || tbl_valid[partition];
+
+    // Enable the gate of the next cycle
+    // A result needs a block in flight, so it adds no term. The drain count restarts on every event and the reset
+    // fills it.
+    assign partition_enable_next[partition] = reset || select_first[partition] || select_second[partition] || table_write_next
+                                           || blk_valid[partition] || tbl_valid[partition] || flight_nonzero[partition]
+                                           || drain[partition] > DRAIN_BITS'(1);
 
     always_ff @(posedge clk) begin
       if (!reset) begin

@@ -8,6 +8,8 @@ module dm_input_capture (
   input  logic             fec_valid,
   input  logic             fec_block_start,
   output logic             capture_enable,
+  output logic             capture_enable_next,
+  output logic             relay_enable_next,
   output logic             realign,
   output logic [1:0]       block_valid,
   output logic [1:0][39:0] block_amp
@@ -41,7 +43,8 @@ module dm_input_capture (
     input_amp <= fec_amp;
   end
 
-  assign capture_enable = input_valid;
+  assign capture_enable      = input_valid;
+  assign capture_enable_next = !reset && fec_valid;
 
   // Align to the frame
   // A block start drops the incomplete block of the previous frame, and unaligned cycles are dropped.
@@ -99,6 +102,9 @@ module dm_input_capture (
   end
 
   // Capture the completed blocks
+  // Every aligned phase completes a block, so an accepted cycle relays in the next one.
+  assign relay_enable_next = !reset && accept;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       block_valid <= 2'b00;

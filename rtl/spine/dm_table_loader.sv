@@ -10,6 +10,7 @@ module dm_table_loader #(
   input  logic [45:0]                  fifo_data,
   output logic                         fifo_pop,
   output logic                         table_enable,
+  output logic                         table_enable_next,
   output logic [PARTITIONS-1:0]        tbl_valid,
   output logic [PARTITIONS-1:0][13:0]  tbl_addr,
   output logic [PARTITIONS-1:0][31:0]  tbl_data
@@ -20,8 +21,11 @@ module dm_table_loader #(
   logic [31:0] load_data;
 
   // Take one write a cycle from the FIFO
-  assign fifo_pop     = fifo_not_empty && !reset;
-  assign table_enable = fifo_not_empty || load_valid;
+  // The word is held on the core clock, because the first cycle of a FIFO word is not known a cycle ahead and the
+  // table gate's enable is registered. The gate clocks the relay to the partitions alone.
+  assign fifo_pop          = fifo_not_empty && !reset;
+  assign table_enable      = load_valid;
+  assign table_enable_next = fifo_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -31,9 +35,11 @@ module dm_table_loader #(
     end
   end
 
-  always_ff @(posedge clk_table) begin
-    load_addr <= fifo_data[45:32];
-    load_data <= fifo_data[31:0];
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      load_addr <= fifo_data[45:32];
+      load_data <= fifo_data[31:0];
+    end
   end
 
   // Relay the write to every partition

@@ -48,6 +48,11 @@ module vitoria_dm (
   logic [PARTITIONS-1:0]       partition_clock;
   logic [PARTITIONS-1:0]       partition_reset_n;
   logic [PARTITIONS-1:0]       partition_enable;
+  logic [PARTITIONS-1:0]       partition_enable_next;
+  logic                        capture_enable_next;
+  logic                        relay_enable_next;
+  logic                        table_enable_next;
+  logic                        merge_enable_next;
   logic                        core_reset;
   logic                        core_ready;
   logic                        register_reset;
@@ -119,35 +124,43 @@ module vitoria_dm (
   );
 
   // Clocks, gates and resets
-  assign merge_enable = merge_busy || any_in_flight || (|tag_push);
+  // A result needs a block in flight, and a word on the port follows a step of the packer, so the merge gate's
+  // next enable takes neither.
+  assign merge_enable      = merge_busy || any_in_flight || (|tag_push);
+  assign merge_enable_next = !core_reset && (merge_continue || any_in_flight || (|tag_push) || (|block_valid));
 
   dm_clock_reset u_clock_reset (
-    .clk_pll           (clk_pll),
-    .clk_reg           (clk_reg),
-    .scan_clk          (scan_clk),
-    .test_mode         (test_mode),
-    .scan_en           (scan_en),
-    .rst_core_n        (rst_core_n),
-    .rst_reg_n         (rst_reg_n),
-    .pll_core_hold     (pll_core_hold),
-    .pll_lock          (pll_lock),
-    .pll_bypass        (pll_bypass),
-    .partition_enable  (partition_enable),
-    .capture_enable    (capture_enable),
-    .relay_enable      (relay_enable),
-    .table_enable      (table_enable),
-    .merge_enable      (merge_enable),
-    .clk_core          (clk_core),
-    .clk_register      (clk_register),
-    .partition_clock   (partition_clock),
-    .clk_capture       (clk_capture),
-    .clk_relay         (clk_relay),
-    .clk_table         (clk_table),
-    .clk_merge         (clk_merge),
-    .core_reset        (core_reset),
-    .core_ready        (core_ready),
-    .partition_reset_n (partition_reset_n),
-    .register_reset    (register_reset)
+    .clk_pll               (clk_pll),
+    .clk_reg               (clk_reg),
+    .scan_clk              (scan_clk),
+    .test_mode             (test_mode),
+    .scan_en               (scan_en),
+    .rst_core_n            (rst_core_n),
+    .rst_reg_n             (rst_reg_n),
+    .pll_core_hold         (pll_core_hold),
+    .pll_lock              (pll_lock),
+    .pll_bypass            (pll_bypass),
+    .partition_enable      (partition_enable),
+    .capture_enable        (capture_enable),
+    .relay_enable          (relay_enable),
+    .table_enable          (table_enable),
+    .merge_enable          (merge_enable),
+    .partition_enable_next (partition_enable_next),
+    .capture_enable_next   (capture_enable_next),
+    .relay_enable_next     (relay_enable_next),
+    .table_enable_next     (table_enable_next),
+    .merge_enable_next     (merge_enable_next),
+    .clk_core              (clk_core),
+    .clk_register          (clk_register),
+    .partition_clock       (partition_clock),
+    .clk_capture           (clk_capture),
+    .clk_relay             (clk_relay),
+    .clk_table             (clk_table),
+    .clk_merge             (clk_merge),
+    .core_reset            (core_reset),
+    .core_ready            (core_ready),
+    .partition_reset_n     (partition_reset_n),
+    .register_reset        (register_reset)
   );
 
   // Forward the core clock to the neighbours
@@ -206,30 +219,33 @@ module vitoria_dm (
   );
 
   dm_table_loader u_table_loader (
-    .clk            (clk_core),
-    .clk_table      (clk_table),
-    .reset          (core_reset),
-    .fifo_not_empty (fifo_read_not_empty),
-    .fifo_data      (fifo_read_data),
-    .fifo_pop       (fifo_pop),
-    .table_enable   (table_enable),
-    .tbl_valid      (tbl_valid),
-    .tbl_addr       (tbl_addr),
-    .tbl_data       (tbl_data)
+    .clk               (clk_core),
+    .clk_table         (clk_table),
+    .reset             (core_reset),
+    .fifo_not_empty    (fifo_read_not_empty),
+    .fifo_data         (fifo_read_data),
+    .fifo_pop          (fifo_pop),
+    .table_enable      (table_enable),
+    .table_enable_next (table_enable_next),
+    .tbl_valid         (tbl_valid),
+    .tbl_addr          (tbl_addr),
+    .tbl_data          (tbl_data)
   );
 
   // Input capture and dispatch
   dm_input_capture u_input_capture (
-    .clk             (clk_core),
-    .clk_capture     (clk_capture),
-    .reset           (core_reset),
-    .fec_amp         (fec_amp),
-    .fec_valid       (fec_valid),
-    .fec_block_start (fec_block_start),
-    .capture_enable  (capture_enable),
-    .realign         (realign),
-    .block_valid     (block_valid),
-    .block_amp       (block_amp)
+    .clk                 (clk_core),
+    .clk_capture         (clk_capture),
+    .reset               (core_reset),
+    .fec_amp             (fec_amp),
+    .fec_valid           (fec_valid),
+    .fec_block_start     (fec_block_start),
+    .capture_enable      (capture_enable),
+    .capture_enable_next (capture_enable_next),
+    .relay_enable_next   (relay_enable_next),
+    .realign             (realign),
+    .block_valid         (block_valid),
+    .block_amp           (block_amp)
   );
 
   dm_realign_sender u_realign_sender (
@@ -241,20 +257,22 @@ module vitoria_dm (
   );
 
   dm_dispatch u_dispatch (
-    .clk              (clk_core),
-    .clk_relay        (clk_relay),
-    .reset            (core_reset),
-    .block_valid      (block_valid),
-    .block_amp        (block_amp),
-    .res_valid        (res_valid),
-    .tbl_valid        (tbl_valid),
-    .relay_enable     (relay_enable),
-    .blk_valid        (blk_valid),
-    .blk_amp          (blk_amp),
-    .tag_push         (tag_push),
-    .tag_mark         (tag_mark),
-    .any_in_flight    (any_in_flight),
-    .partition_enable (partition_enable)
+    .clk                   (clk_core),
+    .clk_relay             (clk_relay),
+    .reset                 (core_reset),
+    .block_valid           (block_valid),
+    .block_amp             (block_amp),
+    .res_valid             (res_valid),
+    .tbl_valid             (tbl_valid),
+    .table_write_next      (table_enable),
+    .relay_enable          (relay_enable),
+    .blk_valid             (blk_valid),
+    .blk_amp               (blk_amp),
+    .tag_push              (tag_push),
+    .tag_mark              (tag_mark),
+    .any_in_flight         (any_in_flight),
+    .partition_enable      (partition_enable),
+    .partition_enable_next (partition_enable_next)
   );
 
   // Partitions
