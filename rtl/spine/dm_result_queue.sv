@@ -29,7 +29,7 @@ module dm_result_queue #(
   logic [5:0]                  entry_length [DEPTH];
   logic [39:0]                 entry_index [DEPTH];
   logic [ADDRESS_BITS-1:0]     write_pointer;
-  logic [ADDRESS_BITS-1:0]     read_pointer;
+  logic [DEPTH-1:0]            read_select;
   logic [ADDRESS_BITS:0]       count;
   logic [ADDRESS_BITS:0]       count_kept;
   logic [ADDRESS_BITS:0]       count_popped;
@@ -74,7 +74,7 @@ module dm_result_queue #(
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       count         <= '0;
       written       <= 1'b0;
     end else begin
@@ -82,7 +82,7 @@ module dm_result_queue #(
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       written <= res_valid;
       count   <= pop ? count_popped : count_kept;
@@ -93,15 +93,23 @@ module dm_result_queue #(
   assign count_kept   = written ? count + 1'b1 : count;
   assign count_popped = written ? count : count - 1'b1;
 
-  // Present the oldest result
+  // Present the oldest result and the head of the next cycle
+  // The next head is that of a queue that is not popped in this cycle. A result written in the last cycle already
+  // stands at the read pointer when the queue is empty. The read pointer is one-hot, because the packer's selects
+  // start from it.
   assign head_valid = count != '0;
-  assign head_index = entry_index[read_pointer];
+  assign next_valid = head_valid || written;
 
-  // Present the head of the next cycle, for a queue that is not popped in this one
-  // A result written in the last cycle already stands at the read pointer when the queue is empty.
-  assign next_valid  = head_valid || written;
-  assign next_mark   = entry_mark[read_pointer];
-  assign next_length = entry_length[read_pointer];
+  always_comb begin
+    head_index  = '0;
+    next_mark   = 1'b0;
+    next_length = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_index  = head_index | (read_select[entry] ? entry_index[entry] : 40'd0);
+      next_mark   = next_mark | (read_select[entry] && entry_mark[entry]);
+      next_length = next_length | (read_select[entry] ? entry_length[entry] : 6'd0);
+    end
+  end
 
   // Check the queue limits
   always_ff @(posedge clk) begin
