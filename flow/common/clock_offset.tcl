@@ -172,3 +172,95 @@ proc remove_dead_clock_buffers {block} {
     }
   }
 }
+
+# Mean arrival at the fast corner over a list of clock pins, in ps
+proc pins_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no clock pin of [llength $pins] has an arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock a set of port registers early by the offset (ps, at the fast corner) before the mean arrival of
+# their clock's registers
+#   The registers are cut into groups by location, each group gets a leaf buffer of its own at its
+#   centre, and the leaf's input goes to the branch above that brings the group nearest the planned
+#   arrival. Inputs with a 0 ps minimum delay then meet hold at a register clocked before the mean.
+proc offset_port_registers {label clock registers offset_ps leaf_master group_size} {
+  set block [ord::get_db_block]
+  set all_pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  set mean [pins_mean_arrival $all_pins]
+  set target [expr {$mean - $offset_ps}]
+  set insts [lsort -unique [lmap pin $registers {$block findInst [get_full_name [get_cells -of_objects $pin]]}]]
+  set keyed [lmap inst $insts {list [lindex [$inst getLocation] 0] $inst}]
+  set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set before [pins_mean_arrival $registers]
+  set group 0
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    set members [lrange $ordered $first [expr {$first + $group_size - 1}]]
+    set old_net [[[lindex $members 0] findITerm CLK] getNet]
+    set old_driver [$old_net getFirstOutput]
+    if {$old_driver eq "NULL" || ![string match BUF* [[[$old_driver getInst] getMaster] getName]]} {
+      puts "$label: group $group stays on [$old_net getName], which no tree buffer drives"
+      incr group
+      continue
+    }
+    set candidates [concat [list $old_net] [clock_ancestor_nets [$old_driver getInst]]]
+    set xs 0
+    set ys 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    set leaf_name ${label}_leaf_$group
+    set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_master] $leaf_name]
+    $leaf setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm Y] connect $leaf_net
+    foreach inst $members {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+    }
+    set pins [lmap inst $members {get_pins [$inst getName]/CLK}]
+    set input [$leaf findITerm A]
+    set best {}
+    set best_error 1e9
+    foreach candidate $candidates {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $candidate
+      estimate_parasitics -placement
+      set error [expr {abs([pins_mean_arrival $pins] - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    puts [format "%s: group %d of %d registers on %s, %+.1f ps against the clock's mean at FF" $label $group \
+      [llength $members] [$best getName] [expr {[pins_mean_arrival $pins] - [pins_mean_arrival $all_pins]}]]
+    incr group
+  }
+  remove_dead_clock_buffers $block
+  estimate_parasitics -placement
+  puts [format "%s: %d registers from %+.1f to %+.1f ps against the mean of %s at FF (planned %+.1f)" $label \
+    [llength $insts] [expr {$before - $mean}] [expr {[pins_mean_arrival $registers] - [pins_mean_arrival $all_pins]}] \
+    $clock [expr {-$offset_ps}]]
+}

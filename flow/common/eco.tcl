@@ -131,11 +131,69 @@ proc eco_hold_buffers {scenes margin cell_name rounds} {
   puts "Hold buffers: $total added, $left endpoints still under $margin ps"
 }
 
+# Remove the hold buffers that the paths through them no longer need
+#   A buffer goes when every path through it keeps the margin and the guard (ps) at its worst scene, the
+#   guard standing for the buffer's own delay and its wire; its loads move to its input net, whose wire
+#   is returned for routing. Buffers are taken worst slack last, one at a time, with timing updated. Only
+#   the first ECO pass removes: the second repairs what the first one's routing moved.
+proc eco_remove_hold_buffers {margin guard} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(hold|buf)[0-9]+$} $name]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set slack [get_property [get_pins $name/Y] slack_min]
+    if {$slack eq "" || $slack * 1e12 < $margin + $guard} continue
+    lappend candidates [list [expr {-$slack}] $inst]
+  }
+  set removed 0
+  set nets {}
+  foreach entry [lsort -real -index 0 $candidates] {
+    set inst [lindex $entry 1]
+    set name [$inst getName]
+    set slack [get_property [get_pins $name/Y] slack_min]
+    if {$slack eq "" || $slack * 1e12 < $margin + $guard} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    dict unset nets [$output_net getName]
+    odb::dbNet_destroy $output_net
+    dict set nets [$input_net getName] $input_net
+    incr removed
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "Hold buffers removed: %d of %d that kept %.0f ps beyond the margin, %d nets to route again" \
+    $removed [llength $candidates] $guard [dict size $nets]]
+  return $removed
+}
+
 # Repair inside the margins on the routed wires, then route what changed
 #   Only endpoints under a margin are touched, so the paths that already meet it keep their cells and wires.
 proc eco_repair {scenes} {
   set before [instance_places]
   global_route -start_incremental
+  if {[info exists ::env(ECO_REMOVE_GUARD)] && $::env(ECO_OUTPUT) eq "7_eco_pass1"} {
+    eco_remove_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_REMOVE_GUARD)
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   set setup_below 0
   set hold_below 0
