@@ -98,6 +98,12 @@ proc eco_hold_buffers {scenes margin cell_name rounds} {
   }
   set cell [lindex $cell 0]
   set total 0
+  set serial 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold_port_([0-9]+)$} [$inst getName] -> number] && $number > $serial} {
+      set serial $number
+    }
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     set loads [dict create]
     set names {}
@@ -110,10 +116,11 @@ proc eco_hold_buffers {scenes margin cell_name rounds} {
     if {[llength $names] == 0} {
       break
     }
+    set ports {}
     foreach name $names {
       set pin [get_pins -quiet $name]
       if {[llength $pin] == 0} {
-        puts "Hold buffers: $name is a port, left to its budget"
+        lappend ports $name
         continue
       }
       dict lappend loads [get_full_name [get_nets -of_objects $pin]] $name
@@ -122,7 +129,16 @@ proc eco_hold_buffers {scenes margin cell_name rounds} {
       insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [get_pins $pins]
       incr total
     }
-    puts [format "Hold buffers, round %d: %d buffers before %d endpoints" $round [dict size $loads] [llength $names]]
+    # An output port takes its buffer between its port buffer and the pin
+    foreach name $ports {
+      set port [get_ports $name]
+      incr serial
+      insert_buffer -buffer_cell $cell -load_pins $port \
+        -buffer_name hold_port_$serial -net_name hold_port_${serial}_net
+      incr total
+    }
+    puts [format "Hold buffers, round %d: %d buffers before %d endpoints, %d of them output ports" $round \
+      [expr {[dict size $loads] + [llength $ports]}] [llength $names] [llength $ports]]
   }
   set left 0
   foreach scene $scenes {
@@ -133,7 +149,7 @@ proc eco_hold_buffers {scenes margin cell_name rounds} {
 
 # Remove the hold buffers that the paths through them no longer need
 #   A buffer goes when every path through it keeps the margin and the guard (ps) at its worst scene, the
-#   guard standing for the buffer's own delay and its wire; its loads move to its input net, whose wire
+#   guard standing for the buffer's own delay and its wire (the property is in ps); its loads move to its input net, whose wire
 #   is returned for routing. Buffers are taken worst slack last, one at a time, with timing updated. Only
 #   the first ECO pass removes: the second repairs what the first one's routing moved.
 proc eco_remove_hold_buffers {margin guard} {
@@ -141,10 +157,10 @@ proc eco_remove_hold_buffers {margin guard} {
   set candidates {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![regexp {^(hold|buf)[0-9]+$} $name]} continue
+    if {![regexp {^(hold|buf)[0-9]+$|^hold_port_[0-9]+$} $name]} continue
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set slack [get_property [get_pins $name/Y] slack_min]
-    if {$slack eq "" || $slack * 1e12 < $margin + $guard} continue
+    if {$slack eq "" || $slack < $margin + $guard} continue
     lappend candidates [list [expr {-$slack}] $inst]
   }
   set removed 0
@@ -153,7 +169,7 @@ proc eco_remove_hold_buffers {margin guard} {
     set inst [lindex $entry 1]
     set name [$inst getName]
     set slack [get_property [get_pins $name/Y] slack_min]
-    if {$slack eq "" || $slack * 1e12 < $margin + $guard} continue
+    if {$slack eq "" || $slack < $margin + $guard} continue
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm Y] getNet]
     if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} continue

@@ -175,22 +175,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 check_constraints $::env(RESULTS_DIR)/6_cts_constraints.rpt
 
-# Clock the registers of the FEC inputs before the core clock's mean, a planned offset at their pins, so
-# that the 0 ps minimum input delay needs few delay cells
-#   The framer's output registers stay where the tree put them, at or after the mean (design review G-5).
 source $::env(FLOW_COMMON)/clock_offset.tcl
-proc port_registers {ports} {
-  set pins {}
-  foreach end [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    set cell [get_cells -of_objects [$end pin]]
-    if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-      lappend pins [get_pins -of_objects $cell -filter "is_register_clock"]
-    }
-  }
-  return [lsort -unique $pins]
-}
-offset_port_registers fec_capture clk_core [port_registers {fec_amp[*] fec_valid fec_block_start}] \
-  $::env(FEC_CAPTURE_OFFSET) BUFx6f_ASAP7_75t_L 12
 
 # Return the mean rising arrival of a clock at a list of pins in a scene, in ps
 proc mean_arrival {clock pins scene} {

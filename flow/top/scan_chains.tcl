@@ -84,6 +84,26 @@ proc gate_scan_input {block name data_net location} {
   return $output
 }
 
+# The clock gate that a clock net comes through, or the empty string
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # Stitch the top chains
 #   The spine's scan flip-flops are cut into one segment a chain, in a snake over bands of rows. Chain k
 #   runs through its segment and then through chains 2(k mod 2) and 2(k mod 2) + 1 of partition k/2,
@@ -96,7 +116,8 @@ proc stitch_top_chains {block chain_count partition_chains band} {
   set top [[$block getDieArea] yMax]
 
   # Order the spine flip-flops in a snake from the north edge, those of the partitions' clock branch
-  # apart from the others (the register port's)
+  # apart from the others (the register port's), and within that branch by clock gate, so that a shift
+  # hop stays under one gate's tree: hops between gates took about 15 ps of skew and a delay cell each
   set core_branch [clock_branch [[[$block findInst u_partition0] findITerm clk_core] getNet]]
   set core {}
   set other {}
@@ -109,12 +130,12 @@ proc stitch_top_chains {block chain_count partition_chains band} {
     }
     set entry [list $branch [expr {$row * $span + $x}] $inst]
     if {$branch eq $core_branch} {
-      lappend core $entry
+      lappend core [list [clock_gate_of [[$inst findITerm CLK] getNet]] [expr {$row * $span + $x}] $inst]
     } else {
       lappend other $entry
     }
   }
-  set core [lsort -integer -index 1 $core]
+  set core [lmap entry [lsort -index 0 [lsort -integer -index 1 $core]] {lreplace $entry 0 0 $core_branch}]
   set other [lsort -index 0 [lsort -integer -index 1 $other]]
   puts "clock branch $core_branch: [llength $core] scan flip-flops, other branches: [llength $other]"
 
