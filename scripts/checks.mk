@@ -18,98 +18,82 @@ scan-shift-partition: $(PARTITION_BUILD)/$(SCAN_SHIFT_STAGE).odb
 	  2>&1 | tee $(CHECKS_BUILD)/scan_partition_$(SCAN_SHIFT_STAGE).log
 
 # Scan shift through every chain of the top, on into the partitions' chains
-#   The final netlist is shifted, with the repair and ECO buffers on its scan paths, against the placement's
-#   chain list. The partition netlist is the one that the top's partition views were written from.
+#   The final netlist is shifted, with the repair buffers on its scan paths, against the placement's chain list.
+#   The partition netlist is the one that the top's partition views were written from.
 TOP_SCAN_SHIFT_STAGE ?= 8_finish
 PARTITION_SCAN_SHIFT_NETLIST ?= $(PARTITION_BUILD)/$(PARTITION_ABSTRACT_SOURCE).v
 PARTITION_CHAIN_LIST ?= $(PARTITION_BUILD)/5_place_scan_chains.txt
 
-# Shift a top netlist (1) through the chains of a list (2), in a work folder (3)
-scan_shift_top = tclsh scripts/scan_shift.tcl -top $(TOP) -netlists "$(1) $(PARTITION_SCAN_SHIFT_NETLIST)" \
-  -chains $(2) -block_chains "$(PARTITION) $(PARTITION_CHAIN_LIST)" \
-  -clock scan_clk -hold "test_mode 1 scan_en 1 rst_core_n 1 rst_reg_n 1" \
-  -sources "$(SRAM_MODELS) views/pll/dm_pll_model.sv" -work $(3) 2>&1 | tee $(3).log
-
 scan-shift-top: $(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).odb
 	@mkdir -p $(CHECKS_BUILD)
-	$(call scan_shift_top,$(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).v,$(TOP_BUILD)/5_place_scan_chains.txt,$(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE))
+	tclsh scripts/scan_shift.tcl -top $(TOP) -netlists "$(TOP_BUILD)/$(TOP_SCAN_SHIFT_STAGE).v $(PARTITION_SCAN_SHIFT_NETLIST)" \
+	  -chains $(TOP_BUILD)/5_place_scan_chains.txt -block_chains "$(PARTITION) $(PARTITION_CHAIN_LIST)" \
+	  -clock scan_clk -hold "test_mode 1 scan_en 1 rst_core_n 1 rst_reg_n 1" \
+	  -sources "$(SRAM_MODELS) views/pll/dm_pll_model.sv" -work $(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE) \
+	  2>&1 | tee $(CHECKS_BUILD)/scan_top_$(TOP_SCAN_SHIFT_STAGE).log
 
-# Four-state simulation of the RTL from unknown state through both resets and the PLL bring-up
-reset_xcheck_sources = tests/reset/dm_reset_xcheck_tb.sv $(sort $(wildcard $(1)/common/*.sv)) \
-  $(sort $(wildcard $(1)/partition/*.sv)) $(filter-out $(1)/spine/dm_pll.sv,$(sort $(wildcard $(1)/spine/*.sv))) \
-  views/pll/dm_pll_model.sv $(SRAM_MODELS)
-RESET_XCHECK_SOURCES = $(call reset_xcheck_sources,rtl) tests/reset/dm_reset_xcheck_probes.sv
+# Four-state simulation of the RTL from unknown state through both resets and the PLL bring-up, with ERROR and ID
+# read at once after each register reset
+RESET_XCHECK_SOURCES = tests/reset/dm_reset_xcheck_tb.sv $(sort $(wildcard rtl/common/*.sv)) \
+  $(sort $(wildcard rtl/partition/*.sv)) $(filter-out rtl/spine/dm_pll.sv,$(sort $(wildcard rtl/spine/*.sv))) \
+  views/pll/dm_pll_model.sv $(SRAM_MODELS) tests/reset/dm_reset_xcheck_probes.sv
 
 reset-xcheck:
 	@mkdir -p $(CHECKS_BUILD)
 	tclsh scripts/reset_xcheck.tcl -work $(CHECKS_BUILD)/reset -sources "$(RESET_XCHECK_SOURCES)" \
 	  2>&1 | tee $(CHECKS_BUILD)/reset_xcheck.log
 
-# Length of every partition core reset inside the top, asserted in the bench's core reset run, in the
-# four-state simulator, whose build takes seconds where the two-state one takes minutes
-reset-length:
-	@mkdir -p $(CHECKS_BUILD)
-	BENCH_BUILD=$(abspath $(CHECKS_BUILD))/bench tb/run.sh --four-state core_reset 2>&1 | tee $(CHECKS_BUILD)/reset_length.log
-
-.PHONY: scan-shift-partition scan-shift-top reset-xcheck reset-length checks
-checks: scan-shift-partition scan-shift-top reset-xcheck reset-length
-
-# Release 1.1: the same checks on the changed top
-#   The variables name the ECO's final netlist, its chain list and the patched RTL, so that the checks can be
-#   pointed at other files, such as the 1.0 top's, without a change to the 1.0 checks.
-REALIGN_LAYOUT ?= $(BUILD)/eco/top
-REALIGN_FINAL ?= $(REALIGN_LAYOUT)/8_finish
-REALIGN_CHAIN_LIST ?= $(REALIGN_LAYOUT)/scan_chains.txt
-REALIGN_SOURCE ?= $(BUILD)/eco/source
-REALIGN_RTL ?= $(REALIGN_SOURCE)/rtl
-REALIGN_ID ?= 444D0101
-REALIGN_CHECKS_BUILD = $(BUILD)/checks_realign
-REALIGN_RESET_SOURCES = $(call reset_xcheck_sources,$(REALIGN_RTL)) tests/reset/dm_reset_xcheck_probes.sv \
-  tests/reset/dm_reset_realign_probes.sv
-
-# Scan shift through every chain at its new length
-scan-shift-realign: $(REALIGN_FINAL).odb
-	@mkdir -p $(REALIGN_CHECKS_BUILD)
-	$(call scan_shift_top,$(REALIGN_FINAL).v,$(REALIGN_CHAIN_LIST),$(REALIGN_CHECKS_BUILD)/scan_top)
-
-# Four-state reset simulation of the patched RTL, with ERROR read at once after each register reset
-reset-xcheck-realign: $(if $(filter $(REALIGN_SOURCE)/rtl,$(REALIGN_RTL)),$(REALIGN_SOURCE)/applied)
-	@mkdir -p $(REALIGN_CHECKS_BUILD)
-	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset -sources "$(REALIGN_RESET_SOURCES)" \
-	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_xcheck.log
-
-# The same bench on the changed top's final netlist from all ones, from all zeros, and with the core's realignment
+# The same bench on the top's final netlist from all ones, from all zeros, and with the core's realignment
 # registers high and the rest unknown
 #   The kit's flip-flops store the complement of their output, so all ones starts every register low and all zeros
 #   starts every register high. Neither start holds a realignment request from power-up: with every register high,
 #   the PLL control's bypass passes clk_ref to the core until the register reset clears it, and the core reset then
 #   clears the request. The third start keeps the core clock stopped with the request high, which the register port
 #   must ignore while the core is in reset.
-#   REALIGN_ONES_NETLIST can name another netlist of the changed top, such as the patched RTL's synthesis, which
-#   make then builds in place of the final layout.
-REALIGN_ONES_NETLIST ?= $(REALIGN_FINAL).v
-REALIGN_HIGH_REGISTERS = u_realign_sender.request u_realign_sender.pending
-REALIGN_ONES_SOURCES = tests/reset/dm_reset_xcheck_tb.sv views/pll/dm_pll_model.sv $(SRAM_MODELS)
+#   RESET_ONES_NETLIST can name another netlist of the top, such as a fault build's synthesis (below), which make
+#   then builds in place of the final layout.
+RESET_ONES_NETLIST ?= $(TOP_BUILD)/8_finish.v
+RESET_HIGH_REGISTERS = u_realign_sender.request u_realign_sender.pending
+RESET_ONES_SOURCES = tests/reset/dm_reset_xcheck_tb.sv views/pll/dm_pll_model.sv $(SRAM_MODELS)
+reset_ones_run = tclsh scripts/reset_xcheck.tcl -work $(CHECKS_BUILD)/$(1) $(2) \
+  -netlists "$(RESET_ONES_NETLIST) $(PARTITION_SCAN_SHIFT_NETLIST)" -sources "$(RESET_ONES_SOURCES)" \
+  2>&1 | tee $(CHECKS_BUILD)/$(1).log
 
-reset-ones-realign: $(if $(filter $(REALIGN_FINAL).v,$(REALIGN_ONES_NETLIST)),$(REALIGN_FINAL).odb,$(REALIGN_ONES_NETLIST))
-	@mkdir -p $(REALIGN_CHECKS_BUILD)
-	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset_ones -start ones -design $(TOP) \
-	  -netlists "$(REALIGN_ONES_NETLIST) $(PARTITION_SCAN_SHIFT_NETLIST)" \
-	  -sources "$(REALIGN_ONES_SOURCES)" \
-	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_ones.log
-	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset_zeros -start zeros -design $(TOP) \
-	  -netlists "$(REALIGN_ONES_NETLIST) $(PARTITION_SCAN_SHIFT_NETLIST)" -sources "$(REALIGN_ONES_SOURCES)" \
-	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_zeros.log
-	tclsh scripts/reset_xcheck.tcl -work $(REALIGN_CHECKS_BUILD)/reset_request_high -high "$(REALIGN_HIGH_REGISTERS)" \
-	  -netlists "$(REALIGN_ONES_NETLIST) $(PARTITION_SCAN_SHIFT_NETLIST)" -sources "$(REALIGN_ONES_SOURCES)" \
-	  -plusargs +expected_id=$(REALIGN_ID) 2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_request_high.log
+reset-ones: $(if $(filter $(TOP_BUILD)/8_finish.v,$(RESET_ONES_NETLIST)),$(TOP_BUILD)/8_finish.odb,$(RESET_ONES_NETLIST))
+	@mkdir -p $(CHECKS_BUILD)
+	$(call reset_ones_run,reset_ones,-start ones -design $(TOP))
+	$(call reset_ones_run,reset_zeros,-start zeros -design $(TOP))
+	$(call reset_ones_run,reset_request_high,-high "$(RESET_HIGH_REGISTERS)")
 
-# Length of every partition core reset, in the patched bench's core reset run on the patched RTL
-reset-length-realign: $(REALIGN_SOURCE)/applied
-	@mkdir -p $(REALIGN_CHECKS_BUILD)
-	SIMULATE=$(abspath $(SIMULATE)) BENCH_BUILD=$(abspath $(REALIGN_CHECKS_BUILD))/bench \
-	  $(REALIGN_SOURCE)/tb/run.sh --four-state core_reset \
-	  2>&1 | tee $(REALIGN_CHECKS_BUILD)/reset_length.log
+# Length of every partition core reset inside the top, asserted in the bench's core reset run at the grade's
+# period, in the four-state simulator, whose build takes seconds where the two-state one takes minutes
+BENCH_PERIOD_NS = 0.8
 
-.PHONY: scan-shift-realign reset-xcheck-realign reset-ones-realign reset-length-realign checks-realign
-checks-realign: scan-shift-realign reset-xcheck-realign reset-ones-realign reset-length-realign
+reset-length:
+	@mkdir -p $(CHECKS_BUILD)
+	BENCH_BUILD=$(abspath $(CHECKS_BUILD))/bench tb/run.sh --four-state core_reset +period_ns=$(BENCH_PERIOD_NS) \
+	  2>&1 | tee $(CHECKS_BUILD)/reset_length.log
+
+.PHONY: scan-shift-partition scan-shift-top reset-xcheck reset-ones reset-length checks
+checks: scan-shift-partition scan-shift-top reset-xcheck reset-ones reset-length
+
+# Synthesis of a faulty copy of the top's RTL, for seeing a check fail on a bad input
+#   FAULT_PATCH is applied to a copy of rtl/ in FAULT_BUILD, which the top's synthesis then reads. The default
+#   patch takes the core-in-reset mask out of the register port's realignment path, which make reset-ones
+#   must find in its third run:
+#     make fault-synth
+#     make reset-ones RESET_ONES_NETLIST=build/fault/synth/vitoria_dm.v CHECKS_BUILD=build/fault/checks
+FAULT_BUILD ?= $(BUILD)/fault
+FAULT_PATCH ?= tests/reset/core_in_reset_fault.patch
+FAULT_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/rtl/%,$(TOP_RTL))
+
+$(FAULT_BUILD)/synth/$(TOP).v: $(FAULT_PATCH) $(TOP_RTL) $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS)
+	rm -rf $(FAULT_BUILD)/rtl $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(FAULT_BUILD)/
+	patch -d $(FAULT_BUILD) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(FAULT_PATCH)
+	$(TOP_ENV) SYNTH_DIR=$(@D) RTL_FILES="$(FAULT_RTL)" DESIGN_PARAMETERS="" \
+	  $(SYNTHESIS) 2>&1 | tee $(@D)/synth.log
+
+.PHONY: fault-synth
+fault-synth: $(FAULT_BUILD)/synth/$(TOP).v

@@ -13,6 +13,12 @@ TOP_CHAINS = $(TOP_BUILD)/5_place_scan_chains.txt
 PARTITION_COUNT = 8
 PLL_TT_LIB = views/pll/dm_pll_tt.lib
 
+# Registers of the realignment handshake, listed with their paths and clock arrival
+REALIGN_REGISTERS = u_realign_sender.request u_realign_sender.pending u_realign_sender.u_sync_acknowledge.stage1 \
+  u_realign_sender.u_sync_acknowledge.stage2 u_reg_port.u_sync_realign.stage1 u_reg_port.u_sync_realign.stage2 \
+  u_reg_port.realign_ack u_reg_port.error[3]
+LISTED_REGISTERS ?= $(REALIGN_REGISTERS)
+
 # Limits of the specification
 UTILIZATION_LOW = 52
 UTILIZATION_HIGH = 56
@@ -68,6 +74,7 @@ flat_corner = $(word 2,$(subst -, ,$(1)))
 #   Hold is judged against the corner's margin in ps, none unless it is set. LISTED_REGISTERS adds the worst paths
 #   into and out of the registers named.
 TIMING_SCENES = func-ss func-ff shift-ss shift-ff
+ff_HOLD_MARGIN = 10
 
 target-timing-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(TARGETS_BUILD)
@@ -95,7 +102,8 @@ target-timing-ports: $(FORWARDED_CORNERS:%=target-timing-ports-%)
 
 # Clock insertion and skew of the core clock, flat, at one corner
 #   OTHER_CLOCKS adds the skew of more clocks, and LISTED_REGISTERS lists registers with their clock's arrival.
-CLOCK_CORNERS = ss tt
+CLOCK_CORNERS = ss tt ff
+OTHER_CLOCKS = clk_reg
 
 target-clock-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(TARGETS_BUILD)
@@ -106,7 +114,8 @@ target-clock-%: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 
 target-clock: $(CLOCK_CORNERS:%=target-clock-%)
 
-# Idle standard-cell power against full load, from the workload's simulated activity of the routed netlists
+# Idle standard-cell power against full load, from the workload's simulated activity of the routed netlists at
+# the bench's period of the grade
 POWER_BUILD = $(TARGETS_BUILD)/power
 POWER_LIBS = $(TT_LIB_FILES)
 POWER_MACRO_MASTERS = $(SRAM_MACROS) dm_pll
@@ -119,7 +128,7 @@ POWER_ENV = TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COUNT=$(PARTITION_COUNT)
 target-power: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
 	@mkdir -p $(POWER_BUILD)
 	PIN_CPUS=$(PIN_CPUS) THREADS=$(TARGET_THREADS) TOP_NETLIST=$(TOP_FINAL).v PARTITION_NETLIST=$(PARTITION_FINAL).v \
-	  BENCH_FILE=$(POWER_BENCH) \
+	  BENCH_FILE=$(POWER_BENCH) BENCH_PLUSARGS=+period_ns=$(BENCH_PERIOD_NS) \
 	  LIB_FILES="$(POWER_LIBS)" MACRO_MASTERS="$(POWER_MACRO_MASTERS)" \
 	  $(TARGET_SCRIPTS)/activity.sh $(POWER_BUILD) 2>&1 | tee $(POWER_BUILD)/activity.log
 	$(POWER_ENV) LEVEL=partition DESIGN=$(PARTITION) SCOPE=dm_power_tb/bench/dut/u_partition0 NETLIST=$(PARTITION_FINAL).v \
@@ -137,22 +146,3 @@ target-power: $(PARTITION_FINAL).odb $(TOP_FINAL).odb
   target-clock target-power
 targets: target-utilization target-top-floorplan target-slvt target-scan target-timing target-timing-ports target-clock \
   target-power
-
-# Release 1.1: the same targets on the changed top
-#   Each runs in a make of its own with the changed top's final layout, chain list and bench, and its own folder,
-#   such as make target-realign-timing-func-ff. The partition is that of 1.0. Hold at FF must keep the ECO's
-#   margin of 10 ps, and the clock targets list the new registers at SS and FF.
-REALIGN_REGISTERS = u_realign_sender.request u_realign_sender.pending u_realign_sender.u_sync_acknowledge.stage1 \
-  u_realign_sender.u_sync_acknowledge.stage2 u_reg_port.u_sync_realign.stage1 u_reg_port.u_sync_realign.stage2 \
-  u_reg_port.realign_ack u_reg_port.error[3]
-REALIGN_TARGETS_BUILD = $(BUILD)/targets_realign
-REALIGN_TARGET_SETTINGS = TOP_FINAL=$(REALIGN_FINAL) TOP_CHAINS=$(REALIGN_CHAIN_LIST) \
-  TARGETS_BUILD=$(REALIGN_TARGETS_BUILD) ff_HOLD_MARGIN=10 CLOCK_CORNERS="ss ff" OTHER_CLOCKS=clk_reg \
-  LISTED_REGISTERS="$(REALIGN_REGISTERS)" POWER_BENCH=$(REALIGN_SOURCE)/tb/dm_tb.sv
-REALIGN_TARGETS = top-floorplan slvt scan timing timing-ports clock power
-
-target-realign-%: $(REALIGN_SOURCE)/applied
-	$(MAKE) --no-print-directory $(REALIGN_TARGET_SETTINGS) target-$*
-
-.PHONY: targets-realign
-targets-realign: $(REALIGN_TARGETS:%=target-realign-%)

@@ -88,9 +88,10 @@ else
   echo "The gate-level bench is up to date"
 fi
 
-# Run the workload once for its windows
-echo "Running the workload for its windows"
-"${pin[@]}" "$binary" +test=workload +verilator+rand+reset+2 > "$work/workload.log" 2>&1 || true
+# Run the workload once for its windows, with the bench's options such as its clock period
+plusargs=(${BENCH_PLUSARGS:-})
+echo "Running the workload for its windows ${plusargs[*]}"
+"${pin[@]}" "$binary" +test=workload +verilator+rand+reset+2 "${plusargs[@]}" > "$work/workload.log" 2>&1 || true
 if ! grep -q '^BENCH PASS' "$work/workload.log"; then
   tail -n 5 "$work/workload.log"
   fail "the workload run on the routed netlists did not pass, see $work/workload.log"
@@ -115,7 +116,7 @@ for window in full idle; do
   saif="$work/$window.saif"
   rm -f "$saif"
   echo "Recording the $window window"
-  "${pin[@]}" "$binary" +test=workload +verilator+rand+reset+2 +window_start_ns=${!start_var} \
+  "${pin[@]}" "$binary" +test=workload +verilator+rand+reset+2 "${plusargs[@]}" +window_start_ns=${!start_var} \
     +window_end_ns=${!end_var} +activity_file="$saif" > "$work/${window}_run.log" 2>&1 || true
   grep -q "^power bench: recording from ${!start_var} ns" "$work/${window}_run.log" \
     || fail "the $window run did not start recording at ${!start_var} ns, see $work/${window}_run.log"

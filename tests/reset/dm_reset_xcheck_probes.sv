@@ -15,6 +15,7 @@ bind dm_reg_port dm_reset_probe #(.NAME("request_toggle")) probe_request_toggle 
 bind dm_reg_port dm_reset_probe #(.NAME("error")) probe_error (dm_reset_xcheck_tb.register_armed, error);
 bind dm_reg_port dm_reset_probe #(.NAME("recent_count")) probe_recent_count (dm_reset_xcheck_tb.register_armed, recent_count);
 bind dm_reg_port dm_reset_probe #(.NAME("partial_word")) probe_partial_word (dm_reset_xcheck_tb.register_armed, partial_word);
+bind dm_reg_port dm_reset_probe #(.NAME("realign_ack")) probe_realign_ack (dm_reset_xcheck_tb.register_armed, realign_ack);
 bind dm_async_fifo dm_reset_probe #(.NAME("write_binary")) probe_write_binary (dm_reset_xcheck_tb.register_armed, write_binary);
 bind dm_async_fifo dm_reset_probe #(.NAME("write_gray")) probe_write_gray (dm_reset_xcheck_tb.register_armed, write_gray);
 
@@ -44,12 +45,14 @@ bind dm_async_fifo dm_reset_probe #(.NAME("read_gray")) probe_read_gray (dm_rese
 bind dm_table_loader dm_reset_probe #(.NAME("load_valid")) probe_load_valid (dm_reset_xcheck_tb.core_armed, load_valid);
 bind dm_table_loader dm_reset_probe #(.NAME("tbl_valid")) probe_tbl_valid (dm_reset_xcheck_tb.core_armed, tbl_valid);
 
-// Input capture and dispatch
+// Input capture, realignment request and dispatch
 bind dm_input_capture dm_reset_probe #(.NAME("aligned")) probe_aligned (dm_reset_xcheck_tb.core_armed, aligned);
 bind dm_input_capture dm_reset_probe #(.NAME("block_valid")) probe_block_valid (dm_reset_xcheck_tb.core_armed, block_valid);
 bind dm_input_capture dm_reset_probe #(.NAME("input_start")) probe_input_start (dm_reset_xcheck_tb.core_armed, input_start);
 bind dm_input_capture dm_reset_probe #(.NAME("input_valid")) probe_input_valid (dm_reset_xcheck_tb.core_armed, input_valid);
 bind dm_input_capture dm_reset_probe #(.NAME("phase")) probe_phase (dm_reset_xcheck_tb.core_armed, phase);
+bind dm_realign_sender dm_reset_probe #(.NAME("request")) probe_request (dm_reset_xcheck_tb.core_armed, request);
+bind dm_realign_sender dm_reset_probe #(.NAME("pending")) probe_pending (dm_reset_xcheck_tb.core_armed, pending);
 bind dm_dispatch dm_reset_probe #(.NAME("blk_valid")) probe_blk_valid (dm_reset_xcheck_tb.core_armed, blk_valid);
 bind dm_dispatch dm_reset_probe #(.NAME("drain")) probe_drain (dm_reset_xcheck_tb.core_armed, drain);
 bind dm_dispatch dm_reset_probe #(.NAME("in_flight")) probe_in_flight (dm_reset_xcheck_tb.core_armed, in_flight);

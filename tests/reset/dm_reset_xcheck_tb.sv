@@ -212,7 +212,7 @@ module dm_reset_xcheck_tb;
     logic [31:0] expected_id;
 
     if (!$value$plusargs("expected_id=%h", expected_id)) begin
-      expected_id = 32'h444D_0100;
+      expected_id = 32'h444D_0101;
     end
 
     // Power up from unknown state with both resets low
