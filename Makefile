@@ -243,7 +243,6 @@ include scripts/targets.mk
 include scripts/ir_maps.mk
 include scripts/handoff.mk
 include scripts/proofs.mk
-include eco/eco.mk
 include scripts/figures.mk
 
 # PLL views from their generator, which sign-off compares with the committed ones
@@ -254,12 +253,11 @@ pll-views:
 	rm -rf $(PLL_VIEWS_BUILD)
 	tclsh views/pll/dm_pll_views.tcl $(PLL_VIEWS_BUILD)
 
-# Sign-off of release 1.1: the 1.0 layouts rebuilt and checked against release 1.0's DEF checksums, since
-# the ECO starts from them, the ECO, the sign-off command on the partition and the changed top with their
-# figures written to runs/signoff.csv, the project's own checks of both beside them, the drop maps and the
-# hand-off folder
-#   The changed top's run follows the partition's, whose whole run on the same GDS it requires. The
-#   status of the whole target goes to $(SIGNOFF_STATUS), which make release reads.
+# Sign-off of release 1.2: both levels built from RTL to GDS, the sign-off command on the partition and the top
+# with their figures written to runs/signoff.csv, the project's own checks of both beside them, the drop maps and
+# the hand-off folder
+#   The top's run follows the partition's, whose whole run on the same GDS it requires. The status of the
+#   whole target goes to $(SIGNOFF_STATUS), which make release reads.
 #   Cores: a sign-off run takes SIGNOFF_JOBS and the own checks CHECK_JOBS jobs of up to TARGET_THREADS
 #   threads each, 9 + 3 x 2 = 15 together. Memory: a top sign-off run holds up to 8 GB besides its DRC windows
 #   (about half a GB each, so 13 GB at 9 jobs), a flat timing session of both levels about 6 GB, and the
@@ -268,15 +266,14 @@ pll-views:
 SIGNOFF_JOBS ?= 9
 CHECK_JOBS ?= 3
 CHECK_THREADS ?= 2
-SIGNOFF_CONFIGS = dm_partition vitoria_dm_realign
+SIGNOFF_CONFIGS = $(PARTITION) $(TOP)
 SIGNOFF_STATUS = $(BUILD)/signoff.status
-RELEASE_CHECKS = scan-shift-partition target-utilization $(ECO_CHECKS)
+RELEASE_CHECKS = checks targets
 
 .PHONY: signoff
-signoff: partition top-gds top-image pll-views
+signoff:
 	rm -f $(SIGNOFF_STATUS)
-	$(MAKE) release-1.0-checksums
-	$(MAKE) eco-source eco-gds eco-image
+	$(MAKE) partition top-gds top-image pll-views
 	status=0; \
 	$(MAKE) -k -j $(CHECK_JOBS) TARGET_THREADS=$(CHECK_THREADS) $(RELEASE_CHECKS) > $(BUILD)/checks_targets.log 2>&1 & checks=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -285,27 +282,12 @@ signoff: partition top-gds top-image pll-views
 	done; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks_targets.log; \
-	$(MAKE) ir-maps-partition ir-maps-realign || status=1; \
+	$(MAKE) ir-maps || status=1; \
 	$(MAKE) handoff || status=1; \
 	echo "$$status $$(git rev-parse HEAD)" > $(SIGNOFF_STATUS); \
 	exit $$status
 
-# Sign-off of the 1.0 top on the same build, after make signoff: its own run, checks, targets and drop maps
-#   Release 1.0's run signed off this layout (run 027), and make signoff shows by checksum that the rebuilt
-#   one is the same, so this target is not part of release 1.1.
-.PHONY: signoff-1.0
-signoff-1.0:
-	@[ -f $(BUILD)/signoff/$(PARTITION)/report.json ] || { echo "FAIL signoff-1.0: run make signoff first"; exit 1; }
-	status=0; \
-	$(MAKE) -k -j $(CHECK_JOBS) TARGET_THREADS=$(CHECK_THREADS) checks targets > $(BUILD)/checks_targets_1.0.log 2>&1 & checks=$$!; \
-	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	wait $$checks || status=1; \
-	cat $(BUILD)/checks_targets_1.0.log; \
-	$(MAKE) ir-maps-top || status=1; \
-	exit $$status
-
-# Release runs of the partition and the changed top, after make signoff has ended with status 0 on the
-# same build
+# Release runs of the partition and the top, after make signoff has ended with status 0 on the same build
 #   The sign-off command refuses --release beside --record, so these runs come second, each in a folder of
 #   its own beside make signoff's, and only while every input is as make signoff judged it. They go side by
 #   side at 5 + 10 jobs. Memory: the top's run holds up to 8 GB besides its DRC windows (13 GB at 10 jobs), the
@@ -313,8 +295,8 @@ signoff-1.0:
 #   of make release, with three niced DRC draws and a proof beside it.
 RELEASE_CONFIGS = $(SIGNOFF_CONFIGS)
 RELEASE_BUILD = $(BUILD)/signoff_release
-dm_partition_RELEASE_JOBS = 5
-vitoria_dm_realign_RELEASE_JOBS = 10
+$(PARTITION)_RELEASE_JOBS = 5
+$(TOP)_RELEASE_JOBS = 10
 release_run = signoff run signoff/$(1).toml --release -j $($(1)_RELEASE_JOBS) --out $(RELEASE_BUILD)/$(1)
 
 .PHONY: release
