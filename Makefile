@@ -256,8 +256,10 @@ pll-views:
 # Sign-off of release 1.2: both levels built from RTL to GDS, the sign-off command on the partition and the top
 # with their figures written to runs/signoff.csv, the project's own checks of both beside them, the drop maps and
 # the hand-off folder
-#   The top's run follows the partition's, whose whole run on the same GDS it requires. The status of the
-#   whole target goes to $(SIGNOFF_STATUS), which make release reads.
+#   The commit and whether the work tree is clean are read first, into $(SIGNOFF_SOURCE), because the build
+#   rewrites committed files (the layout pictures, the drop maps and, in the --record runs, runs/signoff.csv).
+#   The hand-off names that commit. The top's run follows the partition's, whose whole run on the same GDS it
+#   requires. The status of the whole target goes to $(SIGNOFF_STATUS), which make release reads.
 #   Cores: a sign-off run takes SIGNOFF_JOBS and the own checks CHECK_JOBS jobs of up to TARGET_THREADS
 #   threads each, 9 + 3 x 2 = 15 together. Memory: a top sign-off run holds up to 8 GB besides its DRC windows
 #   (about half a GB each, so 13 GB at 9 jobs), a flat timing session of both levels about 6 GB, and the
@@ -268,11 +270,18 @@ CHECK_JOBS ?= 3
 CHECK_THREADS ?= 2
 SIGNOFF_CONFIGS = $(PARTITION) $(TOP)
 SIGNOFF_STATUS = $(BUILD)/signoff.status
+SIGNOFF_SOURCE = $(BUILD)/signoff.source
 RELEASE_CHECKS = checks targets
+
+# Name the checked-out commit, with -dirty where a tracked file is changed or a file is added
+SOURCE_STATE = commit=$$(git rev-parse --short=7 HEAD) && \
+  if [ -n "$$(git status --porcelain)" ]; then git status --porcelain; commit=$$commit-dirty; fi
 
 .PHONY: signoff
 signoff:
 	rm -f $(SIGNOFF_STATUS)
+	@mkdir -p $(BUILD)
+	@$(SOURCE_STATE); echo "$$commit" > $(SIGNOFF_SOURCE); echo "signoff: sources of commit $$commit"
 	$(MAKE) partition top-gds top-image pll-views
 	status=0; \
 	$(MAKE) -k -j $(CHECK_JOBS) TARGET_THREADS=$(CHECK_THREADS) $(RELEASE_CHECKS) > $(BUILD)/checks_targets.log 2>&1 & checks=$$!; \
@@ -283,7 +292,7 @@ signoff:
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks_targets.log; \
 	$(MAKE) ir-maps || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff HANDOFF_COMMIT="$$(cat $(SIGNOFF_SOURCE))" HANDOFF_COMMIT_READ="at the start of make signoff" || status=1; \
 	echo "$$status $$(git rev-parse HEAD)" > $(SIGNOFF_STATUS); \
 	exit $$status
 

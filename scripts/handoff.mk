@@ -88,6 +88,10 @@ HANDOFF_RELEASE = 1.2
 SUPPLY_NETS = VDD VSS VDD_PLL
 PARTITION_SUPPLY_NETS = VDD VSS
 
+# Commit of the sources, read when the hand-off is written unless make signoff gives the one it read at its start
+HANDOFF_COMMIT ?= $$($(SOURCE_STATE) >&2; echo $$commit)
+HANDOFF_COMMIT_READ ?= when the hand-off was written
+
 # Every file of the hand-off: destination, source, stage that made it and whether it is an estimate
 #   SRAM timing and power rest on typical-only views, so every figure that includes them is one.
 handoff_entry = --file '$(1)' '$(2)' '$(3)' '$(4)' '$(HANDOFF_RELEASE)'
@@ -126,8 +130,8 @@ HANDOFF_BUILT = $(TOP_GDS) $(PARTITION_GDS) $(TOP_VIEWS) $(PARTITION_VIEWS) \
 
 .PHONY: handoff
 handoff: $(HANDOFF_BUILT)
-	python3 scripts/handoff/manifest.py --out $(HANDOFF_BUILD) --commit "$$(git describe --always --dirty)" \
-	  --releases $(HANDOFF_RELEASE) \
+	python3 scripts/handoff/manifest.py --out $(HANDOFF_BUILD) --commit "$(HANDOFF_COMMIT)" \
+	  --commit-read "$(HANDOFF_COMMIT_READ)" --releases $(HANDOFF_RELEASE) \
 	  --fresh $(TOP_FINAL).def,$(PARTITION_FINAL).def $(HANDOFF_TIMING_REPORTS) $(HANDOFF_PORT_REPORTS) \
 	  --signoff $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(TOP_FINAL).def ir $(HANDOFF_RELEASE) \
 	  --signoff $(HANDOFF_SIGNOFF)/$(PARTITION)/report.json $(PARTITION_FINAL).def ir $(HANDOFF_RELEASE) \

@@ -25,7 +25,8 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--commit", required=True)
+    parser.add_argument("--commit", required=True, help="the commit, with -dirty where the work tree was changed")
+    parser.add_argument("--commit-read", required=True, help="when the commit and the tree's state were read")
     parser.add_argument("--fresh", nargs="+", action="append", default=[], metavar="LAYOUTS REPORT",
                         help="final layouts, joined by commas, then the reports that must be newer than each of them")
     parser.add_argument("--signoff", nargs=4, action="append", default=[], metavar=("REPORT", "LAYOUT", "FOLDER", "RELEASE"),
@@ -41,6 +42,8 @@ def main():
 
     # Check the inputs before anything is copied
     problems = []
+    if not arguments.commit.strip():
+        problems.append("no commit given")
     for destination, source, stage, estimate, release in arguments.file:
         if not os.path.isfile(source):
             problems.append(f"{source} is missing ({stage})")
@@ -116,6 +119,8 @@ def main():
         fail("two files share a destination")
     with open(os.path.join(arguments.out, "MANIFEST.tsv"), "w") as handle:
         handle.write(f"# vitoria-dm hand-off, built from commit {arguments.commit}\n")
+        handle.write(f"# The commit and the work tree's state were read {arguments.commit_read}. Sign-off's --record runs "
+                     "rewrite runs/signoff.csv in the work tree, so a state read after them is -dirty.\n")
         for what in arguments.waive:
             handle.write(f"# Left out on purpose when this folder was built: {what}\n")
         handle.write(f"# Releases: {' '.join(arguments.releases)}\n")
