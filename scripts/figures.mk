@@ -1,7 +1,6 @@
 # Figures for planning the next release, from the final layouts and the power target's activity
-#   They read what make signoff left in the build folder (both levels' final layouts, the changed top's ECO
-#   stages and the activity of the changed top's power target) and rebuild none of it, so a missing input
-#   stops them. Each scene is a session of its own.
+#   They read what make signoff left in the build folder (both levels' layout stages and the activity of the
+#   power target) and rebuild none of it, so a missing input stops them. Each scene is a session of its own.
 
 FIGURES_BUILD = $(BUILD)/figures
 FIGURE_SCRIPTS = scripts/figures
@@ -9,12 +8,12 @@ FIGURE_THREADS ?= 3
 FIGURE_TIMER = $(PIN) sta -no_splash -no_init -threads $(FIGURE_THREADS) -exit
 FIGURE_LEFS = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) $(TOP_BLOCK_LEFS)
 
-# The changed top of release 1.1, with the partition of 1.0
-FIGURES_PARTITION = $(PARTITION_BUILD)/8_finish
-FIGURES_TOP = $(REALIGN_FINAL)
-PARTITION_STAGE_DEFS = $(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 7_eco_pass1 7_eco 8_finish,$(PARTITION_BUILD)/$(stage).def)
-TOP_STAGE_DEFS = $(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 7_eco_pass1 7_eco 8_finish,$(TOP_BUILD)/$(stage).def) \
-  $(foreach stage,7_patch 7_repair_pass1 7_repair 8_finish,$(ECO_TOP)/$(stage).def)
+# Both levels' final layouts, and every stage of each
+FIGURES_PARTITION = $(PARTITION_FINAL)
+FIGURES_TOP = $(TOP_FINAL)
+FIGURE_STAGES = 2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 7_eco_pass1 7_eco 8_finish
+PARTITION_STAGE_DEFS = $(FIGURE_STAGES:%=$(PARTITION_BUILD)/%.def)
+TOP_STAGE_DEFS = $(FIGURE_STAGES:%=$(TOP_BUILD)/%.def)
 
 # Cells by kind and flavour, and what each stage added, removed or resized
 .PHONY: figures-cells
@@ -55,7 +54,7 @@ $(FIGURE_LEVEL_SCENES:%=figures-timing-%): figures-timing-%:
 	  $(FIGURE_TIMER) $(FIGURE_SCRIPTS)/timing.tcl 2>&1 | tee $(FIGURES_BUILD)/timing_$*.log
 	@grep -q '^FIGURES DONE' $(FIGURES_BUILD)/timing_$*.log
 
-# Setup at SS of both levels flat, with the changed top, as the flat timing target reads them
+# Setup at SS of both levels flat, as the flat timing target reads them
 .PHONY: figures-timing-flat
 figures-timing-flat:
 	@mkdir -p $(FIGURES_BUILD)
@@ -66,8 +65,8 @@ figures-timing-flat:
 	@grep -q '^FIGURES DONE' $(FIGURES_BUILD)/timing_flat-func-ss.log
 
 # Power of every instance and the clock gates' enables, over the workload's full and idle windows
-#   The activity is that of the changed top's power target, which make signoff runs
-FIGURE_POWER_BUILD = $(BUILD)/targets_realign/power
+#   The activity is that of the power target, which make signoff runs
+FIGURE_POWER_BUILD = $(POWER_BUILD)
 FIGURE_ACTIVITY = FULL_ACTIVITY=$(FIGURE_POWER_BUILD)/full.saif IDLE_ACTIVITY=$(FIGURE_POWER_BUILD)/idle.saif \
   LEAST_ANNOTATED=$(POWER_ANNOTATED) OUTPUT_DIR=$(FIGURES_BUILD)
 
