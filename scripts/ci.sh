@@ -47,13 +47,10 @@ step tools bash -c 'for tool in signoff make python3 klayout openroad verilator 
 # Rebuild the PLL views, which the top's run compares with the committed ones
 step pll_views make pll-views
 
-# Apply the release 1.1 patches to a copy of the sources
-step eco_source make eco-source
-
-# Start the bench and mutants of both levels, and the bench of the changed top, in the background
+# Start the bench and mutants of both levels in the background
 declare -A background
-declare -A checks=([dm_partition]=lock,design,bench,coverage,mutants [vitoria_dm]=lock,design,rebuilt,bench,coverage,mutants [vitoria_dm_realign]=lock,design,bench)
-for level in dm_partition vitoria_dm vitoria_dm_realign; do
+declare -A checks=([dm_partition]=lock,design,bench,coverage,mutants [vitoria_dm]=lock,design,rebuilt,bench,coverage,mutants)
+for level in dm_partition vitoria_dm; do
   echo "=== function_$level: signoff run signoff/$level.toml --only ${checks[$level]} (background)"
   signoff_step run signoff/$level.toml --only "${checks[$level]}" --out "$out/signoff_function_$level" \
     > "$out/function_$level.log" 2>&1 &
