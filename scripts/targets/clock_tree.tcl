@@ -26,7 +26,7 @@ proc register_arrivals {clock_name} {
   foreach pin [all_registers -clock $clock_name -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $cell ref_name]]} continue
-    lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
   }
   return $arrivals
 }
@@ -46,12 +46,16 @@ if {[llength $arrivals] == 0} {
 # Sort the registers into the spine and the partition copies
 set groups [dict create]
 foreach entry $arrivals {
-  lassign $entry pin time
-  if {![string is double -strict $time]} {
+  lassign $entry pin time fall
+  if {![string is double -strict $time] || ![string is double -strict $fall]} {
     stop "no arrival of $clock_name at $pin"
   }
-  if {$time < 0 || $time >= $period / 2} {
-    stop "$pin takes $clock_name at $time, which is not a rising edge's insertion"
+
+  # Take only the rising source edge's insertion, which reaches the pin before the falling one
+  #   An insertion can exceed half the period (600 ps against 400 ps at 0.8 ns), so the time alone does not tell
+  #   the edges apart.
+  if {$time < 0 || $time >= $period || $fall <= $time} {
+    stop "$pin takes $clock_name rising at $time and falling at $fall, which is not a rising edge's insertion"
   }
   set group spine
   foreach copy $copies {
