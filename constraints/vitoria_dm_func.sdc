@@ -4,7 +4,10 @@
 create_clock -name clk_core -period 800 [get_pins u_pll/clk_out]
 
 # Reference and register clocks, asynchronous to the core and to each other
-create_clock -name clk_ref -period 6400 [get_ports clk_ref]
+#   The reference is timed at 5.12 ns, the period at which the bench runs it so that the PLL gives
+#   clk_core at 0.8 ns with the reset divider values; sign-off's power and drop run that workload
+#   against this mode. It is shorter than the chip's 6.4 ns (fb_div 40), so it covers it.
+create_clock -name clk_ref -period 5120 [get_ports clk_ref]
 create_clock -name clk_reg -period 5000 [get_ports clk_reg]
 
 # Forwarded copies of the core clock for the neighbours
@@ -72,12 +75,15 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Scan lockup latches hand each chain from one clock branch to the next, and
-# each drives only the SI pin of the next flip-flop or a scan_out pin. With
-# scan_en held low no register captures SI, so setup from the lockups is not
-# checked in this mode. Their hold checks stay, and mode shift times both.
-set lockups [get_cells -quiet scan_lockup_*]
-if {[llength $lockups]} {
-  set_false_path -setup -from $lockups
+# each drives only the SI pin of the next flip-flop or a scan_out pin. Where
+# that flip-flop is in the other domain, the hop is a crossing: with scan_en
+# held low no register captures SI in this mode, and the hop is bounded to one
+# core period like the other crossings. Its hold check stays, and mode shift
+# times it on the scan clock.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_reg] -through $lockup_outputs -to [get_clocks clk_core]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -through $lockup_outputs -to [get_clocks clk_reg]
 }
 
 # Crossings. Each is bounded to one core period, with no clock latency, and has

@@ -68,6 +68,12 @@ proc changed_nets {before after} {
     if {![dict exists $before $name]} {
       incr added
     } elseif {[lindex [dict get $before $name] 0] ne [lindex $place 0]} {
+      # A change of threshold flavour keeps the footprint and the pins, and so the wires
+      if {[regsub {_ASAP7_75t_[RL]$} [lindex [dict get $before $name] 0] {} old] && \
+          [regsub {_ASAP7_75t_[RL]$} [lindex $place 0] {} new] && $old eq $new && \
+          [lrange [dict get $before $name] 1 end] eq [lrange $place 1 end]} {
+        continue
+      }
       incr resized
     } elseif {[dict get $before $name] ne $place} {
       incr moved
@@ -202,6 +208,44 @@ proc eco_remove_hold_buffers {margin guard} {
   return $removed
 }
 
+# Recover leakage: each low-threshold cell whose paths keep the guard (ps) of setup slack at their worst
+# scene goes back to its regular-threshold twin, one at a time with timing updated
+#   The twins share the footprint and pins, so the wires stay. Clock cells keep their flavour.
+proc eco_recover_leakage {guard} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
+    if {[$db findMaster $twin] eq "NULL"} continue
+    if {[string match clkbuf_* [$inst getName]] || [string match *clock* [$inst getName]]} continue
+    set output [lindex [get_pins -quiet [$inst getName]/* -filter "direction == output"] 0]
+    if {$output eq ""} continue
+    if {[get_property $output is_clock]} continue
+    set slack [get_property $output slack_max]
+    if {$slack eq "" || $slack < $guard} continue
+    lappend candidates [list $slack $inst $twin $output]
+  }
+  set swapped 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry -> inst twin output
+    set slack [get_property $output slack_max]
+    if {$slack eq "" || $slack < $guard} continue
+    set old [$inst getMaster]
+    $inst swapMaster [$db findMaster $twin]
+    set after [get_property $output slack_max]
+    if {$after ne "" && $after < $guard / 2} {
+      $inst swapMaster $old
+      continue
+    }
+    incr swapped
+  }
+  puts [format "Leakage recovery: %d of %d low-threshold cells with %.0f ps of setup slack back to regular threshold" \
+    $swapped [llength $candidates] $guard]
+  return $swapped
+}
+
 # Repair inside the margins on the routed wires, then route what changed
 #   Only endpoints under a margin are touched, so the paths that already meet it keep their cells and wires.
 proc eco_repair {scenes} {
@@ -222,6 +266,9 @@ proc eco_repair {scenes} {
   }
   if {$hold_below > 0} {
     eco_hold_buffers $scenes $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_ROUNDS)
+  }
+  if {[info exists ::env(ECO_LEAKAGE_GUARD)] && $::env(ECO_OUTPUT) ne "7_eco_pass1"} {
+    eco_recover_leakage $::env(ECO_LEAKAGE_GUARD)
   }
   detailed_placement
   check_placement -verbose

@@ -10,8 +10,12 @@ TOP_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_ROUNDS = 5
 # Hold buffers that keep this much beyond the hold margin at their worst scene are removed first (ps): a
 # buffer's own delay at FF is 12 to 17 ps, and a removal reroutes the net
-TOP_ECO_REMOVE_GUARD = 40
+TOP_ECO_REMOVE_GUARD = 15
+# Low-threshold cells whose paths keep this much setup slack (ps) at their worst scene go back to regular
+# threshold in the last ECO pass
+TOP_ECO_LEAKAGE_GUARD = 80
 
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
-  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_REMOVE_GUARD=$(TOP_ECO_REMOVE_GUARD)
+  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_REMOVE_GUARD=$(TOP_ECO_REMOVE_GUARD) \
+  ECO_LEAKAGE_GUARD=$(TOP_ECO_LEAKAGE_GUARD)
