@@ -35,10 +35,21 @@ proof-map-read:
 	  echo "proof-map-read $(MAP_READ_TASK): $${result:-no result}, expected $(MAP_READ_EXPECT)"; \
 	  test -n "$(MAP_READ_EXPECT)" && test "$$result" = "$(MAP_READ_EXPECT)"
 
+# Check that the miter fails with a trace on a mutant that the ports show (res_valid stuck at 1)
+.PHONY: proof-map-read-bad
+proof-map-read-bad:
+	$(MAKE) proof-map-read MAP_READ_TASK=spine_bmc MAP_READ_EXPECT=FAIL PROOFS_BUILD=$(PROOFS_BUILD)/bad \
+	  MAP_READ_MUTANT=scripts/proofs/map_read/res_valid_bad_mutant.patch
+	@trace=$$(ls $(PROOFS_BUILD)/bad/map_read/spine_bmc/run/engine_0/trace*.vcd 2>/dev/null | head -n 1); \
+	  echo "proof-map-read-bad: trace $${trace:-missing}"; \
+	  test -n "$$trace"
+
 # Every task of the map_read proof, each with its expected result
 .PHONY: proofs
 proofs:
 	$(MAKE) proof-map-read MAP_READ_TASK=spine
 	$(MAKE) proof-map-read MAP_READ_TASK=spine_bmc
 	$(MAKE) proof-map-read MAP_READ_TASK=spine_cover
+	$(MAKE) proof-map-read-bad
 	$(MAKE) proof-map-read MAP_READ_TASK=single
+

@@ -176,15 +176,20 @@ module map_read_miter #(
       && `SAME(engine[e].u_engine.u_bank_address.lead_high_q)
       && `SAME(engine[e].u_engine.u_bank_address.tail_low_q)
       && `SAME(engine[e].u_engine.u_bank_address.tail_high_q)
-      && `SAME(engine[e].u_engine.u_bank_address.gap_mid_d);
+      && `SAME(engine[e].u_engine.u_bank_address.gap_mid_d)
+      && `SAME(engine[e].u_engine.u_bank_address.entry);
   end
 
-  assign front_same = `SAME(u_front_end.block_amp) && `SAME(u_front_end.block_waiting)
-    && `SAME(u_front_end.count_valid) && `SAME(u_front_end.part_valid)
+  assign front_same = `SAME(u_front_end.block_amp) && `SAME(u_front_end.group_count)
+    && `SAME(u_front_end.block_waiting)
+    && `SAME(u_front_end.count_valid) && `SAME(u_front_end.factor_valid) && `SAME(u_front_end.part_valid)
     && `SAME(u_front_end.count_engine) && `SAME(u_front_end.count_zero)
     && `SAME(u_front_end.count_one) && `SAME(u_front_end.count_two)
-    && `SAME(u_front_end.part_engine) && `SAME(u_front_end.part_head)
-    && `SAME(u_front_end.part_product) && `SAME(u_front_end.part_triangle)
+    && `SAME(u_front_end.factor_engine) && `SAME(u_front_end.factor_head)
+    && `SAME(u_front_end.factor_ones) && `SAME(u_front_end.factor_weight)
+    && `SAME(u_front_end.factor_triangle)
+    && `SAME(u_front_end.part_engine) && `SAME(u_front_end.part_base)
+    && `SAME(u_front_end.part_product)
     && `SAME(u_front_end.engine_type) && `SAME(u_front_end.table_read)
     && `SAME(u_front_end.class_ready) && `SAME(u_front_end.map_row)
     && `SAME(u_front_end.map_byte) && `SAME(u_front_end.class_offset)
@@ -203,12 +208,13 @@ module map_read_miter #(
     && `SAME(u_front_end.u_table_stage.table_pending_class)
     && `SAME(u_front_end.u_table_stage.table_pending_top);
 
-  assign banks_same = `SAME(u_banks.select_q) && `SAME(u_banks.write_q) && `SAME(u_banks.address_q)
+  assign banks_same = `SAME(u_banks.select_q) && `SAME(u_banks.write_q) && `SAME(u_banks.write_entry_q)
     && `SAME(u_banks.owner_q) && `SAME(u_banks.owner_data_q)
     && `SAME(u_banks.u_bank0.u_ram.rd_out) && `SAME(u_banks.u_bank1.u_ram.rd_out)
     && `SAME(u_banks.u_bank2.u_ram.rd_out) && `SAME(u_banks.u_bank3.u_ram.rd_out);
 
-  assign rest_same = `SAME(reset_n_q) && `SAME(res_valid) && `SAME(res_index) && `SAME(res_length)
+  assign rest_same = `SAME(reset_n_q) && `SAME(held_valid) && `SAME(held_sum) && `SAME(held_carry)
+    && `SAME(held_length) && `SAME(res_valid) && `SAME(res_index) && `SAME(res_length)
     && `SAME(u_slot_schedule.phase);
 
   assign state_same = (&engine_same) && front_same && stage_same && banks_same && rest_same;
