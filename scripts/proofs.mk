@@ -53,3 +53,47 @@ proofs:
 	$(MAKE) proof-map-read-bad
 	$(MAKE) proof-map-read MAP_READ_TASK=single
 
+# Own tests of surviving mutants
+
+MUTANT_TEST_BUILD = $(BUILD)/mutant_tests
+MUTANT_TEST_BENCH = tests/mutants/dm_partition_index_tb.sv
+MUTANT_TEST_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+MUTANT_TEST_TIME_LIMIT ?= 600
+
+# Partition index add and result hold, on the RTL or with MUTANT_TEST_FAULT=NAME on a copy with a fault
+#   Each fault is a patch in tests/mutants/faults that must fail at the message named beside it, so a copy
+#   that fails for another reason, such as a patch that no longer applies, fails the target.
+MUTANT_TEST_FAULT ?=
+MUTANT_TEST_FAULTS = index_carry_31 held_sum_enable
+index_carry_31_MUTANT_TEST_CHECK = result [0-9]*: index
+held_sum_enable_MUTANT_TEST_CHECK = result ports changed without res_valid
+MUTANT_TEST_RUN = $(MUTANT_TEST_BUILD)/$(if $(MUTANT_TEST_FAULT),fault_$(MUTANT_TEST_FAULT),rtl)
+MUTANT_TEST_RTL = $(if $(MUTANT_TEST_FAULT),$(MUTANT_TEST_RUN)/rtl,rtl)
+
+.PHONY: mutant-test-partition mutant-test-partition-faults
+mutant-test-partition:
+	rm -rf $(MUTANT_TEST_RUN)
+	mkdir -p $(MUTANT_TEST_RUN)
+	@test -n "$(MUTANT_TEST_CELLS)" || { echo "PARTITION INDEX FAIL: no sequential cell model of the kit"; exit 1; }
+ifneq ($(MUTANT_TEST_FAULT),)
+	@test -f tests/mutants/faults/$(MUTANT_TEST_FAULT).patch || { echo "PARTITION INDEX FAIL: no fault $(MUTANT_TEST_FAULT)"; exit 1; }
+	cp -r rtl $(MUTANT_TEST_RTL)
+	patch -d $(MUTANT_TEST_RUN) -p1 --fuzz=0 --no-backup-if-mismatch < tests/mutants/faults/$(MUTANT_TEST_FAULT).patch
+endif
+	ls $(MUTANT_TEST_RTL)/common/dm_clock_gate.sv $(MUTANT_TEST_RTL)/partition/*.sv views/sram/*.sv \
+	  $(MUTANT_TEST_BENCH) > $(MUTANT_TEST_RUN)/sources.f
+	ls $(MUTANT_TEST_CELLS) > $(MUTANT_TEST_RUN)/libraries.f
+	@echo "partition index: simulating in $(MUTANT_TEST_RUN)"
+	@timeout $(MUTANT_TEST_TIME_LIMIT) $(SIMULATE) dm_partition_index_tb $(MUTANT_TEST_RUN)/sources.f \
+	  $(MUTANT_TEST_RUN)/libraries.f > $(MUTANT_TEST_RUN)/run.log 2>&1; status=$$?; \
+	  grep -E "partition index|PARTITION INDEX|Error|error" $(MUTANT_TEST_RUN)/run.log | head -n 20; \
+	  if [ -z "$(MUTANT_TEST_FAULT)" ]; then \
+	    test $$status -eq 0 && tail -n 5 $(MUTANT_TEST_RUN)/run.log | grep -q "^PARTITION INDEX PASS"; \
+	  else \
+	    test $$status -ne 0 && grep -q "$($(MUTANT_TEST_FAULT)_MUTANT_TEST_CHECK)" $(MUTANT_TEST_RUN)/run.log \
+	      && echo "partition index: fault $(MUTANT_TEST_FAULT) caught"; \
+	  fi
+
+# Every fault in turn
+mutant-test-partition-faults:
+	$(foreach fault,$(MUTANT_TEST_FAULTS),$(MAKE) --no-print-directory mutant-test-partition MUTANT_TEST_FAULT=$(fault) &&) true
