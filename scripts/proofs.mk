@@ -53,47 +53,70 @@ proofs:
 	$(MAKE) proof-map-read-bad
 	$(MAKE) proof-map-read MAP_READ_TASK=single
 
+
 # Own tests of surviving mutants
+#   MUTANT_TEST names the bench: partition_index (index add and result hold at the partition's ports) or
+#   bypass_load (a table load in bypass at the register port's full rate, checked through the output stream).
+#   With MUTANT_TEST_FAULT=NAME the bench runs on a copy of the RTL with a fault, a patch in tests/mutants/faults
+#   that must fail at the message named beside it, so that a copy failing for another reason, such as a patch that
+#   no longer applies, fails the target.
 
-MUTANT_TEST_BUILD = $(BUILD)/mutant_tests
-MUTANT_TEST_BENCH = tests/mutants/dm_partition_index_tb.sv
-MUTANT_TEST_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
-MUTANT_TEST_TIME_LIMIT ?= 600
-
-# Partition index add and result hold, on the RTL or with MUTANT_TEST_FAULT=NAME on a copy with a fault
-#   Each fault is a patch in tests/mutants/faults that must fail at the message named beside it, so a copy
-#   that fails for another reason, such as a patch that no longer applies, fails the target.
+MUTANT_TEST ?= partition_index
 MUTANT_TEST_FAULT ?=
-MUTANT_TEST_FAULTS = index_carry_31 held_sum_enable
-index_carry_31_MUTANT_TEST_CHECK = result [0-9]*: index
-held_sum_enable_MUTANT_TEST_CHECK = result ports changed without res_valid
-MUTANT_TEST_RUN = $(MUTANT_TEST_BUILD)/$(if $(MUTANT_TEST_FAULT),fault_$(MUTANT_TEST_FAULT),rtl)
+MUTANT_TEST_TIME_LIMIT ?= 900
+MUTANT_TEST_BUILD = $(BUILD)/mutant_tests
+MUTANT_TEST_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+MUTANT_TEST_RUN = $(MUTANT_TEST_BUILD)/$(MUTANT_TEST)/$(if $(MUTANT_TEST_FAULT),fault_$(MUTANT_TEST_FAULT),rtl)
 MUTANT_TEST_RTL = $(if $(MUTANT_TEST_FAULT),$(MUTANT_TEST_RUN)/rtl,rtl)
 
-.PHONY: mutant-test-partition mutant-test-partition-faults
-mutant-test-partition:
+partition_index_MUTANT_TEST_TOP = dm_partition_index_tb
+partition_index_MUTANT_TEST_FILES = common/dm_clock_gate.sv partition/*.sv
+partition_index_MUTANT_TEST_MODELS = views/sram/*.sv
+partition_index_MUTANT_TEST_FAULTS = index_carry_31 held_sum_enable
+partition_index_MUTANT_TEST_PASS = PARTITION INDEX PASS
+bypass_load_MUTANT_TEST_TOP = dm_bypass_load_tb
+bypass_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
+bypass_load_MUTANT_TEST_MODELS = views/pll/dm_pll_model.sv views/sram/*.sv
+bypass_load_MUTANT_TEST_FAULTS = load_data_pop
+bypass_load_MUTANT_TEST_PASS = BYPASS LOAD PASS
+
+index_carry_31_MUTANT_TEST_CHECK = result [0-9]*: index
+held_sum_enable_MUTANT_TEST_CHECK = result ports changed without res_valid
+load_data_pop_MUTANT_TEST_CHECK = output stream differs
+
+MUTANT_TEST_SOURCES = $(addprefix $(MUTANT_TEST_RTL)/,$(patsubst rtl/%,%,$($(MUTANT_TEST)_MUTANT_TEST_FILES))) \
+  $($(MUTANT_TEST)_MUTANT_TEST_MODELS) tests/mutants/dm_$(MUTANT_TEST)_tb.sv
+
+.PHONY: mutant-test mutant-test-faults mutant-tests
+mutant-test:
+	@test -n "$($(MUTANT_TEST)_MUTANT_TEST_TOP)" || { echo "MUTANT TEST FAIL: no bench $(MUTANT_TEST)"; exit 1; }
+	@test -n "$(MUTANT_TEST_CELLS)" || { echo "MUTANT TEST FAIL: no sequential cell model of the kit"; exit 1; }
 	rm -rf $(MUTANT_TEST_RUN)
 	mkdir -p $(MUTANT_TEST_RUN)
-	@test -n "$(MUTANT_TEST_CELLS)" || { echo "PARTITION INDEX FAIL: no sequential cell model of the kit"; exit 1; }
 ifneq ($(MUTANT_TEST_FAULT),)
-	@test -f tests/mutants/faults/$(MUTANT_TEST_FAULT).patch || { echo "PARTITION INDEX FAIL: no fault $(MUTANT_TEST_FAULT)"; exit 1; }
+	@test -f tests/mutants/faults/$(MUTANT_TEST_FAULT).patch || { echo "MUTANT TEST FAIL: no fault $(MUTANT_TEST_FAULT)"; exit 1; }
 	cp -r rtl $(MUTANT_TEST_RTL)
 	patch -d $(MUTANT_TEST_RUN) -p1 --fuzz=0 --no-backup-if-mismatch < tests/mutants/faults/$(MUTANT_TEST_FAULT).patch
 endif
-	ls $(MUTANT_TEST_RTL)/common/dm_clock_gate.sv $(MUTANT_TEST_RTL)/partition/*.sv views/sram/*.sv \
-	  $(MUTANT_TEST_BENCH) > $(MUTANT_TEST_RUN)/sources.f
+	ls $(MUTANT_TEST_SOURCES) > $(MUTANT_TEST_RUN)/sources.f
 	ls $(MUTANT_TEST_CELLS) > $(MUTANT_TEST_RUN)/libraries.f
-	@echo "partition index: simulating in $(MUTANT_TEST_RUN)"
-	@timeout $(MUTANT_TEST_TIME_LIMIT) $(SIMULATE) dm_partition_index_tb $(MUTANT_TEST_RUN)/sources.f \
+	@echo "$(MUTANT_TEST): simulating in $(MUTANT_TEST_RUN)"
+	@timeout $(MUTANT_TEST_TIME_LIMIT) $(SIMULATE) $($(MUTANT_TEST)_MUTANT_TEST_TOP) $(MUTANT_TEST_RUN)/sources.f \
 	  $(MUTANT_TEST_RUN)/libraries.f > $(MUTANT_TEST_RUN)/run.log 2>&1; status=$$?; \
-	  grep -E "partition index|PARTITION INDEX|Error|error" $(MUTANT_TEST_RUN)/run.log | head -n 20; \
+	  grep -E -i "partition index|bypass load|error|fatal" $(MUTANT_TEST_RUN)/run.log | head -n 20; \
 	  if [ -z "$(MUTANT_TEST_FAULT)" ]; then \
-	    test $$status -eq 0 && tail -n 5 $(MUTANT_TEST_RUN)/run.log | grep -q "^PARTITION INDEX PASS"; \
+	    test $$status -eq 0 && tail -n 5 $(MUTANT_TEST_RUN)/run.log | grep -q "^$($(MUTANT_TEST)_MUTANT_TEST_PASS)" \
+	      && echo "$(MUTANT_TEST): passed"; \
 	  else \
 	    test $$status -ne 0 && grep -q "$($(MUTANT_TEST_FAULT)_MUTANT_TEST_CHECK)" $(MUTANT_TEST_RUN)/run.log \
-	      && echo "partition index: fault $(MUTANT_TEST_FAULT) caught"; \
+	      && echo "$(MUTANT_TEST): fault $(MUTANT_TEST_FAULT) caught"; \
 	  fi
 
-# Every fault in turn
-mutant-test-partition-faults:
-	$(foreach fault,$(MUTANT_TEST_FAULTS),$(MAKE) --no-print-directory mutant-test-partition MUTANT_TEST_FAULT=$(fault) &&) true
+# Every fault of a bench in turn
+mutant-test-faults:
+	$(foreach fault,$($(MUTANT_TEST)_MUTANT_TEST_FAULTS),$(MAKE) --no-print-directory mutant-test MUTANT_TEST_FAULT=$(fault) &&) true
+
+# Every bench, on the RTL and with each of its faults
+mutant-tests:
+	$(foreach bench,partition_index bypass_load,$(MAKE) --no-print-directory mutant-test MUTANT_TEST=$(bench) \
+	  && $(MAKE) --no-print-directory mutant-test-faults MUTANT_TEST=$(bench) &&) true
