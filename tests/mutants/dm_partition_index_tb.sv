@@ -5,6 +5,7 @@ module dm_partition_index_tb;
   localparam real HALF_PERIOD_NS = 0.4;
   localparam int  TABLE_WRITES   = 4096;
   localparam int  RESULT_WAIT    = 80;
+  localparam int  BANK_SIZES [4] = '{227, 136, 165, 189};
 
   logic        clk_core = 1'b0;
   logic        rst_core_n;
@@ -230,6 +231,19 @@ module dm_partition_index_tb;
       drain($sformatf("carry run of %0d bits", k));
     end
     $display("partition index: carry runs of 1 to 40 bits, %0d blocks, %0d errors", carry_blocks, errors);
+
+    // Rewrite the last entry of each bank with its own value, with a class map part written between its
+    // third and its committing part, so that only the committing write's own address names the entry
+    for (int bank = 0; bank < 4; bank++) begin
+      int line;
+      line = bank * 1024 + (BANK_SIZES[bank] - 1) * 4;
+      for (int part = 0; part < 3; part++) begin
+        table_write(count_writes[line + part][47:32], count_writes[line + part][31:0]);
+      end
+      table_write(16'h2000, 32'd0);
+      table_write(count_writes[line + 3][47:32], count_writes[line + 3][31:0]);
+    end
+    $display("partition index: last entry of each bank rewritten around a class map write");
 
     // Full blocks with random offsets and lengths
     for (int c = 0; c < 20; c++) begin
