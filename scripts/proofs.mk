@@ -72,7 +72,7 @@ MUTANT_TEST_RTL = $(if $(MUTANT_TEST_FAULT),$(MUTANT_TEST_RUN)/rtl,rtl)
 partition_index_MUTANT_TEST_TOP = dm_partition_index_tb
 partition_index_MUTANT_TEST_FILES = common/dm_clock_gate.sv partition/*.sv
 partition_index_MUTANT_TEST_MODELS = views/sram/*.sv
-partition_index_MUTANT_TEST_FAULTS = index_carry_31 held_sum_enable write_entry_enable
+partition_index_MUTANT_TEST_FAULTS = index_carry_31 held_sum_enable write_entry_enable idle_engine_2
 partition_index_MUTANT_TEST_PASS = PARTITION INDEX PASS
 bypass_load_MUTANT_TEST_TOP = dm_bypass_load_tb
 bypass_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
@@ -83,6 +83,7 @@ bypass_load_MUTANT_TEST_PASS = BYPASS LOAD PASS
 index_carry_31_MUTANT_TEST_CHECK = result [0-9]*: index
 held_sum_enable_MUTANT_TEST_CHECK = result ports changed without res_valid
 write_entry_enable_MUTANT_TEST_CHECK = result [0-9]*: index
+idle_engine_2_MUTANT_TEST_CHECK = cycles from an idle partition
 load_data_pop_MUTANT_TEST_CHECK = output stream differs
 
 MUTANT_TEST_SOURCES = $(addprefix $(MUTANT_TEST_RTL)/,$(patsubst rtl/%,%,$($(MUTANT_TEST)_MUTANT_TEST_FILES))) \

@@ -23,6 +23,8 @@ module dm_partition_index_tb;
 
   logic [39:0] expected_index [$];
   logic [5:0]  expected_length [$];
+  longint      sent_cycle [$];
+  bit          sent_idle [$];
 
   logic [39:0] class_offset;
   logic [5:0]  class_length;
@@ -35,6 +37,9 @@ module dm_partition_index_tb;
   int hold_cycles;
   int blocks;
   int carry_blocks;
+  longint cycle;
+  int idle_latency;
+  int idle_starts;
 
   always #(HALF_PERIOD_NS) clk_core = ~clk_core;
 
@@ -113,7 +118,7 @@ module dm_partition_index_tb;
     repeat (4) @(negedge clk_core);
   endtask
 
-  // Send a block and queue its index
+  // Send a block and queue its index, noting whether every earlier result is out so that it must start at once
   task automatic send_block(input logic [39:0] amplitudes);
     logic [40:0] sum;
     logic [39:0] mask;
@@ -122,6 +127,8 @@ module dm_partition_index_tb;
     expected_index.push_back(sum[39:0] & mask);
     expected_length.push_back(class_length);
     @(negedge clk_core);
+    sent_idle.push_back(expected_index.size() == 1);
+    sent_cycle.push_back(cycle);
     blk_valid = 1'b1;
     blk_amp   = amplitudes;
     @(negedge clk_core);
@@ -139,6 +146,8 @@ module dm_partition_index_tb;
       errors++;
       expected_index.delete();
       expected_length.delete();
+      sent_cycle.delete();
+      sent_idle.delete();
     end
   endtask
 
@@ -152,8 +161,10 @@ module dm_partition_index_tb;
     return amplitudes;
   endfunction
 
-  // Check each result, and that the result ports hold between results
+  // Check each result, that a block reaching an idle partition always takes the same number of cycles,
+  // and that the result ports hold between results
   always @(posedge clk_core) begin
+    cycle++;
     #(HALF_PERIOD_NS / 2);
     if (rst_core_n && res_valid) begin
       if (expected_index.size() == 0) begin
@@ -165,8 +176,20 @@ module dm_partition_index_tb;
                  res_length, expected_index[0], expected_length[0]);
           errors++;
         end
+        if (sent_idle[0]) begin
+          idle_starts++;
+          if (idle_latency < 0) begin
+            idle_latency = int'(cycle - sent_cycle[0]);
+          end else if (int'(cycle - sent_cycle[0]) != idle_latency) begin
+            $error("result %0d: %0d cycles from an idle partition's block input, %0d before", results,
+                   cycle - sent_cycle[0], idle_latency);
+            errors++;
+          end
+        end
         void'(expected_index.pop_front());
         void'(expected_length.pop_front());
+        void'(sent_cycle.pop_front());
+        void'(sent_idle.pop_front());
       end
       results++;
       result_seen = 1'b1;
@@ -205,6 +228,9 @@ module dm_partition_index_tb;
     hold_cycles  = 0;
     blocks       = 0;
     carry_blocks = 0;
+    cycle        = 0;
+    idle_latency = -1;
+    idle_starts  = 0;
 
     // Reset as the spine does
     repeat (16) @(negedge clk_core);
@@ -254,8 +280,10 @@ module dm_partition_index_tb;
       drain($sformatf("random class %0d", c));
     end
     $display("partition index: %0d blocks, %0d results, %0d idle cycles held", blocks, results, hold_cycles);
+    $display("partition index: %0d blocks reached an idle partition, each result after %0d cycles", idle_starts,
+             idle_latency);
 
-    if (errors == 0 && results == blocks && hold_cycles > 0) begin
+    if (errors == 0 && results == blocks && hold_cycles > 0 && idle_starts > 0) begin
       $display("PARTITION INDEX PASS");
     end else begin
       $fatal(1, "PARTITION INDEX FAIL: %0d errors, %0d of %0d results", errors, results, blocks);
