@@ -56,7 +56,8 @@ proofs:
 
 # Own tests of surviving mutants
 #   MUTANT_TEST names the bench: partition_index (index add and result hold at the partition's ports) or
-#   bypass_load (a table load in bypass at the register port's full rate, checked through the output stream).
+#   table_load (a table load in bypass at the register port's full rate, then a core reset with old entries
+#   left in the table FIFO, each checked through the output stream of the stimulus vectors).
 #   With MUTANT_TEST_FAULT=NAME the bench runs on a copy of the RTL with a fault, a patch in tests/mutants/faults
 #   that must fail at the message named beside it, so that a copy failing for another reason, such as a patch that
 #   no longer applies, fails the target.
@@ -74,17 +75,18 @@ partition_index_MUTANT_TEST_FILES = common/dm_clock_gate.sv partition/*.sv
 partition_index_MUTANT_TEST_MODELS = views/sram/*.sv
 partition_index_MUTANT_TEST_FAULTS = index_carry_31 held_sum_enable write_entry_enable idle_engine_2
 partition_index_MUTANT_TEST_PASS = PARTITION INDEX PASS
-bypass_load_MUTANT_TEST_TOP = dm_bypass_load_tb
-bypass_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
-bypass_load_MUTANT_TEST_MODELS = views/pll/dm_pll_model.sv views/sram/*.sv
-bypass_load_MUTANT_TEST_FAULTS = load_data_pop
-bypass_load_MUTANT_TEST_PASS = BYPASS LOAD PASS
+table_load_MUTANT_TEST_TOP = dm_table_load_tb
+table_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
+table_load_MUTANT_TEST_MODELS = views/pll/dm_pll_model.sv views/sram/*.sv
+table_load_MUTANT_TEST_FAULTS = load_data_pop flush_pointer_bit_1
+table_load_MUTANT_TEST_PASS = TABLE LOAD PASS
 
 index_carry_31_MUTANT_TEST_CHECK = result [0-9]*: index
 held_sum_enable_MUTANT_TEST_CHECK = result ports changed without res_valid
 write_entry_enable_MUTANT_TEST_CHECK = result [0-9]*: index
 idle_engine_2_MUTANT_TEST_CHECK = cycles from an idle partition
-load_data_pop_MUTANT_TEST_CHECK = output stream differs
+load_data_pop_MUTANT_TEST_CHECK = after the load in bypass: output stream differs
+flush_pointer_bit_1_MUTANT_TEST_CHECK = after the core reset: output stream differs
 
 MUTANT_TEST_SOURCES = $(addprefix $(MUTANT_TEST_RTL)/,$(patsubst rtl/%,%,$($(MUTANT_TEST)_MUTANT_TEST_FILES))) \
   $($(MUTANT_TEST)_MUTANT_TEST_MODELS) tests/mutants/dm_$(MUTANT_TEST)_tb.sv
@@ -105,7 +107,7 @@ endif
 	@echo "$(MUTANT_TEST): simulating in $(MUTANT_TEST_RUN)"
 	@timeout $(MUTANT_TEST_TIME_LIMIT) $(SIMULATE) $($(MUTANT_TEST)_MUTANT_TEST_TOP) $(MUTANT_TEST_RUN)/sources.f \
 	  $(MUTANT_TEST_RUN)/libraries.f > $(MUTANT_TEST_RUN)/run.log 2>&1; status=$$?; \
-	  grep -E -i "partition index|bypass load|error|fatal" $(MUTANT_TEST_RUN)/run.log | head -n 20; \
+	  grep -E -i "partition index|table load|error|fatal" $(MUTANT_TEST_RUN)/run.log | head -n 20; \
 	  if [ -z "$(MUTANT_TEST_FAULT)" ]; then \
 	    test $$status -eq 0 && tail -n 5 $(MUTANT_TEST_RUN)/run.log | grep -q "^$($(MUTANT_TEST)_MUTANT_TEST_PASS)" \
 	      && echo "$(MUTANT_TEST): passed"; \
@@ -120,5 +122,5 @@ mutant-test-faults:
 
 # Every bench, on the RTL and with each of its faults
 mutant-tests:
-	$(foreach bench,partition_index bypass_load,$(MAKE) --no-print-directory mutant-test MUTANT_TEST=$(bench) \
+	$(foreach bench,partition_index table_load,$(MAKE) --no-print-directory mutant-test MUTANT_TEST=$(bench) \
 	  && $(MAKE) --no-print-directory mutant-test-faults MUTANT_TEST=$(bench) &&) true

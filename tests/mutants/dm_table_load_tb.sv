@@ -1,8 +1,8 @@
-// Table load in bypass at the register port's full rate
+// Table loads in bypass and core reset of the table FIFO
 
 `timescale 1ns/1ps
 
-module dm_bypass_load_tb;
+module dm_table_load_tb;
 
   localparam real         REF_PERIOD_NS      = 6.4;
   localparam real         REG_PERIOD_NS      = 5.0;
@@ -14,6 +14,8 @@ module dm_bypass_load_tb;
   localparam int          STIMULUS_CYCLES    = 41;
   localparam int          EXPECTED_BLOCKS    = 43;
   localparam int          DRAIN_CYCLES       = 200;
+  localparam logic [15:0] ADDR_PAIR_ENTRY    = 16'h1804;
+  localparam logic [15:0] ADDR_CLASS_MAP     = 16'h2000;
 
   logic        clk_ref = 1'b0;
   logic        clk_reg = 1'b0;
@@ -88,12 +90,12 @@ module dm_bypass_load_tb;
   end
 
   function automatic void say(input string message);
-    $display("[%9.3f us] bypass load: %s", $realtime / 1000.0, message);
+    $display("[%9.3f us] table load: %s", $realtime / 1000.0, message);
   endfunction
 
   function automatic void fail(input string message);
-    $display("[%9.3f us] bypass load: %s", $realtime / 1000.0, message);
-    $fatal(1, "BYPASS LOAD FAIL: %s", message);
+    $display("[%9.3f us] table load: %s", $realtime / 1000.0, message);
+    $fatal(1, "TABLE LOAD FAIL: %s", message);
   endfunction
 
   // Stop a run that hangs
@@ -161,12 +163,31 @@ module dm_bypass_load_tb;
   end
 
   initial begin
-    int mismatches;
-    int first_mismatch;
+    logic [31:0] class_map_part0;
+    logic [31:0] pair_entry [4];
+    int          found;
 
     $readmemh("tests/cases/load_realistic.hex", load_lines);
     $readmemh("tests/cases/vectors_stimulus.hex", stimulus);
     $readmemh("tests/cases/vectors_expected.hex", expected);
+
+    // Take the loaded values of the words that the core reset step rewrites
+    found = 0;
+    for (int n = 0; n < LOAD_WRITES; n++) begin
+      if (load_lines[n][47:32] == ADDR_CLASS_MAP) begin
+        class_map_part0 = load_lines[n][31:0];
+        found++;
+      end
+      for (int part = 0; part < 4; part++) begin
+        if (load_lines[n][47:32] == ADDR_PAIR_ENTRY + 16'(part)) begin
+          pair_entry[part] = load_lines[n][31:0];
+          found++;
+        end
+      end
+    end
+    if (found != 5) begin
+      fail($sformatf("%0d of the 5 rewritten words found in the load", found));
+    end
     for (int n = 0; n < EXPECTED_BLOCKS; n++) begin
       for (int b = 0; b < int'(expected[n][47:40]); b++) begin
         expected_bits.push_back(expected[n][b]);
@@ -190,7 +211,38 @@ module dm_bypass_load_tb;
                   earliest_acks));
     repeat (20) @(negedge clk_reg);
 
-    // Play the vectors on the forwarded core clock
+    play_vectors("after the load in bypass");
+
+    // Leave the table FIFO's write pointer at 2 modulo 8, with the last write committing the count word of
+    // the sorted multiset 1,1,0,0 that most blocks read, and apply a core reset alone. The flush must
+    // skip the old entries, so that the one write after the reset is the only one the partitions see. A
+    // replay of the committing part alone would write that word with its other parts cleared.
+    for (int n = 0; n < 6; n++) begin
+      reg_write_word(ADDR_CLASS_MAP, class_map_part0);
+    end
+    for (int part = 0; part < 4; part++) begin
+      reg_write_word(ADDR_PAIR_ENTRY + 16'(part), pair_entry[part]);
+    end
+    @(negedge clk_reg);
+    rst_core_n = 1'b0;
+    repeat (8) @(negedge clk_reg);
+    rst_core_n = 1'b1;
+    wait_status(32'h0000_001E, 32'h0000_000E, "core ready after a core reset");
+    reg_write_word(ADDR_CLASS_MAP, class_map_part0);
+    say($sformatf("%0d table writes before the core reset, 1 after it", LOAD_WRITES + 10));
+    repeat (20) @(negedge clk_reg);
+    play_vectors("after the core reset");
+
+    $display("TABLE LOAD PASS");
+    $finish;
+  end
+
+  // Play the vectors on the forwarded core clock and compare the output stream with the expected indices
+  task automatic play_vectors(input string step);
+    int mismatches;
+    int first_mismatch;
+    received_bits.delete();
+    words      = 0;
     collecting = 1'b1;
     for (int n = 0; n < STIMULUS_CYCLES; n++) begin
       @(negedge clk_fec);
@@ -202,8 +254,8 @@ module dm_bypass_load_tb;
     fec_valid       = 1'b0;
     fec_block_start = 1'b0;
     repeat (DRAIN_CYCLES) @(negedge clk_fec);
+    collecting = 1'b0;
 
-    // Compare the stream with the expected indices
     mismatches     = 0;
     first_mismatch = -1;
     for (int b = 0; b < expected_bits.size() && b < received_bits.size(); b++) begin
@@ -214,13 +266,11 @@ module dm_bypass_load_tb;
         end
       end
     end
-    say($sformatf("%0d words, %0d of %0d stream bits received, %0d differ (first at bit %0d)", words,
+    say($sformatf("%s: %0d words, %0d of %0d stream bits received, %0d differ (first at bit %0d)", step, words,
                   received_bits.size(), expected_bits.size(), mismatches, first_mismatch));
     if (received_bits.size() != expected_bits.size() || mismatches != 0) begin
-      fail("output stream differs from the expected indices");
+      fail($sformatf("%s: output stream differs from the expected indices", step));
     end
-    $display("BYPASS LOAD PASS");
-    $finish;
-  end
+  endtask
 
 endmodule
