@@ -202,39 +202,91 @@ clocking*, section Planned clock offsets, states the offsets.
 Surviving mutants
 =================
 
-Each mutant that survives sign-off's draws on the patched design gets a test at the ports. The table keeps those that
-no port can show, with the case that would show them and why it does not occur. Only the partition's mutant 91 has
-a proof.
+Sign-off draws mutants from the RTL of each level, with the default seed and with seeds 2 and 3. Each survivor of the
+1.25 GHz grade's RTL either gets a test that catches it or keeps a row below with the case that would show it at a
+port and the reason why that case never occurs. The design is never changed to remove a mutant. Because the locked
+testbench can't change, the tests are the project's own benches in ``tests/mutants``. The partition index test drives
+one partition at its ports. The table load test loads the tables in bypass at the register port's full rate, applies a
+core reset with old entries left in the table FIFO, and checks the output stream of the stimulus vectors after each
+step. ``make mutant-tests`` runs both on the RTL, and on copies of the RTL with each survivor's change as a patch,
+which must fail. Run 036 has the draws and the results.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 36 50
 
-   * - Draw, mutant
+   * - Level, draw, mutant
      - Change
-     - Case and reason
-   * - seed 2, 92
-     - Drain count of partition 0 held odd, so its root clock gate stays open while it is idle.
-     - A partition register that changes on an idle clock edge and reaches ``res_*``. None is known. Only the idle
-       power shows it (run 030).
-   * - seed 2, 104
-     - Result queue 1 writes the next mark into its free entry in every cycle.
-     - Four results of one partition waiting at once. A queue never holds more than two, and its overflow assertion
-       checks the bound in every run (run 030).
-   * - seed 3, 92
-     - ``scan_en`` taken out of the test enable of partition 5's engine clock gates.
-     - ``scan_en`` high with ``test_mode`` low, which is outside both modes, since ``scan_en`` is low in functional
-       mode and ``test_mode`` is high in shift. Even then the gates follow their own enables, which is the case below
-       seen from the other side (run 035).
-   * - seed 3, 93
-     - Partition 4's engine clock gates forced on, as if the partition were in reset.
-     - An engine clocked while it holds no block. Its valid bits stay low, and ``active`` can only rise with
-       ``start``, which opens the gate anyway. The other registers take new values, but each is overwritten before a
-       valid stage uses it: a start loads the block, the count and the remaining length, the first amplitude clears
-       the rank, and the bank entry and the sum and carry of the result are used only with ``read_valid`` and
-       ``result_valid``. Only the idle power shows it (run 035).
-   * - partition, 91
+     - Test, or case and reason
+   * - partition, default, 27
+     - The index adder loses the carry of bits 0 to 15 across bits 16 to 31.
+     - Partition index test, carry runs of 1 to 40 bits.
+   * - partition, default, 102
+     - The held sum loads in every cycle, so ``res_index`` changes between results.
+     - Partition index test, result ports held between results.
+   * - partition, seed 2, 101
+     - The bank write entry register loads only in cycles without a bank write.
+     - Partition index test, a class map write between a count word's third and committing parts.
+   * - partition, seed 3, 8
+     - The idle term of engine 2 is lost, so a block that reaches an idle partition waits for a slot.
+     - Partition index test, equal latency of every block that reaches an idle partition.
+   * - top, default, 90
+     - The table loader's data register loads only in cycles without a FIFO word.
+     - Table load test. Two writes reach the core in consecutive cycles only when it runs on the reference in
+       bypass and the host issues each request in the cycle after the last acknowledge.
+   * - top, seed 2, 16
+     - Bit 1 of the write pointer that the table FIFO's flush copies is lost.
+     - Table load test, core reset with the write pointer at 2 modulo 8, which makes the flush replay an old entry.
+   * - partition, default, 91
      - ``map_read`` in the front end without its reset.
      - A partition reset of one cycle, after which the mutant makes one extra class lookup inside the partition. The
        spine holds the partition reset for 16 cycles or more, and under that reset the partition's ports are proved
-       equal to the design's for all time by k-induction (``make proof-map-read``, run 032).
+       equal to the design's for all time by k-induction (``make proof-map-read``). Under a one-cycle reset the
+       bounded search is undecided.
+   * - partition, seed 2, 96
+     - The class of a deferred class table commit loads in every cycle.
+     - A cycle in which the deferred class is written but was not loaded at the deferring edge. The class is used
+       only in the cycle after a deferral, and both designs load it at that edge. A second deferral in a row would
+       need two lookups one cycle apart, which the RTL's assertion rules out in every run.
+   * - partition, seed 2, 108
+     - ``factor_valid`` stuck at 1, so the front-end clock runs in every cycle and the type index stages reload.
+     - A register that takes a different value. The factor registers load only with ``count_valid``, so the type
+       index stages reload the values that they hold, and an engine's type is written again only with its own
+       value until its next start, which comes after its class lookup. Only the idle power shows it.
+   * - partition, seed 3, 10
+     - Bit 57 of the class table word written as 0.
+     - A read of bit 57. Bits 63:46 of a class table word are stored but never read.
+   * - top, seed 2, 92
+     - Drain count of partition 0 held odd, so its root clock gate stays open while it is idle.
+     - A partition register that changes on an idle clock edge and reaches ``res_*``. Idle edges reload the result
+       index from held registers, count the slot phase, which the next block realigns because all engines are
+       idle, and keep every other register. Only the idle power shows it.
+   * - top, seed 2, 106
+     - Result queue 1 writes the next mark into its free entry in every cycle.
+     - Four results of one partition waiting at once, so that the free entry is the head. A result can be taken at
+       most 9 cycles after it is counted (*vitoria-dm specification*, section Queue and accumulator sizes), it is
+       counted one cycle after its write, and results of one partition arrive at least 5 cycles apart, so a queue
+       holds at most 3. The overflow assertion checks the 4 entries in every run.
+   * - top, seed 3, 93
+     - ``scan_en`` taken out of the test enable of partition 5's engine clock gate.
+     - ``scan_en`` high with ``test_mode`` low, which is outside both modes, since ``scan_en`` is low in functional
+       mode and ``test_mode`` is high in shift. Even then the gate follows its own enable, which is the normal
+       functional case.
+   * - top, seed 3, 94
+     - Partition 4's clock gates forced on, as if the partition were in reset. The mutated net drives only the test
+       enables of its six gates.
+     - A register that takes a different value on an edge that the gates would have stopped. The block buffer
+       reloads ``blk_amp``, which the dispatch relay holds between blocks. An idle engine's valid bits stay low,
+       ``active`` rises only with ``start``, and every other engine register, the bank entry included, is written
+       again before a valid stage or the bank's owner uses it. The front-end registers load only with their valid
+       bits or reload values that do not change. Only the idle power shows it.
+   * - top, seed 3, 104
+     - ``factor_valid`` takes the inverse of ``count_valid``, so the type index reaches its engine one cycle later
+       and the front-end clock runs in every other cycle.
+     - An engine that reads its type before it is written. The type is written 4 cycles after the engine starts
+       instead of 3, and read at the class lookup 19 cycles after the start. Only the idle power shows the clock.
+   * - top, seed 3, 110
+     - The table loader's address register loads in every cycle.
+     - A table relay edge that samples the address after the extra load. The relay to the partitions samples it
+       only in the cycle after a pop, when both designs hold that write's address, and a core reset's forced
+       relay edges carry no ``tbl_valid``.
