@@ -39,6 +39,11 @@ bind dm_clock_reset dm_reset_probe #(.NAME("clk_capture")) probe_clk_capture (dm
 bind dm_clock_reset dm_reset_probe #(.NAME("clk_relay")) probe_clk_relay (dm_reset_xcheck_tb.core_armed, clk_relay);
 bind dm_clock_reset dm_reset_probe #(.NAME("clk_table")) probe_clk_table (dm_reset_xcheck_tb.core_armed, clk_table);
 bind dm_clock_reset dm_reset_probe #(.NAME("clk_merge")) probe_clk_merge (dm_reset_xcheck_tb.core_armed, clk_merge);
+bind dm_clock_reset dm_reset_probe #(.NAME("partition_gate_enable")) probe_partition_gate_enable (dm_reset_xcheck_tb.core_armed, partition_gate_enable);
+bind dm_clock_reset dm_reset_probe #(.NAME("capture_gate_enable")) probe_capture_gate_enable (dm_reset_xcheck_tb.core_armed, capture_gate_enable);
+bind dm_clock_reset dm_reset_probe #(.NAME("relay_gate_enable")) probe_relay_gate_enable (dm_reset_xcheck_tb.core_armed, relay_gate_enable);
+bind dm_clock_reset dm_reset_probe #(.NAME("table_gate_enable")) probe_table_gate_enable (dm_reset_xcheck_tb.core_armed, table_gate_enable);
+bind dm_clock_reset dm_reset_probe #(.NAME("merge_gate_enable")) probe_merge_gate_enable (dm_reset_xcheck_tb.core_armed, merge_gate_enable);
 bind dm_async_fifo dm_reset_probe #(.NAME("read_binary")) probe_read_binary (dm_reset_xcheck_tb.core_armed, read_binary);
 bind dm_async_fifo dm_reset_probe #(.NAME("read_gray")) probe_read_gray (dm_reset_xcheck_tb.core_armed, read_gray);
 bind dm_table_loader dm_reset_probe #(.NAME("load_valid")) probe_load_valid (dm_reset_xcheck_tb.core_armed, load_valid);
@@ -58,12 +63,18 @@ bind dm_dispatch dm_reset_probe #(.NAME("pointer")) probe_pointer (dm_reset_xche
 
 // Result queues and merge packer
 bind dm_result_queue dm_reset_probe #(.NAME("count")) probe_count (dm_reset_xcheck_tb.core_armed, count);
-bind dm_result_queue dm_reset_probe #(.NAME("read_pointer")) probe_read_pointer (dm_reset_xcheck_tb.core_armed, read_pointer);
+bind dm_result_queue dm_reset_probe #(.NAME("read_select")) probe_read_select (dm_reset_xcheck_tb.core_armed, read_select);
+bind dm_result_queue dm_reset_probe #(.NAME("written")) probe_written (dm_reset_xcheck_tb.core_armed, written);
 bind dm_result_queue dm_reset_probe #(.NAME("write_pointer")) probe_write_pointer (dm_reset_xcheck_tb.core_armed, write_pointer);
 bind dm_result_queue dm_reset_probe #(.NAME("tag_count")) probe_tag_count (dm_reset_xcheck_tb.core_armed, tag_count);
 bind dm_result_queue dm_reset_probe #(.NAME("tag_read")) probe_tag_read (dm_reset_xcheck_tb.core_armed, tag_read);
 bind dm_result_queue dm_reset_probe #(.NAME("tag_write")) probe_tag_write (dm_reset_xcheck_tb.core_armed, tag_write);
 bind dm_merge_packer dm_reset_probe #(.NAME("read_pointer")) probe_read_pointer (dm_reset_xcheck_tb.core_armed, read_pointer);
+bind dm_merge_packer dm_reset_probe #(.NAME("candidate_valid")) probe_candidate_valid (dm_reset_xcheck_tb.core_armed, candidate_valid);
+bind dm_merge_packer dm_reset_probe #(.NAME("candidate_mark")) probe_candidate_mark (dm_reset_xcheck_tb.core_armed, candidate_mark);
+bind dm_merge_packer dm_reset_probe #(.NAME("candidate_length")) probe_candidate_length (dm_reset_xcheck_tb.core_armed,
+  {candidate_length[3], candidate_length[2], candidate_length[1], candidate_length[0]});
+bind dm_merge_packer dm_reset_probe #(.NAME("last_take")) probe_last_take (dm_reset_xcheck_tb.core_armed, last_take);
 bind dm_merge_packer dm_reset_probe #(.NAME("held_bits")) probe_held_bits (dm_reset_xcheck_tb.core_armed, held_bits);
 bind dm_merge_packer dm_reset_probe #(.NAME("held_age")) probe_held_age (dm_reset_xcheck_tb.core_armed, held_age);
 bind dm_merge_packer dm_reset_probe #(.NAME("flush_pending")) probe_flush_pending (dm_reset_xcheck_tb.core_armed, flush_pending);
@@ -77,10 +88,12 @@ bind dm_merge_packer dm_reset_probe #(.NAME("dm_data")) probe_dm_data (dm_reset_
 
 // Partitions
 bind dm_partition dm_reset_probe #(.NAME("reset_n_q")) probe_reset_n_q (dm_reset_xcheck_tb.core_armed, reset_n_q);
+bind dm_partition dm_reset_probe #(.NAME("held_valid")) probe_held_valid (dm_reset_xcheck_tb.core_armed, held_valid);
 bind dm_partition dm_reset_probe #(.NAME("res_valid")) probe_res_valid (dm_reset_xcheck_tb.core_armed, res_valid);
 bind dm_front_end dm_reset_probe #(.NAME("block_waiting")) probe_block_waiting (dm_reset_xcheck_tb.core_armed, block_waiting);
 bind dm_front_end dm_reset_probe #(.NAME("class_ready")) probe_class_ready (dm_reset_xcheck_tb.core_armed, class_ready);
 bind dm_front_end dm_reset_probe #(.NAME("count_valid")) probe_count_valid (dm_reset_xcheck_tb.core_armed, count_valid);
+bind dm_front_end dm_reset_probe #(.NAME("factor_valid")) probe_factor_valid (dm_reset_xcheck_tb.core_armed, factor_valid);
 bind dm_front_end dm_reset_probe #(.NAME("map_read")) probe_map_read (dm_reset_xcheck_tb.core_armed, map_read);
 bind dm_front_end dm_reset_probe #(.NAME("part_valid")) probe_part_valid (dm_reset_xcheck_tb.core_armed, part_valid);
 bind dm_front_end dm_reset_probe #(.NAME("table_read")) probe_table_read (dm_reset_xcheck_tb.core_armed, table_read);
