@@ -1,4 +1,4 @@
-# Proofs of surviving mutants
+# Proofs and own tests of surviving mutants
 
 PROOFS_BUILD = $(BUILD)/proofs
 PROOF_MODELS = $(sort $(wildcard scripts/proofs/models/*))
@@ -52,7 +52,6 @@ proofs:
 	$(MAKE) proof-map-read MAP_READ_TASK=spine_cover
 	$(MAKE) proof-map-read-bad
 	$(MAKE) proof-map-read MAP_READ_TASK=single
-
 
 # Own tests of surviving mutants
 #   MUTANT_TEST names the bench: partition_index (index add and result hold at the partition's ports) or
