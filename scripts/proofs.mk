@@ -1,4 +1,4 @@
-# Proofs of surviving mutants
+# Proofs and own tests of surviving mutants
 
 PROOFS_BUILD = $(BUILD)/proofs
 PROOF_MODELS = $(sort $(wildcard scripts/proofs/models/*))
@@ -35,10 +35,91 @@ proof-map-read:
 	  echo "proof-map-read $(MAP_READ_TASK): $${result:-no result}, expected $(MAP_READ_EXPECT)"; \
 	  test -n "$(MAP_READ_EXPECT)" && test "$$result" = "$(MAP_READ_EXPECT)"
 
+# Check that the miter fails with a trace on a mutant that the ports show (res_valid stuck at 1)
+.PHONY: proof-map-read-bad
+proof-map-read-bad:
+	$(MAKE) proof-map-read MAP_READ_TASK=spine_bmc MAP_READ_EXPECT=FAIL PROOFS_BUILD=$(PROOFS_BUILD)/bad \
+	  MAP_READ_MUTANT=scripts/proofs/map_read/res_valid_bad_mutant.patch
+	@trace=$$(ls $(PROOFS_BUILD)/bad/map_read/spine_bmc/run/engine_0/trace*.vcd 2>/dev/null | head -n 1); \
+	  echo "proof-map-read-bad: trace $${trace:-missing}"; \
+	  test -n "$$trace"
+
 # Every task of the map_read proof, each with its expected result
 .PHONY: proofs
 proofs:
 	$(MAKE) proof-map-read MAP_READ_TASK=spine
 	$(MAKE) proof-map-read MAP_READ_TASK=spine_bmc
 	$(MAKE) proof-map-read MAP_READ_TASK=spine_cover
+	$(MAKE) proof-map-read-bad
 	$(MAKE) proof-map-read MAP_READ_TASK=single
+
+# Own tests of surviving mutants
+#   MUTANT_TEST names the bench: partition_index (index add and result hold at the partition's ports) or
+#   table_load (a table load in bypass at the register port's full rate, then a core reset with old entries
+#   left in the table FIFO, each checked through the output stream of the stimulus vectors).
+#   With MUTANT_TEST_FAULT=NAME the bench runs on a copy of the RTL with a fault, a patch in tests/mutants/faults
+#   that must fail at the message named beside it, so that a copy failing for another reason, such as a patch that
+#   no longer applies, fails the target.
+
+MUTANT_TEST ?= partition_index
+MUTANT_TEST_FAULT ?=
+MUTANT_TEST_TIME_LIMIT ?= 900
+MUTANT_TEST_BUILD = $(BUILD)/mutant_tests
+MUTANT_TEST_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+MUTANT_TEST_RUN = $(MUTANT_TEST_BUILD)/$(MUTANT_TEST)/$(if $(MUTANT_TEST_FAULT),fault_$(MUTANT_TEST_FAULT),rtl)
+MUTANT_TEST_RTL = $(if $(MUTANT_TEST_FAULT),$(MUTANT_TEST_RUN)/rtl,rtl)
+
+partition_index_MUTANT_TEST_TOP = dm_partition_index_tb
+partition_index_MUTANT_TEST_FILES = common/dm_clock_gate.sv partition/*.sv
+partition_index_MUTANT_TEST_MODELS = views/sram/*.sv
+partition_index_MUTANT_TEST_FAULTS = index_carry_31 held_sum_enable write_entry_enable idle_engine_2
+partition_index_MUTANT_TEST_PASS = PARTITION INDEX PASS
+table_load_MUTANT_TEST_TOP = dm_table_load_tb
+table_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
+table_load_MUTANT_TEST_MODELS = views/pll/dm_pll_model.sv views/sram/*.sv
+table_load_MUTANT_TEST_FAULTS = load_data_pop flush_pointer_bit_1
+table_load_MUTANT_TEST_PASS = TABLE LOAD PASS
+
+index_carry_31_MUTANT_TEST_CHECK = result [0-9]*: index
+held_sum_enable_MUTANT_TEST_CHECK = result ports changed without res_valid
+write_entry_enable_MUTANT_TEST_CHECK = result [0-9]*: index
+idle_engine_2_MUTANT_TEST_CHECK = cycles from an idle partition
+load_data_pop_MUTANT_TEST_CHECK = after the load in bypass: output stream differs
+flush_pointer_bit_1_MUTANT_TEST_CHECK = after the core reset: output stream differs
+
+MUTANT_TEST_SOURCES = $(addprefix $(MUTANT_TEST_RTL)/,$(patsubst rtl/%,%,$($(MUTANT_TEST)_MUTANT_TEST_FILES))) \
+  $($(MUTANT_TEST)_MUTANT_TEST_MODELS) tests/mutants/dm_$(MUTANT_TEST)_tb.sv
+
+.PHONY: mutant-test mutant-test-faults mutant-tests
+mutant-test:
+	@test -n "$($(MUTANT_TEST)_MUTANT_TEST_TOP)" || { echo "MUTANT TEST FAIL: no bench $(MUTANT_TEST)"; exit 1; }
+	@test -n "$(MUTANT_TEST_CELLS)" || { echo "MUTANT TEST FAIL: no sequential cell model of the kit"; exit 1; }
+	rm -rf $(MUTANT_TEST_RUN)
+	mkdir -p $(MUTANT_TEST_RUN)
+ifneq ($(MUTANT_TEST_FAULT),)
+	@test -f tests/mutants/faults/$(MUTANT_TEST_FAULT).patch || { echo "MUTANT TEST FAIL: no fault $(MUTANT_TEST_FAULT)"; exit 1; }
+	cp -r rtl $(MUTANT_TEST_RTL)
+	patch -d $(MUTANT_TEST_RUN) -p1 --fuzz=0 --no-backup-if-mismatch < tests/mutants/faults/$(MUTANT_TEST_FAULT).patch
+endif
+	ls $(MUTANT_TEST_SOURCES) > $(MUTANT_TEST_RUN)/sources.f
+	ls $(MUTANT_TEST_CELLS) > $(MUTANT_TEST_RUN)/libraries.f
+	@echo "$(MUTANT_TEST): simulating in $(MUTANT_TEST_RUN)"
+	@timeout $(MUTANT_TEST_TIME_LIMIT) $(SIMULATE) $($(MUTANT_TEST)_MUTANT_TEST_TOP) $(MUTANT_TEST_RUN)/sources.f \
+	  $(MUTANT_TEST_RUN)/libraries.f > $(MUTANT_TEST_RUN)/run.log 2>&1; status=$$?; \
+	  grep -E -i "partition index|table load|error|fatal" $(MUTANT_TEST_RUN)/run.log | head -n 20; \
+	  if [ -z "$(MUTANT_TEST_FAULT)" ]; then \
+	    test $$status -eq 0 && tail -n 5 $(MUTANT_TEST_RUN)/run.log | grep -q "^$($(MUTANT_TEST)_MUTANT_TEST_PASS)" \
+	      && echo "$(MUTANT_TEST): passed"; \
+	  else \
+	    test $$status -ne 0 && grep -q "$($(MUTANT_TEST_FAULT)_MUTANT_TEST_CHECK)" $(MUTANT_TEST_RUN)/run.log \
+	      && echo "$(MUTANT_TEST): fault $(MUTANT_TEST_FAULT) caught"; \
+	  fi
+
+# Every fault of a bench in turn
+mutant-test-faults:
+	$(foreach fault,$($(MUTANT_TEST)_MUTANT_TEST_FAULTS),$(MAKE) --no-print-directory mutant-test MUTANT_TEST_FAULT=$(fault) &&) true
+
+# Every bench, on the RTL and with each of its faults
+mutant-tests:
+	$(foreach bench,partition_index table_load,$(MAKE) --no-print-directory mutant-test MUTANT_TEST=$(bench) \
+	  && $(MAKE) --no-print-directory mutant-test-faults MUTANT_TEST=$(bench) &&) true
