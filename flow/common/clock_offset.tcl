@@ -58,8 +58,8 @@ proc clock_ancestor_nets {buffer_inst} {
 # Clock the SRAMs early by the offset (ps, at the fast corner) before the registers' mean arrival
 #   The SRAM views ask 50 ps of hold at every corner, which a pin clocked with the registers meets only
 #   with delay cells on each input. Each SRAM clock pin gets a leaf buffer of its own beside it, and
-#   the leaves hang on one trunk buffer beside the root buffer of the tree, so that the registers' tree
-#   carries only the trunk's input. The trunk's input net (the root net or the root buffer's output) and
+#   the leaves hang on one trunk buffer at their centre, so that the registers' tree carries only the
+#   trunk's input. The trunk's input net (the root net or the root buffer's output) and
 #   its size are those that bring the SRAM pins' mean arrival nearest the planned one.
 proc offset_sram_clocks {offset_ps leaf_master trunk_masters} {
   set block [ord::get_db_block]
@@ -81,7 +81,6 @@ proc offset_sram_clocks {offset_ps leaf_master trunk_masters} {
   }
   set root_buffer [[$root_net getFirstOutput] getInst]
   set port_net [[$root_buffer findITerm A] getNet]
-  lassign [$root_buffer getLocation] root_x root_y
 
   # A leaf of its own at each SRAM clock pin
   set leaves {}
@@ -102,11 +101,19 @@ proc offset_sram_clocks {offset_ps leaf_master trunk_masters} {
   }
   remove_dead_clock_buffers $block
 
-  # The trunk, beside the root buffer
+  # The trunk, at the centre of the leaves: beside the root buffer, two large clock drivers made a hot
+  # spot of 1.7% static drop on VSS
   set trunk_net [odb::dbNet_create $block sram_clock_trunk_net]
   $trunk_net setSigType CLOCK
   set trunk [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $trunk_masters 0]] sram_clock_trunk]
-  $trunk setLocation $root_x $root_y
+  set xs 0
+  set ys 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  $trunk setLocation [expr {$xs / [llength $leaves]}] [expr {$ys / [llength $leaves]}]
   $trunk setPlacementStatus PLACED
   [$trunk findITerm Y] connect $trunk_net
   foreach leaf $leaves {
