@@ -243,6 +243,7 @@ include scripts/checks.mk
 include scripts/grade.mk
 include scripts/targets.mk
 include scripts/ir_maps.mk
+include scripts/mtbf.mk
 include scripts/handoff.mk
 include scripts/proofs.mk
 include eco/eco.mk

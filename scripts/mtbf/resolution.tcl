@@ -1,0 +1,63 @@
+# Synchronizer stage-to-stage timing
+
+# Stop on an input that is missing
+proc stop {message} {
+  puts "MTBF TIMING FAIL: $message"
+  exit 1
+}
+
+foreach name {LIB_FILES NETLIST SPEF SDC_FILE TOP CLOCK REPORT} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    stop "setting $name is missing"
+  }
+}
+foreach file [concat $::env(LIB_FILES) $::env(NETLIST) $::env(SPEF) $::env(SDC_FILE)] {
+  if {![file readable $file]} {
+    stop "input $file is missing"
+  }
+}
+
+# Read the slow corner, the routed netlist and its extraction
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+if {![link_design $::env(TOP)]} {
+  stop "$::env(TOP) does not link"
+}
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Report each second stage in the clock's domain against its first stage
+set second_stages [get_cells -hierarchical {*u_sync*stage2*}]
+set report_file $::env(REPORT)
+close [open $report_file w]
+set count 0
+foreach cell $second_stages {
+  set second [get_full_name $cell]
+  set first [string map {stage2 stage1} $second]
+  set clock_pin [get_pins -quiet "$second/CLK"]
+  if {[llength [get_cells -quiet $first]] == 0 || [llength $clock_pin] == 0} {
+    stop "no first stage $first for $second"
+  }
+  set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+  if {[lsearch -exact $clocks $::env(CLOCK)] < 0} {
+    continue
+  }
+  set report [open $report_file a]
+  puts $report "SYNCHRONIZER $first $second"
+  close $report
+  report_checks -from [get_pins "$first/CLK"] -to [get_pins "$second/D"] -path_delay max \
+    -format full_clock_expanded -digits 3 >> $report_file
+  puts "Reported $first to $second"
+  incr count
+}
+set report [open $report_file a]
+puts $report "SYNCHRONIZERS $count"
+close $report
+if {$count == 0} {
+  stop "no synchronizer in $::env(CLOCK)"
+}
+puts "Wrote $::env(REPORT) with $count synchronizers"
