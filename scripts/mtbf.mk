@@ -33,3 +33,12 @@ mtbf: $(MTBF_BUILD)/$(MTBF_CELL)/flop.json $(MTBF_BUILD)/resolution.rpt
 	  --timing $(MTBF_BUILD)/resolution.rpt --rates $(MTBF_RATES) --cell $(MTBF_CELL) \
 	  --periods $(MTBF_PERIODS) --out $(MTBF_BUILD)/mtbf.rst 2>&1 | tee $(MTBF_BUILD)/mtbf.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Own static drop estimate at the grade's clock, a scaling of sign-off's drop by the ratio of total currents
+IR_ESTIMATE_BUILD = $(BUILD)/ir_estimate
+
+.PHONY: ir-estimate
+ir-estimate:
+	@mkdir -p $(IR_ESTIMATE_BUILD)
+	python3 scripts/ir_estimate/scale_drop.py --baseline scripts/ir_estimate/baseline.toml \
+	  --out $(IR_ESTIMATE_BUILD)/estimate.rst 2>&1 | tee $(IR_ESTIMATE_BUILD)/estimate.log; exit $${PIPESTATUS[0]}
