@@ -42,3 +42,30 @@ ir-estimate:
 	@mkdir -p $(IR_ESTIMATE_BUILD)
 	python3 scripts/ir_estimate/scale_drop.py --baseline scripts/ir_estimate/baseline.toml \
 	  --out $(IR_ESTIMATE_BUILD)/estimate.rst 2>&1 | tee $(IR_ESTIMATE_BUILD)/estimate.log; exit $${PIPESTATUS[0]}
+
+# Own static drop solve on the final layouts at the grade's clock, the macros drawing the grade's figures
+IR_ESTIMATE_SRAM_W = fakeram_256x128 0.002 fakeram7_64x256 0.00175 fakeram_256x64 0.001125
+IR_ESTIMATE_PLL_W = 0.0035
+IR_ESTIMATE_PARTITION_W ?=
+IR_ESTIMATE_ACTIVITY ?=
+IR_SOLVE_ENV = TECH_LEF=$(TECH_LEF) SDC_FILE=$(1) OUT_DIR=$(IR_ESTIMATE_BUILD)/$(2) ACTIVITY=$(IR_ESTIMATE_ACTIVITY)
+
+.PHONY: ir-solve-partition ir-solve-top
+ir-solve-partition: $(PARTITION_FINAL).odb
+	@mkdir -p $(IR_ESTIMATE_BUILD)/partition
+	$(call IR_SOLVE_ENV,$(PARTITION_SDC),partition) LEFS="$(SC_LEF) $(MACRO_LEFS)" \
+	  LIB_FILES="$(TT_LIB_FILES) $(MACRO_LIBS)" DB=$(PARTITION_FINAL).odb SPEF=$(PARTITION_FINAL).spef NETS="VDD VSS" \
+	  INSTANCE_POWERS="$(IR_ESTIMATE_SRAM_W)" \
+	  $(LAYOUT) scripts/ir_estimate/drop.tcl 2>&1 | tee $(IR_ESTIMATE_BUILD)/partition/drop.log; exit $${PIPESTATUS[0]}
+
+ir-solve-top: $(TOP_FINAL).odb
+	@test -n "$(IR_ESTIMATE_PARTITION_W)" || { echo "IR ESTIMATE FAIL: IR_ESTIMATE_PARTITION_W, the partition's power from its own solve, is not set"; exit 1; }
+	@mkdir -p $(IR_ESTIMATE_BUILD)/top
+	for net in VDD VSS VDD_PLL; do \
+	  python3 scripts/ir_estimate/sources.py signoff/$(TOP).toml $$net $$([ $$net = VSS ] && echo 0 || echo 0.7) 2 \
+	    $(IR_ESTIMATE_BUILD)/top/$$net.vsrc || exit 1; \
+	done
+	$(call IR_SOLVE_ENV,$(TOP_SDC),top) LEFS="$(SC_LEF) $(TOP_BLOCK_LEFS)" \
+	  LIB_FILES="$(TT_LIB_FILES) $(PLL_TT_LIB) $(PARTITION_SS_LIB)" DB=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef \
+	  NETS="VDD VSS VDD_PLL" INSTANCE_POWERS="$(PARTITION) $(IR_ESTIMATE_PARTITION_W) dm_pll $(IR_ESTIMATE_PLL_W)" \
+	  $(LAYOUT) scripts/ir_estimate/drop.tcl 2>&1 | tee $(IR_ESTIMATE_BUILD)/top/drop.log; exit $${PIPESTATUS[0]}

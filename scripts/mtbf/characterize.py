@@ -98,7 +98,16 @@ cwire qn 0 {args.load_ff}f
 .meas tran qend find v(qn) at={STOP - 1}p
 .end
 """
+    # Reuse the result of an unchanged deck
     path = os.path.join(args.out, f"{name}.sp")
+    log_path = path[:-3] + ".log"
+    if os.path.exists(path) and os.path.exists(log_path) and open(path).read() == deck:
+        log = open(log_path).read()
+        end = re.search(r"^qend\s*=\s*(\S+)", log, re.M)
+        if end:
+            delay = re.search(r"^tcq\s*=\s*(\S+)", log, re.M)
+            captured = (float(end.group(1)) < half) if rising else (float(end.group(1)) > half)
+            return captured, (float(delay.group(1)) * 1e12 if delay and captured else None)
     with open(path, "w") as file:
         file.write(deck)
     try:
@@ -131,7 +140,7 @@ def characterize(rising):
         fail(f"data {label} 40 ps after the clock was captured")
     for step in range(36):
         middle = (early + late) / 2
-        if simulate(f"{label}_bisect", rising, middle)[0]:
+        if simulate(f"{label}_bisect_{step:02d}", rising, middle)[0]:
             early = middle
         else:
             late = middle
@@ -159,7 +168,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=min(args.jobs, 2)) as poo
 # Fit the delay against the log of the offset in the exponential region
 #   Near the limit the simulator's noise floor flattens the curve, and far from it the flop's linear
 #   response does, so the fit keeps the longest run of half-decade steps whose delay change lies within
-#   10% of the median step.
+#   15% of the median step.
 for result in results:
     points = [(math.log(distance * 1e-12), delay * 1e-12) for distance, delay in result["points"]
               if delay is not None]
@@ -171,7 +180,7 @@ for result in results:
     best = (0, 0)
     start = None
     for index, step in enumerate(steps + [None]):
-        inside = step is not None and abs(step - median) <= 0.1 * abs(median)
+        inside = step is not None and abs(step - median) <= 0.15 * abs(median)
         if inside and start is None:
             start = index
         if not inside and start is not None:
