@@ -265,6 +265,57 @@ capture, relay, table and merge stages. Inside the partition the block buffer, t
 their own gates. Every gate is forced on while the core reset is asserted and while ``test_mode`` or ``scan_en`` is
 high. With the FEC input idle, the standard-cell power must fall to at most 15% of its full-load value.
 
+Synchronizers
+-------------
+
+Every signal that enters ``clk_core`` from another domain passes a two-flop ``dm_sync``. Its stages are left out of
+the scan swap, so in the final netlist each stage is a ``DFFHQNx1_ASAP7_75t_R``, with an inverter between the first
+stage's QN and the second stage's D. Eight stages take signals into ``clk_core``:
+
+===============================================  ==============================  =========  ===========  ============  ===========  ============
+First stage                                      From                            Rate       t_r, 0.8 ns  MTBF, 0.8 ns  t_r, 1.0 ns  MTBF, 1.0 ns
+                                                                                 (MHz)      (ps)         (years)       (ps)         (years)
+===============================================  ==============================  =========  ===========  ============  ===========  ============
+``u_clock_reset.u_sync_core_reset.stage1``       ``rst_core_n`` (pin)            1          655.8        290           855.8        5.5e6
+``u_clock_reset.u_sync_core_pll.stage1[0]``      ``u_pll_control.pll_bypass``    156.25     657.1        2.0           857.1        3.7e4
+``u_clock_reset.u_sync_core_pll.stage1[1]``      ``u_pll/lock``                  1          658.4        330           858.4        6.2e6
+``u_clock_reset.u_sync_core_pll.stage1[2]``      ``u_pll_control.core_hold``     156.25     658.1        2.1           858.1        3.9e4
+``u_realign_sender.u_sync_acknowledge.stage1``   ``u_reg_port.realign_ack``      200        652.2        1.2           852.2        2.3e4
+``u_table_fifo.u_sync_write_pointer.stage1[0]``  ``u_table_fifo.write_gray[0]``  200        657.3        1.6           857.3        2.9e4
+``u_table_fifo.u_sync_write_pointer.stage1[1]``  ``u_table_fifo.write_gray[1]``  200        660.2        1.8           860.2        3.4e4
+``u_table_fifo.u_sync_write_pointer.stage1[2]``  ``u_table_fifo.write_gray[2]``  200        659.4        1.7           859.4        3.3e4
+all eight                                                                                                0.28                       5.3e3
+===============================================  ==============================  =========  ===========  ============  ===========  ============
+
+Each MTBF is exp(t_r / tau) / (T0 x f_clk x f_data). The stage cell was simulated at SS, 0.63 V and 100 C with the
+kit's extracted cell netlist and its SS transistor models, driving a second stage and 0.5 fF. The data edge was moved
+to the capture limit by bisection, and the clock-to-output delay was fitted against the logarithm of the data's
+distance from that limit. Rising data gives tau = 20.8 ps and T0 = 4.2 ps, and falling data 19.0 ps and 4.8 ps. The
+fit covers the capturing side only, so T0 is taken as twice that side's window. Each row uses the direction that
+fails more often at its resolution time, which is rising data in every row. The nominal clock-to-output delay is
+about 80 ps in the simulation and 75 to 79 ps in the timing report.
+
+The resolution time t_r is the setup slack of the stage-to-stage path at SS on the final layout, with 5% OCV and
+the 30 ps uncertainty. That is the period less the second stage's setup (about 17 ps), the first stage's
+clock-to-output (75 to 79 ps) and the inverter and wire between the stages (17 to 19 ps). The skew between the two
+stages is under 1 ps after pessimism removal, except 6 ps at the acknowledge synchronizer. At 1.0 ns each path has
+200 ps more.
+
+A clocked source is counted at its clock's frequency, as if it changed in every cycle, and the reset pin and lock
+at 1 MHz. Every real rate is far lower. The write pointer moves only while tables load, at most once per two
+``clk_reg`` cycles, and the other sources change a few times per reset, PLL setting or realignment. The MTBF grows
+in inverse proportion to the rate, so at an average of 1 kHz per source the eight together reach about 4e4 years at
+0.8 ns. At the counted rates, however, a synchronizer into ``clk_core`` at 0.8 ns gives only about 1 to 330 years,
+because tau is about a fortieth of the period at SS. A third stage would add a whole period to t_r, which
+multiplies each MTBF by about e^38 (5e16). No stage has been added, and the figures above stand for the two-stage
+design.
+
+These figures come from ``make mtbf`` on the final layout of commit ``50e1228`` (``make top-gds THREADS=3``). It
+writes the table to ``build/mtbf/mtbf.rst`` and keeps the simulation decks in ``build/mtbf``. It stops on a
+simulation without a result, a fit with too few points, a path that its report lacks, a stage of another cell than
+the one simulated, and a synchronizer without a rate. tau and T0 were simulated at SS only, with 20 ps input ramps,
+and not at TT or FF.
+
 Scan
 ----
 

@@ -75,6 +75,16 @@ CLOCK_EDGE = 300.0
 STOP = 700.0
 
 
+# Read whether the new value was captured, and its clock-to-output delay in ps
+def outcome(log, rising):
+    end = re.search(r"^qend\s*=\s*(\S+)", log, re.M)
+    if not end:
+        return None
+    delay = re.search(r"^tcq\s*=\s*(\S+)", log, re.M)
+    captured = (float(end.group(1)) < half) if rising else (float(end.group(1)) > half)
+    return captured, (float(delay.group(1)) * 1e12 if delay and captured else None)
+
+
 def simulate(name, rising, offset_ps):
     old, new = (0.0, vdd) if rising else (vdd, 0.0)
     data_start = CLOCK_EDGE - offset_ps
@@ -102,12 +112,9 @@ cwire qn 0 {args.load_ff}f
     path = os.path.join(args.out, f"{name}.sp")
     log_path = path[:-3] + ".log"
     if os.path.exists(path) and os.path.exists(log_path) and open(path).read() == deck:
-        log = open(log_path).read()
-        end = re.search(r"^qend\s*=\s*(\S+)", log, re.M)
-        if end:
-            delay = re.search(r"^tcq\s*=\s*(\S+)", log, re.M)
-            captured = (float(end.group(1)) < half) if rising else (float(end.group(1)) > half)
-            return captured, (float(delay.group(1)) * 1e12 if delay and captured else None)
+        result = outcome(open(log_path).read(), rising)
+        if result:
+            return result
     with open(path, "w") as file:
         file.write(deck)
     try:
@@ -116,14 +123,12 @@ cwire qn 0 {args.load_ff}f
     except subprocess.TimeoutExpired:
         fail(f"{path} ran past {args.timeout} s")
     log = result.stdout + result.stderr
-    with open(path[:-3] + ".log", "w") as file:
+    with open(log_path, "w") as file:
         file.write(log)
-    end = re.search(r"^qend\s*=\s*(\S+)", log, re.M)
-    if result.returncode != 0 or not end:
+    found = outcome(log, rising)
+    if result.returncode != 0 or not found:
         fail(f"{path} gave no result, see its .log")
-    delay = re.search(r"^tcq\s*=\s*(\S+)", log, re.M)
-    captured = (float(end.group(1)) < half) if rising else (float(end.group(1)) > half)
-    return captured, (float(delay.group(1)) * 1e12 if delay and captured else None)
+    return found
 
 
 def characterize(rising):
