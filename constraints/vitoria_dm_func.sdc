@@ -74,18 +74,6 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# Scan lockup latches hand each chain from one clock branch to the next, and
-# each drives only the SI pin of the next flip-flop or a scan_out pin. Where
-# that flip-flop is in the other domain, the hop is a crossing: with scan_en
-# held low no register captures SI in this mode, and the hop is bounded to one
-# core period like the other crossings. Its hold check stays, and mode shift
-# times it on the scan clock.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs]} {
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_reg] -through $lockup_outputs -to [get_clocks clk_core]
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -through $lockup_outputs -to [get_clocks clk_reg]
-}
-
 # Crossings. Each is bounded to one core period, with no clock latency, and has
 # no hold check because the clocks have no fixed phase.
 

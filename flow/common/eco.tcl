@@ -25,6 +25,23 @@ proc endpoints_below {scene delay margin} {
   }]
 }
 
+# Endpoints of one scene whose hold paths from the input ports ECO_PORT_HOLD_PORTS have less slack than
+# ECO_PORT_HOLD_MARGIN
+#   Sign-off times each corner in a session of its own, where the port budgets count from that corner's
+#   mean clock arrival; a session with all scenes counts from one reference pin, which at the top read
+#   register port paths in mode shift about 16 ps better at SS than sign-off did. Where the variables
+#   are unset, none.
+proc port_endpoints_below {scene} {
+  if {![info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+    return {}
+  }
+  set paths [sta::find_timing_paths -from [get_ports $::env(ECO_PORT_HOLD_PORTS)] -path_delay min -scenes [sta::find_scene $scene] \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN)]
+  return [lmap path $paths {
+    list [get_full_name [$path pin]] [format %.1f [expr {[$path slack] * 1e12}]]
+  }]
+}
+
 # Print the slack of every scene and the endpoints inside the margins, and write their paths
 proc eco_report {label scenes report} {
   set handle [open $report w]
@@ -117,6 +134,9 @@ proc eco_hold_buffers {scenes margin cell_name rounds} {
       foreach endpoint [endpoints_below $scene min $margin] {
         lappend names [lindex $endpoint 0]
       }
+      foreach endpoint [port_endpoints_below $scene] {
+        lappend names [lindex $endpoint 0]
+      }
     }
     set names [lsort -unique $names]
     if {[llength $names] == 0} {
@@ -160,13 +180,18 @@ proc eco_hold_buffers {scenes margin cell_name rounds} {
 #   the first ECO pass removes: the second repairs what the first one's routing moved.
 proc eco_remove_hold_buffers {margin guard} {
   set block [ord::get_db_block]
+  # Keep the port paths' own margin too
+  set least [expr {$margin + $guard}]
+  if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+    set least [expr {max($least, $::env(ECO_PORT_HOLD_MARGIN) + 5)}]
+  }
   set candidates {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^(hold|buf)[0-9]+$|^hold_port_[0-9]+$} $name]} continue
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set slack [get_property [get_pins $name/Y] slack_min]
-    if {$slack eq "" || $slack < $margin + $guard} continue
+    if {$slack eq "" || $slack < $least} continue
     lappend candidates [list [expr {-$slack}] $inst]
   }
   set removed 0
@@ -175,7 +200,7 @@ proc eco_remove_hold_buffers {margin guard} {
     set inst [lindex $entry 1]
     set name [$inst getName]
     set slack [get_property [get_pins $name/Y] slack_min]
-    if {$slack eq "" || $slack < $margin + $guard} continue
+    if {$slack eq "" || $slack < $least} continue
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm Y] getNet]
     if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} continue

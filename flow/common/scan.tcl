@@ -99,8 +99,16 @@ proc stitch_scan_chains {block inputs outputs band} {
     set last [expr {($chain + 1) * $total / $count - 1}]
     set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
     set members {}
-    for {set index $first} {$index <= $last} {incr index} {
-      set inst [lindex $ordered $index]
+    # End the chain on a flip-flop with a synchronous reset, so that the scan output is known after reset
+    set segment [lrange $ordered $first $last]
+    for {set end [expr {[llength $segment] - 1}]} {$end >= 0} {incr end -1} {
+      if {[string match {*$_SDFF*} [[lindex $segment $end] getName]]} break
+    }
+    if {$end < 0} {
+      error "chain $chain has no flip-flop with a reset to end on"
+    }
+    set segment [concat [lreplace $segment $end $end] [list [lindex $segment $end]]]
+    foreach inst $segment {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
