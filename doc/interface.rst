@@ -319,7 +319,9 @@ the partition registers the pin once and clears every control register at the ne
 forced on. The spine holds it low for at least 16 edges (``CORE_RESET_CYCLES``) and keeps the root clock running until
 the partition has sampled the release.
 
-Results leave a partition in the order its blocks arrived. One set of budgets serves all eight copies, against the mean
+Results leave a partition in the order its blocks arrived. ``res_index`` and ``res_length`` hold the last result's
+values while ``res_valid`` is low, and before the first result after power-up their values are not defined.
+One set of budgets serves all eight copies, against the mean
 ``clk_core`` arrival at the partition's registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
 ====================================  ===============================  =============  ==========

@@ -354,33 +354,36 @@ block assembly and capture register                                        1    
 dispatch relay                                                             1       4
 partition input register (block buffer)                                    1       5
 composition, sort and bank address                                         2       7
-bank address stage (partition)                                             0 or 1
 20 positions, one amplitude per cycle                                      20      27
 SRAM read, rotation, count select and partial sum, accumulate with offset  5       32
-partition result register                                                  1       33
-spine queue write                                                          1       34
-packer feed-forward stage (spine)                                          0 or 1
-merge and pack                                                             1       35
-wait for the word to fill                                                  1       36
-output register                                                            1       37
-slot wait after a gap                                                      4       41
-timeout in place of the fill wait                                          3       44
+result hold before the index add (partition, 1.25 GHz grade)               1       33
+partition result register                                                  1       34
+spine queue write                                                          1       35
+queue count one cycle after the write (spine, 1.25 GHz grade)              1       36
+merge and pack                                                             1       37
+wait for the word to fill                                                  1       38
+output register                                                            1       39
+slot wait after a gap                                                      4       43
+timeout in place of the fill wait                                          3       46
 =========================================================================  ======  ==========
 
-Sustained traffic takes 37 cycles, because its slot wait is 0 and every word fills within one cycle. The worst case
-adds a slot wait of 4 cycles and replaces the 1-cycle fill wait with the 3-cycle timeout, which gives exactly 44. The
-budget has no spare cycle, so a third composition stage or a second merge stage is allowed only if the measured worst
-figure stays within 44. The single SRAM read cycle rests on the typical-only macro views and is an estimate.
+Sustained traffic takes 39 cycles, because its slot wait is 0 and every word fills within one cycle. The single SRAM
+read cycle rests on the typical-only macro views and is an estimate.
 
-The bench measures the latency of every block. In run 034 (release 1.1.1, 1.0 GHz) the worst block of the workload
+The 1.25 GHz grade adds two stages to a block's path, the two rows so marked. The bank address moved a cycle ahead
+without a cycle of its own, since each engine now registers its bank entry at the edge that registers the bank port.
+The partition holds a finished engine's sum and carry for a cycle before the 40-bit index add, whose path failed the
+0.8 ns period at placement (-52.9 ps); the spine counts a result in its queue one cycle after writing it, so that the
+packer's feed-forward inputs (design review G-1) read registers instead of the partitions' result pins. Before the
+grade the derived worst case was exactly 44 cycles; with the two stages the table's worst case adds up to 46, which
+is over the target, and the grade rests on the measured figures instead: a stage beyond the derived budget is
+allowed only while the measured worst case stays within 44. The derived bound of 46 is not shown to be unreachable, and the
+specification's target is met by measurement only.
+
+The bench measures the latency of every block. In release 1.1.1 (run 034, 1.0 GHz) the worst block of the workload
 took 39 cycles (``FIGURE latency_cycles``), the worst block of its sustained window 38, and the worst block with 2-bit
-indices 41 (bench runs ``test=workload`` and ``test=short``).
-
-The 1.25 GHz grade may add at most two stages to a block's path, the two rows marked 0 or 1 above. Their cycles are
-planned, not measured, and the grade's bench run confirms them. The cumulative column counts the stages of release
-1.1 only. The target stays at 44 cycles, and with both stages the measured worst case of 41 rises to at most 43. Note
-that every cycle that a stage adds also raises the derived worst case above 44, so the grade then rests on the
-measured figure under the rule above.
+indices 41 (bench runs ``test=workload`` and ``test=short``). With the grade's two stages, at 0.8 ns, the same runs
+give 41, 40 and 43 cycles (run 037; the same at 1.0 ns).
 
 ==============================  ==============================================================
 Quantity                        Value
