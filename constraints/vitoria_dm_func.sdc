@@ -74,6 +74,20 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
+# Scan lockup latches hand each chain from one clock branch to the next, and
+# each drives only the SI pin of the next flip-flop. Where that flip-flop is in
+# the other domain, the hop is a crossing, bounded to one core period like the
+# others: with scan_en held low no register captures SI in this mode. Its hold
+# check stays, and mode shift times the hop on the scan clock.
+set core_lockups [get_cells -quiet [all_registers -clock clk_core -level_sensitive]]
+set register_lockups [get_cells -quiet [all_registers -clock clk_reg -level_sensitive]]
+if {[llength $core_lockups]} {
+  set_max_delay 800 -ignore_clock_latency -from $core_lockups -to [all_registers -clock clk_reg -edge_triggered]
+}
+if {[llength $register_lockups]} {
+  set_max_delay 800 -ignore_clock_latency -from $register_lockups -to [all_registers -clock clk_core -edge_triggered]
+}
+
 # Crossings. Each is bounded to one core period, with no clock latency, and has
 # no hold check because the clocks have no fixed phase.
 

@@ -55,7 +55,9 @@ set_output_delay {*}$tester -min 0 [get_ports {scan_out[*]}]
 set tester_inputs [get_ports {fec_amp[*] fec_valid fec_block_start reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set tester_outputs [get_ports {dm_data[*] dm_valid dm_bits[*] reg_ack reg_rdata[*]}]
 set_input_delay {*}$tester -max 2000 $tester_inputs
-set_input_delay {*}$tester -min 0 $tester_inputs
+# While the chains shift, scan_en holds every flip-flop on its scan input, so no register captures a
+# functional input; the tester holds them at least 100 ps past the scan clock's edge
+set_input_delay {*}$tester -min 100 $tester_inputs
 set_output_delay {*}$tester -max 2000 $tester_outputs
 set_output_delay {*}$tester -min 0 $tester_outputs
 

@@ -56,11 +56,20 @@ modes = ["shift"]
 period_ns = 6.4
 uncertainty_ns = [0.008, 0.030]
 
+# Tester budgets of mode shift: the functional inputs change at least 100 ps after the scan clock, since no
+# register captures them while the chains shift; the scan inputs may change at the edge
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.1, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

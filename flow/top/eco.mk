@@ -8,10 +8,6 @@ TOP_ECO_SLEW_MARGIN = 5
 TOP_ECO_CAP_MARGIN = 5
 TOP_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_ROUNDS = 5
-# Hold margin (ps) of the paths from the register port's and the FEC inputs, which sign-off reads from each
-# corner's own mean arrival: flat timing read them 10 ps under the flow's own figure in mode shift at FF
-TOP_ECO_PORT_HOLD_PORTS = reg_* fec_*
-TOP_ECO_PORT_HOLD_MARGIN = 30
 # Hold buffers that keep this much beyond the hold margin at their worst scene are removed first (ps): a
 # buffer's own delay at FF is 12 to 17 ps, and a removal reroutes the net
 TOP_ECO_REMOVE_GUARD = 15
@@ -21,6 +17,6 @@ TOP_ECO_LEAKAGE_GUARD = 80
 
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
-  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) \
-  ECO_PORT_HOLD_PORTS="$(TOP_ECO_PORT_HOLD_PORTS)" ECO_REMOVE_GUARD=$(TOP_ECO_REMOVE_GUARD) \
+  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) \
+  ECO_REMOVE_GUARD=$(TOP_ECO_REMOVE_GUARD) \
   ECO_LEAKAGE_GUARD=$(TOP_ECO_LEAKAGE_GUARD)
