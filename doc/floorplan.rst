@@ -256,6 +256,25 @@ must be formed one cycle ahead of the relayed block or table write that it opens
 Scan chains are ordered by placement once the cells are placed, so that each shift hop joins neighbours that the
 clock tree drives from one leaf. Release 1.1 needed 468 hold buffers on the partition's scan hops and 307 on the top's.
 
+As built (run 037), the offsets and orders stand as follows:
+
+* The SRAM clock pins are moved after the tree is built (``flow/common/clock_offset.tcl``): each SRAM clock pin gets a
+  leaf buffer beside it, and the six leaves hang on one trunk buffer at their centre. The trunk takes its input from
+  the partition's clock root net, and its size is chosen to bring the SRAMs nearest 45 ps before the registers' mean
+  arrival at FF. The pins come 24 to 39 ps before the mean at FF. The trunk first stood beside the root buffer, which
+  made a hot spot of 1.7% static drop on VSS.
+* The FEC capture registers stay where the tree puts them. Moving them to leaves of their own, hung on the branch
+  that brought them 10 ps before the mean at FF, put them 76 ps before the reference at SS and 32 ps after it at FF
+  once routed, because the new leaves hung on long wires from mid-tree buffers, and the FEC inputs' setup fell to
+  -18.8 ps at SS. Their hold at FF is met by delay cells. In mode shift the tester's functional inputs, the FEC inputs
+  among them, are held 100 ps past the scan clock, since no register captures them while the chains shift.
+* The framer output registers stay where the tree puts them, and ``clk_dm`` is tapped level with them.
+* The test clock muxes are single AND-OR cells, one arc a clock: the synthesized consensus OA222 had two arcs from
+  ``scan_clk`` that differed by 114 ps at FF, which a port path timed from the mean arrival gets no credit for.
+* The partition's chains follow a snake over bands of rows, and each ends on a flip-flop with a reset, so that the
+  scan outputs are known after reset. The top's spine flip-flops are ordered by clock gate and then by the snake, so
+  that a shift hop stays under one gate's tree.
+
 Clock gates
 -----------
 

@@ -100,7 +100,10 @@ scan clock enters at the ``scan_clk`` pin, so every arc is against that pin: set
 ``reg_*`` and ``scan_in`` input, both delays of every ``dm_*``, ``reg_*`` and ``scan_out`` output, and combinational
 arcs from ``scan_clk`` to ``clk_fec`` and ``clk_dm``, which carry the scan clock in this mode. The mode holds
 ``test_mode`` and ``scan_en`` at 1, ``rst_core_n`` and ``rst_reg_n`` at 1 and ``clk_reg`` at 0, so these pins have no
-arcs, and the chip's scan constraints must hold them the same way. The delay arcs hold the block's 5% on-chip
+arcs, and the chip's scan constraints must hold them the same way. In the 1.25 GHz grade the block is closed in
+this mode with the functional inputs (``fec_*`` and the ``reg_*`` inputs) changing no sooner than 100 ps after
+the scan clock, since no register captures them while the chains shift; the scan inputs may change at the edge. The
+chip's tester program must keep that 100 ps on the functional inputs, or hold them steady while shifting. The delay arcs hold the block's 5% on-chip
 variation, as in mode ``func``. The timer passes no clock edge through a clock gate whose enable is constant 1, which
 would leave the capture and merge registers, and every FEC and client arc, out of the model. The test enable of each
 gate that the mode holds at 1 is therefore set to 0 before the model is written, and flat timing does the same.
