@@ -21,11 +21,14 @@ set period [get_property $clock period]
 
 # Measure without the on-chip variation derates, which would add their spread to the skew
 #   The late insertion with the derates is printed beside it.
+#   The SRAM clock pins are clocked early on purpose, a planned offset that is stated apart from the
+#   registers' skew, so they are read on their own (macro_arrivals).
 proc register_arrivals {clock_name} {
   set arrivals {}
   foreach pin [all_registers -clock $clock_name -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $cell ref_name]]} continue
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
     lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
   }
   return $arrivals
@@ -92,6 +95,28 @@ puts [format "FIGURE clock_insertion_min_ps %.1f (%s)" $low $corner]
 puts [format "FIGURE clock_insertion_mean_ps %.1f (%s)" $mean $corner]
 puts [format "FIGURE clock_skew_ps %.1f (%s)" $skew $corner]
 puts [format "Latest insertion with the derates %.1f ps (%s)" $derated_high $corner]
+# The SRAM clock pins against the mean of the registers of their own copy, a planned offset
+set offsets {}
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match fakeram* [get_property $cell ref_name]]} continue
+  set time [get_property $pin arrival_max_rise]
+  set group spine
+  foreach copy $copies {
+    if {[string first $copy/ [get_full_name $pin]] == 0} {
+      set group $copy
+    }
+  }
+  lassign [spread [dict get $groups $group]] -> -> group_mean
+  lappend offsets [expr {$time - $group_mean}]
+}
+if {[llength $offsets]} {
+  lassign [spread $offsets] offset_low offset_high offset_mean
+  puts [format "FIGURE sram_clock_offset_ps %.1f (%s): %d SRAM clock pins %.1f to %.1f ps from their partition's register mean" \
+    $offset_mean $corner [llength $offsets] $offset_low $offset_high]
+  judge sram_offset/$corner [expr {$offset_high <= 0}] \
+    [format "the SRAM clock pins %.1f to %.1f ps from the registers' mean, planned early" $offset_low $offset_high]
+}
 judge insertion/$corner [expr {$high <= $insertion_limit}] [format "%.1f ps, at most %s ps" $high $insertion_limit]
 judge skew/$corner [expr {$skew <= $skew_limit}] [format "%.1f ps over every register, at most %s ps" $skew $skew_limit]
 
