@@ -30,16 +30,30 @@ proc endpoints_below {scene delay margin} {
 #   Sign-off times each corner in a session of its own, where the port budgets count from that corner's
 #   mean clock arrival; a session with all scenes counts from one reference pin, which at the top read
 #   register port paths in mode shift about 16 ps better at SS than sign-off did. Where the variables
-#   are unset, none.
+#   are unset, none. The same holds the pins of ECO_PIN_HOLD_PINS to ECO_PIN_HOLD_MARGIN.
 proc port_endpoints_below {scene} {
-  if {![info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
-    return {}
+  set found {}
+  if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+    set paths [sta::find_timing_paths -from [get_ports $::env(ECO_PORT_HOLD_PORTS)] -path_delay min \
+      -scenes [sta::find_scene $scene] -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_PORT_HOLD_MARGIN)]
+    foreach path $paths {
+      lappend found [list [get_full_name [$path pin]] [format %.1f [expr {[$path slack] * 1e12}]]]
+    }
   }
-  set paths [sta::find_timing_paths -from [get_ports $::env(ECO_PORT_HOLD_PORTS)] -path_delay min -scenes [sta::find_scene $scene] \
-    -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN)]
-  return [lmap path $paths {
-    list [get_full_name [$path pin]] [format %.1f [expr {[$path slack] * 1e12}]]
-  }]
+  # Pins named in ECO_PIN_HOLD_PINS, held to ECO_PIN_HOLD_MARGIN
+  if {[info exists ::env(ECO_PIN_HOLD_MARGIN)]} {
+    set pins [get_pins -quiet $::env(ECO_PIN_HOLD_PINS)]
+    if {[llength $pins] == 0} {
+      error "no pin matches $::env(ECO_PIN_HOLD_PINS)"
+    }
+    set paths [sta::find_timing_paths -to $pins -path_delay min -scenes [sta::find_scene $scene] \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_PIN_HOLD_MARGIN)]
+    foreach path $paths {
+      lappend found [list [get_full_name [$path pin]] [format %.1f [expr {[$path slack] * 1e12}]]]
+    }
+  }
+  return $found
 }
 
 # Print the slack of every scene and the endpoints inside the margins, and write their paths

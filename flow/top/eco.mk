@@ -1,13 +1,18 @@
 # Top ECO settings
 
 # Margins of the post-route repair: setup at the slow corner and hold at the fast one in ps, slew and
-# load in percent of their limits, the hold buffer and its rounds
+# load in percent of their limits, the hold buffer and its rounds. Hold keeps 14 ps, 4 ps over the
+# specification's margin, for the flat timing of both levels.
 TOP_ECO_SETUP_MARGIN = 20
-TOP_ECO_HOLD_MARGIN = 12
+TOP_ECO_HOLD_MARGIN = 14
 TOP_ECO_SLEW_MARGIN = 5
 TOP_ECO_CAP_MARGIN = 5
 TOP_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_ROUNDS = 5
+# Synchronizer first stages, which the flat timing of mode shift read 4 ps under the ECO's own figure at FF,
+# are held to a hold margin of their own (ps)
+TOP_ECO_PIN_HOLD_PINS = *u_sync*stage1*/D
+TOP_ECO_PIN_HOLD_MARGIN = 22
 # Hold buffers that keep this much beyond the hold margin at their worst scene are removed first (ps): a
 # buffer's own delay at FF is 12 to 17 ps, and a removal reroutes the net
 TOP_ECO_REMOVE_GUARD = 15
@@ -18,5 +23,6 @@ TOP_ECO_LEAKAGE_GUARD = 80
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
   ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) \
+  ECO_PIN_HOLD_PINS="$(TOP_ECO_PIN_HOLD_PINS)" ECO_PIN_HOLD_MARGIN=$(TOP_ECO_PIN_HOLD_MARGIN) \
   ECO_REMOVE_GUARD=$(TOP_ECO_REMOVE_GUARD) \
   ECO_LEAKAGE_GUARD=$(TOP_ECO_LEAKAGE_GUARD)
