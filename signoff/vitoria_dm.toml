@@ -134,6 +134,9 @@ from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
 # The 1.25 GHz grade: clk_core at 0.8 ns, the bench and power at that period
+#   The top's first clock is the reference, whose period sign-off reports as period_ns; the bench and the
+#   power run take clk_core from the PLL at fb_div 32 and ref_div 5, so it is the reference's period x 5/32
 [[goal]]
-figure = "period_ns"
+figure = "core_period_ns"
+value = "period_clk_ref_ns * 5 / 32"
 max = 0.8
