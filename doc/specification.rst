@@ -383,7 +383,7 @@ specification's target is met by measurement only.
 The bench measures the latency of every block. In release 1.1.1 (run 034, 1.0 GHz) the worst block of the workload
 took 39 cycles (``FIGURE latency_cycles``), the worst block of its sustained window 38, and the worst block with 2-bit
 indices 41 (bench runs ``test=workload`` and ``test=short``). With the grade's two stages, at 0.8 ns, the same runs
-give 41, 40 and 43 cycles (run 037; the same at 1.0 ns).
+give 41, 40 and 43 cycles (run 038; the same at 1.0 ns in run 037).
 
 ==============================  ==============================================================
 Quantity                        Value

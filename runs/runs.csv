@@ -42,3 +42,10 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 034,vitoria_dm_realign,sign-off,4,a1311834a0f3,19256,3440,,,0.055,0.000,0.012,0,0,034_release_1_1_1.rst
 034,vitoria_dm_realign,flat targets,4,a1311834a0f3,,,,,0.038,0.000,0.013,,,034_release_1_1_1.rst
 035,vitoria_dm_realign,bench and mutants,4,a1311834a0f3,,,,,,,,,,035_seed3_survivors.rst
+036,dm_partition,coverage and mutants,4,,,,,,,,,,,036_grade_verification.rst
+036,vitoria_dm,coverage and mutants,4,,,,,,,,,,,036_grade_verification.rst
+037,dm_partition,post-route ECO,4,,12627,2369,1987.6,53.44,0.043,0.000,0.015,,,037_grade_closure.rst
+037,vitoria_dm,post-route ECO,4,,18114,3530,2718.8,,0.027,0.000,0.013,,,037_grade_closure.rst
+038,dm_partition,sign-off,4,,12627,2369,1987.6,54.36,0.043,0.000,0.015,0,0,038_release_1_2.rst
+038,vitoria_dm,sign-off,4,,18114,3530,2719.0,,0.029,0.000,0.014,0,0,038_release_1_2.rst
+038,vitoria_dm,flat targets,4,,,,,,0.007,0.000,0.014,,,038_release_1_2.rst
