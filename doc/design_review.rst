@@ -156,7 +156,8 @@ make target that covers it, and the grade's run numbers are added once those run
      - No register inside the take loop. Only its feed-forward inputs (non-empty flags, head lengths and pairwise
        length sums of the next queues in dispatch order) move a cycle ahead, which round-robin order makes exact.
      - the bench's sustained workload at 0.8 ns with back-to-back full-length frames (32 amplitudes per cycle, no
-       queue overflow, latency at most 44), and the placed path report of the packer loop
+       queue overflow, latency at most 44), and the placed path report of the packer loop (run 037: loop path
+       +48.1 ps at placement; run 038: 32.0 amplitudes per cycle, latency 41)
    * - G-2
      - high
      - The bench's grade run at 0.8 ns scales the reference to 5.12 ns and keeps ``fb_div`` 32, so no run wrote
@@ -167,6 +168,7 @@ make target that covers it, and the grade's run numbers are added once those run
        applies ``rst_reg_n`` alone in mid-traffic and a test-mode exit and checks ``fb_div`` 32 until 40 is written
        again.
      - the project's PLL grade test, ``make grade-pll`` on the RTL and ``make grade-pll-gates`` on the final netlist
+       (both pass in run 038; ``make grade-pll-faults`` catches three faulty designs)
    * - G-3
      - medium
      - Parts of releases 1.1 and 1.2 read the same ``ID``, so software cannot tell from the block which divider the
@@ -180,14 +182,16 @@ make target that covers it, and the grade's run numbers are added once those run
        measured drop of 1.40% (run 034) scales to about 1.75% at 5 mA, inside the limit but with little room.
      - The first drop run checks ``VDD_PLL`` at 5 mA beside VDD, and both strap sets are widened while the drop is
        still under 1.8%.
-     - the project's own drop estimate at 5 mA and sign-off's ``ir`` at the top
+     - the project's own drop estimate at 5 mA and sign-off's ``ir`` at the top (run 038: sign-off VDD 1.88%,
+       VDD_PLL 1.45%; estimate 1.99% and 1.62%; the straps were not widened, which stays open)
    * - G-5
      - medium
      - The first plan clocked the FEC capture and framer output registers at or before the mean. With a 0 ps minimum
        output delay, a framer register 30 ps early gives about -2 ps of data change time at FF against the +8 ps
        required, about 20 ps of hold violation on each of the 72 outputs.
      - Framer output registers at or after the mean, only the FEC capture registers at or before it.
-     - sign-off's ``output_hold`` at FF and the port register window of its ``clocks`` check
+     - sign-off's ``output_hold`` at FF and the port register window of its ``clocks`` check (both pass in run
+       038; the framer outputs keep 29.7 ps of hold at FF at the forwarded clock)
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin
