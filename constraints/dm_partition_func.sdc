@@ -27,7 +27,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk_core]
 set relay_inputs [get_ports {blk_valid blk_amp[*] tbl_valid tbl_addr[*] tbl_data[*] rst_core_n}]
-set result_outputs [get_ports {res_valid res_index[*] res_length[*]}]
+set result_outputs [get_ports {res_valid res_index[*] res_length[*] res_early}]
 set_input_delay {*}$spine -max 400 $relay_inputs
 set_input_delay {*}$spine -min 50 $relay_inputs
 # Results from the north rows travel about 370 um to the queues at the south end,

@@ -33,7 +33,7 @@ set_output_delay {*}$spine -min 0 [get_ports {scan_out[*]}]
 
 # Spine relays shift too, so the functional ports keep their budgets
 set relay_inputs [get_ports {blk_valid blk_amp[*] tbl_valid tbl_addr[*] tbl_data[*] rst_core_n}]
-set result_outputs [get_ports {res_valid res_index[*] res_length[*]}]
+set result_outputs [get_ports {res_valid res_index[*] res_length[*] res_early}]
 set_input_delay {*}$spine -max 400 $relay_inputs
 set_input_delay {*}$spine -min 50 $relay_inputs
 set_output_delay {*}$spine -max 400 $result_outputs

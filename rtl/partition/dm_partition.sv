@@ -13,6 +13,7 @@ module dm_partition #(
   output logic        res_valid,
   output logic [39:0] res_index,
   output logic [5:0]  res_length,
+  output logic        res_early,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic [3:0]  scan_in,
@@ -36,9 +37,10 @@ module dm_partition #(
   logic [ENGINES-1:0][1:0]   read_bank;
   logic [ENGINES-1:0][7:0]   read_entry;
   logic [ENGINES-1:0][127:0] engine_word;
+  logic [ENGINES-1:0]        result_next;
   logic [ENGINES-1:0]        result_valid;
-  logic [ENGINES-1:0][39:0]  result_sum;
-  logic [ENGINES-1:0][39:0]  result_carry;
+  logic [ENGINES-1:0][39:0]  result_propagate;
+  logic [ENGINES-1:0][38:0]  result_generate;
 
   logic                      bank_write_valid;
   logic [1:0]                bank_write_bank;
@@ -47,13 +49,8 @@ module dm_partition #(
   logic [39:0]               class_offset;
   logic [5:0]                class_length;
 
-  logic                      result_any;
-  logic [39:0]               selected_sum;
-  logic [39:0]               selected_carry;
-  logic                      held_valid;
-  logic [39:0]               held_sum;
-  logic [39:0]               held_carry;
-  logic [5:0]                held_length;
+  logic [ENGINES-1:0]        finish_select;
+  logic                      result_clk;
   logic [39:0]               generate_bits;
   logic [39:0]               propagate_bits;
   logic [39:0]               carry_generate;
@@ -111,23 +108,24 @@ module dm_partition #(
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine
     dm_rank_engine u_engine (
-      .clk            (clk_core),
-      .reset          (reset),
-      .test_enable    (test_enable),
-      .start          (start[e]),
-      .block_amp      (block_amp),
-      .block_count    (block_count),
-      .bank_word      (engine_word[e]),
-      .class_offset   (class_offset),
-      .active         (engine_active[e]),
-      .last_position  (engine_last[e]),
-      .lookup_request (lookup_request[e]),
-      .read_valid     (read_valid[e]),
-      .read_bank      (read_bank[e]),
-      .read_entry     (read_entry[e]),
-      .result_valid   (result_valid[e]),
-      .result_sum     (result_sum[e]),
-      .result_carry   (result_carry[e])
+      .clk              (clk_core),
+      .reset            (reset),
+      .test_enable      (test_enable),
+      .start            (start[e]),
+      .block_amp        (block_amp),
+      .block_count      (block_count),
+      .bank_word        (engine_word[e]),
+      .class_offset     (class_offset),
+      .active           (engine_active[e]),
+      .last_position    (engine_last[e]),
+      .lookup_request   (lookup_request[e]),
+      .read_valid       (read_valid[e]),
+      .read_bank        (read_bank[e]),
+      .read_entry       (read_entry[e]),
+      .result_next      (result_next[e]),
+      .result_valid     (result_valid[e]),
+      .result_propagate (result_propagate[e]),
+      .result_generate  (result_generate[e])
     );
   end
 
@@ -146,44 +144,45 @@ module dm_partition #(
     .engine_word (engine_word)
   );
 
-  // Pick the finishing engine
-  always_comb begin
-    selected_sum   = 40'd0;
-    selected_carry = 40'd0;
-    for (int e = 0; e < ENGINES; e++) begin
-      if (result_valid[e]) begin
-        selected_sum   = selected_sum | result_sum[e];
-        selected_carry = selected_carry | result_carry[e];
+  // Register the finishing engine, the length and its mask a cycle ahead of
+  // the index add, while the engine adds its last partial count
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      res_early <= 1'b0;
+    end else begin
+      res_early <= |result_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    finish_select <= result_next;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (|result_next) begin
+      res_length <= class_length;
+      for (int b = 0; b < 40; b++) begin
+        length_mask[b] <= 6'(b) < class_length;
       end
     end
   end
 
-  assign result_any = |result_valid;
-
-  // Hold the finishing engine's rank and length for one cycle, so that the
-  // select and the 40-bit carry add fall in different cycles
-  always_ff @(posedge clk_core) begin
-    if (reset) begin
-      held_valid <= 1'b0;
-    end else begin
-      held_valid <= result_any;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (result_any) begin
-      held_sum    <= selected_sum;
-      held_carry  <= selected_carry;
-      held_length <= class_length;
-    end
-  end
-
-  // Resolve the carry-save index, modulo 2^40, with a prefix adder. Its carries
-  // take six gate levels, where the adder that synthesis chose missed the clock
-  // after placement.
+  // Pick the finishing engine's propagate and generate terms
   always_comb begin
-    generate_bits   = held_sum & held_carry;
-    propagate_bits  = held_sum ^ held_carry;
+    propagate_bits = 40'd0;
+    generate_bits  = 40'd0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (finish_select[e]) begin
+        propagate_bits = propagate_bits | result_propagate[e];
+        generate_bits  = generate_bits | {1'b0, result_generate[e]};
+      end
+    end
+  end
+
+  // Resolve the index, modulo 2^40, with a prefix adder. Its carries take six
+  // gate levels, where the adder that synthesis chose missed the clock after
+  // placement.
+  always_comb begin
     carry_generate  = generate_bits;
     carry_propagate = propagate_bits;
     for (int span = 1; span < 40; span = span * 2) begin
@@ -195,28 +194,26 @@ module dm_partition #(
     index = propagate_bits ^ {carry_generate[38:0], 1'b0};
   end
 
-  // Clear the bits at and above the length
-  always_comb begin
-    for (int b = 0; b < 40; b++) begin
-      length_mask[b] = 6'(b) < held_length;
-    end
-  end
-
-  // Result register at the partition boundary
+  // Result registers at the partition boundary
   always_ff @(posedge clk_core) begin
     if (reset) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= held_valid;
+      res_valid <= res_early;
     end
   end
 
-  // The held registers change only with a new result, so the index register
-  // takes the index in every cycle and still changes only in the cycle after
-  // held_valid. Without a load enable it sits next to its port.
-  always_ff @(posedge clk_core) begin
-    res_index  <= index & length_mask;
-    res_length <= held_length;
+  // Load the index through a clock gate opened by res_early, so that no load
+  // select stands after the add and the register sits next to its port
+  dm_clock_gate u_result_gate (
+    .clk         (clk_core),
+    .enable      (res_early),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_index <= index & length_mask;
   end
 
   // Check that engines finish one at a time

@@ -15,9 +15,10 @@ module dm_rank_engine (
   output logic         read_valid,
   output logic [1:0]   read_bank,
   output logic [7:0]   read_entry,
+  output logic         result_next,
   output logic         result_valid,
-  output logic [39:0]  result_sum,
-  output logic [39:0]  result_carry
+  output logic [39:0]  result_propagate,
+  output logic [38:0]  result_generate
 );
 
   logic            gated_clk;
@@ -287,15 +288,20 @@ module dm_rank_engine (
     rank_carry <= next_carry;
   end
 
+  // Flag the result a cycle ahead, while the last partial count is added
+  assign result_next = sum_valid && sum_last;
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= sum_valid && sum_last;
+      result_valid <= result_next;
     end
   end
 
-  assign result_sum   = rank_sum;
-  assign result_carry = rank_carry;
+  // Give the rank as the bitwise propagate and generate terms of the index add,
+  // so that they form while the partition's select register drives its load
+  assign result_propagate = rank_sum ^ rank_carry;
+  assign result_generate  = rank_sum[38:0] & rank_carry[38:0];
 
 endmodule
