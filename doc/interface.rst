@@ -307,7 +307,8 @@ Port              Dir  Width  Function
 ``tbl_data``      in   32     table write data
 ``res_valid``     out  1      one result
 ``res_index``     out  40     index, bits at and above ``res_length`` are 0
-``res_length``    out  6      clamped length, 0 to 40
+``res_length``    out  6      clamped length, 0 to 40, of the result announced by ``res_early``
+``res_early``     out  1      a result follows on ``res_valid`` in the next cycle
 ``test_mode``     in   1      forces every clock gate on
 ``scan_en``       in   1      forces every clock gate on
 ``scan_in``       in   4      scan chain inputs
@@ -319,8 +320,13 @@ the partition registers the pin once and clears every control register at the ne
 forced on. The spine holds it low for at least 16 edges (``CORE_RESET_CYCLES``) and keeps the root clock running until
 the partition has sampled the release.
 
-Results leave a partition in the order its blocks arrived. ``res_index`` and ``res_length`` hold the last result's
-values while ``res_valid`` is low, and before the first result after power-up their values are not defined.
+Results leave a partition in the order its blocks arrived. Each result is announced one cycle ahead: ``res_early`` is
+high in cycle ``c`` exactly when ``res_valid`` is high in cycle ``c + 1``. ``res_length`` changes to the length of the
+announced result in the cycle in which ``res_early`` is high and holds it until the next ``res_early``, so it still
+holds that length while ``res_valid`` is high. ``res_index`` carries the result's index in the cycle in which
+``res_valid`` is high and holds it while ``res_valid`` is low. Results of one partition are at least 5 cycles apart.
+Before the first result after power-up the values of ``res_index`` and ``res_length`` are not defined. All four result
+ports come straight from registers.
 One set of budgets serves all eight copies, against the mean
 ``clk_core`` arrival at the partition's registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
