@@ -26,10 +26,12 @@ module map_read_miter #(
   logic              original_res_valid;
   logic [39:0]       original_res_index;
   logic [5:0]        original_res_length;
+  logic              original_res_early;
   logic [3:0]        original_scan_out;
   logic              mutant_res_valid;
   logic [39:0]       mutant_res_index;
   logic [5:0]        mutant_res_length;
+  logic              mutant_res_early;
   logic [3:0]        mutant_scan_out;
 
   logic              started;
@@ -57,6 +59,7 @@ module map_read_miter #(
     .res_valid  (original_res_valid),
     .res_index  (original_res_index),
     .res_length (original_res_length),
+    .res_early  (original_res_early),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in),
@@ -76,6 +79,7 @@ module map_read_miter #(
     .res_valid  (mutant_res_valid),
     .res_index  (mutant_res_index),
     .res_length (mutant_res_length),
+    .res_early  (mutant_res_early),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in),
@@ -117,6 +121,7 @@ module map_read_miter #(
     assert (original_res_valid == mutant_res_valid);
     assert (original_res_index == mutant_res_index);
     assert (original_res_length == mutant_res_length);
+    assert (original_res_early == mutant_res_early);
     assert (original_scan_out == mutant_scan_out);
   end
 
@@ -213,9 +218,8 @@ module map_read_miter #(
     && `SAME(u_banks.u_bank0.u_ram.rd_out) && `SAME(u_banks.u_bank1.u_ram.rd_out)
     && `SAME(u_banks.u_bank2.u_ram.rd_out) && `SAME(u_banks.u_bank3.u_ram.rd_out);
 
-  assign rest_same = `SAME(reset_n_q) && `SAME(held_valid) && `SAME(held_sum) && `SAME(held_carry)
-    && `SAME(held_length) && `SAME(res_valid) && `SAME(res_index) && `SAME(res_length)
-    && `SAME(u_slot_schedule.phase);
+  assign rest_same = `SAME(reset_n_q) && `SAME(finish_select) && `SAME(length_mask) && `SAME(res_early)
+    && `SAME(res_valid) && `SAME(res_index) && `SAME(res_length) && `SAME(u_slot_schedule.phase);
 
   assign state_same = (&engine_same) && front_same && stage_same && banks_same && rest_same;
 
