@@ -89,7 +89,7 @@ The east copies of each row are placed ``R0`` and the west copies ``MY``, so the
 Pins
 ----
 
-The partition has 147 pins on its 108 um spine edge, 0.73 um per pin or 15 tracks of M4. ``blk_*``, ``tbl_*`` and
+The partition has 148 pins on its 108 um spine edge, 0.73 um per pin or 15 tracks of M4. ``blk_*``, ``tbl_*`` and
 ``rst_core_n`` take the north part of the edge, ``clk_core`` its middle and ``res_*`` its south part. The test and scan
 pins can go anywhere on the edge.
 
