@@ -4,7 +4,9 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 # Threshold flavours, the first naming the tap and tie cells
-VT_LIST ?= R L
+#   Super-low threshold is allowed for the partition's index add and type count, which miss 800 ps at
+#   placement in regular and low threshold alone; the last ECO pass returns cells with slack to slower flavours.
+VT_LIST ?= R L SL
 VT_TAG = $(firstword $(VT_LIST))
 
 # Liberty by corner

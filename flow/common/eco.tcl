@@ -247,16 +247,16 @@ proc eco_remove_hold_buffers {margin guard} {
   return $removed
 }
 
-# Recover leakage: each low-threshold cell whose paths keep the guard (ps) of setup slack at their worst
-# scene goes back to its regular-threshold twin, one at a time with timing updated
+# Recover leakage: each cell of a faster flavour whose paths keep the guard (ps) of setup slack at their
+# worst scene goes to its twin of the next slower flavour, one at a time with timing updated
 #   The twins share the footprint and pins, so the wires stay. Clock cells keep their flavour.
-proc eco_recover_leakage {guard} {
+proc eco_recover_leakage {guard from to} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set candidates {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
+    if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" twin]} continue
     if {[$db findMaster $twin] eq "NULL"} continue
     if {[string match clkbuf_* [$inst getName]] || [string match *clock* [$inst getName]]} continue
     set output [lindex [get_pins -quiet [$inst getName]/* -filter "direction == output"] 0]
@@ -280,8 +280,8 @@ proc eco_recover_leakage {guard} {
     }
     incr swapped
   }
-  puts [format "Leakage recovery: %d of %d low-threshold cells with %.0f ps of setup slack back to regular threshold" \
-    $swapped [llength $candidates] $guard]
+  puts [format "Leakage recovery: %d of %d %s cells with %.0f ps of setup slack to %s" \
+    $swapped [llength $candidates] $from $guard $to]
   return $swapped
 }
 
@@ -307,7 +307,8 @@ proc eco_repair {scenes} {
     eco_hold_buffers $scenes $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_ROUNDS)
   }
   if {[info exists ::env(ECO_LEAKAGE_GUARD)] && $::env(ECO_OUTPUT) ne "7_eco_pass1"} {
-    eco_recover_leakage $::env(ECO_LEAKAGE_GUARD)
+    eco_recover_leakage $::env(ECO_LEAKAGE_GUARD) SL L
+    eco_recover_leakage $::env(ECO_LEAKAGE_GUARD) L R
   }
   detailed_placement
   check_placement -verbose

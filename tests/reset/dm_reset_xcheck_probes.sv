@@ -91,7 +91,7 @@ bind dm_merge_packer dm_reset_probe #(.NAME("dm_data")) probe_dm_data (dm_reset_
 
 // Partitions
 bind dm_partition dm_reset_probe #(.NAME("reset_n_q")) probe_reset_n_q (dm_reset_xcheck_tb.core_armed, reset_n_q);
-bind dm_partition dm_reset_probe #(.NAME("held_valid")) probe_held_valid (dm_reset_xcheck_tb.core_armed, held_valid);
+bind dm_partition dm_reset_probe #(.NAME("res_early")) probe_res_early (dm_reset_xcheck_tb.core_armed, res_early);
 bind dm_partition dm_reset_probe #(.NAME("res_valid")) probe_res_valid (dm_reset_xcheck_tb.core_armed, res_valid);
 bind dm_front_end dm_reset_probe #(.NAME("block_waiting")) probe_block_waiting (dm_reset_xcheck_tb.core_armed, block_waiting);
 bind dm_front_end dm_reset_probe #(.NAME("class_ready")) probe_class_ready (dm_reset_xcheck_tb.core_armed, class_ready);
