@@ -46,8 +46,10 @@ TOP_SETTINGS = DIE_AREA="$(TOP_DIE_AREA)" PARTITION_DIE_AREA="$(PARTITION_DIE_AR
   LOCKUP_CELL=$(TOP_LOCKUP_CELL) SCAN_GATE_CELL=$(TOP_SCAN_GATE_CELL) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
 # Clock tree: skew bound and register clock slew at the slow corner, in ps, and the longest wire
-# between two of its buffers, in um
-TOP_CTS_MAX_SKEW = 60
+# between two of its buffers, in um. The skew bound is 30 ps because the partitions' registers are the
+# latest sinks of the core tree. With 60 ps the builder left them 40 to 60 ps at FF after the spine
+# relay registers that feed them, and each such hop of clock-to-output and wire took hold buffers.
+TOP_CTS_MAX_SKEW = 30
 TOP_CTS_MAX_SLEW = 60
 TOP_CTS_BUFFER_DISTANCE = 100
 
