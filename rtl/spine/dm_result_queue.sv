@@ -8,6 +8,7 @@ module dm_result_queue #(
   input  logic        reset,
   input  logic        tag_push,
   input  logic        tag_mark,
+  input  logic        res_early,
   input  logic        res_valid,
   input  logic [39:0] res_index,
   input  logic [5:0]  res_length,
@@ -29,6 +30,7 @@ module dm_result_queue #(
   logic [5:0]                  entry_length [DEPTH];
   logic [39:0]                 entry_index [DEPTH];
   logic [ADDRESS_BITS-1:0]     write_pointer;
+  logic [ADDRESS_BITS-1:0]     index_pointer;
   logic [DEPTH-1:0]            read_select;
   logic [ADDRESS_BITS:0]       count;
   logic [ADDRESS_BITS:0]       count_kept;
@@ -52,39 +54,51 @@ module dm_result_queue #(
       if (tag_push) begin
         tag_write <= tag_write + 1'b1;
       end
-      if (res_valid) begin
+      if (res_early) begin
         tag_read <= tag_read + 1'b1;
       end
-      tag_count <= tag_count + (TAG_ADDRESS_BITS + 1)'(tag_push) - (TAG_ADDRESS_BITS + 1)'(res_valid);
+      tag_count <= tag_count + (TAG_ADDRESS_BITS + 1)'(tag_push) - (TAG_ADDRESS_BITS + 1)'(res_early);
     end
   end
 
-  // Write each result with its mark
+  // Write the length and mark of a coming result
   always_ff @(posedge clk) begin
-    if (res_valid) begin
+    if (res_early) begin
       entry_mark[write_pointer]   <= tag_marks[tag_read];
       entry_length[write_pointer] <= res_length;
-      entry_index[write_pointer]  <= res_index;
     end
   end
 
-  // Count a result one cycle after its write
-  // The packer decides from the heads of the next cycle, so a result must be written a cycle before it can be
-  // taken. This adds one cycle to every result.
+  // Write the index a cycle later into the same entry
+  // The packer takes an entry no earlier than the second cycle after res_early, which is the cycle after
+  // res_valid, so the index is in its register by then.
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      entry_index[index_pointer] <= res_index;
+    end
+  end
+
+  // Count a result one cycle after its early valid
+  // The packer decides from the heads of the next cycle, so the entry's length and mark must be registered
+  // a cycle before the result can be taken. The count waits for that write.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
+      index_pointer <= '0;
       read_select   <= DEPTH'(1);
       count         <= '0;
       written       <= 1'b0;
     end else begin
-      if (res_valid) begin
+      if (res_early) begin
         write_pointer <= write_pointer + 1'b1;
+      end
+      if (res_valid) begin
+        index_pointer <= index_pointer + 1'b1;
       end
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      written <= res_valid;
+      written <= res_early;
       count   <= pop ? count_popped : count_kept;
     end
   end
@@ -94,7 +108,7 @@ module dm_result_queue #(
   assign count_popped = written ? count : count - 1'b1;
 
   // Present the oldest result and the head of the next cycle
-  // The next head is that of a queue that is not popped in this cycle. A result written in the last cycle already
+  // The next head is that of a queue that is not popped in this cycle. A length written in the last cycle already
   // stands at the read pointer when the queue is empty. The read pointer is one-hot, because the packer's selects
   // start from it.
   assign head_valid = count != '0;
@@ -114,13 +128,15 @@ module dm_result_queue #(
   // Check the queue limits
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(res_valid && (ADDRESS_BITS + 2)'(count) + (ADDRESS_BITS + 2)'(written) - (ADDRESS_BITS + 2)'(pop)
+      assert (res_valid == written) else $error("result valid without an early valid in the cycle before");
+      assert (!(res_early && (ADDRESS_BITS + 2)'(count) + (ADDRESS_BITS + 2)'(written) - (ADDRESS_BITS + 2)'(pop)
                 >= (ADDRESS_BITS + 2)'(DEPTH))) else $error("result queue overflow");
       assert (!(pop && count == '0)) else $error("result queue underflow");
-      assert (!(tag_push && tag_count == (TAG_ADDRESS_BITS + 1)'(TAG_DEPTH) && !res_valid)) else $error("tag queue overflow");
-      assert (!(res_valid && tag_count == '0)) else $error("result without a dispatch tag");
-      assert (!(res_valid && res_length > 6'd40)) else $error("result length over 40");
-      assert (!(res_valid && (res_index >> res_length) != '0)) else $error("result index bits above its length");
+      assert (!(pop && read_select[index_pointer] && written)) else $error("result taken before its index");
+      assert (!(tag_push && tag_count == (TAG_ADDRESS_BITS + 1)'(TAG_DEPTH) && !res_early)) else $error("tag queue overflow");
+      assert (!(res_early && tag_count == '0)) else $error("result without a dispatch tag");
+      assert (!(res_early && res_length > 6'd40)) else $error("result length over 40");
+      assert (!(res_valid && (res_index >> entry_length[index_pointer]) != '0)) else $error("result index bits above its length");
     end
   end
 

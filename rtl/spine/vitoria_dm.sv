@@ -86,6 +86,7 @@ module vitoria_dm (
   logic [PARTITIONS-1:0]       res_valid;
   logic [PARTITIONS-1:0][39:0] res_index;
   logic [PARTITIONS-1:0][5:0]  res_length;
+  logic [PARTITIONS-1:0]       res_early;
   logic [PARTITIONS-1:0][3:0]  partition_scan_out;
   logic [PARTITIONS-1:0]       next_valid;
   logic [PARTITIONS-1:0]       next_mark;
@@ -287,6 +288,7 @@ module vitoria_dm (
     .res_valid  (res_valid[0]),
     .res_index  (res_index[0]),
     .res_length (res_length[0]),
+    .res_early  (res_early[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (4'd0),
@@ -304,6 +306,7 @@ module vitoria_dm (
     .res_valid  (res_valid[1]),
     .res_index  (res_index[1]),
     .res_length (res_length[1]),
+    .res_early  (res_early[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (4'd0),
@@ -321,6 +324,7 @@ module vitoria_dm (
     .res_valid  (res_valid[2]),
     .res_index  (res_index[2]),
     .res_length (res_length[2]),
+    .res_early  (res_early[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (4'd0),
@@ -338,6 +342,7 @@ module vitoria_dm (
     .res_valid  (res_valid[3]),
     .res_index  (res_index[3]),
     .res_length (res_length[3]),
+    .res_early  (res_early[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (4'd0),
@@ -355,6 +360,7 @@ module vitoria_dm (
     .res_valid  (res_valid[4]),
     .res_index  (res_index[4]),
     .res_length (res_length[4]),
+    .res_early  (res_early[4]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (4'd0),
@@ -372,6 +378,7 @@ module vitoria_dm (
     .res_valid  (res_valid[5]),
     .res_index  (res_index[5]),
     .res_length (res_length[5]),
+    .res_early  (res_early[5]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (4'd0),
@@ -389,6 +396,7 @@ module vitoria_dm (
     .res_valid  (res_valid[6]),
     .res_index  (res_index[6]),
     .res_length (res_length[6]),
+    .res_early  (res_early[6]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (4'd0),
@@ -406,6 +414,7 @@ module vitoria_dm (
     .res_valid  (res_valid[7]),
     .res_index  (res_index[7]),
     .res_length (res_length[7]),
+    .res_early  (res_early[7]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (4'd0),
@@ -419,6 +428,7 @@ module vitoria_dm (
       .reset       (core_reset),
       .tag_push    (tag_push[partition]),
       .tag_mark    (tag_mark[partition]),
+      .res_early   (res_early[partition]),
       .res_valid   (res_valid[partition]),
       .res_index   (res_index[partition]),
       .res_length  (res_length[partition]),
