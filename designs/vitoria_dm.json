@@ -5,6 +5,7 @@
     "rtl/common/dm_clock_gate.sv",
     "rtl/common/dm_clock_mux.sv",
     "rtl/common/dm_sync.sv",
+    "rtl/common/dm_sync_held.sv",
     "rtl/partition/dm_bank_address.sv",
     "rtl/partition/dm_count_banks.sv",
     "rtl/partition/dm_front_end.sv",

@@ -62,8 +62,10 @@ module dm_async_fifo #(
   assign write_not_empty = write_gray != read_gray_sync;
 
   // Read an entry
+  // The write pointer takes three stages, because it can move at the write clock's rate.
   dm_sync #(
-    .WIDTH (ADDRESS_BITS + 1)
+    .WIDTH  (ADDRESS_BITS + 1),
+    .STAGES (3)
   ) u_sync_write_pointer (
     .clk (read_clk),
     .d   (write_gray),

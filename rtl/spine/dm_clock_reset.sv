@@ -43,6 +43,10 @@ module dm_clock_reset #(
   logic                  pll_hold_sync;
   logic                  pll_lock_sync;
   logic                  pll_bypass_sync;
+  logic                  pll_hold_second;
+  logic                  pll_lock_second;
+  logic                  pll_bypass_second;
+  logic                  pll_held;
   logic                  rst_reg_sync_n;
   logic                  reset_request;
   logic [COUNT_BITS-1:0] release_count;
@@ -76,17 +80,24 @@ module dm_clock_reset #(
     .q   (rst_core_sync_n)
   );
 
-  dm_sync #(
+  dm_sync_held #(
     .WIDTH (3)
   ) u_sync_core_pll (
-    .clk (clk_core),
-    .d   ({pll_core_hold, pll_lock, pll_bypass}),
-    .q   ({pll_hold_sync, pll_lock_sync, pll_bypass_sync})
+    .clk      (clk_core),
+    .d        ({pll_core_hold, pll_lock, pll_bypass}),
+    .q        ({pll_hold_sync, pll_lock_sync, pll_bypass_sync}),
+    .q_second ({pll_hold_second, pll_lock_second, pll_bypass_second})
   );
+
+  // Assert the PLL hold from the second stage and release it from the third
+  // At bring-up the core reset may take 7 core edges to reach every register, and a third stage on the assertion
+  // would use all of them. The second stage keeps the assertion as early as with two stages.
+  assign pll_held = pll_hold_second || !(pll_lock_second || pll_bypass_second)
+                 || pll_hold_sync || !(pll_lock_sync || pll_bypass_sync);
 
   // Hold the core in reset after the last request
   // In test mode the pin acts directly and the PLL terms are ignored, because the PLL then runs in bypass and reset.
-  assign reset_request = test_mode ? !rst_core_n : (!rst_core_sync_n || pll_hold_sync || !(pll_lock_sync || pll_bypass_sync));
+  assign reset_request = test_mode ? !rst_core_n : (!rst_core_sync_n || pll_held);
 
   assign release_count_next = (release_count == COUNT_BITS'(CORE_RESET_CYCLES)) ? release_count : release_count + 1'b1;
 

@@ -14,7 +14,8 @@ module dm_realign_sender (
 
   // Synchronize the register port's acknowledge
   dm_sync #(
-    .WIDTH (1)
+    .WIDTH  (1),
+    .STAGES (3)
   ) u_sync_acknowledge (
     .clk (clk),
     .d   (acknowledge),
