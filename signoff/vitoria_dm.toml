@@ -82,7 +82,7 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_reset.core_ready", "u_pll.lock", "u_pll_control.accept_toggle", "u_pll_control.busy", "u_pll_control.core_hold", "u_pll_control.pll_bypass", "u_pll_control.pll_reset", "u_reg_port.request_toggle", "u_table_fifo.read_gray", "u_table_fifo.write_gray"]
-reason = "two-flop synchronizers in the receiving domain: the table FIFO's Gray pointers, the PLL control handshake and status, the PLL lock and core ready"
+reason = "flip-flop synchronizers in the receiving domain: three stages into clk_core for the table FIFO's write pointer and the PLL hold, bypass and lock, and two stages into clk_ref and clk_reg for the FIFO's read pointer, the PLL control handshake, the PLL status and lock, and core ready"
 
 [[crossing]]
 scheme = "reset"
@@ -111,7 +111,7 @@ reason = "PLL settings held in the register domain while their request toggle cr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_realign_sender.request", "u_reg_port.realign_ack"]
-reason = "realignment handshake: the request and its acknowledge are levels held until the other side answers, each through a two-flop synchronizer"
+reason = "realignment handshake: the request and its acknowledge are levels held until the other side answers, the request through two stages into clk_reg and the acknowledge through three into clk_core"
 
 [[inserted]]
 hold = { scan_en = 0 }
