@@ -87,9 +87,16 @@ for block in blocks:
     resolution = period + skew + pessimism - uncertainty - setup - (output - launch) - (arrival - output)
     if abs(resolution - slack) > 0.01:
         fail(f"{first}: resolution time {resolution:.3f} ps differs from the slack {slack:.3f} ps")
-    paths[first.replace("$_DFF_P_", "")] = {
-        "period": period, "clock_to_output": output - launch, "wire": arrival - output, "setup": setup,
-        "skew": skew + pessimism, "uncertainty": uncertainty, "resolution": resolution}
+    # Add the resolution times of a synchronizer's stage pairs
+    stage = re.search(r"\.stage([12])", first)
+    if not stage or f".stage{int(stage.group(1)) + 1}" not in second:
+        fail(f"{first} to {second} is not a path from one stage to the next")
+    chain = re.sub(r"\.stage[12]", ".stage1", first.replace("$_DFF_P_", ""), count=1)
+    paths.setdefault(chain, {"period": period, "resolution": 0.0, "pairs": 0})
+    if abs(paths[chain]["period"] - period) > 0.001:
+        fail(f"{first} is timed at {period:.1f} ps, and the stage before it at {paths[chain]['period']:.1f} ps")
+    paths[chain]["resolution"] += resolution
+    paths[chain]["pairs"] += 1
     print(f"{first}: period {period:.1f}, clock-to-output {output - launch:.1f}, wire {arrival - output:.1f}, "
           f"setup {setup:.1f}, skew after pessimism {skew + pessimism:.1f}, resolution {resolution:.1f} ps")
 
@@ -103,6 +110,14 @@ if set(listed) != set(paths):
     fail(f"rates list {sorted(set(listed) - set(paths))} without a path and paths "
          f"{sorted(set(paths) - set(listed))} without a rate")
 clock_mhz = rates.get("clock_mhz", {})
+
+# Hold each synchronizer to its listed stage count
+for first, path in paths.items():
+    stages = listed[first].get("stages")
+    if stages is None:
+        fail(f"{first} has no stage count in {args.rates}")
+    if path["pairs"] + 1 != stages:
+        fail(f"{first} has {path['pairs'] + 1} stages in the layout, but {stages} are listed")
 reported_period = float(args.periods[0])
 if abs(paths[next(iter(paths))]["period"] - reported_period * 1000) > 0.001:
     fail(f"the report is timed at {paths[next(iter(paths))]['period']:.1f} ps, not {reported_period} ns")
@@ -123,11 +138,11 @@ rows = []
 sums = {}
 for first, path in sorted(paths.items()):
     entry = listed[first]
-    row = [first, entry["from"], entry["source"], f"{entry['rate_mhz']:g}"]
+    row = [first, entry["from"], entry["source"], f"{entry['rate_mhz']:g}", str(entry["stages"])]
     for period in args.periods:
         if period not in clock_mhz:
             fail(f"no clock rate for {period} ns in {args.rates}")
-        resolution = path["resolution"] + (float(period) - reported_period) * 1000
+        resolution = path["resolution"] + path["pairs"] * (float(period) - reported_period) * 1000
         value, item = log10_mtbf(resolution, clock_mhz[period] * 1e6, entry["rate_mhz"] * 1e6)
         sums.setdefault(period, 0.0)
         sums[period] += 10 ** (-value) if value < 300 else 0.0
@@ -137,7 +152,7 @@ for first, path in sorted(paths.items()):
     rows.append(row)
 
 # Write the table
-heading = ["Synchronizer (first stage)", "From", "Source clock", "Data rate (MHz)", "tau (ps)", "T0 (ps)"]
+heading = ["Synchronizer (first stage)", "From", "Source clock", "Data rate (MHz)", "Stages", "tau (ps)", "T0 (ps)"]
 for period in args.periods:
     heading += [f"t_r at {period} ns (ps)", f"MTBF at {period} ns (years)"]
 widths = [max(len(heading[column]), *(len(row[column]) for row in rows)) for column in range(len(heading))]

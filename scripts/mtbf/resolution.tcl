@@ -30,28 +30,33 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Report each second stage in the clock's domain against its first stage
-set second_stages [get_cells -hierarchical {*u_sync*stage2*}]
+# Report each stage after the first in the clock's domain against the stage before it
+#   A synchronizer of three stages gives two paths, whose resolution times add.
+set later_stages [get_cells -hierarchical {*u_sync*stage2* *u_sync*stage3*}]
 set report_file $::env(REPORT)
 close [open $report_file w]
 set count 0
-foreach cell $second_stages {
-  set second [get_full_name $cell]
-  set first [string map {stage2 stage1} $second]
-  set clock_pin [get_pins -quiet "$second/CLK"]
-  if {[llength [get_cells -quiet $first]] == 0 || [llength $clock_pin] == 0} {
-    stop "no first stage $first for $second"
+foreach cell $later_stages {
+  set later [get_full_name $cell]
+  if {[string match *stage3* $later]} {
+    set earlier [string map {stage3 stage2} $later]
+  } else {
+    set earlier [string map {stage2 stage1} $later]
+  }
+  set clock_pin [get_pins -quiet "$later/CLK"]
+  if {[llength [get_cells -quiet $earlier]] == 0 || [llength $clock_pin] == 0} {
+    stop "no stage $earlier before $later"
   }
   set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
   if {[lsearch -exact $clocks $::env(CLOCK)] < 0} {
     continue
   }
   set report [open $report_file a]
-  puts $report "SYNCHRONIZER $first $second"
+  puts $report "SYNCHRONIZER $earlier $later"
   close $report
-  report_checks -from [get_pins "$first/CLK"] -to [get_pins "$second/D"] -path_delay max \
+  report_checks -from [get_pins "$earlier/CLK"] -to [get_pins "$later/D"] -path_delay max \
     -format full_clock_expanded -digits 3 >> $report_file
-  puts "Reported $first to $second"
+  puts "Reported $earlier to $later"
   incr count
 }
 set report [open $report_file a]
@@ -60,4 +65,4 @@ close $report
 if {$count == 0} {
   stop "no synchronizer in $::env(CLOCK)"
 }
-puts "Wrote $::env(REPORT) with $count synchronizers"
+puts "Wrote $::env(REPORT) with $count stage-to-stage paths"
