@@ -428,6 +428,7 @@ module vitoria_dm (
       .reset       (core_reset),
       .tag_push    (tag_push[partition]),
       .tag_mark    (tag_mark[partition]),
+      .res_early   (res_early[partition]),
       .res_valid   (res_valid[partition]),
       .res_index   (res_index[partition]),
       .res_length  (res_length[partition]),
