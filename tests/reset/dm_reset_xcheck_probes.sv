@@ -69,6 +69,7 @@ bind dm_result_queue dm_reset_probe #(.NAME("count")) probe_count (dm_reset_xche
 bind dm_result_queue dm_reset_probe #(.NAME("read_select")) probe_read_select (dm_reset_xcheck_tb.core_armed, read_select);
 bind dm_result_queue dm_reset_probe #(.NAME("written")) probe_written (dm_reset_xcheck_tb.core_armed, written);
 bind dm_result_queue dm_reset_probe #(.NAME("write_pointer")) probe_write_pointer (dm_reset_xcheck_tb.core_armed, write_pointer);
+bind dm_result_queue dm_reset_probe #(.NAME("index_pointer")) probe_index_pointer (dm_reset_xcheck_tb.core_armed, index_pointer);
 bind dm_result_queue dm_reset_probe #(.NAME("tag_count")) probe_tag_count (dm_reset_xcheck_tb.core_armed, tag_count);
 bind dm_result_queue dm_reset_probe #(.NAME("tag_read")) probe_tag_read (dm_reset_xcheck_tb.core_armed, tag_read);
 bind dm_result_queue dm_reset_probe #(.NAME("tag_write")) probe_tag_write (dm_reset_xcheck_tb.core_armed, tag_write);
