@@ -241,6 +241,7 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 -include flow/top/top.mk
 include scripts/checks.mk
 include scripts/grade.mk
+include scripts/latency.mk
 include scripts/targets.mk
 include scripts/ir_maps.mk
 include scripts/mtbf.mk
