@@ -17,10 +17,11 @@ latency-cases: $(LATENCY_BUILD)/cases/expected.hex
 $(LATENCY_BUILD)/cases/expected.hex: tests/latency/latency_cases.py tests/cases/classes_short.hex $(wildcard model/dm_model/*.py)
 	python3 tests/latency/latency_cases.py --out $(@D)
 
-# RTL at both periods
+# RTL at both periods, each run to its verdict
 latency-worst: latency-cases
-	$(foreach period,$(LATENCY_PERIODS),$(LATENCY_RUN) -work $(LATENCY_BUILD)/rtl_$(period) -rtl $(LATENCY_RTL) \
-	  -design $(LATENCY_DESIGN) -period $(period) 2>&1 | tee $(LATENCY_BUILD)/rtl_$(period).log &&) true
+	status=0; for period in $(LATENCY_PERIODS); do \
+	  $(LATENCY_RUN) -work $(LATENCY_BUILD)/rtl_$$period -rtl $(LATENCY_RTL) -design $(LATENCY_DESIGN) \
+	    -period $$period 2>&1 | tee $(LATENCY_BUILD)/rtl_$$period.log || status=1; done; exit $$status
 
 # Final netlists of the top and the partition at 0.8 ns
 #   Other netlists of both levels can be named, such as those of a release build.
