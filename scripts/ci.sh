@@ -61,8 +61,8 @@ started=$SECONDS
 # Check the reference model against its own cases
 step model env PYTHONPATH=model python3 -m dm_model selftest --cases tests/cases
 
-# Drive the worst-case latency at the ports, on the RTL at both periods
-step latency_worst make latency-worst
+# Check the packer's take delay, then drive the worst-case latency at the ports on the RTL at both periods
+step latency_worst make latency-take-delay latency-worst
 
 # Place the partition and hold it to its constraints, floorplan and scan targets, then prove it equal to the RTL
 step flow_partition make ci-partition

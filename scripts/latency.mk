@@ -10,12 +10,16 @@ LATENCY_PERIODS = 0.8 1.0
 LATENCY_RTL ?= rtl
 LATENCY_DESIGN ?= designs/vitoria_dm.json
 
-.PHONY: latency-cases latency-worst latency-worst-gates latency-worst-release
+.PHONY: latency-cases latency-take-delay latency-worst latency-worst-gates latency-worst-release
 latency-cases: $(LATENCY_BUILD)/cases/expected.hex
 
 # Stimulus, expected indices and class table from the reference model
 $(LATENCY_BUILD)/cases/expected.hex: tests/latency/latency_cases.py tests/cases/classes_short.hex $(wildcard model/dm_model/*.py)
 	python3 tests/latency/latency_cases.py --out $(@D)
+
+# Take delay of every packer state reached in continuous input, which the derived worst case rests on
+latency-take-delay:
+	python3 tests/latency/take_delay.py
 
 # RTL at both periods, each run to its verdict
 latency-worst: latency-cases
