@@ -249,10 +249,14 @@ module dm_latency_tb;
   int     case_worst_block = -1;
   int     case_blocks = 0;
   int     case_count = 0;
-  int     sweep_worst [0:1] = '{-1, -1};
+  int     sweep_worst [0:2] = '{-1, -1, -1};
   int     histogram [0:127];
 
   function automatic string case_name(input logic [111:0] entry);
+    if (entry[111:108] == 4'd2) begin
+      return $sformatf("case %0d (two gaps, %0d after frame 1 and %0d after phase %0d of frame 6)",
+                       int'(entry[95:80]), int'(entry[107:104]), int'(entry[99:96]), int'(entry[103:100]));
+    end
     return $sformatf("case %0d (%s, gap %0d after phase %0d, %0d frames before)", int'(entry[95:80]),
                      entry[111:108] == 4'd0 ? "short" : "mixed", int'(entry[107:104]), int'(entry[103:100]),
                      int'(entry[99:96]));
@@ -317,8 +321,8 @@ module dm_latency_tb;
               case_worst = latency;
               case_worst_block = block;
             end
-            if (latency > sweep_worst[entry[108]]) begin
-              sweep_worst[entry[108]] = latency;
+            if (latency > sweep_worst[entry[109:108]]) begin
+              sweep_worst[entry[109:108]] = latency;
             end
             if (latency > worst) begin
               worst = latency;
@@ -409,8 +413,8 @@ module dm_latency_tb;
         say($sformatf("  %3d cycles: %0d blocks", k, histogram[k]));
       end
     end
-    say($sformatf("worst block of the short sweep %0d cycles, of the mixed sweep %0d cycles", sweep_worst[0],
-                  sweep_worst[1]));
+    say($sformatf("worst block of the short sweep %0d cycles, of the mixed sweep %0d, of the two-gap sweep %0d",
+                  sweep_worst[0], sweep_worst[1], sweep_worst[2]));
     say($sformatf("worst block %0d of %s", worst_block, case_name(expected[worst_block])));
     $display("FIGURE latency_worst_cycles %0d", worst);
     if (worst > LATENCY_LIMIT) begin

@@ -20,10 +20,12 @@ LONG_LENGTH = 40
 CLASS_LENGTHS = (LONG_LENGTH, LONG_LENGTH, 0, 2, 2, 2, 2, 2)
 
 # Sweeps: name, frames before the gap, frames after it, index lengths to draw from
+MIXED_LENGTHS = (LONG_LENGTH, 2, 0)
 SWEEPS = (
     ("short", (1, 2, 3, 4), 8, (2,)),
-    ("mixed", (1,), 60, (LONG_LENGTH, 2, 0)),
+    ("mixed", (1,), 60, MIXED_LENGTHS),
 )
+TWO_GAP_FRAMES = 14
 
 
 def read_writes(path):
@@ -98,6 +100,23 @@ def main():
                         frame_cycles(number, lengths)
                     idle_cycles(number, DRAIN_CYCLES)
 
+    # Add a second gap after six frames, which shortens or lengthens the slot wait that the first one set
+    for first_gap in GAPS:
+        for second_gap in GAPS:
+            for second_phase in (1, 3, 4):
+                number = len(cases)
+                cases.append(("two gaps", first_gap, second_phase, second_gap))
+                for frame_number in range(TWO_GAP_FRAMES):
+                    frame = frame_cycles(number, MIXED_LENGTHS, range(0))
+                    gap_phase, gap = (4, first_gap) if frame_number == 1 else (second_phase, second_gap)
+                    if frame_number not in (1, 6):
+                        gap_phase = stream.PHASES
+                    frame_cycles(number, MIXED_LENGTHS, range(min(gap_phase + 1, stream.PHASES)), frame)
+                    if gap_phase < stream.PHASES:
+                        idle_cycles(number, gap)
+                        frame_cycles(number, MIXED_LENGTHS, range(gap_phase + 1, stream.PHASES), frame)
+                idle_cycles(number, DRAIN_CYCLES)
+
     # Rank every block with the model
     results = stream.run(cycles, table_set)
     valid_before = [0]
@@ -111,7 +130,8 @@ def main():
         idle = (block.last_cycle - block.first_cycle) - (valid_before[block.last_cycle + 1] - valid_before[block.first_cycle + 1])
         number = case_of_line[block.first_cycle]
         sweep, gap, gap_phase, before = cases[number]
-        expected.append(f"{[name for name, *_ in SWEEPS].index(sweep):01X}{gap:01X}{gap_phase:01X}{before:01X}_"
+        sweep_number = [name for name, *_ in SWEEPS].index(sweep) if sweep != "two gaps" else len(SWEEPS)
+        expected.append(f"{sweep_number:01X}{gap:01X}{gap_phase:01X}{before:01X}_"
                         f"{number:04X}_{block.first_cycle:06X}_{idle:02X}_{result.length:02X}_{result.index:010X}")
     classes = [f"{address:04X}_{data:08X}" for address, data in tables.class_writes(table_set)]
 
