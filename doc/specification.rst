@@ -329,10 +329,9 @@ The sizes are set by the worst bunching of 40-bit indices after gaps and restart
    apart, so a queue never holds more than 2 results.
 
 Each result queue is built with 4 entries, which leaves 2 entries of margin over this bound. The marks of the blocks in
-flight to a partition are kept in a 16-entry store. A block is in flight from dispatch to its pop for at most 44 cycles
-(dispatch relay 1, partition input 1, slot wait 4, engine 27, result and queue registers 2, queue wait 9), so at most 9
-blocks of one partition are in flight. The two stages that the 1.25 GHz grade may add make it 46 cycles and 10 blocks,
-which the 16 entries still hold.
+flight to a partition are kept in a 16-entry store. A block is in flight from dispatch to its pop for at most 42 cycles
+(dispatch relay 1, partition input 1, slot wait 4, engine 26 from its start to the early result valid, partition
+result register 1, queue wait 9), so at most 9 blocks of one partition are in flight.
 
 The held bits never exceed 63 and one cycle handles at most 127 bits, so the packer needs a 63-bit accumulator and a
 127-bit merge. Assertions in the RTL check every queue, every mark store and the accumulator for overflow.
@@ -345,45 +344,83 @@ The latency of a block is the cycle in which ``dm_valid`` is high for the word t
 minus the input cycle that holds its first amplitude. Idle input cycles inside the block are not counted, because no
 design can rank amplitudes that have not arrived. The target is at most 44 cycles.
 
-=========================================================================  ======  ==========
-Step                                                                       Cycles  Cumulative
-=========================================================================  ======  ==========
-rest of the block arrives (blocks 1, 3, 4 and 6 only)                      1       1
-input register                                                             1       2
-block assembly and capture register                                        1       3
-dispatch relay                                                             1       4
-partition input register (block buffer)                                    1       5
-composition, sort and bank address                                         2       7
-20 positions, one amplitude per cycle                                      20      27
-SRAM read, rotation, count select and partial sum, accumulate with offset  5       32
-result hold before the index add (partition, 1.25 GHz grade)               1       33
-partition result register                                                  1       34
-spine queue write                                                          1       35
-queue count one cycle after the write (spine, 1.25 GHz grade)              1       36
-merge and pack                                                             1       37
-wait for the word to fill                                                  1       38
-output register                                                            1       39
-slot wait after a gap                                                      4       43
-timeout in place of the fill wait                                          3       46
-=========================================================================  ======  ==========
+The table follows the last index bit of a block through the registers that it passes. The engine's rows follow its
+last position, whose partial count reaches the rank six cycles after the engine steps to it.
 
-Sustained traffic takes 39 cycles, because its slot wait is 0 and every word fills within one cycle. The single SRAM
-read cycle rests on the typical-only macro views and is an estimate.
+=====================================================  =============================================  ======  ==========
+Step                                                   Register                                       Cycles  Cumulative
+=====================================================  =============================================  ======  ==========
+rest of the block arrives (blocks 1, 3, 4 and 6 only)  none                                           1       1
+input register                                         ``input_valid``, ``input_amp``                 1       2
+block assembly and capture register                    ``block_valid``, ``block_amp``                 1       3
+dispatch relay                                         ``blk_valid``, ``blk_amp``                     1       4
+partition input register (block buffer), engine start  ``block_waiting``, ``block_amp``               1       5
+20 positions, one amplitude per cycle                  engine ``active``, ``remaining``               20      25
+sort and bank entry terms                              ``sort_mask``, ``length_part``                 1       26
+bank entry halves                                      ``lead_low_q`` to ``tail_high_q``              1       27
+bank entry and bank port                               ``entry``, ``select_q``, ``owner_q``           1       28
+SRAM read                                              count bank read data                           1       29
+rotation, count select and partial sum                 ``sum_sum``, ``sum_carry``                     1       30
+accumulate with offset, early result valid             ``rank_sum``, ``result_valid``, ``res_early``  1       31
+partition result register                              ``res_valid``, ``res_index``                   1       32
+packer take                                            ``candidate_valid``, ``candidate_length``      1       33
+wait for the word to fill                              none                                           1       34
+pack register                                          ``pack_mode``, ``pack_chunk``                  1       35
+output register                                        ``dm_valid``, ``dm_data``, ``dm_bits``         1       36
+slot wait after a gap                                  ``block_waiting``                              4       40
+word wait beyond the fill                              ``held_bits``, ``held_age``                    3       43
+=====================================================  =============================================  ======  ==========
 
-The 1.25 GHz grade adds two stages to a block's path, the two rows so marked. The bank address moved a cycle ahead
-without a cycle of its own, since each engine now registers its bank entry at the edge that registers the bank port.
-The partition holds a finished engine's sum and carry for a cycle before the 40-bit index add, whose path failed the
-0.8 ns period at placement (-52.9 ps); the spine counts a result in its queue one cycle after writing it, so that the
-packer's feed-forward inputs (design review G-1) read registers instead of the partitions' result pins. Before the
-grade the derived worst case was exactly 44 cycles; with the two stages the table's worst case adds up to 46, which
-is over the target, and the grade rests on the measured figures instead: a stage beyond the derived budget is
-allowed only while the measured worst case stays within 44. The derived bound of 46 is not shown to be unreachable, and the
-specification's target is met by measurement only.
+The spine writes a result's length and mark into its queue and counts the result in the cycle of ``res_early``, so the
+packer's candidate registers take the result in the cycle of ``res_valid``, and the index, written at the end of that
+cycle, can be taken in the next one. A word is decided in the packer's take cycle and leaves on ``dm_*`` two cycles
+later.
 
-The bench measures the latency of every block. In release 1.1.1 (run 034, 1.0 GHz) the worst block of the workload
-took 39 cycles (``FIGURE latency_cycles``), the worst block of its sustained window 38, and the worst block with 2-bit
-indices 41 (bench runs ``test=workload`` and ``test=short``). With the grade's two stages, at 0.8 ns, the same runs
-give 41, 40 and 43 cycles (run 038; the same at 1.0 ns in run 037).
+Sustained traffic starts every block in its slot, so its slot wait is 0. With 40-bit indices every word fills within
+one cycle and a block takes at most 36 cycles. Shorter indices take up to 39, because a word can wait for the timeout
+(see `Packing`_).
+
+The worst case adds three delays that the RTL bounds as follows:
+
+- The slot wait is 0 to 4 cycles (see `Engine slot schedule`_). A gap of 1 cycle in input that kept its slots makes
+  every later block wait 4 cycles for as long as the engines do not all fall idle.
+- The word wait counts from the take. A block whose last bit is held after its take leaves in a timeout word at most
+  3 cycles later, because the age count is at most 3 and a taken index does not restart it. A block that a full word
+  splits in its take cycle leaves at most 4 cycles later, because that word restarts the count. A marked block
+  leaves at once, or with the pending flush one cycle later. The word wait is therefore at most 4 cycles, 3 beyond
+  the fill wait that the table already holds.
+- The take delay is the wait of a ready result behind earlier ones. In continuous input every block has the same
+  slot wait, and an exhaustive search of the packer's states (``make latency-take-delay``, every result length 0 to
+  40 in every cycle, from every held count, age and frame phase) shows that blocks 1, 3, 4 and 6 are always taken in
+  the cycle their result is ready, and every other block within one cycle. The take delay and the first row
+  therefore never add for the same block, so the table holds no row for it. A gap that lengthens the slot wait
+  leaves at least 5 cycles without results, which empties the packer's queues, so the search starts from every
+  state with empty queues. A gap that shortens the slot wait can leave later results behind earlier ones and a
+  pending flush. For those blocks the two-gap sweep of the test below reaches no more than the single gaps do, but
+  no proof covers them.
+
+All of the table's rows can coincide for one block: block 1, 3, 4 or 6 of a frame after a gap of 1 cycle, whose long
+index is split by a full word in its take cycle while the following indices are short. The worst case is therefore
+43 cycles. Blocks 0, 2, 5 and 7 reach the same 43 with a take delay of one cycle in place of the first row. The single
+SRAM read cycle rests on the typical-only macro views and is an estimate.
+
+Release 1.2 had two more stages: the finishing engine's sum and carry were held for a cycle before the index add, and
+the spine counted a result in its queue a cycle after writing it. Its worst case was 45 cycles, over the target.
+Release 1.2.1 announces every result with ``res_early`` a cycle ahead of its index, together with its length, and
+adds the index in the cycle after the last accumulate.
+
+``make latency-worst`` drives this case at the ports and checks every block's bits against the reference model. Its
+short sweep sends 2-bit indices after a gap of 1 to 4 cycles at every frame phase, its mixed sweep sends random
+40-, 2- and 0-bit indices after the same gaps, and its two-gap sweep follows the first gap with a second one that
+shortens or lengthens the slot wait again. It fails when any block takes more than 44 cycles. Release 1.2's RTL and final netlists
+(run 038's build) read 45 cycles in it, and ``make latency-worst-release`` keeps that failure reproducible. Release
+1.2.1's figures in the same test, on the RTL at 0.8 ns and 1.0 ns and on the final netlists at 0.8 ns, are those of
+run 039.
+
+The bench measures the latency of every block as well, but counts the first amplitude from the edge that samples it,
+so its figures are one cycle below this definition. At 0.8 ns the bench's worst block of the workload took 41
+cycles, of its sustained window 40 and with 2-bit indices 43 in release 1.2 (run 038, ``FIGURE latency_cycles``,
+bench runs ``test=workload`` and ``test=short``). Release 1.2.1's figures are those of run 039.
 
 ==============================  ==============================================================
 Quantity                        Value
