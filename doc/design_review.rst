@@ -16,6 +16,8 @@ Release 1.2, the 1.25 GHz grade, was reviewed the same way against its budgets, 
 review found G-1 to G-5. Four changed the plan, and G-3 was answered without a change. Each row names the test or
 make target that covers it, and the grade's run numbers are added once those runs exist.
 
+The review of release 1.2 found H-1, which release 1.2.1 answers.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 8 35 30 20
@@ -192,6 +194,19 @@ make target that covers it, and the grade's run numbers are added once those run
      - Framer output registers at or after the mean, only the FEC capture registers at or before it.
      - sign-off's ``output_hold`` at FF and the port register window of its ``clocks`` check (both pass in run
        038; the framer outputs keep 29.7 ps of hold at FF at the forwarded clock)
+   * - H-1
+     - high
+     - Release 1.2 added two stages to a budget whose derived worst case was already at the target, and its measured
+       figures came from workloads that never reach that case. After a gap of 1 cycle every later block waits 4
+       cycles for its slot. Block 1, 3, 4 or 6 of a following frame, whose long index a full word splits in its take
+       cycle while short indices follow, then waits 4 more cycles for the timeout word and takes 45 cycles, over the
+       limit of 44.
+     - Release 1.2.1 adds the index without the hold stage and announces each result with ``res_early`` a cycle ahead
+       of its index, so the spine counts it a cycle earlier. The derived worst case, checked row by row against the
+       RTL, is 43 cycles. The take delay stays out of the sum by an exhaustive search of the packer's states.
+     - the project's worst-case latency test, ``make latency-worst`` on the RTL at 0.8 ns and 1.0 ns (in CI) and
+       ``make latency-worst-gates`` on the final netlists (run 039), and ``make latency-take-delay``;
+       ``make latency-worst-release`` shows release 1.2's RTL failing at 45 cycles
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin
