@@ -257,7 +257,7 @@ pll-views:
 	rm -rf $(PLL_VIEWS_BUILD)
 	tclsh views/pll/dm_pll_views.tcl $(PLL_VIEWS_BUILD)
 
-# Sign-off of release 1.2: both levels built from RTL to GDS, the sign-off command on the partition and the top
+# Sign-off of a release: both levels built from RTL to GDS, the sign-off command on the partition and the top
 # with their figures written to runs/signoff.csv, the project's own checks of both beside them, the drop maps and
 # the hand-off folder
 #   The commit and whether the work tree is clean are read first, into $(SIGNOFF_SOURCE), because the build
@@ -275,7 +275,7 @@ CHECK_THREADS ?= 2
 SIGNOFF_CONFIGS = $(PARTITION) $(TOP)
 SIGNOFF_STATUS = $(BUILD)/signoff.status
 SIGNOFF_SOURCE = $(BUILD)/signoff.source
-RELEASE_CHECKS = checks targets
+RELEASE_CHECKS = checks targets latency-worst-gates grade-pll-gates
 
 # Name the checked-out commit, with -dirty where a tracked file is changed or a file is added
 SOURCE_STATE = commit=$$(git rev-parse --short=7 HEAD) && \
