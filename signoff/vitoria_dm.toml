@@ -128,7 +128,7 @@ reason = "lockup latches of the scan chains, one at each change of clock branch,
 [power]
 sources.VDD = [["M9", 64.000, 73.808], ["M9", 58.000, 73.808], ["M9", 52.000, 73.808], ["M9", 64.000, 193.808], ["M9", 58.000, 193.808], ["M9", 52.000, 193.808], ["M9", 64.000, 313.808], ["M9", 58.000, 313.808], ["M9", 52.000, 313.808], ["M9", 64.000, 433.808], ["M9", 58.000, 433.808], ["M9", 52.000, 433.808], ["M9", 124.000, 13.808], ["M9", 118.000, 13.808], ["M9", 112.000, 13.808], ["M9", 124.000, 133.808], ["M9", 118.000, 133.808], ["M9", 112.000, 133.808], ["M9", 124.000, 253.808], ["M9", 118.000, 253.808], ["M9", 112.000, 253.808], ["M9", 124.000, 373.808], ["M9", 118.000, 373.808], ["M9", 112.000, 373.808], ["M9", 184.000, 73.808], ["M9", 178.000, 73.808], ["M9", 172.000, 73.808], ["M9", 184.000, 313.808], ["M9", 178.000, 313.808], ["M9", 172.000, 313.808], ["M9", 184.000, 433.808], ["M9", 178.000, 433.808], ["M9", 172.000, 433.808], ["M9", 244.000, 13.808], ["M9", 238.000, 13.808], ["M9", 232.000, 13.808], ["M9", 244.000, 133.808], ["M9", 238.000, 133.808], ["M9", 232.000, 133.808], ["M9", 244.000, 373.808], ["M9", 238.000, 373.808], ["M9", 232.000, 373.808], ["M9", 304.000, 73.808], ["M9", 298.000, 73.808], ["M9", 292.000, 73.808], ["M9", 304.000, 193.808], ["M9", 298.000, 193.808], ["M9", 292.000, 193.808], ["M9", 304.000, 313.808], ["M9", 298.000, 313.808], ["M9", 292.000, 313.808], ["M9", 304.000, 433.808], ["M9", 298.000, 433.808], ["M9", 292.000, 433.808], ["M9", 364.000, 13.808], ["M9", 358.000, 13.808], ["M9", 352.000, 13.808], ["M9", 364.000, 133.808], ["M9", 358.000, 133.808], ["M9", 352.000, 133.808], ["M9", 364.000, 253.808], ["M9", 358.000, 253.808], ["M9", 352.000, 253.808], ["M9", 364.000, 373.808], ["M9", 358.000, 373.808], ["M9", 352.000, 373.808]]
 sources.VSS = [["M9", 67.000, 13.808], ["M9", 61.000, 13.808], ["M9", 55.000, 13.808], ["M9", 67.000, 133.808], ["M9", 61.000, 133.808], ["M9", 55.000, 133.808], ["M9", 67.000, 253.808], ["M9", 61.000, 253.808], ["M9", 55.000, 253.808], ["M9", 67.000, 373.808], ["M9", 61.000, 373.808], ["M9", 55.000, 373.808], ["M9", 127.000, 73.808], ["M9", 121.000, 73.808], ["M9", 115.000, 73.808], ["M9", 127.000, 193.808], ["M9", 121.000, 193.808], ["M9", 115.000, 193.808], ["M9", 127.000, 313.808], ["M9", 121.000, 313.808], ["M9", 115.000, 313.808], ["M9", 127.000, 433.808], ["M9", 121.000, 433.808], ["M9", 115.000, 433.808], ["M9", 187.000, 13.808], ["M9", 181.000, 13.808], ["M9", 175.000, 13.808], ["M9", 187.000, 133.808], ["M9", 181.000, 133.808], ["M9", 175.000, 133.808], ["M9", 187.000, 253.808], ["M9", 181.000, 253.808], ["M9", 175.000, 253.808], ["M9", 187.000, 373.808], ["M9", 181.000, 373.808], ["M9", 175.000, 373.808], ["M9", 247.000, 73.808], ["M9", 241.000, 73.808], ["M9", 235.000, 73.808], ["M9", 247.000, 193.808], ["M9", 241.000, 193.808], ["M9", 235.000, 193.808], ["M9", 247.000, 313.808], ["M9", 241.000, 313.808], ["M9", 235.000, 313.808], ["M9", 247.000, 433.808], ["M9", 241.000, 433.808], ["M9", 235.000, 433.808], ["M9", 307.000, 13.808], ["M9", 301.000, 13.808], ["M9", 295.000, 13.808], ["M9", 307.000, 133.808], ["M9", 301.000, 133.808], ["M9", 295.000, 133.808], ["M9", 307.000, 253.808], ["M9", 301.000, 253.808], ["M9", 295.000, 253.808], ["M9", 307.000, 373.808], ["M9", 301.000, 373.808], ["M9", 295.000, 373.808], ["M9", 367.000, 73.808], ["M9", 361.000, 73.808], ["M9", 355.000, 73.808], ["M9", 367.000, 193.808], ["M9", 361.000, 193.808], ["M9", 355.000, 193.808], ["M9", 367.000, 313.808], ["M9", 361.000, 313.808], ["M9", 355.000, 313.808], ["M9", 367.000, 433.808], ["M9", 361.000, 433.808], ["M9", 355.000, 433.808]]
-sources.VDD_PLL = [["M9", 172.696, 193.808], ["M9", 175.696, 193.808], ["M9", 178.696, 193.808], ["M9", 181.696, 193.808], ["M9", 184.696, 193.808], ["M9", 232.696, 253.808], ["M9", 235.696, 253.808], ["M9", 238.696, 253.808], ["M9", 241.696, 253.808], ["M9", 244.696, 253.808]]
+sources.VDD_PLL = [["M9", 175.000, 193.808], ["M9", 181.000, 193.808], ["M9", 184.000, 193.808], ["M9", 187.000, 193.808], ["M9", 232.000, 253.808], ["M9", 235.000, 253.808], ["M9", 238.000, 253.808], ["M9", 241.000, 253.808], ["M9", 247.000, 253.808]]
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"

@@ -90,69 +90,90 @@ proc draw_via89 {swire x1 y1 x2 y2} {
   odb::dbSBox_create $swire $via [dbu [expr {($x1 + $x2) / 2}]] [dbu [expr {($y1 + $y2) / 2}]] STRIPE
 }
 
-# Draw the VDD_PLL feed
-#   Under each of its two bumps, M9 straps of the layer's widest 2 um run to the rows of the PLL's
-#   M8 VDD_PLL pins, and M8 straps carry each pin row out to them.
-set vdd_pll [$block findNet VDD_PLL]
-$vdd_pll setSpecial
-$vdd_pll setSigType POWER
-set feed [odb::dbSWire_create $vdd_pll ROUTED]
-set m8 [$tech findLayer M8]
-set m9 [$tech findLayer M9]
-set pin_rows {}
-foreach geometry [[$pll findITerm VDD_PLL] getGeometries] {
-  lassign $geometry layer rect
-  if {[$layer getName] eq "M8"} {
-    lappend pin_rows [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+# Cut a box out of a supply net's straps on one layer, with the vias that land on them there
+#   Straps keep their parts outside the box, so the box must include the spacing to the new shape.
+#   Vias inside the box go if they touch one of via_layers, by default the strap's own layer, and so
+#   do the via stacks' landing patches that lie inside it on the other via_layers.
+proc cut_supply {net_name layer_name x1 y1 x2 y2 {via_layers {}}} {
+  global block tech
+  if {$via_layers eq ""} {
+    set via_layers [list $layer_name]
   }
-}
-set pin_rows [lsort -real -index 1 $pin_rows]
-set feed_strap_width 2.0
-set feed_strap_gap 1.0
-foreach bump [lsearch -all -inline -index 0 $bumps VDD_PLL] {
-  lassign $bump net bump_x bump_y
-  set pad_x1 [expr {$bump_x - $bump_size / 2}]
-  set pad_x2 [expr {$bump_x + $bump_size / 2}]
-  if {$pad_x2 <= [microns [$pll_box xMin]]} {
-    set west 1
-  } elseif {$pad_x1 >= [microns [$pll_box xMax]]} {
-    set west 0
-  } else {
-    error [format "the VDD_PLL pad at (%.3f %.3f) overlaps the PLL in x" $bump_x $bump_y]
-  }
-  set low [expr {min($bump_y, [lindex $pin_rows 0 1])}]
-  set high [expr {max($bump_y, [lindex $pin_rows end 3])}]
+  set box [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  set layer [$tech findLayer $layer_name]
   set straps {}
-  for {set x $pad_x1} {$x + $feed_strap_width <= $pad_x2 + 1e-6} {set x [expr {$x + $feed_strap_width + $feed_strap_gap}]} {
-    draw_rect $feed $m9 $x $low [expr {$x + $feed_strap_width}] $high
-    lappend straps $x
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMax] <= [lindex $box 0] || [$sbox xMin] >= [lindex $box 2] ||
+          [$sbox yMax] <= [lindex $box 1] || [$sbox yMin] >= [lindex $box 3]} continue
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {([[$via getBottomLayer] getName] in $via_layers || [[$via getTopLayer] getName] in $via_layers) &&
+            $x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} {
+          lappend vias $sbox
+        }
+      } elseif {[$sbox getTechLayer] eq $layer} {
+        lappend straps [list $swire $sbox]
+      } elseif {[[$sbox getTechLayer] getName] in $via_layers && [$sbox xMin] >= [lindex $box 0] &&
+                [$sbox xMax] <= [lindex $box 2] && [$sbox yMin] >= [lindex $box 1] && [$sbox yMax] <= [lindex $box 3]} {
+        lappend vias $sbox
+      }
+    }
   }
-  foreach row $pin_rows {
-    lassign $row pin_x1 pin_y1 pin_x2 pin_y2
-    if {$west} {
-      draw_rect $feed $m8 $pad_x1 $pin_y1 [expr {$pin_x1 + 1.0}] $pin_y2
+  foreach via $vias {
+    odb::dbSBox_destroy $via
+  }
+  foreach strap $straps {
+    lassign $strap swire sbox
+    set corners [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    odb::dbSBox_destroy $sbox
+    lassign $corners sx1 sy1 sx2 sy2
+    if {$sx2 - $sx1 > $sy2 - $sy1} {
+      set pieces [list [list $sx1 $sy1 [lindex $box 0] $sy2] [list [lindex $box 2] $sy1 $sx2 $sy2]]
     } else {
-      draw_rect $feed $m8 [expr {$pin_x2 - 1.0}] $pin_y1 $pad_x2 $pin_y2
+      set pieces [list [list $sx1 $sy1 $sx2 [lindex $box 1]] [list $sx1 [lindex $box 3] $sx2 $sy2]]
     }
-    foreach x $straps {
-      draw_via89 $feed $x $pin_y1 [expr {$x + $feed_strap_width}] $pin_y2
+    foreach piece $pieces {
+      lassign $piece px1 py1 px2 py2
+      if {$px2 > $px1 && $py2 > $py1} {
+        odb::dbSBox_create $swire $layer $px1 $py1 $px2 $py2 STRIPE
+      }
     }
   }
-  puts [format "VDD_PLL feed: %d M9 straps of %.1f um from y %.3f to %.3f, %d M8 rows" \
-    [llength $straps] $feed_strap_width $low $high [llength $pin_rows]]
+  return [llength $straps]
 }
 
 # Build the grid
 #   M1 and M2 rails and M5, M6 and M7 straps in the spine, M8 and M9 straps over the whole die.
 #   M8 and M9 carry only supply, so their straps take the layers' widest 2 um at a 6 um pitch.
+set power_strap_width 2.0
+set power_strap_pitch 6.0
+set power_strap_spacing 1.0
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.2
+
+# Add M5 straps at the rows' ends beside the PLL halo
+#   The regular straps leave the rows' VDD rails up to 5 um beyond their last strap at the halo's west
+#   edge, and both rails at its east edge, where the clock buffers drew the spine's worst drop. The
+#   added straps are cut back to the halo's height after pdngen, so the pins keep their slots.
+set halo_west [expr {[microns [$pll_box xMin]] - $::env(PLL_HALO)}]
+set halo_east [expr {[microns [$pll_box xMax]] + $::env(PLL_HALO)}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset [expr {$halo_west - 1.0}] -nets {VDD} \
+  -number_of_straps 1
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset [expr {$halo_east + 0.2}] \
+  -starts_with POWER -number_of_straps 1
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.672 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.6 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $power_strap_width -spacing $power_strap_spacing -pitch $power_strap_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width $power_strap_width -spacing $power_strap_spacing -pitch $power_strap_pitch -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -182,6 +203,95 @@ foreach layer {M5 M6 M7} {
 pdngen
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
+}
+
+# Cut the added M5 straps back to the height of the halo, with their via stacks from the M2 rails
+set halo_south [expr {[microns [$pll_box yMin]] - $::env(PLL_HALO)}]
+set halo_north [expr {[microns [$pll_box yMax]] + $::env(PLL_HALO)}]
+foreach {net_name x} [list VDD [expr {$halo_west - 1.0}] VDD [expr {$halo_east + 0.2}] VSS [expr {$halo_east + 0.92}]] {
+  cut_supply $net_name M5 [expr {$x - 0.1}] -1.0 [expr {$x + 0.1}] $halo_south {M3 M4 M5}
+  cut_supply $net_name M5 [expr {$x - 0.1}] $halo_north [expr {$x + 0.1}] [expr {$die_height + 1.0}] {M3 M4 M5}
+}
+
+# Draw the VDD_PLL feed into the grid
+#   Under each of its two bumps the feed takes the VSS slots of the M9 grid, and the VDD slots over the
+#   halo, so the spine cells beside the halo keep their VDD straps on M9 and M8. M8 rows carry each of
+#   the PLL's M8 VDD_PLL pin rows out to the feed, and only the M8 straps that they meet are cut back.
+set vdd_pll [$block findNet VDD_PLL]
+$vdd_pll setSpecial
+$vdd_pll setSigType POWER
+set feed [odb::dbSWire_create $vdd_pll ROUTED]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set pin_rows {}
+foreach geometry [[$pll findITerm VDD_PLL] getGeometries] {
+  lassign $geometry layer rect
+  if {[$layer getName] eq "M8"} {
+    lappend pin_rows [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+  }
+}
+set pin_rows [lsort -real -index 1 $pin_rows]
+foreach bump [lsearch -all -inline -index 0 $bumps VDD_PLL] {
+  lassign $bump net bump_x bump_y
+  set pad_x1 [expr {$bump_x - $bump_size / 2}]
+  set pad_x2 [expr {$bump_x + $bump_size / 2}]
+  if {$pad_x2 <= [microns [$pll_box xMin]]} {
+    set west 1
+  } elseif {$pad_x1 >= [microns [$pll_box xMax]]} {
+    set west 0
+  } else {
+    error [format "the VDD_PLL pad at (%.3f %.3f) overlaps the PLL in x" $bump_x $bump_y]
+  }
+  set low [expr {min($bump_y, [lindex $pin_rows 0 1])}]
+  set high [expr {max($bump_y, [lindex $pin_rows end 3])}]
+
+  # Take over the M9 straps under the pad between the bump and the farthest pin row
+  #   All VSS straps go to the feed, and the VDD straps only where they lie in the halo, which has no cells.
+  set straps {}
+  foreach net_name {VSS VDD} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} continue
+        set x1 [microns [$sbox xMin]]
+        set x2 [microns [$sbox xMax]]
+        if {$x2 <= $pad_x1 || $x1 >= $pad_x2 || [microns [$sbox yMin]] >= $low || [microns [$sbox yMax]] <= $high} continue
+        if {$net_name eq "VDD" && ($x1 < $halo_west || $x2 > $halo_east)} continue
+        lappend straps [list $x1 $x2 $net_name]
+      }
+    }
+  }
+  set straps [lsort -real -index 0 $straps]
+  if {[llength $straps] == 0} {
+    error [format "no strap of the M9 grid lies under the VDD_PLL pad at (%.3f %.3f)" $bump_x $bump_y]
+  }
+  foreach strap $straps {
+    lassign $strap x1 x2 net_name
+    cut_supply $net_name M9 $x1 [expr {$low - $power_strap_spacing}] $x2 [expr {$high + $power_strap_spacing}]
+    draw_rect $feed $m9 $x1 $low $x2 $high
+  }
+
+  # Run each pin row out to the feed's outermost strap, clear of the VDD and VSS straps on M8
+  foreach row $pin_rows {
+    lassign $row pin_x1 pin_y1 pin_x2 pin_y2
+    if {$west} {
+      set row_x1 [lindex $straps 0 0]
+      set row_x2 [expr {$pin_x1 + 1.0}]
+    } else {
+      set row_x1 [expr {$pin_x2 - 1.0}]
+      set row_x2 [lindex $straps end 1]
+    }
+    foreach net_name {VDD VSS} {
+      cut_supply $net_name M8 [expr {$row_x1 - $power_strap_spacing}] [expr {$pin_y1 - $power_strap_spacing}] \
+        [expr {$row_x2 + $power_strap_spacing}] [expr {$pin_y2 + $power_strap_spacing}]
+    }
+    draw_rect $feed $m8 $row_x1 $pin_y1 $row_x2 $pin_y2
+    foreach strap $straps {
+      lassign $strap x1 x2
+      draw_via89 $feed $x1 $pin_y1 $x2 $pin_y2
+    }
+  }
+  puts [format "VDD_PLL feed: %d M9 straps at x %s from y %.3f to %.3f, %d M8 rows" [llength $straps] \
+    [join [lmap strap $straps {format "%.3f (%s)" [lindex $strap 0] [lindex $strap 2]}] ", "] $low $high [llength $pin_rows]]
 }
 
 # Place the top pins in the spine's width, clear of the M5 straps
