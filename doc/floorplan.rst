@@ -365,9 +365,12 @@ The SRAMs draw 1.6 mW per 256x128 bank, 1.4 mW for the class map and 0.9 mW for 
 partition and 69.6 mW for the eight.
 
 No two sites of a 60 um array can both lie over a 40 x 40 um PLL. ``VDD_PLL`` therefore takes the two array sites
-nearest the PLL, which the VDD net then loses, and runs to the PLL's M8 pins on M9 and M8 straps. The PLL draws 4 mA
-(2.8 mW at 0.70 V), so the 14 mV limit allows 3.5 ohm from the bumps to the pins. The straps are sized for about
-3 ohm, which gives 12 mV, or 1.7%, and keeps 2 mV of margin.
+nearest the PLL, which the VDD net then loses, and runs to the PLL's M8 pins on M9 and M8 straps. The feed is drawn
+into the finished grid. Under each of its pads it takes the VSS slots of M9, and the VDD slots that lie over the
+halo, from the bump to the farthest row of PLL pins, and an M8 row carries each pin row out to these straps. The
+VDD straps over the spine cells beside the halo stay whole on M9, and only the M8 straps that the pin rows meet are
+cut back. The PLL draws 4 mA (2.8 mW at 0.70 V), so the 14 mV limit allows 3.5 ohm from the bumps to the pins. The
+straps are sized for about 3 ohm, which gives 12 mV, or 1.7%, and keeps 2 mV of margin.
 
 Both levels meet their shares at full load. Run 022 traced the figures, and run 027 gave these on the final layouts:
 
@@ -393,9 +396,12 @@ says so only in a note, so look for ``each dm_partition counts with the 31.46 mW
 a top figure.
 
 At the top, the solver draws each partition's current at the middle of its 16 M7 pins, so the drop gathers along
-that line. The top's margin is limited by the bump array, which gives VDD 22 sites at 10 to 23 mA each, and by M8
-and M9, which have M7's 0.401 ohm per square and give each net one third of the layer. The hole that the PLL and its
-feed cut into the VDD straps adds to it. Partition 4 and the spine cells beside the PLL see the highest drop.
+that line. The top's margin is limited by the bump array, which gives VDD 22 sites at 10 to 23 mA each, and by
+M8 and M9, which have M7's 0.401 ohm per square and give each net one third of the layer. Their straps cannot be
+widened, because 2 um is the widest that the layers allow and straps that wide need 1 um of spacing, so a net gains
+metal there only by taking slots from another. The rows beside the PLL halo end at its edges, up to 5 um beyond
+their last M5 straps, so the grid adds an M5 VDD strap at the halo's west edge and a VDD and VSS pair at its east
+edge, over the halo's height. The clock buffers at those row ends had the spine's highest drop.
 ``make ir-maps`` draws the maps below from the sign-off folders.
 
 In the 1.25 GHz grade both the sign-off figures and the project's own estimate with the scaled macro power and 5 mA

@@ -92,52 +92,67 @@ proc draw_via89 {swire x1 y1 x2 y2} {
 
 # Cut a box out of a supply net's straps on one layer, with the vias that land on them there
 #   Straps keep their parts outside the box, so the box must include the spacing to the new shape.
-#   Vias inside the box go if they touch one of via_layers, by default the strap's own layer, and so
-#   do the via stacks' landing patches that lie inside it on the other via_layers.
+#   Vias that touch one of via_layers (by default the strap's own layer) go where they overlap the box
+#   or a removed part of a strap, and so do the via stacks' landing patches there on the other
+#   via_layers. A via that only overlaps the box's spacing margin would break that spacing otherwise.
 proc cut_supply {net_name layer_name x1 y1 x2 y2 {via_layers {}}} {
   global block tech
   if {$via_layers eq ""} {
     set via_layers [list $layer_name]
   }
-  set box [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  lassign [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]] bx1 by1 bx2 by2
   set layer [$tech findLayer $layer_name]
+  set net [$block findNet $net_name]
+
+  # Find the straps that the box cuts and the parts of them that go
   set straps {}
-  set vias {}
-  foreach swire [[$block findNet $net_name] getSWires] {
+  set regions [list [list $bx1 $by1 $bx2 $by2]]
+  foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox xMax] <= [lindex $box 0] || [$sbox xMin] >= [lindex $box 2] ||
-          [$sbox yMax] <= [lindex $box 1] || [$sbox yMin] >= [lindex $box 3]} continue
-      if {[$sbox isVia]} {
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+      if {[$sbox xMax] <= $bx1 || [$sbox xMin] >= $bx2 || [$sbox yMax] <= $by1 || [$sbox yMin] >= $by2} continue
+      lappend straps [list $swire $sbox]
+      lappend regions [list [expr {max([$sbox xMin], $bx1)}] [expr {max([$sbox yMin], $by1)}] \
+        [expr {min([$sbox xMax], $bx2)}] [expr {min([$sbox yMax], $by2)}]]
+    }
+  }
+
+  # Find the vias and landing patches in those parts
+  set doomed {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      foreach region $regions {
+        lassign $region rx1 ry1 rx2 ry2
+        if {[$sbox xMax] <= $rx1 || [$sbox xMin] >= $rx2 || [$sbox yMax] <= $ry1 || [$sbox yMin] >= $ry2} continue
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] in $via_layers || [[$via getTopLayer] getName] in $via_layers} {
+            lappend doomed $sbox
+            break
+          }
+        } elseif {[$sbox getTechLayer] ne $layer && [[$sbox getTechLayer] getName] in $via_layers} {
+          lappend doomed $sbox
+          break
         }
-        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-        if {([[$via getBottomLayer] getName] in $via_layers || [[$via getTopLayer] getName] in $via_layers) &&
-            $x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} {
-          lappend vias $sbox
-        }
-      } elseif {[$sbox getTechLayer] eq $layer} {
-        lappend straps [list $swire $sbox]
-      } elseif {[[$sbox getTechLayer] getName] in $via_layers && [$sbox xMin] >= [lindex $box 0] &&
-                [$sbox xMax] <= [lindex $box 2] && [$sbox yMin] >= [lindex $box 1] && [$sbox yMax] <= [lindex $box 3]} {
-        lappend vias $sbox
       }
     }
   }
-  foreach via $vias {
-    odb::dbSBox_destroy $via
+  foreach sbox $doomed {
+    odb::dbSBox_destroy $sbox
   }
+
+  # Put back each strap's parts outside the box
   foreach strap $straps {
     lassign $strap swire sbox
-    set corners [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] sx1 sy1 sx2 sy2
     odb::dbSBox_destroy $sbox
-    lassign $corners sx1 sy1 sx2 sy2
     if {$sx2 - $sx1 > $sy2 - $sy1} {
-      set pieces [list [list $sx1 $sy1 [lindex $box 0] $sy2] [list [lindex $box 2] $sy1 $sx2 $sy2]]
+      set pieces [list [list $sx1 $sy1 $bx1 $sy2] [list $bx2 $sy1 $sx2 $sy2]]
     } else {
-      set pieces [list [list $sx1 $sy1 $sx2 [lindex $box 1]] [list $sx1 [lindex $box 3] $sx2 $sy2]]
+      set pieces [list [list $sx1 $sy1 $sx2 $by1] [list $sx1 $by2 $sx2 $sy2]]
     }
     foreach piece $pieces {
       lassign $piece px1 py1 px2 py2
