@@ -5,7 +5,8 @@ vitoria-dm specification
 vitoria-dm is the distribution dematcher of an 800G coherent receiver. It takes 32 two-bit amplitudes per cycle from
 the FEC decoder, cuts them into blocks of 20, ranks each block among all sequences of the same composition, adds the
 offset of the composition's class and packs the resulting indices into 64-bit words for the client framer. It runs on
-ASAP7 from a PLL placed at the centre of the die, at 1.25 GHz in release 1.2 and at 1.0 GHz in the releases before it.
+ASAP7 from a PLL placed at the centre of the die, at 1.25 GHz in releases 1.2 and 1.2.1 and at 1.0 GHz in the releases
+before them.
 
 You will find the ports, registers and the outcome of every conflict at the ports in *vitoria-dm interface*. The
 floorplan, clock tree and power budgets are derived in *vitoria-dm floorplan and clocking*.
@@ -20,6 +21,11 @@ sources, so the 1.0 RTL stays as it is. The partitions, the ports and the outlin
 
 Release 1.2 is the 1.25 GHz grade. It keeps the function of release 1.1 and is implemented again at both levels from
 RTL, with ``clk_core`` at 0.8 ns. `The 1.25 GHz grade`_ states what changes and what stays.
+
+Release 1.2.1 is the same grade with a derived worst-case latency of 43 cycles, within the target of 44. The partition
+adds the index in the cycle after the last accumulate and announces each result a cycle ahead on ``res_early``, and
+the synchronizers into ``clk_core`` whose source can change at its clock's rate have a third stage. Both levels are
+implemented again from RTL, and the ports, register map, outlines and bump sites stay those of release 1.2.
 
 
 Structure
@@ -66,7 +72,10 @@ Module                          Level      Function
 ``dm_sram_256x128``             partition  wrapper of ``fakeram_256x128``, instances ``u_bank0`` to ``u_bank3``
 ``dm_sram_64x256``              partition  wrapper of ``fakeram7_64x256``, instance ``u_class_map``
 ``dm_sram_256x64``              partition  wrapper of ``fakeram_256x64``, instance ``u_class_table``
-``dm_sync``                     common     two-flop synchronizer, instance names contain ``u_sync``
+``dm_sync``                     common     synchronizer of ``STAGES`` flip-flops (2, or 3 where the source can change at
+                                           its clock's rate), instance names contain ``u_sync``
+``dm_sync_held``                common     three-flop synchronizer that also gives its second stage, used for the PLL's
+                                           hold, lock and bypass (``u_sync_core_pll``)
 ``dm_clock_gate``               common     wrapper of ``ICGx1_ASAP7_75t_R``
 ``dm_clock_mux``                common     test clock mux
 ``dm_clock_buffer``             common     buffer of the forwarded clocks ``clk_fec`` and ``clk_dm``
@@ -457,15 +466,26 @@ Blocks ranked after a write
 A block whose first amplitude is sampled after the host has seen ``reg_ack`` of a table write is ranked with the new
 content. *vitoria-dm interface* (section Writing tables) states the rule at the ports, and it rests on this bound:
 
-* The write reaches its SRAM by the 8th ``clk_core`` edge after the ``clk_reg`` edge that writes the FIFO. The pointer
-  synchronizer takes 3 edges, one of them for the uncertainty of the crossing. The loader, the table relay, the
-  partition's input register, the bank port register and the SRAM write take one edge each. A class map or class
-  table write has no port register, and a deferred commit takes its place.
-* The host samples ``reg_ack`` 5 ns after the FIFO write, which is at least 5 ``clk_core`` edges.
-* A block's first SRAM read comes no earlier than the 6th ``clk_core`` edge after its first amplitude is sampled.
+* The write reaches its SRAM by the 9th ``clk_core`` edge after the ``clk_reg`` edge that writes the FIFO. The write
+  pointer synchronizer has three stages and takes 4 edges, one of them for the uncertainty of the crossing. The
+  loader, the table relay, the partition's input register, the bank port register and the SRAM write take one edge
+  each. A class map or class table write has no port register, and a deferred commit takes its place.
+* The host samples ``reg_ack`` 5 ns after the FIFO write, which is at least 6 ``clk_core`` edges at 0.8 ns and 5 at
+  1.0 ns.
+* A block's first SRAM read comes no earlier than the 6th ``clk_core`` edge after its first amplitude is sampled, which
+  is edge 12 after the FIFO write at 0.8 ns and edge 11 at 1.0 ns.
 
-The write therefore lands at least two edges before the read. The front end reads the class map and class table
-when the block's engine reaches position 18, long after that. Blocks in flight during a write can see the old or the
+The write therefore lands 3 edges before the earliest read at 0.8 ns and 2 edges before it at 1.0 ns. Release 1.2,
+with a two-stage pointer synchronizer, had one edge more at each period. The front end reads the class map and class
+table when the block's engine reaches position 18, long after that. The margins are derived and are not measured by
+any test. The testbench's ``table_write`` run rewrites class entries under traffic and checks the blocks that use
+them at once, at both periods, but it prints no margin.
+
+In bypass ``clk_core`` runs at 6.4 ns, so the 5 ns before ``reg_ack`` is sampled holds less than one ``clk_core``
+edge and the rule above does not hold. The derivation gives the condition in time instead: the first amplitude must
+be sampled at or after the 4th ``clk_core`` edge after the FIFO write, which is at most 25.6 ns after it, or about
+21 ns after the host samples ``reg_ack``. This was so in every release, and no test covers a table write followed at
+once by traffic in bypass. Blocks in flight during a write can see the old or the
 new word of each SRAM they read, and a count bank word that changes under an engine gives an unspecified index.
 
 The table address space holds 5,120 words, of which 3,828 carry content (2,868 count words, 448 class map words for
@@ -492,7 +512,8 @@ Register            Clock       Function
 ==================  ==========  ============================================================================
 
 The request crosses into ``clk_reg`` through ``u_sync_realign`` in ``dm_reg_port``, and the acknowledge returns
-through ``u_sync_acknowledge`` in ``dm_realign_sender``. Both are two-flop ``dm_sync`` instances.
+through ``u_sync_acknowledge`` in ``dm_realign_sender``. ``u_sync_realign`` has two stages. ``u_sync_acknowledge``
+has three, because the acknowledge comes from a ``clk_reg`` register that can change in every ``clk_reg`` cycle.
 
 A realignment raises ``request`` at the next ``clk_core`` edge if both ``request`` and the synchronized acknowledge are
 low. Otherwise it sets ``pending``, which raises ``request`` once both are low. The register port may already have set
@@ -507,10 +528,13 @@ Latency
 
 ``Tc`` is the ``clk_core`` period (0.8 ns in the 1.25 GHz grade, 1.0 ns at the reset dividers, 6.4 ns in bypass) and
 ``Tr`` the ``clk_reg`` period (5.0 ns). Time is
-counted from ``t0``, the ``clk_core`` edge at which the input register samples the realigning cycle. A synchronizer's
-output changes at the 2nd or 3rd edge of its clock after its input, and the 3rd edge carries the uncertainty of the
-crossing. The first edge comes within one period, so the output changes more than 1 and at most 3 periods after the
-input, and a register that acts on it changes more than 2 and at most 4 periods after the input.
+counted from ``t0``, the ``clk_core`` edge at which the input register samples the realigning cycle. The output of
+the two-stage request synchronizer changes at the 2nd or 3rd ``clk_reg`` edge after its input, and the output of the
+three-stage acknowledge synchronizer at the 3rd or 4th ``clk_core`` edge. The later edge carries the uncertainty of
+the crossing. The first edge comes within one period, so the request reaches ``clk_reg`` more than 1 and at most 3
+periods after it changes, and a register that acts on it changes more than 2 and at most 4 periods after. The
+acknowledge reaches ``clk_core`` more than 2 and at most 4 periods after it changes, and a register that acts on it
+changes at most 5 periods after.
 
 ==============================================  ==========  ===============  ===============
 Step                                            Clock       Earliest         Latest
@@ -532,40 +556,46 @@ each a crossing and one register, before the waiting request rises and is flagge
 Phase  Event                                                                 Latest
 =====  ====================================================================  ==========
 1      ``clk_reg`` sees the request and raises ``realign_ack``                4Tr
-2      ``clk_core`` sees the acknowledge and drops ``request``                4Tc
+2      ``clk_core`` sees the acknowledge and drops ``request``                5Tc
 3      ``clk_reg`` sees the request low and drops ``realign_ack``             4Tr
-4      ``clk_core`` sees the acknowledge low, and ``pending`` raises          4Tc
+4      ``clk_core`` sees the acknowledge low, and ``pending`` raises          5Tc
        ``request``
 then   ``clk_reg`` sets ``ERROR[3]`` for the waiting realignment              4Tr
 =====  ====================================================================  ==========
 
-``ERROR[3]`` is thus set at most ``8Tc + 12Tr`` after ``t0``. A realignment without a handshake in flight needs the
-last handshake to have ended. The previous realignment raises its request at most ``8Tc + 8Tr`` after it, and that
-handshake ends at most ``7Tc + 8Tr`` later, when the acknowledge is low in ``clk_core``. A gap of ``15Tc + 16Tr``
-since the previous realignment is therefore enough.
+``ERROR[3]`` is thus set at most ``10Tc + 12Tr`` after ``t0`` (``8Tc + 12Tr`` in release 1.2, whose acknowledge
+synchronizer had two stages). A realignment without a handshake in flight needs the last handshake to have ended. The
+previous realignment raises its request at most ``10Tc + 8Tr`` after it, and that handshake ends at most
+``9Tc + 8Tr`` later, when the acknowledge is low in ``clk_core``. A gap of ``19Tc + 16Tr`` since the previous
+realignment is therefore enough (``15Tc + 16Tr`` in release 1.2).
 
 =============================  ========================  ==========  ==========  ==========
 Bound                          Formula                   1.25 GHz    1 GHz       Bypass
 =============================  ========================  ==========  ==========  ==========
 read returns 0 up to           ``Tc + 3Tr``              15.8 ns     16.0 ns     21.4 ns
 read returns 1 later than      ``Tc + 4Tr``              20.8 ns     21.0 ns     27.4 ns
-same, handshake in flight      ``8Tc + 12Tr``            66.4 ns     68.0 ns     111.2 ns
-no handshake in flight after   ``15Tc + 16Tr``           92.0 ns     95.0 ns     176.0 ns
+same, handshake in flight      ``10Tc + 12Tr``           68.0 ns     70.0 ns     124.0 ns
+no handshake in flight after   ``19Tc + 16Tr``           95.2 ns     99.0 ns     201.6 ns
 =============================  ========================  ==========  ==========  ==========
 
 *vitoria-dm interface*, section Frame realignment flag, states these bounds at the ports.
+
+The testbench still checks release 1.2's bounds: it expects the bit by ``8Tc + 12Tr`` with a handshake in flight,
+and it takes a realignment more than ``15Tc + 16Tr`` after the previous one to have no handshake in flight. Both are
+tighter than the bounds above, by ``2Tc`` and ``4Tc``. A passing run therefore meets these bounds too, but a run that
+reached the new worst case would fail in the testbench although the design meets this section.
 
 Clearing write and resets
 -------------------------
 
 A clearing write sampled at the ``clk_reg`` edge ``w`` clears every set before ``w``, and a set at ``w`` wins. A
 realignment sampled at ``w - Tc - 2Tr`` or later is set after ``w``, so it is never lost. One sampled earlier than
-``w - Tc - 4Tr``, or ``w - 8Tc - 12Tr`` with a handshake in flight, was set before the write and is cleared by it.
+``w - Tc - 4Tr``, or ``w - 10Tc - 12Tr`` with a handshake in flight, was set before the write and is cleared by it.
 Between these the outcome depends on the phase of the clocks.
 
 The register port sees a core reset through ``u_sync_status`` no earlier than the 2nd ``clk_reg`` edge after
 ``rst_core_n`` falls, which is more than ``Tr`` after the fall. A set at most ``Tr`` after the fall is therefore always
-made, which covers a realignment sampled at least ``Tc + 3Tr`` (or ``8Tc + 11Tr`` with a handshake in flight) before
+made, which covers a realignment sampled at least ``Tc + 3Tr`` (or ``10Tc + 11Tr`` with a handshake in flight) before
 the fall. The core reset clears ``request`` and ``pending`` at the 4th ``clk_core`` edge after the fall, so a later
 realignment may or may not be flagged. A core reset leaves ``ERROR[3]`` as it is, and ``rst_reg_n`` clears it.
 
@@ -609,10 +639,24 @@ The core domain (spine datapath, loader read side, all partitions) is held in re
 * ``dm_pll_control`` holds the core,
 * the PLL is neither locked nor bypassed.
 
+``rst_core_n`` passes a two-stage synchronizer. The PLL control's hold, the lock and the bypass pass the three-stage
+``u_sync_core_pll``, because the hold and bypass come from ``clk_ref`` registers that can change in every reference
+cycle. Its second stage asserts the reset request and its third releases it, so a PLL condition asserts the request
+as early as ``rst_core_n`` does and releases it one edge later.
+
 After ``rst_core_n`` rises, the synchronizer releases the request at edge 2, the counter runs at edges 3 to 18, and the
-input register accepts ``fec_*`` from edge 19. The partitions receive the reset through one relay register in the
-spine and their own input register, so they leave reset at edge 20, two edges before the first block can reach them.
-The reset reaches the partitions in the same two stages when it is asserted, far within the 16 cycles.
+input register accepts ``fec_*`` from edge 19. After the PLL locks, or bypass is applied, with ``rst_core_n`` high,
+each of these comes one edge later. The partitions receive the reset through one relay register in the spine and their
+own input register, so they leave reset at edge 20 (edge 21 after lock), two edges before the first block can reach
+them.
+
+When the reset is asserted, the request is high after the second synchronizer stage at edge 2, the core reset register
+is set at edge 3, the relay at edge 4 and the partition's input register at edge 5, and the partition's own registers
+are cleared at edge 6. That is 7 edges if the pin or the PLL condition misses setup to edge 1. At bring-up the core
+is held through ``u_sync_core_pll`` when its clock starts, and the testbench allows 7 edges (``CORE_RESET_EDGES``) for
+the reset to reach every register. Assertion from the third stage would need 8 edges after a missed setup and leave a
+register unknown at edge 7, so the request is taken from the second. Both counts are far within the 16 cycles of the
+hold.
 
 While the core is in reset:
 
@@ -630,7 +674,8 @@ on ``clk_core``. While it sees the core in reset, it acknowledges every table wr
 When the register port first sees the core enter reset, it sets ``ERROR[2]`` if a table write was accepted in the last 8
 ``clk_reg`` cycles, if the FIFO still held a write, or if a table word was partly written (lower parts written, highest
 part not). The host must then reload the tables. A write accepted earlier than those 8 cycles reached its SRAM at least
-16 ns before the core reset took effect.
+15 ns before the core reset took effect. The third stage of the write pointer synchronizer took one ``clk_core`` period
+from the 16 ns of release 1.2.
 
 Register reset
 --------------
@@ -667,7 +712,8 @@ Cycle  Action
 11     end of the sequence, the core hold follows lock or bypass
 =====  =================================================================
 
-The core leaves reset when the PLL is locked or bypassed, then the synchronizers and ``CORE_RESET_CYCLES`` pass.
+The core leaves reset when the PLL is locked or bypassed, then the three synchronizer stages and
+``CORE_RESET_CYCLES`` pass.
 ``PLL_STATUS[4]`` is high from the write until the sequence has ended. A write while the sequence runs updates
 ``PLL_CTRL`` and starts one more sequence with the latest value when the current one ends. The PLL output frequency is
 ``f_ref * fb_div / ref_div``, which is 156.25 MHz * 32 / 5 = 1.000 GHz with the reset values and 156.25 MHz * 40 / 5 =
