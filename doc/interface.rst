@@ -147,7 +147,7 @@ Address          Name         Access  Fields
 0x0001           PLL_STATUS   RO      [0] lock, [1] PLL reset applied, [2] bypass applied, [3] core ready, [4] PLL control busy
 0x0002           ERROR        RW1C    [0] table write during core reset, [1] class length over 40 written,
                                       [2] table write may be lost by a core reset, [3] frame realigned, other bits read 0
-0x0003           ID           RO      0x444D_0101 in releases 1.1 and 1.2 (0x444D_0100 in release 1.0)
+0x0003           ID           RO      0x444D_0101 in releases 1.1 to 1.2.1 (0x444D_0100 in release 1.0)
 0x1000-0x1FFF    count banks  WO      [11:10] bank, [9:2] entry, [1:0] count ``j`` (word bits ``32j+31:32j``)
 0x2000-0x21FF    class map    WO      [8:3] row, [2:0] part ``p`` (row bits ``32p+31:32p``)
 0x2400-0x25FF    class table  WO      [8:1] class, [0] part, see below
@@ -204,8 +204,10 @@ the highest part. You must therefore write the parts of a word in order, lowest 
 region in between. Staged parts keep their value after a commit and are cleared to 0 by a core reset.
 
 A block is ranked with the new content if its first amplitude is sampled at a ``clk_fec`` edge later than the
-``clk_reg`` edge at which ``reg_ack`` of the committing write is sampled high. A complete load takes 51.2 us, and the
-3,828 words that carry content take 38.3 us.
+``clk_reg`` edge at which ``reg_ack`` of the committing write is sampled high. This holds with ``clk_core`` at 0.8 ns
+and 1.0 ns. In bypass (``clk_core`` at 6.4 ns) start such a block no earlier than 21 ns after that ``clk_reg`` edge,
+for example at the 5th ``clk_reg`` edge after it. *vitoria-dm specification*, section Blocks ranked after a write,
+derives both bounds. A complete load takes 51.2 us, and the 3,828 words that carry content take 38.3 us.
 
 To keep the output stream parseable, you should change the length of a class only while no block of that class is in
 flight. A block in flight during the change can take the old or the new length.
@@ -232,8 +234,8 @@ The latency is measured between two edges:
 * The end is the rising ``clk_reg`` edge that samples ``reg_req`` of a read of ``ERROR``. The read returns the value
   that ``ERROR`` had just before that edge, with ``reg_ack`` in the next cycle.
 
-A handshake is in flight when another realignment was sampled in the 15 ``clk_core`` and 16 ``clk_reg`` cycles before
-``t0`` (92.0 ns at 1.25 GHz, 95 ns at 1 GHz, 176 ns in bypass). With ``ERROR[3]`` clear at ``t0`` and no clearing write after it, a read of
+A handshake is in flight when another realignment was sampled in the 19 ``clk_core`` and 16 ``clk_reg`` cycles before
+``t0`` (95.2 ns at 1.25 GHz, 99.0 ns at 1 GHz, 201.6 ns in bypass). With ``ERROR[3]`` clear at ``t0`` and no clearing write after it, a read of
 ``ERROR`` gives bit 3 as follows. Bypass means ``PLL_CTRL[1]`` set, so that ``clk_core`` runs from ``clk_ref`` at
 6.4 ns, on either grade. The cycles are whole periods of each clock, added to give the time after ``t0``.
 
@@ -246,15 +248,16 @@ Case                               Read of ``ERROR``     clk_core  clk_reg  Afte
 1 GHz, no handshake in flight      1 if sampled after    1         4        21.0 ns
 bypass, no handshake in flight     0 if sampled by       1         3        21.4 ns
 bypass, no handshake in flight     1 if sampled after    1         4        27.4 ns
-1.25 GHz, handshake in flight      1 if sampled after    8         12       66.4 ns
-1 GHz, handshake in flight         1 if sampled after    8         12       68.0 ns
-bypass, handshake in flight        1 if sampled after    8         12       111.2 ns
+1.25 GHz, handshake in flight      1 if sampled after    10        12       68.0 ns
+1 GHz, handshake in flight         1 if sampled after    10        12       70.0 ns
+bypass, handshake in flight        1 if sampled after    10        12       124.0 ns
 =================================  ====================  ========  =======  ===========
 
 A read sampled between the two bounds can return 0 or 1. With a handshake in flight there is no lower bound, because
-the earlier realignment can set the bit at any time after ``t0``. The upper bounds count every crossing as 3 edges of
-the receiving clock, one of them for the uncertainty of the crossing, and they hold for every realignment. For other
-clock periods, put them into the cycle counts. *vitoria-dm specification*, section Frame realignment flag, derives
+the earlier realignment can set the bit at any time after ``t0``. The upper bounds count each crossing as one edge
+more than its synchronizer's stages, for the uncertainty of the crossing: 3 ``clk_reg`` edges for the request and 4
+``clk_core`` edges for the acknowledge, which has three stages from release 1.2.1 on. They hold for every
+realignment. For other clock periods, put them into the cycle counts. *vitoria-dm specification*, section Frame realignment flag, derives
 these figures.
 
 A clearing write of ``ERROR[3]`` sampled at the ``clk_reg`` edge ``w`` meets the realignments before it as follows,
@@ -265,18 +268,18 @@ Realignment sampled at ``t0``              clk_core  clk_reg  1.25 GHz  1 GHz   
 =========================================  ========  =======  ========  =========  =========  ===================================
 at most this long before ``w``, or after   1         2        10.8 ns   11.0 ns    16.4 ns    1, within the bounds above
 more than this before ``w``, no handshake  1         4        20.8 ns   21.0 ns    27.4 ns    0, the bit was set before the write
-more than this before ``w``                8         12       66.4 ns   68.0 ns    111.2 ns   0, the bit was set before the write
+more than this before ``w``                10        12       68.0 ns   70.0 ns    124.0 ns   0, the bit was set before the write
 between these                                                                                 0 or 1
 =========================================  ========  =======  ========  =========  =========  ===================================
 
-After you clear the bit, it can therefore read 1 again for a realignment that came up to 66.4 ns (1.25 GHz), 68.0 ns
-(1 GHz) or 111.2 ns (bypass) before the write, and it always does for one that came less than 10.8 ns, 11.0 ns or
+After you clear the bit, it can therefore read 1 again for a realignment that came up to 68.0 ns (1.25 GHz), 70.0 ns
+(1 GHz) or 124.0 ns (bypass) before the write, and it always does for one that came less than 10.8 ns, 11.0 ns or
 16.4 ns before it. A 0 in the
 last column holds unless another realignment sets the bit.
 
 A realignment sets the bit only while the register port sees the core running, which ``PLL_STATUS[3]`` shows. A
 realignment sampled at least 15.8 ns (1.25 GHz), 16.0 ns (1 GHz) or 21.4 ns (bypass) before ``rst_core_n`` falls sets
-the bit, or 61.4 ns, 63.0 ns and 106.2 ns with a handshake in flight. One sampled later, up to the 2nd rising ``clk_fec`` edge after the fall, may
+the bit, or 63.0 ns, 65.0 ns and 119.0 ns with a handshake in flight. One sampled later, up to the 2nd rising ``clk_fec`` edge after the fall, may
 or may not set it. A block start sampled at the 3rd rising edge after the fall or later never sets the bit, because
 the core reset then clears the request before it can rise. A core reset from a ``PLL_CTRL`` write behaves the same,
 with the ``clk_reg`` edge that samples the write in place of the falling ``rst_core_n``. For that reset, and for
@@ -325,8 +328,9 @@ high in cycle ``c`` exactly when ``res_valid`` is high in cycle ``c + 1``. ``res
 announced result in the cycle in which ``res_early`` is high and holds it until the next ``res_early``, so it still
 holds that length while ``res_valid`` is high. ``res_index`` carries the result's index in the cycle in which
 ``res_valid`` is high and holds it while ``res_valid`` is low. Results of one partition are at least 5 cycles apart.
-Before the first result after power-up the values of ``res_index`` and ``res_length`` are not defined. All four result
-ports come straight from registers.
+``res_early`` and ``res_valid`` are low while the partition is in reset. During a reset, and until the first result
+after it, the values of ``res_index`` and ``res_length`` are not defined, because the index register's clock gate is
+forced on in reset. All four result ports come straight from registers.
 One set of budgets serves all eight copies, against the mean
 ``clk_core`` arrival at the partition's registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
@@ -339,7 +343,8 @@ Ports                                 Input or output delay, min, max  Mode     
 ``scan_in``, ``scan_out``             input and output 2.0 ns           shift          scan_clk
 ====================================  ===============================  =============  ==========
 
-These budgets hold for ``clk_core`` at 0.8 ns in the 1.25 GHz grade, and the 1.0 GHz releases used the same set. The
+``res_early`` has the budget of the other result ports. These budgets hold for ``clk_core`` at 0.8 ns in the 1.25 GHz
+grade, and the 1.0 GHz releases used the same set. The
 partition's constraints of mode ``func`` and its sign-off configuration carry the same values, so a change of a
 budget changes this table and those two files together. *vitoria-dm floorplan and clocking* (section Port budgets)
 derives them from the spine relays.
