@@ -8,7 +8,8 @@ partition pin faces the spine, so no signal crosses the channels between rows. T
 and margins. The partition outline and the die were fixed at RTL freeze from the netlist of run 018, and the flow takes
 them as settings, so a change to the netlist moves neither. The 1.25 GHz grade (release 1.2) keeps release 1.0's
 outlines, pin sides and pin order, macro arrangement, layers and bump sites, and adds the planned clock offsets of
-`Planned clock offsets`_.
+`Planned clock offsets`_. Release 1.2.1 keeps all of these, adds one partition pin (``res_early``) and builds the
+top's tree with a tighter skew bound (`Skew bound of the top's tree`_).
 
 
 Partition
@@ -225,6 +226,43 @@ total                                                600
 Skew is at most 100 ps, measured flat across both levels. Both figures are measured by the project's flat timing
 script once the top is routed.
 
+Skew bound of the top's tree
+----------------------------
+
+The top's tree is built with a skew bound of 30 ps (``TOP_CTS_MAX_SKEW`` in ``flow/top/config.mk``), half of the
+60 ps that release 1.2 used. The partitions' registers are the latest sinks of the core tree: the far rows' clock
+pins lie 140 to 200 um from the root gates south of the PLL, and the partition's own tree adds 117 ps at FF behind
+the pin. Within 60 ps the tree builder left the partitions' registers 40 to 60 ps at FF after the spine relay
+registers that feed their pins (dispatch, table loader and partition reset relays). Each such hop is only a
+clock-to-output and a short wire, so with that skew it kept -13 to +8 ps of hold against the repair's 14 to 15 ps
+margin, and took one or two buffers per input. With 30 ps the builder holds the spine back for the partitions, and
+the relay registers move from 208 to 216 ps to 222 to 226 ps at FF before repair. A bound of 20 ps gave the same
+tree.
+
+The figures below come from release 1.2's placed top (run 038), rebuilt from the clock tree stage with the 30 ps
+bound and the partition views of release 1.2. That rebuild is not a sign-off run, and release 1.2.1's own figures
+are those of run 039.
+
+===============================================  =============  =============
+Figure                                           60 ps (038)    30 ps
+===============================================  =============  =============
+hold buffers at partition input pins             613            270
+partition input endpoints with hold buffers      405            190
+hold buffers at the top, all causes              1,137          844
+top hold at FF, worst                            13.4 ps        12.9 ps
+top setup at SS, worst                           27.1 ps        47.9 ps
+flat hold at FF, mode func                       14.2 ps        13.6 ps
+clock insertion and skew at SS, flat (ps)        426.7, 66.0    429.8, 56.5
+clock skew at FF, flat                           50.0 ps        44.1 ps
+===============================================  =============  =============
+
+Every partition pin that needed a hold buffer is an input, and no partition output needed one. Of the 270 buffers,
+166 stay at the north rows, whose pins are the latest (141 ps at FF), because the wire from the root gates bounds how
+early those pins can come. Scan shift paths took 44 more buffers (138 against 94), since with the spine later more
+hops between spine and partition chains fall under the margin. The cause of that rise has not been analysed further.
+Two other fixes were tried and dropped: a tree built on views whose early and late clock latency are equal came out
+the same, and moving each partition's root gate up its branch made the far partitions worse.
+
 Planned clock offsets
 ---------------------
 
@@ -287,24 +325,30 @@ high. With the FEC input idle, the standard-cell power must fall to at most 15% 
 Synchronizers
 -------------
 
-Every signal that enters ``clk_core`` from another domain passes a two-flop ``dm_sync``. Its stages are left out of
-the scan swap, so in the final netlist each stage is a ``DFFHQNx1_ASAP7_75t_R``, with an inverter between the first
-stage's QN and the second stage's D. Eight stages take signals into ``clk_core``:
+Every signal that enters ``clk_core`` from another domain passes a ``dm_sync`` or, for the PLL's hold, lock and bypass,
+a ``dm_sync_held``, which also gives its second stage. A source that can change in every cycle of its clock gets three
+stages, and the core reset pin keeps two. The stages are left out of the scan swap, so in the final netlist each stage
+is a ``DFFHQNx1_ASAP7_75t_R``. Four synchronizers take eight bits into ``clk_core``:
 
-===============================================  ==============================  =========  ===========  ============  ===========  ============
-First stage                                      From                            Rate       t_r, 0.8 ns  MTBF, 0.8 ns  t_r, 1.0 ns  MTBF, 1.0 ns
-                                                                                 (MHz)      (ps)         (years)       (ps)         (years)
-===============================================  ==============================  =========  ===========  ============  ===========  ============
-``u_clock_reset.u_sync_core_reset.stage1``       ``rst_core_n`` (pin)            1          655.8        290           855.8        5.5e6
-``u_clock_reset.u_sync_core_pll.stage1[0]``      ``u_pll_control.pll_bypass``    156.25     657.1        2.0           857.1        3.7e4
-``u_clock_reset.u_sync_core_pll.stage1[1]``      ``u_pll/lock``                  1          658.4        330           858.4        6.2e6
-``u_clock_reset.u_sync_core_pll.stage1[2]``      ``u_pll_control.core_hold``     156.25     658.1        2.1           858.1        3.9e4
-``u_realign_sender.u_sync_acknowledge.stage1``   ``u_reg_port.realign_ack``      200        652.2        1.2           852.2        2.3e4
-``u_table_fifo.u_sync_write_pointer.stage1[0]``  ``u_table_fifo.write_gray[0]``  200        657.3        1.6           857.3        2.9e4
-``u_table_fifo.u_sync_write_pointer.stage1[1]``  ``u_table_fifo.write_gray[1]``  200        660.2        1.8           860.2        3.4e4
-``u_table_fifo.u_sync_write_pointer.stage1[2]``  ``u_table_fifo.write_gray[2]``  200        659.4        1.7           859.4        3.3e4
-all eight                                                                                                0.28                       5.3e3
-===============================================  ==============================  =========  ===========  ============  ===========  ============
+=============================================  ==============================  =========  ======  ===========  ============  ============
+Synchronizer                                   From                            Rate       Stages  t_r, 0.8 ns  MTBF, 0.8 ns  MTBF, 1.0 ns
+                                                                               (MHz)              (ps)         (years)       (years)
+=============================================  ==============================  =========  ======  ===========  ============  ============
+``u_clock_reset.u_sync_core_reset``            ``rst_core_n`` (pin)            1          2       658.0        330           6.1e6
+``u_clock_reset.u_sync_core_pll`` bit 0        ``u_pll_control.pll_bypass``    156.25     3       1,306.6      7.2e13        2.0e22
+``u_clock_reset.u_sync_core_pll`` bit 1        ``u_pll/lock``                  1          3       1,312.7      1.5e16        4.2e24
+``u_clock_reset.u_sync_core_pll`` bit 2        ``u_pll_control.core_hold``     156.25     3       1,311.0      9.0e13        2.5e22
+``u_realign_sender.u_sync_acknowledge``        ``u_reg_port.realign_ack``      200        3       1,306.0      5.5e13        1.5e22
+``u_table_fifo.u_sync_write_pointer``, 3 bits  ``u_table_fifo.write_gray``     200        3       1,304.3 to   5.1e13 to     1.4e22 to
+                                                                                                  1,314.5      8.2e13        2.3e22
+all                                                                                                            330           6.1e6
+=============================================  ==============================  =========  ======  ===========  ============  ============
+
+.. MTBF figures: release run
+
+These figures come from ``make mtbf`` on the final layout of a development build of release 1.2.1, with its RTL but
+before the top clock tree's skew bound and the SLVT setting changed, and not from a sign-off build. The release run's
+figures replace them. The two-stage ``rst_core_n`` synchronizer now sets the figure for all of them together.
 
 Each MTBF is exp(t_r / tau) / (T0 x f_clk x f_data). The stage cell was simulated at SS, 0.63 V and 100 C with the
 kit's extracted cell netlist and its SS transistor models, driving a second stage and 0.5 fF. The data edge was moved
@@ -314,26 +358,33 @@ fit covers the capturing side only, so T0 is taken as twice that side's window. 
 fails more often at its resolution time, which is rising data in every row. The nominal clock-to-output delay is
 about 80 ps in the simulation and 75 to 79 ps in the timing report.
 
-The resolution time t_r is the setup slack of the stage-to-stage path at SS on the final layout, with 5% OCV and
-the 30 ps uncertainty. That is the period less the second stage's setup (about 17 ps), the first stage's
-clock-to-output (75 to 79 ps) and the inverter and wire between the stages (17 to 19 ps). The skew between the two
-stages is under 1 ps after pessimism removal, except 6 ps at the acknowledge synchronizer. At 1.0 ns each path has
-200 ps more.
+The resolution time t_r is the sum of the setup slacks of the synchronizer's stage-to-stage paths at SS on the final
+layout, with 5% OCV and the 30 ps uncertainty, so a three-stage synchronizer has two such paths. Each slack is the
+period less the next stage's setup (about 17 ps), the stage's clock-to-output (75 to 79 ps) and the inverter and wire
+between the stages (17 to 19 ps). At 1.0 ns each path has 200 ps more.
 
 A clocked source is counted at its clock's frequency, as if it changed in every cycle, and the reset pin and lock
 at 1 MHz. Every real rate is far lower. The write pointer moves only while tables load, at most once per two
-``clk_reg`` cycles, and the other sources change a few times per reset, PLL setting or realignment. The MTBF grows
-in inverse proportion to the rate, so at an average of 1 kHz per source the eight together reach about 4e4 years at
-0.8 ns. At the counted rates, however, a synchronizer into ``clk_core`` at 0.8 ns gives only about 1 to 330 years,
-because tau is about a fortieth of the period at SS. A third stage would add a whole period to t_r, which
-multiplies each MTBF by about e^38 (5e16). No stage has been added, and the figures above stand for the two-stage
-design.
+``clk_reg`` cycles, and the other sources change a few times per reset, PLL setting or realignment. Because tau is
+about a fortieth of the period at SS, two stages gave only 1.2 to 2.1 years each at the counted rates for the four
+sources that change at their clock's rate, and 0.28 years for all eight first stages, on release 1.2's final layout
+(commit ``50e1228``). The third stage adds about 650 ps to t_r at 0.8 ns, which multiplies the MTBF by about e^31
+(3e13).
 
-These figures come from ``make mtbf`` on the final layout of commit ``50e1228`` (``make top-gds THREADS=3``). It
-writes the table to ``build/mtbf/mtbf.rst`` and keeps the simulation decks in ``build/mtbf``. It stops on a
-simulation without a result, a fit with too few points, a path that its report lacks, a stage of another cell than
-the one simulated, and a synchronizer without a rate. tau and T0 were simulated at SS only, with 20 ps input ramps,
-and not at TT or FF.
+``u_sync_core_pll`` asserts the core reset from its second stage (*vitoria-dm specification*, section Core reset), so
+the assertion of a PLL hold resolves through one stage pair and the path from the second stage into the core reset
+register. ``make mtbf`` does not count that path. Its slack at placement of the same build was 305 to 340 ps, which gives about 950 ps
+of resolution time and, if the stage cell's tau applies, about 3e6 years at 156.25 MHz. This is an estimate, because
+the core reset register is a scan flip-flop of another cell that was not simulated. The release of the reset passes
+all three stages.
+
+``make mtbf`` writes the table to ``build/mtbf/mtbf.rst`` and keeps the simulation decks in ``build/mtbf``. It stops on
+a simulation without a result, a fit with too few points, a path that its report lacks, a stage of another cell than
+the one simulated, a synchronizer without a rate or a stage count, and a stage count that differs from the layout's.
+tau and T0 were simulated at SS only, with 20 ps input ramps, and not at TT or FF.
+
+The crossings into ``clk_ref`` and ``clk_reg``, among them the core-ready flag and the realignment request, keep two
+stages.
 
 Scan
 ----
