@@ -218,7 +218,7 @@ Bring-up
 The host brings the block up through the register port:
 
 #. Power up with ``rst_core_n`` and ``rst_reg_n`` low, then release both.
-#. Read ``ID`` and check for ``0x444D_0101`` (releases 1.1 and 1.2) or ``0x444D_0100`` (release 1.0).
+#. Read ``ID`` and check for ``0x444D_0101`` (releases 1.1 to 1.2.1) or ``0x444D_0100`` (release 1.0).
 #. Write ``PLL_CTRL`` with ``0x0005_2000`` (reset 0, bypass 0, fb_div 32, ref_div 5), or with ``0x0005_2800``
    (fb_div 40) to run a part of the 1.25 GHz grade at 1.25 GHz.
 #. Poll ``PLL_STATUS`` until bit 0 (lock) and bit 3 (core ready) are 1 and bit 4 (busy) is 0.
@@ -232,6 +232,9 @@ write the tables again. If ``ERROR[2]`` is set, reload all three tables. A regis
 reset, so repeat the steps from step 3.
 
 The tables survive every reset, so you need not reload them after a core reset unless ``ERROR[2]`` is set.
+
+The core reset reaches every register within 7 ``clk_core`` edges of being asserted, also at bring-up, when the core
+is held only by the PLL's condition while its clock starts (*vitoria-dm specification*, section Core reset).
 
 
 The 1.25 GHz grade
@@ -276,11 +279,61 @@ clock, beside sign-off's own power. Scaled from release 1.1.1 (run 034), the ``V
 replace these once its drop run exists.
 
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is the 1.25 GHz grade with its derived worst-case latency brought within the target. The chip-level
+ports, pins, outline, bump sites, register map and ``ID`` are those of release 1.2, and so are the FEC and framer
+budgets. You integrate it as you would release 1.2, with these differences.
+
+Latency
+-------
+
+The latency from a block's first amplitude at ``fec_*`` to the ``dm_*`` word that holds its last index bit is derived
+register by register in *vitoria-dm specification*, section Latency and throughput. The derived worst case is 43
+cycles against the target of 44. Release 1.2 derived 45, because the partition held each result a cycle before the
+index add and the spine counted a result a cycle after its write. Release 1.2.1 announces each result a cycle ahead
+of its index on the partition pin ``res_early`` and adds the index without the hold.
+
+The worst case needs a gap in the input that is not a multiple of 5 cycles, which makes later blocks wait 4 cycles for
+an engine slot, followed by short indices that leave a word to the 3-cycle timeout. ``make latency-worst`` drives that
+case at the ports on the RTL at 0.8 ns and 1.0 ns, in sweeps of 2-bit indices and of mixed 40-, 2- and 0-bit indices
+after gaps of 1 to 4 cycles at every frame phase, and of two gaps in a row. It checks every block's bits against the
+reference model and fails on any block over 44 cycles. ``make latency-worst-gates`` runs it on the final netlists at
+0.8 ns, and ``make latency-worst-release`` shows release 1.2's RTL failing at 45 cycles. The figures of release 1.2.1
+are those of run 039. The take delay of a result behind earlier ones is kept out of the sum by an exhaustive search
+of the packer's states (``make latency-take-delay``). After two gaps in a row no proof covers it, only the sweep.
+
+Synchronizers and resets
+------------------------
+
+The synchronizers into ``clk_core`` whose source can change in every cycle of its clock have three stages: the PLL's
+hold, lock and bypass, the realignment acknowledge and the table write pointer. ``rst_core_n`` keeps two. What you can
+see of this at the ports:
+
+* After ``rst_core_n`` rises, ``fec_*`` is still accepted from the 19th rising ``clk_fec`` edge. After the PLL locks,
+  or bypass is applied, the core leaves reset one ``clk_core`` cycle later than in release 1.2. ``PLL_STATUS[3]``
+  shows it as before.
+* A table write reaches its SRAM one ``clk_core`` cycle later. The rule for blocks ranked with new content is
+  unchanged at 0.8 ns and 1.0 ns. In bypass a block needs about 21 ns after the acknowledge (*vitoria-dm
+  interface*, section Writing tables).
+* With a handshake in flight, ``ERROR[3]`` is set at most 10 ``clk_core`` and 12 ``clk_reg`` cycles after the
+  realignment, 2 ``clk_core`` cycles later than in release 1.2 (*vitoria-dm interface*, section Frame realignment
+  flag).
+
+The bring-up sequence does not change. The core reset is asserted from the PLL synchronizer's second stage and
+released from its third, so its depth stays within the 7 ``clk_core`` edges above. Bring-up on the final netlist from
+all ones, all zeros and with the realignment request high is run by ``make reset-ones``, with run 039's figures. The
+synchronizers' MTBF is given in *vitoria-dm floorplan and clocking*, section Synchronizers.
+
+The partition has one more pin, ``res_early``, with the budget of the other result ports.
+
+
 Results
 =======
 
-The figures below are those of release 1.0 at 1.0 GHz. The 1.25 GHz grade has no results yet, and its runs will give
-its own table.
+The figures below are those of release 1.0 at 1.0 GHz. Release 1.2's figures are given in the record of run 038, and
+release 1.2.1's will be given in that of run 039.
 
 Release 1.0 (commit ``3e3241f``) was signed off in run 027: ``make signoff`` from a clean checkout gave SIGNOFF PASS at
 both levels, and the hand-off folder was built from that run's layouts.
