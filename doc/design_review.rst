@@ -16,7 +16,9 @@ Release 1.2, the 1.25 GHz grade, was reviewed the same way against its budgets, 
 review found G-1 to G-5. Four changed the plan, and G-3 was answered without a change. Each row names the test or
 make target that covers it, and the grade's run numbers are added once those runs exist.
 
-The review of release 1.2 found H-1, which release 1.2.1 answers.
+The review of release 1.2 found H-1, which release 1.2.1 answers. The plan of release 1.2.1 was reviewed the same way
+and that review found I-1 to I-5. I-4 was answered without a change, and the others changed the plan. Rows that name
+run 039 are covered by the release run of release 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +209,64 @@ The review of release 1.2 found H-1, which release 1.2.1 answers.
      - the project's worst-case latency test, ``make latency-worst`` on the RTL at 0.8 ns and 1.0 ns (in CI) and
        ``make latency-worst-gates`` on the final netlists (run 039), and ``make latency-take-delay``;
        ``make latency-worst-release`` shows release 1.2's RTL failing at 45 cycles
+   * - I-1
+     - high
+     - An early result valid alone leaves an empty queue's head length on the partition's result pins. With
+       partition ``p``'s queue empty and its result written in cycle ``t``, a take in ``t + 1`` needs the length and
+       pair sum registered at the end of ``t``, so the path runs from the pins through the candidate select and the
+       pair add, which is the path that run 037 removed.
+     - The early valid carries the result's length and mark. The partition drives ``res_early`` a cycle ahead of
+       ``res_valid`` and ``res_length`` from that cycle on, and the spine writes the entry's length and mark and
+       counts the result at ``res_early``, then writes the index at ``res_valid``. An assertion stops a take of an
+       entry whose index is still being written.
+     - the queue's assertions in every bench run (``res_valid`` exactly one cycle after ``res_early``, no take
+       before the index, no overflow or underflow), the sustained workload at 0.8 ns and the worst-case latency test
+       (run 039), and the placed path report of the queue-to-packer paths (run 039)
+   * - I-2
+     - medium-high
+     - The plan's first structure, with the class offset folded into the carry-save pair, was already the RTL. The
+       failing path also carried the select across the four engines, the load enable and the length mask, so the
+       plan gave the same -52.9 ps at placement.
+     - The one-hot finishing engine and the length mask are registered a cycle early, the engine gives its rank as
+       propagate and generate terms, and ``res_index`` loads through a clock gate opened by ``res_early``, so only
+       the prefix add and the mask remain before the register. Placed at 0.8 ns this path went from -52.9 to
+       +9.2 ps (commit ``08628c4``). The flow allows SLVT cells beside RVT and LVT for the paths that still miss.
+     - the partition's placed path report and sign-off timing (run 039), and equivalence of the placed netlist to
+       the RTL. The partition index test of ``make mutant-tests`` (carry runs of 1 to 40 bits) fails on this RTL,
+       because it still expects ``res_length`` to hold until ``res_valid`` rises, so it covers nothing until that
+       check follows ``res_early``
+   * - I-3
+     - high
+     - An end of input marks the last block, which flushes at once, so the plan's test (a gap, then an end of input)
+       reached only the slot wait, 43 cycles, and could not fail on release 1.2. The timeout row also costs 2 cycles
+       rather than 3 on that reading, which gives 45 cycles for release 1.2.
+     - The latency table is checked row by row against the RTL (*vitoria-dm specification*, section Latency and
+       throughput). The test sends continuous frames of short indices after a gap of 1 to 4 cycles, so that the
+       slot-wait block is taken just after a timeout word, and reads the derived case on release 1.2's RTL.
+     - ``make latency-worst-release`` fails at 45 cycles on release 1.2's RTL, and ``make latency-worst`` (in CI)
+       and ``make latency-worst-gates`` read at most 44 on release 1.2.1 (run 039). The two-gap sweep has no proof
+       behind it.
+   * - I-4
+     - high
+     - A slot wait bounded at 3 puts two engine starts 2 cycles apart. With blocks at ``t`` and ``t + 5``, the first
+       waits 3 cycles and the second starts at ``t + 5``, so the second block's class lookup overwrites the first
+       block's offset and length before their last use and shifts every later bit. The queue sizing's 5-cycle
+       spacing fails as well.
+     - No change. The slot wait stays at 0 to 4 cycles, and the latency budget carries it.
+     - *vitoria-dm specification*, sections Engine slot schedule and Latency and throughput; the worst-case latency
+       test drives the 4-cycle wait
+   * - I-5
+     - medium
+     - At bring-up the core is held through the PLL synchronizer, so a third stage there makes the reset's path
+       exactly the testbench's 7 ``clk_core`` edges. A missed setup on the held level at the first edge then leaves
+       a register unknown at edge 7.
+     - The PLL synchronizer asserts the core reset from its second stage and releases it from its third, so the
+       reset reaches every register in 6 edges, or 7 after a missed setup. The ``rst_core_n`` synchronizer keeps two
+       stages.
+     - every bench run, which judges the outputs from edge 7 (``CORE_RESET_EDGES``), including its four-state runs;
+       bring-up from all ones, all zeros and with the realignment request high on the final netlist (``make
+       reset-ones``, run 039); the stage counts in ``make mtbf``, which stops on a count that differs from the
+       layout's
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin
