@@ -230,13 +230,13 @@ Skew bound of the top's tree
 ----------------------------
 
 The top's tree is built with a skew bound of 30 ps (``TOP_CTS_MAX_SKEW`` in ``flow/top/config.mk``), half of the
-60 ps that release 1.2 used. The partitions' registers are the latest sinks of the core tree: the far rows' clock
+60 ps that release 1.2 used. The partitions' registers are the latest sinks of the core tree. The far rows' clock
 pins lie 140 to 200 um from the root gates south of the PLL, and the partition's own tree adds 117 ps at FF behind
 the pin. Within 60 ps the tree builder left the partitions' registers 40 to 60 ps at FF after the spine relay
 registers that feed their pins (dispatch, table loader and partition reset relays). Each such hop is only a
 clock-to-output and a short wire, so with that skew it kept -13 to +8 ps of hold against the repair's 14 to 15 ps
 margin, and took one or two buffers per input. With 30 ps the builder holds the spine back for the partitions, and
-the relay registers move from 208 to 216 ps to 222 to 226 ps at FF before repair. A bound of 20 ps gave the same
+the relay registers' clock arrival at FF before repair rises from between 208 and 216 ps to between 222 and 226 ps. A bound of 20 ps gave the same
 tree.
 
 The figures below come from release 1.2's placed top (run 038), rebuilt from the clock tree stage with the 30 ps
