@@ -23,6 +23,22 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# Add an M5 strap pair beside the bank edges without pins, in the channels between the banks
+#   The regular straps leave the channel's row ends 3 to 4 um from their last strap, on the thin M1
+#   and M2 rails, and the engines' clock gates and clock buffers placed there drew the partition's
+#   worst drop. The pair stands outside the SRAM grid's halo, so the rails get their vias up.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo $::env(MACRO_HALO)
+set bank1 [$block findInst u_banks.u_bank1.u_ram]
+set bank2 [$block findInst u_banks.u_bank2.u_ram]
+set channel_straps [list \
+  [expr {double([[$bank1 getBBox] xMin]) / $dbu - $halo - 1.2}] \
+  [expr {double([[$bank2 getBBox] xMax]) / $dbu + $halo + 0.3}]]
+foreach x $channel_straps {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset $x -number_of_straps 1
+}
+
 # Space the M6 to M7 via cuts at 80 nm, since the cut spacing rule of the deck is wider than the technology LEF's
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
