@@ -54,7 +54,7 @@ proofs:
 	$(MAKE) proof-map-read MAP_READ_TASK=single
 
 # Own tests of surviving mutants
-#   MUTANT_TEST names the bench: partition_index (index add and result hold at the partition's ports) or
+#   MUTANT_TEST names the bench: partition_index (index add, early result and result hold at the partition's ports) or
 #   table_load (a table load in bypass at the register port's full rate, then a core reset with old entries
 #   left in the table FIFO, each checked through the output stream of the stimulus vectors).
 #   With MUTANT_TEST_FAULT=NAME the bench runs on a copy of the RTL with a fault, a patch in tests/mutants/faults
@@ -72,7 +72,8 @@ MUTANT_TEST_RTL = $(if $(MUTANT_TEST_FAULT),$(MUTANT_TEST_RUN)/rtl,rtl)
 partition_index_MUTANT_TEST_TOP = dm_partition_index_tb
 partition_index_MUTANT_TEST_FILES = common/dm_clock_gate.sv partition/*.sv
 partition_index_MUTANT_TEST_MODELS = views/sram/*.sv
-partition_index_MUTANT_TEST_FAULTS = index_carry_31 held_sum_enable write_entry_enable idle_engine_2
+partition_index_MUTANT_TEST_FAULTS = index_carry_31 result_gate_enable result_length_enable write_entry_enable \
+  idle_engine_2
 partition_index_MUTANT_TEST_PASS = PARTITION INDEX PASS
 table_load_MUTANT_TEST_TOP = dm_table_load_tb
 table_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
@@ -81,7 +82,8 @@ table_load_MUTANT_TEST_FAULTS = load_data_pop flush_pointer_bit_1
 table_load_MUTANT_TEST_PASS = TABLE LOAD PASS
 
 index_carry_31_MUTANT_TEST_CHECK = result [0-9]*: index
-held_sum_enable_MUTANT_TEST_CHECK = result ports changed without res_valid
+result_gate_enable_MUTANT_TEST_CHECK = res_index changed without res_valid
+result_length_enable_MUTANT_TEST_CHECK = res_length changed without res_early
 write_entry_enable_MUTANT_TEST_CHECK = result [0-9]*: index
 idle_engine_2_MUTANT_TEST_CHECK = cycles from an idle partition
 load_data_pop_MUTANT_TEST_CHECK = after the load in bypass: output stream differs

@@ -17,6 +17,7 @@ module dm_partition_index_tb;
   logic        res_valid;
   logic [39:0] res_index;
   logic [5:0]  res_length;
+  logic        res_early;
   logic [3:0]  scan_out;
 
   logic [47:0] count_writes [TABLE_WRITES];
@@ -29,6 +30,8 @@ module dm_partition_index_tb;
   logic [39:0] class_offset;
   logic [5:0]  class_length;
   logic        result_seen;
+  logic        early_seen;
+  logic        last_early;
   logic [39:0] last_index;
   logic [5:0]  last_length;
 
@@ -54,6 +57,7 @@ module dm_partition_index_tb;
     .res_valid  (res_valid),
     .res_index  (res_index),
     .res_length (res_length),
+    .res_early  (res_early),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
     .scan_in    (4'b0000),
@@ -162,10 +166,29 @@ module dm_partition_index_tb;
   endfunction
 
   // Check each result, that a block reaching an idle partition always takes the same number of cycles,
-  // and that the result ports hold between results
+  // that res_early announces every result, and that the result ports hold between results
   always @(posedge clk_core) begin
     cycle++;
     #(HALF_PERIOD_NS / 2);
+    if (rst_core_n && res_valid !== last_early) begin
+      $error("res_valid %b in the cycle after res_early %b", res_valid, last_early);
+      errors++;
+    end
+    if (rst_core_n && res_early) begin
+      if (expected_length.size() == 0) begin
+        $error("res_early with length %0d and no result expected", res_length);
+        errors++;
+      end else if (res_length !== expected_length[0]) begin
+        $error("result %0d: length %0d at res_early, expected %0d", results, res_length, expected_length[0]);
+        errors++;
+      end
+      early_seen  = 1'b1;
+      last_length = res_length;
+    end else if (rst_core_n && early_seen && res_length !== last_length) begin
+      $error("res_length changed without res_early: %0d after %0d", res_length, last_length);
+      errors++;
+      last_length = res_length;
+    end
     if (rst_core_n && res_valid) begin
       if (expected_index.size() == 0) begin
         $error("result %h of length %0d with none expected", res_index, res_length);
@@ -194,17 +217,15 @@ module dm_partition_index_tb;
       results++;
       result_seen = 1'b1;
       last_index  = res_index;
-      last_length = res_length;
     end else if (rst_core_n && result_seen) begin
       hold_cycles++;
-      if (res_index !== last_index || res_length !== last_length) begin
-        $error("result ports changed without res_valid: index %h of length %0d after %h of length %0d",
-               res_index, res_length, last_index, last_length);
+      if (res_index !== last_index) begin
+        $error("res_index changed without res_valid: %h after %h", res_index, last_index);
         errors++;
-        last_index  = res_index;
-        last_length = res_length;
+        last_index = res_index;
       end
     end
+    last_early = rst_core_n ? res_early : 1'b0;
   end
 
   // Stop a run that hangs
@@ -223,6 +244,8 @@ module dm_partition_index_tb;
     class_offset = 40'd0;
     class_length = 6'd0;
     result_seen  = 1'b0;
+    early_seen   = 1'b0;
+    last_early   = 1'b0;
     errors       = 0;
     results      = 0;
     hold_cycles  = 0;
