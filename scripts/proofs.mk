@@ -54,7 +54,8 @@ proofs:
 	$(MAKE) proof-map-read MAP_READ_TASK=single
 
 # Own tests of surviving mutants
-#   MUTANT_TEST names the bench: partition_index (index add, early result and result hold at the partition's ports) or
+#   MUTANT_TEST names the bench: partition_index (index add, early result, result hold and deferred class map
+#   commits at the partition's ports) or
 #   table_load (a table load in bypass at the register port's full rate, then a core reset with old entries
 #   left in the table FIFO, each checked through the output stream of the stimulus vectors).
 #   With MUTANT_TEST_FAULT=NAME the bench runs on a copy of the RTL with a fault, a patch in tests/mutants/faults
@@ -73,7 +74,7 @@ partition_index_MUTANT_TEST_TOP = dm_partition_index_tb
 partition_index_MUTANT_TEST_FILES = common/dm_clock_gate.sv partition/*.sv
 partition_index_MUTANT_TEST_MODELS = views/sram/*.sv
 partition_index_MUTANT_TEST_FAULTS = index_carry_31 result_gate_enable result_length_enable write_entry_enable \
-  idle_engine_2
+  idle_engine_2 map_row_enable
 partition_index_MUTANT_TEST_PASS = PARTITION INDEX PASS
 table_load_MUTANT_TEST_TOP = dm_table_load_tb
 table_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
@@ -86,6 +87,7 @@ result_gate_enable_MUTANT_TEST_CHECK = res_index changed without res_valid
 result_length_enable_MUTANT_TEST_CHECK = res_length changed without res_early
 write_entry_enable_MUTANT_TEST_CHECK = result [0-9]*: index
 idle_engine_2_MUTANT_TEST_CHECK = cycles from an idle partition
+map_row_enable_MUTANT_TEST_CHECK = result [0-9]*: index
 load_data_pop_MUTANT_TEST_CHECK = after the load in bypass: output stream differs
 flush_pointer_bit_1_MUTANT_TEST_CHECK = after the core reset: output stream differs
 
@@ -125,3 +127,36 @@ mutant-test-faults:
 mutant-tests:
 	$(foreach bench,partition_index table_load,$(MAKE) --no-print-directory mutant-test MUTANT_TEST=$(bench) \
 	  && $(MAKE) --no-print-directory mutant-test-faults MUTANT_TEST=$(bench) &&) true
+
+# An own bench on a sign-off draw's mutated design
+#   MUTANT_TEST_DRAW is the --out folder of a mutant draw at the bench's level. The bench must pass with no
+#   mutant on and fail with each of MUTANT_TEST_CAUGHT. MUTANT_TEST_OTHERS are run and reported, unchecked,
+#   for the survivors that the review table argues.
+MUTANT_TEST_DRAW ?=
+MUTANT_TEST_CAUGHT ?=
+MUTANT_TEST_OTHERS ?=
+MUTANT_TEST_DRAW_RUN = $(MUTANT_TEST_BUILD)/$(MUTANT_TEST)/draw_$(notdir $(MUTANT_TEST_DRAW))
+MUTANT_TEST_DRAW_MODELS = $(filter-out views/sram/%,$($(MUTANT_TEST)_MUTANT_TEST_MODELS)) views/sram/*.sv
+
+.PHONY: mutant-test-draw
+mutant-test-draw:
+	@test -f "$(MUTANT_TEST_DRAW)/mutants/mutated.v" || { echo "MUTANT TEST FAIL: no mutated design in $(MUTANT_TEST_DRAW)"; exit 1; }
+	rm -rf $(MUTANT_TEST_DRAW_RUN)
+	mkdir -p $(MUTANT_TEST_DRAW_RUN)
+	ls $(MUTANT_TEST_DRAW)/mutants/mutated.v $(MUTANT_TEST_DRAW_MODELS) tests/mutants/dm_$(MUTANT_TEST)_tb.sv \
+	  > $(MUTANT_TEST_DRAW_RUN)/sources.f
+	ls $(MUTANT_TEST_CELLS) > $(MUTANT_TEST_DRAW_RUN)/libraries.f
+	@status=0; \
+	for mutant in none $(MUTANT_TEST_CAUGHT) $(MUTANT_TEST_OTHERS); do \
+	  plusarg=; [ $$mutant = none ] || plusarg=+signoff_mutant=$$mutant; \
+	  timeout $(MUTANT_TEST_TIME_LIMIT) $(SIMULATE) $($(MUTANT_TEST)_MUTANT_TEST_TOP) $(MUTANT_TEST_DRAW_RUN)/sources.f \
+	    $(MUTANT_TEST_DRAW_RUN)/libraries.f $$plusarg > $(MUTANT_TEST_DRAW_RUN)/$$mutant.log 2>&1; run=$$?; \
+	  if [ $$run -eq 0 ] && tail -n 5 $(MUTANT_TEST_DRAW_RUN)/$$mutant.log | grep -q "^$($(MUTANT_TEST)_MUTANT_TEST_PASS)"; then \
+	    verdict=passes; else verdict=fails; fi; \
+	  case " none $(MUTANT_TEST_CAUGHT) " in \
+	    *" $$mutant "*) if [ $$mutant = none ]; then want=passes; else want=fails; fi ;; \
+	    *) want=$$verdict ;; \
+	  esac; \
+	  echo "$(MUTANT_TEST) on $(notdir $(MUTANT_TEST_DRAW)): mutant $$mutant $$verdict$$( [ $$verdict = $$want ] || echo ', expected otherwise')"; \
+	  [ $$verdict = $$want ] || status=1; \
+	done; exit $$status

@@ -1,4 +1,4 @@
-// Partition index add and result hold test
+// Partition index add, result hold and deferred class map commit test
 
 module dm_partition_index_tb;
 
@@ -34,6 +34,12 @@ module dm_partition_index_tb;
   logic        last_early;
   logic [39:0] last_index;
   logic [5:0]  last_length;
+
+  logic [39:0] other_offset;
+  logic [5:0]  other_length;
+  bit          rewrite_done;
+  int          rewrite_start;
+  int          row_zero_blocks;
 
   int errors;
   int results;
@@ -122,14 +128,37 @@ module dm_partition_index_tb;
     repeat (4) @(negedge clk_core);
   endtask
 
+  // Type index of a block's composition, as the class map is addressed
+  function automatic int block_type(input logic [39:0] amplitudes);
+    int count [4];
+    int value;
+    count = '{0, 0, 0, 0};
+    for (int i = 0; i < 20; i++) begin
+      count[amplitudes[2 * i +: 2]]++;
+    end
+    value = 0;
+    for (int k = 0; k < count[0]; k++) begin
+      value += (22 - k) * (21 - k) / 2;
+    end
+    for (int l = 0; l < count[1]; l++) begin
+      value += 21 - count[0] - l;
+    end
+    return value + count[2];
+  endfunction
+
   // Send a block and queue its index, noting whether every earlier result is out so that it must start at once
   task automatic send_block(input logic [39:0] amplitudes);
+    send_block_of_class(amplitudes, class_offset, class_length);
+  endtask
+
+  task automatic send_block_of_class(input logic [39:0] amplitudes, input logic [39:0] offset,
+                                     input logic [5:0] length);
     logic [40:0] sum;
     logic [39:0] mask;
-    sum  = 41'(block_rank(amplitudes)) + {1'b0, class_offset};
-    mask = class_length == 6'd40 ? {40{1'b1}} : (40'd1 << class_length) - 40'd1;
+    sum  = 41'(block_rank(amplitudes)) + {1'b0, offset};
+    mask = length == 6'd40 ? {40{1'b1}} : (40'd1 << length) - 40'd1;
     expected_index.push_back(sum[39:0] & mask);
-    expected_length.push_back(class_length);
+    expected_length.push_back(length);
     @(negedge clk_core);
     sent_idle.push_back(expected_index.size() == 1);
     sent_cycle.push_back(cycle);
@@ -302,6 +331,56 @@ module dm_partition_index_tb;
       end
       drain($sformatf("random class %0d", c));
     end
+    rewrite_start   = blocks;
+    row_zero_blocks = 0;
+
+    // Map the types of class map row 0 to class 1 and keep every other row at class 0. Then rewrite rows 1 to 63
+    // with their own words under continuous blocks, with a class table part between each row's part 6 and its
+    // committing part 7. A commit in the cycle of a class map read is deferred and must still reach its own row.
+    class_offset = {$urandom(), $urandom()};
+    class_length = 6'd40;
+    other_offset = {$urandom(), $urandom()};
+    other_length = 6'($urandom_range(39, 20));
+    table_write(16'h2400, class_offset[31:0]);
+    table_write(16'h2401, {18'd0, class_length, class_offset[39:32]});
+    table_write(16'h2402, other_offset[31:0]);
+    table_write(16'h2403, {18'd0, other_length, other_offset[39:32]});
+    for (int part = 0; part < 8; part++) begin
+      table_write(16'h2000 + 16'(part), 32'h01010101);
+    end
+    repeat (4) @(negedge clk_core);
+    rewrite_done = 1'b0;
+    fork
+      begin
+        for (int row = 1; row < 64; row++) begin
+          for (int part = 0; part < 7; part++) begin
+            table_write(16'h2000 + 16'(row * 8 + part), 32'd0);
+          end
+          table_write(16'h2404, 32'd0);
+          table_write(16'h2000 + 16'(row * 8 + 7), 32'd0);
+        end
+        rewrite_done = 1'b1;
+      end
+      begin
+        while (!rewrite_done) begin
+          logic [39:0] amplitudes;
+          amplitudes = {$urandom(), $urandom()};
+          if ($urandom_range(1, 0)) begin
+            amplitudes = amplitudes | 40'hAAAAAAAAAA;
+          end
+          if (block_type(amplitudes) < 32) begin
+            send_block_of_class(amplitudes, other_offset, other_length);
+            row_zero_blocks++;
+          end else begin
+            send_block(amplitudes);
+          end
+        end
+      end
+    join
+    drain("class map rows rewritten under traffic");
+    $display("partition index: class map rows 1 to 63 rewritten under %0d blocks, %0d of them in row 0, %0d errors",
+             blocks - rewrite_start, row_zero_blocks, errors);
+
     $display("partition index: %0d blocks, %0d results, %0d idle cycles held", blocks, results, hold_cycles);
     $display("partition index: %0d blocks reached an idle partition, each result after %0d cycles", idle_starts,
              idle_latency);
