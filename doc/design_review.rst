@@ -206,14 +206,15 @@ clocking*, section Planned clock offsets, states the offsets.
 Surviving mutants
 =================
 
-Sign-off draws mutants from the RTL of each level, with the default seed and with seeds 2 and 3. Each survivor of the
-1.25 GHz grade's RTL either gets a test that catches it or keeps a row below with the case that would show it at a
+Sign-off draws mutants from the RTL of each level, with the default seed and with seeds 2 and 3. Each survivor of
+release 1.2.1's RTL either gets a test that catches it or keeps a row below with the case that would show it at a
 port and the reason why that case never occurs. The design is never changed to remove a mutant. Because the locked
 testbench can't change, the tests are the project's own benches in ``tests/mutants``. The partition index test drives
 one partition at its ports. The table load test loads the tables in bypass at the register port's full rate, applies a
 core reset with old entries left in the table FIFO, and checks the output stream of the stimulus vectors after each
 step. ``make mutant-tests`` runs both on the RTL, and on copies of the RTL with each survivor's change as a patch,
-which must fail. Run 036 has the draws and the results.
+which must fail. ``make mutant-test-draw`` runs a bench on a draw's own mutated design. Run 039 has the draws and the
+results.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +226,6 @@ which must fail. Run 036 has the draws and the results.
    * - partition, default, 27
      - The index adder loses the carry of bits 0 to 15 across bits 16 to 31.
      - Partition index test, carry runs of 1 to 40 bits.
-   * - partition, default, 102
-     - The held sum loads in every cycle, so ``res_index`` changes between results.
-     - Partition index test, result ports held between results.
    * - partition, seed 2, 101
      - The bank write entry register loads only in cycles without a bank write.
      - Partition index test, a class map write between a count word's third and committing parts.
@@ -239,20 +237,59 @@ which must fail. Run 036 has the draws and the results.
      - Table load test. Two writes reach the core in consecutive cycles only when it runs on the reference in
        bypass and the host issues each request in the cycle after the last acknowledge.
    * - top, seed 2, 16
-     - Bit 1 of the write pointer that the table FIFO's flush copies is lost.
+     - Bit 1 of the write pointer that the table FIFO's flush copies is lost (third stage).
      - Table load test, core reset with the write pointer at 2 modulo 8, which makes the flush replay an old entry.
+   * - top, default, 101
+     - Partition 6's deferred class map row loads in every cycle except at a deferral, so a deferred commit is
+       written to the row of the write before it.
+     - Partition index test, class map rows rewritten under continuous blocks with a class table write between each
+       row's part 6 and its committing part. The bench drives one partition, so the change is caught as a patch of
+       the RTL (``map_row_enable``), not on the top's draw.
+   * - top, seed 3, 94
+     - Partition 4's clock gates forced on, as if the partition were in reset. The mutated net drives only the test
+       enables of its seven gates, the result gate among them.
+     - Partition index test, ``res_index`` held while ``res_valid`` is low. The forced result gate loads
+       ``res_index`` in every cycle, so it falls to 0 after each result, caught on one partition through the patch
+       ``clock_gates_forced``. The spine reads ``res_index`` only with ``res_valid``, so the top's outputs are equal,
+       and the gates' other loads change only the idle power.
    * - partition, default, 91
      - ``map_read`` in the front end without its reset.
      - A partition reset of one cycle, after which the mutant makes one extra class lookup inside the partition. The
        spine holds the partition reset for 16 cycles or more, and under that reset the partition's ports are proved
        equal to the design's for all time by k-induction (``make proof-map-read``). Under a one-cycle reset the
        bounded search is undecided.
-   * - partition, seed 2, 96
+   * - partition, default, 104 and 107; top, default, 98
+     - An engine's ``result_valid`` inverted (engines 3 and 1) or stuck at 1 (partition 2, engine 3). The flag now
+       drives only its engine's clock gate enable, because the result select is taken from ``result_next``.
+     - A register that takes a different value on an edge that the gate would have stopped or let through. While
+       the engine is idle, ``remaining`` reloads 20 and the block registers reload from the front end's block
+       buffer, which the next start loads again, and the valid bits stay low. The rank registers are read only in
+       the cycle after ``result_next``, when both designs have loaded them, and a block's first partial count clears
+       the accumulation. An inverted flag also stops the edge after a result when no block starts. That edge would
+       clear the flag and reload the idle values above, and the next start opens the gate again and loads them. Only
+       the idle power shows it.
+   * - partition, seed 2, 97; partition, seed 3, 31
+     - Engine 0 flags its result from ``sum_last`` alone (97). Engine 2's ``sum_valid`` stuck at 1 (31) does the
+       same for engine 2 and also keeps its clock running.
+     - A ``sum_last`` flag without ``sum_valid``. ``remaining`` is 1 only in an engine's last active cycle and
+       reloads 20 whenever the engine is free, so outside a reset the position flags move with the valid bits.
+       Only the valid bits are reset, so a core reset that meets a block in its last four positions leaves a flag
+       that reaches ``sum_last`` during the reset. ``res_early`` is held low by the reset in both designs, but the
+       mutant loads ``res_length`` with that block's class length, so the partition's ``res_length`` can differ
+       from the design's after the reset until the next ``res_early``. The spine reads ``res_length`` only in a
+       cycle of ``res_early``, when both designs have loaded it alike, so the top's outputs are equal. For 31 the
+       idle edges load nothing that is used, as above.
+   * - partition, seed 3, 91
+     - Engine 1's ``result_valid`` set instead of cleared by the reset.
+     - A register that differs after the one extra engine edge that the flag lets through after the reset. That
+       edge reloads ``remaining`` and the block registers, which the next start loads again, clears the flag, and
+       leaves the valid bits low.
+   * - partition, seed 2, 95
      - The class of a deferred class table commit loads in every cycle.
      - A cycle in which the deferred class is written but was not loaded at the deferring edge. The class is used
        only in the cycle after a deferral, and both designs load it at that edge. A second deferral in a row would
        need two lookups one cycle apart, which the RTL's assertion rules out in every run.
-   * - partition, seed 2, 108
+   * - partition, seed 2, 109
      - ``factor_valid`` stuck at 1, so the front-end clock runs in every cycle and the type index stages reload.
      - A register that takes a different value. The factor registers load only with ``count_valid``, so the type
        index stages reload the values that they hold, and an engine's type is written again only with its own
@@ -260,31 +297,26 @@ which must fail. Run 036 has the draws and the results.
    * - partition, seed 3, 10
      - Bit 57 of the class table word written as 0.
      - A read of bit 57. Bits 63:46 of a class table word are stored but never read.
+   * - top, default, 21; top, seed 2, 23
+     - The second stage of the core domain's PLL bypass synchronizer stuck at 1, so the core hold no longer
+       follows lock and bypass directly.
+     - A loss of lock with bypass off and no ``PLL_CTRL`` write. The PLL model drops lock only in its reset, which
+       the PLL control asserts after raising its own core hold, and bypass changes only while the PLL is in reset.
+       Even on a real loss of lock the mutant still holds the core, because the PLL control's core hold also
+       follows lock, about three reference cycles later. No test drives a loss of lock.
    * - top, seed 2, 92
      - Drain count of partition 0 held odd, so its root clock gate stays open while it is idle.
-     - A partition register that changes on an idle clock edge and reaches ``res_*``. Idle edges reload the result
-       index from held registers, count the slot phase, which the next block realigns because all engines are
-       idle, and keep every other register. Only the idle power shows it.
-   * - top, seed 2, 106
-     - Result queue 1 writes the next mark into its free entry in every cycle.
-     - Four results of one partition waiting at once, so that the free entry is the head. A result can be taken at
-       most 9 cycles after it is counted (*vitoria-dm specification*, section Queue and accumulator sizes), it is
-       counted one cycle after its write, and results of one partition arrive at least 5 cycles apart, so a queue
-       holds at most 3. The overflow assertion checks the 4 entries in every run.
+     - A partition register that changes on an idle clock edge and reaches ``res_*``. On idle edges ``res_early``,
+       ``res_valid`` and the finishing engine select load 0, which they hold, ``res_index`` and ``res_length`` keep
+       their values behind their own enables, and the slot phase counts on, which the next block realigns because
+       all engines are idle. The engines are behind their own gates, as above, and the table stage's word registers
+       are read only with ``write_valid``. Only the idle power shows it.
    * - top, seed 3, 93
      - ``scan_en`` taken out of the test enable of partition 5's engine clock gate.
      - ``scan_en`` high with ``test_mode`` low, which is outside both modes, since ``scan_en`` is low in functional
        mode and ``test_mode`` is high in shift. Even then the gate follows its own enable, which is the normal
        functional case.
-   * - top, seed 3, 94
-     - Partition 4's clock gates forced on, as if the partition were in reset. The mutated net drives only the test
-       enables of its six gates.
-     - A register that takes a different value on an edge that the gates would have stopped. The block buffer
-       reloads ``blk_amp``, which the dispatch relay holds between blocks. An idle engine's valid bits stay low,
-       ``active`` rises only with ``start``, and every other engine register, the bank entry included, is written
-       again before a valid stage or the bank's owner uses it. The front-end registers load only with their valid
-       bits or reload values that do not change. Only the idle power shows it.
-   * - top, seed 3, 104
+   * - top, seed 3, 103
      - ``factor_valid`` takes the inverse of ``count_valid``, so the type index reaches its engine one cycle later
        and the front-end clock runs in every other cycle.
      - An engine that reads its type before it is written. The type is written 4 cycles after the engine starts
