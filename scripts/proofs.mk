@@ -74,7 +74,7 @@ partition_index_MUTANT_TEST_TOP = dm_partition_index_tb
 partition_index_MUTANT_TEST_FILES = common/dm_clock_gate.sv partition/*.sv
 partition_index_MUTANT_TEST_MODELS = views/sram/*.sv
 partition_index_MUTANT_TEST_FAULTS = index_carry_31 result_gate_enable result_length_enable write_entry_enable \
-  idle_engine_2 map_row_enable
+  idle_engine_2 map_row_enable clock_gates_forced
 partition_index_MUTANT_TEST_PASS = PARTITION INDEX PASS
 table_load_MUTANT_TEST_TOP = dm_table_load_tb
 table_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
@@ -88,6 +88,7 @@ result_length_enable_MUTANT_TEST_CHECK = res_length changed without res_early
 write_entry_enable_MUTANT_TEST_CHECK = result [0-9]*: index
 idle_engine_2_MUTANT_TEST_CHECK = cycles from an idle partition
 map_row_enable_MUTANT_TEST_CHECK = result [0-9]*: index
+clock_gates_forced_MUTANT_TEST_CHECK = res_index changed without res_valid
 load_data_pop_MUTANT_TEST_CHECK = after the load in bypass: output stream differs
 flush_pointer_bit_1_MUTANT_TEST_CHECK = after the core reset: output stream differs
 
