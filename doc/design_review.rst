@@ -276,7 +276,9 @@ results.
        Only the valid bits are reset, so a core reset that meets a block in its last four positions leaves a flag
        that reaches ``sum_last`` during the reset. ``res_early`` is held low by the reset in both designs, but the
        mutant loads ``res_length`` with that block's class length, so the partition's ``res_length`` can differ
-       from the design's after the reset until the next ``res_early``. The spine reads ``res_length`` only in a
+       from the design's after the reset until the next ``res_early`` (run 039's reset probe shows it). The
+       interface does not define ``res_length`` after a core reset, and the design too changes it there when a
+       result is due in the reset's first cycle. The spine reads ``res_length`` only in a
        cycle of ``res_early``, when both designs have loaded it alike, so the top's outputs are equal. For 31 the
        idle edges load nothing that is used, as above.
    * - partition, seed 3, 91
