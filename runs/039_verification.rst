@@ -203,6 +203,28 @@ under the spine's reset of 16 cycles or more. The second cover, a result, is rea
 036 because the hold stage is gone. The single task is again undecided and fails its target, as an undecided proof
 must.
 
+Reset probe
+-----------
+
+A probe bench, kept in the build folder and not committed, sends a block of class length 20, then one of length 33,
+and applies a core reset of 16 cycles at 0 to 39 cycles after the second block. It ran on the RTL and on the seed-2
+draw's mutated design with mutant 97 on. Some lines (``res_early seen`` counts the pulses of both blocks):
+
+.. code-block:: text
+
+   RTL:
+   probe: reset 23 cycles after the block: res_index 00000ce40b -> 0000000000, res_length 20 -> 20, res_early seen 1
+   probe: reset 24 cycles after the block: res_index 000002b7e1 -> 0000000000, res_length 20 -> 33, res_early seen 1
+   probe: reset 25 cycles after the block: res_index 00000cfe95 -> 0000000000, res_length 20 -> 33, res_early seen 2
+   mutant 97:
+   probe: reset 21 cycles after the block: res_index 0000036a43 -> 0000000000, res_length 20 -> 33, res_early seen 1
+
+On the RTL every reset leaves ``res_index`` at 0, and the reset at 24 cycles changes ``res_length`` with no
+``res_early``. Mutant 97 changes ``res_length`` with no ``res_early`` for resets at 21 to 24 cycles, where the RTL
+does so only at 24. So a test of ``res_length`` across a core reset would catch 97, but only against a rule that
+the interface does not give and the RTL does not keep at 24 cycles. Until the interface states what ``res_length``
+and ``res_index`` hold after a core reset, 97 and 31 stay argued.
+
 Before and after
 ----------------
 
@@ -224,16 +246,16 @@ Not run or open
 * The argued survivors rest on reading the RTL, not on proofs. Partition 104, 107, seed-2 109 and seed-3 91 and top
   98, seed-2 92 and seed-3 103 change only which edges reach a gated clock, so only idle power would show them, and
   the power bench runs no mutants. Partition seed-2 97 and seed-3 31 show at the partition's ``res_length`` after a
-  core reset that meets a block's last positions, which no own test drives, because the interface does not define
-  ``res_length`` there.
+  core reset that meets a block's last positions (the reset probe shows 97), which no own test checks, because the
+  interface does not define ``res_length`` there.
 * No test drives a loss of PLL lock with bypass off, so top 21 and seed-2 23 are argued. The PLL model drops lock only
   in its reset.
 * Top 101 and seed-3 94 are caught by their fault patches on one partition, not on the top's draws.
-* Found by reading the RTL, not simulated: across a core reset the design itself changes ``res_index`` without
-  ``res_valid``, because the result gate is forced on during the reset, and changes ``res_length`` without
-  ``res_early`` when an engine's ``result_next`` falls in the reset's first cycle. *vitoria-dm interface* states that
-  both hold between results and leaves only the values before the first result after power-up undefined, so it does
-  not cover a core reset. The spine reads neither outside ``res_valid`` and ``res_early``. The partition index test
-  applies the reset only at its start, so it does not reach this case.
+* Across a core reset the design itself changes ``res_index`` without ``res_valid``, because the result gate is
+  forced on during the reset, and changes ``res_length`` without ``res_early`` when an engine's ``result_next`` falls
+  in the reset's first cycle. *vitoria-dm interface* states that both hold between results and leaves only the values
+  before the first result after power-up undefined, so it does not cover a core reset. The spine reads neither
+  outside ``res_valid`` and ``res_early``. The partition index test applies the reset only at its start, so it does
+  not reach this case. See the reset probe below.
 * The own mutant tests run in the four-state simulator on RTL only. They are not part of CI or of sign-off's bench.
 * The reset checks were not run here.
