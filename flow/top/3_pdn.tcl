@@ -59,30 +59,33 @@ proc draw_rect {swire layer x1 y1 x2 y2} {
   odb::dbSBox_create $swire $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
 }
 
-# Fill the overlap of an M8 and an M9 rectangle with one array of V8 cuts
-#   The cuts stand 114 nm apart, wider than the technology LEF's spacing, as the deck needs.
-proc draw_via89 {swire x1 y1 x2 y2} {
+# Fill the overlap of two supply rectangles with one array of V7 or V8 cuts
+#   The cuts keep the grid's pitches, 80 nm on V7 and 114 nm on V8, wider than the technology LEF's
+#   spacing, as the deck needs.
+proc draw_via_array {swire bottom x1 y1 x2 y2} {
   global block tech
-  set cut 0.040
-  set pitch 0.114
-  set columns [expr {int(floor(($x2 - $x1 - $cut) / $pitch)) + 1}]
-  set rows [expr {int(floor(($y2 - $y1 - 2 * 0.020 - $cut) / $pitch)) + 1}]
-  set name [format "via89_%dx%d" $columns $rows]
+  switch $bottom {
+    M7 { lassign {V7 M8 0.032 0.080 0.016 0.000 0.011 0.024} cut_layer top cut pitch bottom_x bottom_y top_x top_y }
+    M8 { lassign {V8 M9 0.040 0.114 0.000 0.000 0.000 0.020} cut_layer top cut pitch bottom_x bottom_y top_x top_y }
+  }
+  set columns [expr {int(floor(($x2 - $x1 - 2 * max($bottom_x, $top_x) - $cut) / $pitch)) + 1}]
+  set rows [expr {int(floor(($y2 - $y1 - 2 * max($bottom_y, $top_y) - $cut) / $pitch)) + 1}]
+  set name [format "via%s%s_%dx%d" [string index $bottom 1] [string index $top 1] $columns $rows]
   set via [$block findVia $name]
   if {$via eq "NULL"} {
     set via [odb::dbVia_create $block $name]
     set params [odb::dbViaParams]
-    $params setBottomLayer [$tech findLayer M8]
-    $params setCutLayer [$tech findLayer V8]
-    $params setTopLayer [$tech findLayer M9]
+    $params setBottomLayer [$tech findLayer $bottom]
+    $params setCutLayer [$tech findLayer $cut_layer]
+    $params setTopLayer [$tech findLayer $top]
     $params setXCutSize [dbu $cut]
     $params setYCutSize [dbu $cut]
     $params setXCutSpacing [dbu [expr {$pitch - $cut}]]
     $params setYCutSpacing [dbu [expr {$pitch - $cut}]]
-    $params setXTopEnclosure 0
-    $params setYTopEnclosure [dbu 0.020]
-    $params setXBottomEnclosure 0
-    $params setYBottomEnclosure 0
+    $params setXTopEnclosure [dbu $top_x]
+    $params setYTopEnclosure [dbu $top_y]
+    $params setXBottomEnclosure [dbu $bottom_x]
+    $params setYBottomEnclosure [dbu $bottom_y]
     $params setNumCutCols $columns
     $params setNumCutRows $rows
     $via setViaParams $params
@@ -302,11 +305,243 @@ foreach bump [lsearch -all -inline -index 0 $bumps VDD_PLL] {
     draw_rect $feed $m8 $row_x1 $pin_y1 $row_x2 $pin_y2
     foreach strap $straps {
       lassign $strap x1 x2
-      draw_via89 $feed $x1 $pin_y1 $x2 $pin_y2
+      draw_via_array $feed M8 $x1 $pin_y1 $x2 $pin_y2
     }
   }
   puts [format "VDD_PLL feed: %d M9 straps at x %s from y %.3f to %.3f, %d M8 rows" [llength $straps] \
     [join [lmap strap $straps {format "%.3f (%s)" [lindex $strap 0] [lindex $strap 2]}] ", "] $low $high [llength $pin_rows]]
+}
+
+# Join the middle of every partition VDD pin to M8 of VDD
+#   The drop solver draws a partition's current at the middle of its M7 pins, which can lie up to 3 um from
+#   the nearest M8 strap of the pin's net. A 2 um tab from that strap to 0.5 um past the middle, with V7 cuts
+#   along the pin, takes the current there. Each tab runs away from the neighbouring VSS pin, and the VSS
+#   straps are cut back 1 um round it, clear of that pin's own via. VSS gets no tabs, because their cuts
+#   take the VDD straps over the northern rows' VDD pins, and VDD rose there by 2.2 mV in a trial.
+set tab_width 2.0
+set tab_margin 0.3
+set tab_reach 0.5
+set tabs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dm_partition"} continue
+  set pins [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    foreach geometry [[$inst findITerm $net_name] getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "M7"} {
+        dict lappend pins $net_name [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+      }
+    }
+  }
+  foreach {net_name other} {VDD VSS} {
+    foreach pin [dict get $pins $net_name] {
+      lassign $pin pin_x1 pin_y1 pin_x2 pin_y2
+      set middle [expr {($pin_y1 + $pin_y2) / 2}]
+      set centre [expr {($pin_x1 + $pin_x2) / 2}]
+
+      # Find the nearest pin of the other net
+      set neighbour {}
+      foreach other_pin [dict get $pins $other] {
+        set distance [expr {([lindex $other_pin 0] + [lindex $other_pin 2]) / 2 - $centre}]
+        if {$neighbour eq "" || abs($distance) < abs($neighbour)} {
+          set neighbour $distance
+        }
+      }
+
+      # Find the net's M8 straps over the pin nearest to its middle
+      set covered 0
+      set below ""
+      set above ""
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [$sbox getTechLayer] ne $m8} continue
+          if {[microns [$sbox xMin]] > $pin_x1 || [microns [$sbox xMax]] < $pin_x2} continue
+          set y1 [microns [$sbox yMin]]
+          set y2 [microns [$sbox yMax]]
+          if {$y1 <= $middle && $y2 >= $middle} {
+            set covered 1
+          } elseif {$y2 < $middle && ($below eq "" || $y2 > $below)} {
+            set below $y2
+          } elseif {$y1 > $middle && ($above eq "" || $y1 < $above)} {
+            set above $y1
+          }
+        }
+      }
+      if {$covered} continue
+      if {$below eq "" && $above eq ""} {
+        error [format "no M8 strap of %s over the %s pin at x %.3f" $net_name [$inst getName] $centre]
+      }
+      if {$above eq "" || ($below ne "" && $middle - $below <= $above - $middle)} {
+        set tab_y1 [expr {$below - 1.0}]
+        set tab_y2 [expr {$middle + $tab_reach}]
+        set cut_y1 $below
+        set cut_y2 $tab_y2
+      } else {
+        set tab_y1 [expr {$middle - $tab_reach}]
+        set tab_y2 [expr {$above + 1.0}]
+        set cut_y1 $tab_y1
+        set cut_y2 $above
+      }
+      if {$neighbour < 0} {
+        set tab_x1 [expr {$pin_x1 - $tab_margin}]
+        set tab_x2 [expr {$tab_x1 + $tab_width}]
+      } else {
+        set tab_x2 [expr {$pin_x2 + $tab_margin}]
+        set tab_x1 [expr {$tab_x2 - $tab_width}]
+      }
+      lappend tabs [list $net_name $other $tab_x1 $tab_y1 $tab_x2 $tab_y2 $pin_x1 $cut_y1 $pin_x2 $cut_y2]
+    }
+  }
+}
+
+# Cut the other net back round every tab, then draw the tabs, so no cut takes a tab
+foreach tab $tabs {
+  lassign $tab net_name other tab_x1 tab_y1 tab_x2 tab_y2
+  cut_supply $other M8 [expr {$tab_x1 - $power_strap_spacing}] [expr {$tab_y1 - $power_strap_spacing}] \
+    [expr {$tab_x2 + $power_strap_spacing}] [expr {$tab_y2 + $power_strap_spacing}]
+}
+
+# Remove the pieces shorter than a strap pitch that the cuts left without a via, at the die's edges
+foreach net_name {VDD VSS} {
+  set pieces {}
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lappend vias $sbox
+      } elseif {[$sbox getTechLayer] eq $m8 && [$sbox getDX] < [dbu $power_strap_pitch]} {
+        lappend pieces $sbox
+      }
+    }
+  }
+  set removed {}
+  foreach piece $pieces {
+    set joined 0
+    foreach via $vias {
+      if {[$via xMax] > [$piece xMin] && [$via xMin] < [$piece xMax] && [$via yMax] > [$piece yMin] && [$via yMin] < [$piece yMax]} {
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend removed [list [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]
+      odb::dbSBox_destroy $piece
+    }
+  }
+
+  # Take the net's edge pin shapes on those pieces off its port
+  #   A port's shapes are redrawn on a new pin without them, since a pin holds all the net's edge shapes.
+  set pins 0
+  foreach port [[$block findNet $net_name] getBTerms] {
+    foreach pin [$port getBPins] {
+      set kept {}
+      foreach box [$pin getBoxes] {
+        set orphan 0
+        foreach piece $removed {
+          lassign $piece x1 y1 x2 y2
+          if {[$box getTechLayer] eq $m8 && [$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            set orphan 1
+          }
+        }
+        if {$orphan} {
+          incr pins
+        } else {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {[llength $kept] == [llength [$pin getBoxes]]} continue
+      set status [$pin getPlacementStatus]
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $port]
+      foreach box $kept {
+        odb::dbBox_create $pin {*}$box
+      }
+      $pin setPlacementStatus $status
+    }
+  }
+  puts "$net_name: [llength $removed] M8 pieces without a via removed, with $pins edge pins"
+}
+
+# Join the cut pieces to M9 again over the partitions
+#   A cut takes every V8 array that it touches, so where a piece still crosses an M9 strap of its net
+#   fully over a partition, an array fills the part that is left.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dm_partition"} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pieces {}
+  set straps {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M8"} {
+          lappend vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      } elseif {[$sbox getTechLayer] eq $m8} {
+        lappend pieces [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      } elseif {[$sbox getTechLayer] eq $m9} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set vias_by_strap {}
+  foreach strap $straps {
+    lassign $strap sx1 sy1 sx2 sy2
+    lappend vias_by_strap [lmap via $vias {expr {[lindex $via 0] < $sx2 && [lindex $via 2] > $sx1 ? $via : [continue]}}]
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set rejoined 0
+  foreach piece $pieces {
+    lassign $piece px1 py1 px2 py2
+    set partition ""
+    foreach box $partition_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$px1 < $bx2 && $px2 > $bx1 && $py1 >= $by1 && $py2 <= $by2} {
+        set partition $box
+      }
+    }
+    if {$partition eq ""} continue
+    lassign $partition bx1 by1 bx2 by2
+    foreach strap $straps strap_vias $vias_by_strap {
+      lassign $strap sx1 sy1 sx2 sy2
+      set x1 [expr {max($px1, $sx1)}]
+      set x2 [expr {min($px2, $sx2)}]
+      if {$x2 - $x1 < [dbu 0.3] || $x1 < $bx1 || $x2 > $bx2 || $sy1 > $py1 || $sy2 < $py2} continue
+      set covered 0
+      foreach via $strap_vias {
+        lassign $via vx1 vy1 vx2 vy2
+        if {$vx1 < $x2 && $vx2 > $x1 && $vy1 < $py2 && $vy2 > $py1} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} continue
+      draw_via_array $swire M8 [microns $x1] [microns $py1] [microns $x2] [microns $py2]
+      incr rejoined
+    }
+  }
+  puts "$net_name: $rejoined V8 arrays added on cut pieces"
+}
+
+# Draw the tabs with their V7 cuts
+set tab_wires [dict create VDD [odb::dbSWire_create [$block findNet VDD] ROUTED] VSS [odb::dbSWire_create [$block findNet VSS] ROUTED]]
+foreach tab $tabs {
+  lassign $tab net_name other tab_x1 tab_y1 tab_x2 tab_y2 pin_x1 cut_y1 pin_x2 cut_y2
+  draw_rect [dict get $tab_wires $net_name] $m8 $tab_x1 $tab_y1 $tab_x2 $tab_y2
+  draw_via_array [dict get $tab_wires $net_name] M7 $pin_x1 $cut_y1 $pin_x2 $cut_y2
+}
+foreach net_name {VDD VSS} {
+  puts [format "%s: %d tabs at partition pin middles" $net_name [llength [lsearch -all -index 0 $tabs $net_name]]]
 }
 
 # Place the top pins in the spine's width, clear of the M5 straps
