@@ -396,7 +396,18 @@ says so only in a note, so look for ``each dm_partition counts with the 31.46 mW
 a top figure.
 
 At the top, the solver draws each partition's current at the middle of its 16 M7 pins, so the drop gathers along
-that line. The top's margin is limited by the bump array, which gives VDD 22 sites at 10 to 23 mA each, and by
+that line. The partition rows stand 113.04 um apart, so the line falls at a different place in the 6 um pattern of
+M8 in each row. It lies on a VDD strap in the two northern rows, 0.28 um beside one in the third and on a VSS strap
+in the southern row. In the two southern rows the VDD pins' current therefore ran up to 3 um along the 0.544 um
+pin (0.74 ohm per um) before it reached M8. The grid adds a 2 um M8 VDD tab at the middle of each of those pins,
+from the nearest VDD strap to 0.5 um past the line, with V7 cuts at the grid's 80 nm pitch along the pin. The tab
+runs away from the neighbouring VSS pin, 2.144 um off, and the VSS strap is cut back 1 um around it, so that pin
+keeps its own via. The cut VSS pieces get V8 arrays again where they still cross a VSS strap on M9. The VSS pins of
+the three northern rows lie in the same kind of gap, but VSS tabs there would cut the VDD straps that the VDD pins
+land on, and in a trial that raised the VDD drop of those rows by 2.2 mV. Note that the tabs shorten a path that
+the solver's lumped current makes, and in silicon the partition draws its current over its whole height, so the
+gain there is smaller.
+The top's margin is limited by the bump array, which gives VDD 22 sites at 10 to 23 mA each, and by
 M8 and M9, which have M7's 0.401 ohm per square and give each net one third of the layer. Their straps cannot be
 widened, because 2 um is the widest that the layers allow and straps that wide need 1 um of spacing, so a net gains
 metal there only by taking slots from another. The rows beside the PLL halo end at its edges, up to 5 um beyond
