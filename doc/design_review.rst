@@ -18,7 +18,7 @@ make target that covers it, and the grade's run numbers are added once those run
 
 The review of release 1.2 found H-1, which release 1.2.1 answers. The plan of release 1.2.1 was reviewed the same way
 and that review found I-1 to I-5. I-4 was answered without a change, and the others changed the plan. Rows that name
-run 039 are covered by the release run of release 1.2.1.
+run 041 are covered by the release run of release 1.2.1, and run 040 holds the placed paths.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ run 039 are covered by the release run of release 1.2.1.
        of its index, so the spine counts it a cycle earlier. The derived worst case, checked row by row against the
        RTL, is 43 cycles. The take delay stays out of the sum by an exhaustive search of the packer's states.
      - the project's worst-case latency test, ``make latency-worst`` on the RTL at 0.8 ns and 1.0 ns (in CI) and
-       ``make latency-worst-gates`` on the final netlists (run 039), and ``make latency-take-delay``;
+       ``make latency-worst-gates`` on the final netlists (run 041), and ``make latency-take-delay``;
        ``make latency-worst-release`` shows release 1.2's RTL failing at 45 cycles
    * - I-1
      - high
@@ -221,7 +221,7 @@ run 039 are covered by the release run of release 1.2.1.
        entry whose index is still being written.
      - the queue's assertions in every bench run (``res_valid`` exactly one cycle after ``res_early``, no take
        before the index, no overflow or underflow), the sustained workload at 0.8 ns and the worst-case latency test
-       (run 039), and the placed path report of the queue-to-packer paths (run 039)
+       (run 041), and the placed path report of the queue-to-packer paths (run 040)
    * - I-2
      - medium-high
      - The plan's first structure, with the class offset folded into the carry-save pair, was already the RTL. The
@@ -231,10 +231,9 @@ run 039 are covered by the release run of release 1.2.1.
        propagate and generate terms, and ``res_index`` loads through a clock gate opened by ``res_early``, so only
        the prefix add and the mask remain before the register. Placed at 0.8 ns this path went from -52.9 to
        +9.2 ps (commit ``08628c4``). The flow allows SLVT cells beside RVT and LVT for the paths that still miss.
-     - the partition's placed path report and sign-off timing (run 039), and equivalence of the placed netlist to
-       the RTL. The partition index test of ``make mutant-tests`` (carry runs of 1 to 40 bits) fails on this RTL,
-       because it still expects ``res_length`` to hold until ``res_valid`` rises, so it covers nothing until that
-       check follows ``res_early``
+     - the partition's placed path report (run 040) and sign-off timing (run 041), and equivalence of the placed netlist to
+       the RTL. The partition index test of ``make mutant-tests`` (carry runs of 1 to 40 bits) checks the length at
+       ``res_early`` and the index a cycle later, and catches faults of the new result stage (run 039)
    * - I-3
      - high
      - An end of input marks the last block, which flushes at once, so the plan's test (a gap, then an end of input)
@@ -244,7 +243,7 @@ run 039 are covered by the release run of release 1.2.1.
        throughput). The test sends continuous frames of short indices after a gap of 1 to 4 cycles, so that the
        slot-wait block is taken just after a timeout word, and reads the derived case on release 1.2's RTL.
      - ``make latency-worst-release`` fails at 45 cycles on release 1.2's RTL, and ``make latency-worst`` (in CI)
-       and ``make latency-worst-gates`` read at most 44 on release 1.2.1 (run 039). The two-gap sweep has no proof
+       and ``make latency-worst-gates`` read at most 44 on release 1.2.1 (run 041). The two-gap sweep has no proof
        behind it.
    * - I-4
      - high
@@ -265,7 +264,7 @@ run 039 are covered by the release run of release 1.2.1.
        stages.
      - every bench run, which judges the outputs from edge 7 (``CORE_RESET_EDGES``), including its four-state runs;
        bring-up from all ones, all zeros and with the realignment request high on the final netlist (``make
-       reset-ones``, run 039); the stage counts in ``make mtbf``, which stops on a count that differs from the
+       reset-ones``, run 041); the stage counts in ``make mtbf``, which stops on a count that differs from the
        layout's
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees

@@ -241,7 +241,7 @@ tree.
 
 The figures below come from release 1.2's placed top (run 038), rebuilt from the clock tree stage with the 30 ps
 bound and the partition views of release 1.2. That rebuild is not a sign-off run, and release 1.2.1's own figures
-are those of run 039.
+are those of run 041.
 
 ===============================================  =============  =============
 Figure                                           60 ps (038)    30 ps

@@ -301,7 +301,7 @@ case at the ports on the RTL at 0.8 ns and 1.0 ns, in sweeps of 2-bit indices an
 after gaps of 1 to 4 cycles at every frame phase, and of two gaps in a row. It checks every block's bits against the
 reference model and fails on any block over 44 cycles. ``make latency-worst-gates`` runs it on the final netlists at
 0.8 ns, and ``make latency-worst-release`` shows release 1.2's RTL failing at 45 cycles. The figures of release 1.2.1
-are those of run 039. The take delay of a result behind earlier ones is kept out of the sum by an exhaustive search
+are those of run 041. The take delay of a result behind earlier ones is kept out of the sum by an exhaustive search
 of the packer's states (``make latency-take-delay``). After two gaps in a row no proof covers it, only the sweep.
 
 Synchronizers and resets
@@ -323,7 +323,7 @@ see of this at the ports:
 
 The bring-up sequence does not change. The core reset is asserted from the PLL synchronizer's second stage and
 released from its third, so its depth stays within the 7 ``clk_core`` edges above. Bring-up on the final netlist from
-all ones, all zeros and with the realignment request high is run by ``make reset-ones``, with run 039's figures. The
+all ones, all zeros and with the realignment request high is run by ``make reset-ones``, with run 041's figures. The
 synchronizers' MTBF is given in *vitoria-dm floorplan and clocking*, section Synchronizers.
 
 The partition has one more pin, ``res_early``, with the budget of the other result ports.
@@ -333,7 +333,7 @@ Results
 =======
 
 The figures below are those of release 1.0 at 1.0 GHz. Release 1.2's figures are given in the record of run 038, and
-release 1.2.1's will be given in that of run 039.
+release 1.2.1's will be given in that of run 041.
 
 Release 1.0 (commit ``3e3241f``) was signed off in run 027: ``make signoff`` from a clean checkout gave SIGNOFF PASS at
 both levels, and the hand-off folder was built from that run's layouts.

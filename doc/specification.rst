@@ -11,9 +11,7 @@ before them.
 You will find the ports, registers and the outcome of every conflict at the ports in *vitoria-dm interface*. The
 floorplan, clock tree and power budgets are derived in *vitoria-dm floorplan and clocking*.
 
-The RTL is frozen at commit ``1ba5fd0``: both levels have been routed to GDS from it, the testbench covers 99.7% of the
-partition's lines and 99.4% of its branches, and the partition signs off. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+A change to the RTL needs a reason from a report, a review or a failing test, named in its commit message.
 
 Release 1.1 adds the frame realignment flag ``ERROR[3]`` and the identification ``0x444D_0101``, as a functional ECO on
 the top's routed database of release 1.0. The RTL change is a patch in ``eco/`` that make applies to a copy of the
@@ -424,12 +422,12 @@ short sweep sends 2-bit indices after a gap of 1 to 4 cycles at every frame phas
 shortens or lengthens the slot wait again. It fails when any block takes more than 44 cycles. Release 1.2's RTL and final netlists
 (run 038's build) read 45 cycles in it, and ``make latency-worst-release`` keeps that failure reproducible. Release
 1.2.1's figures in the same test, on the RTL at 0.8 ns and 1.0 ns and on the final netlists at 0.8 ns, are those of
-run 039.
+run 041.
 
 The bench measures the latency of every block as well, but counts the first amplitude from the edge that samples it,
 so its figures are one cycle below this definition. At 0.8 ns the bench's worst block of the workload took 41
 cycles, of its sustained window 40 and with 2-bit indices 43 in release 1.2 (run 038, ``FIGURE latency_cycles``,
-bench runs ``test=workload`` and ``test=short``). Release 1.2.1's figures are those of run 039.
+bench runs ``test=workload`` and ``test=short``). Release 1.2.1's figures are those of run 041.
 
 ==============================  ==============================================================
 Quantity                        Value
