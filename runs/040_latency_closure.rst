@@ -121,7 +121,32 @@ new RTL. The engines' clock gates and clock buffers stood at the row ends in the
 which has no pins, 3 to 4 um from the last M5 strap on the thin M1 and M2 rails. An M5 strap pair beside bank 1's west
 edge and bank 2's east edge brought it to 0.78% (VDD 0.66%).
 
-DROP_TOP_SECTION
+The top's VDD drop peaked at the PLL halo's west edge in release 1.2 (sign-off 1.864%, own estimate 1.99%, against
+the 1.8% at which design review G-4 asks for more metal). The M8 and M9 straps are at their widest (2 um), so a net
+gains metal only by taking another net's slots. Three causes were found and fixed in the top's grid:
+
+* the VDD_PLL feed filled its bump pad with five M9 straps, and the grid then cut every VDD strap on M9 and M8 across
+  the spine strip beside the halo, which got VDD through M7 alone. The feed is now drawn into the finished grid, on
+  the VSS slots under its pads and on the VDD slots over the halo only;
+* the rows end at the halo's edges 5 um beyond their last M5 strap, where the clock buffers stand. M5 straps were
+  added at both edges, over the halo's height only;
+* sign-off draws each partition's current at the middle of its 16 M7 pins, and in the southern rows that line falls
+  on an M8 VSS strap, so the current ran up to 2.8 um along the 0.544 um M7 pin. M8 VDD tabs from the nearest VDD
+  strap to each VDD pin's middle, with the VSS strap cut back 1 um around them, give it a short path. Part of this
+  gain rests on where sign-off puts the current, so the gain in silicon is smaller. VSS tabs were tried as well and
+  raised VDD to 1.870%, since they cut the VDD straps that the northern rows' pins land on.
+
+====================================  ===============  ===============  ===============
+sign-off drop, top (own estimate)     release 1.2      feed and halo    with VDD tabs
+====================================  ===============  ===============  ===============
+VDD                                   1.864% (1.99%)   1.744% (1.84%)   1.611% (1.70%)
+VSS                                   1.649% (1.73%)   1.635% (1.73%)   1.637% (1.73%)
+VDD_PLL                               1.446% (1.62%)   1.438% (1.62%)   1.438% (1.62%)
+====================================  ===============  ===============  ===============
+
+The first column is run 038's layout, the others the release 1.2.1 design with each partition at 37.45 mW. Global
+routing kept its overflow of 8 tracks on 4 gcell edges, and sign-off's slack check read the same figures before and
+after the tabs. The release run's drop is in run 041.
 
 What was not judged
 -------------------
