@@ -49,3 +49,6 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 038,dm_partition,sign-off,4,,12627,2369,1987.6,54.36,0.043,0.000,0.015,0,0,038_release_1_2.rst
 038,vitoria_dm,sign-off,4,,18114,3530,2719.0,,0.029,0.000,0.014,0,0,038_release_1_2.rst
 038,vitoria_dm,flat targets,4,,,,,,0.007,0.000,0.014,,,038_release_1_2.rst
+039,dm_partition,coverage and mutants,4,,,,,,,,,,,039_verification.rst
+039,vitoria_dm,coverage and mutants,4,,,,,,,,,,,039_verification.rst
+040,dm_partition,placement,4,,,,,,0.013,0.000,,,,040_latency_closure.rst
