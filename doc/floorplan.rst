@@ -334,21 +334,18 @@ is a ``DFFHQNx1_ASAP7_75t_R``. Four synchronizers take eight bits into ``clk_cor
 Synchronizer                                   From                            Rate       Stages  t_r, 0.8 ns  MTBF, 0.8 ns  MTBF, 1.0 ns
                                                                                (MHz)              (ps)         (years)       (years)
 =============================================  ==============================  =========  ======  ===========  ============  ============
-``u_clock_reset.u_sync_core_reset``            ``rst_core_n`` (pin)            1          2       658.0        330           6.1e6
-``u_clock_reset.u_sync_core_pll`` bit 0        ``u_pll_control.pll_bypass``    156.25     3       1,306.6      7.2e13        2.0e22
-``u_clock_reset.u_sync_core_pll`` bit 1        ``u_pll/lock``                  1          3       1,312.7      1.5e16        4.2e24
-``u_clock_reset.u_sync_core_pll`` bit 2        ``u_pll_control.core_hold``     156.25     3       1,311.0      9.0e13        2.5e22
-``u_realign_sender.u_sync_acknowledge``        ``u_reg_port.realign_ack``      200        3       1,306.0      5.5e13        1.5e22
-``u_table_fifo.u_sync_write_pointer``, 3 bits  ``u_table_fifo.write_gray``     200        3       1,304.3 to   5.1e13 to     1.4e22 to
-                                                                                                  1,314.5      8.2e13        2.3e22
-all                                                                                                            330           6.1e6
+``u_clock_reset.u_sync_core_reset``            ``rst_core_n`` (pin)            1          2       634.1        100           1.9e6
+``u_clock_reset.u_sync_core_pll`` bit 0        ``u_pll_control.pll_bypass``    156.25     3       1,307.9      7.7e13        2.2e22
+``u_clock_reset.u_sync_core_pll`` bit 1        ``u_pll/lock``                  1          3       1,307.6      1.2e16        3.3e24
+``u_clock_reset.u_sync_core_pll`` bit 2        ``u_pll_control.core_hold``     156.25     3       1,306.4      7.2e13        2.0e22
+``u_realign_sender.u_sync_acknowledge``        ``u_reg_port.realign_ack``      200        3       1,299.3      4.0e13        1.1e22
+``u_table_fifo.u_sync_write_pointer``, 3 bits  ``u_table_fifo.write_gray``     200        3       1,309.4 to   6.5e13 to     1.8e22 to
+                                                                                                  1,311.2      7.0e13        2.0e22
+all                                                                                                            100           1.9e6
 =============================================  ==============================  =========  ======  ===========  ============  ============
 
-.. MTBF figures: release run
-
-These figures come from ``make mtbf`` on the final layout of a development build of release 1.2.1, with its RTL but
-before the top clock tree's skew bound and the SLVT setting changed, and not from a sign-off build. The release run's
-figures replace them. The two-stage ``rst_core_n`` synchronizer now sets the figure for all of them together.
+These figures come from ``make mtbf`` on the final layout of release 1.2.1 (run 041). The two-stage ``rst_core_n``
+synchronizer sets the figure for all of them together.
 
 Each MTBF is exp(t_r / tau) / (T0 x f_clk x f_data). The stage cell was simulated at SS, 0.63 V and 100 C with the
 kit's extracted cell netlist and its SS transistor models, driving a second stage and 0.5 fF. The data edge was moved

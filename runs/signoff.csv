@@ -1,51 +1,51 @@
 name,figure,value
 dm_partition,bench_amplitudes_per_cycle,32
-dm_partition,bench_full_end_ns,60654.2
-dm_partition,bench_full_start_ns,59453.6
-dm_partition,bench_idle_end_ns,62366.2
-dm_partition,bench_idle_start_ns,60766.2
-dm_partition,bench_latency_cycles,41
-dm_partition,bench_latency_short_cycles,43
-dm_partition,bench_latency_sustained_cycles,40
-dm_partition,cell_area_um2,1987.65
+dm_partition,bench_full_end_ns,60652.6
+dm_partition,bench_full_start_ns,59452
+dm_partition,bench_idle_end_ns,62362.2
+dm_partition,bench_idle_start_ns,60762.2
+dm_partition,bench_latency_cycles,39
+dm_partition,bench_latency_short_cycles,41
+dm_partition,bench_latency_sustained_cycles,38
+dm_partition,cell_area_um2,1958.34
 dm_partition,core_area_um2,18324.1
 dm_partition,die_area_um2,18324.1
 dm_partition,excepted_endpoints,8
 dm_partition,exceptions,6
-dm_partition,hold_slack_ns,0.015003
+dm_partition,hold_slack_ns,0.0155
 dm_partition,period_ns,0.8
-dm_partition,power_mw,37.6594
-dm_partition,setup_slack_ns,0.043253
-dm_partition,synth_cells,10982
-dm_partition,timed_endpoints,11304
-dm_partition,wire_length_um,123886
+dm_partition,power_mw,37.4669
+dm_partition,setup_slack_ns,0.023538
+dm_partition,synth_cells,11198
+dm_partition,timed_endpoints,11141
+dm_partition,wire_length_um,125187
 vitoria_dm,bench_amplitudes_per_cycle,32
-vitoria_dm,bench_full_end_ns,60654.2
-vitoria_dm,bench_full_start_ns,59453.6
-vitoria_dm,bench_idle_end_ns,62366.2
-vitoria_dm,bench_idle_start_ns,60766.2
-vitoria_dm,bench_latency_cycles,41
-vitoria_dm,bench_latency_short_cycles,43
-vitoria_dm,bench_latency_sustained_cycles,40
-vitoria_dm,bench_realign_one_earliest_bypass_ns,20.4
+vitoria_dm,bench_full_end_ns,60652.6
+vitoria_dm,bench_full_start_ns,59452
+vitoria_dm,bench_idle_end_ns,62362.2
+vitoria_dm,bench_idle_start_ns,60762.2
+vitoria_dm,bench_latency_cycles,39
+vitoria_dm,bench_latency_short_cycles,41
+vitoria_dm,bench_latency_sustained_cycles,38
+vitoria_dm,bench_realign_one_earliest_bypass_ns,20.2
 vitoria_dm,bench_realign_one_earliest_ns,16.4
-vitoria_dm,bench_realign_zero_latest_bypass_ns,19.4
+vitoria_dm,bench_realign_zero_latest_bypass_ns,19.6
 vitoria_dm,bench_realign_zero_latest_ns,13.8
-vitoria_dm,bench_realignments,205
-vitoria_dm,cell_area_um2,2719
+vitoria_dm,bench_realignments,196
+vitoria_dm,cell_area_um2,2679.89
 vitoria_dm,core_area_um2,33988.1
 vitoria_dm,core_period_ns,0.8
 vitoria_dm,die_area_um2,187732
 vitoria_dm,excepted_endpoints,264
 vitoria_dm,exceptions,28
-vitoria_dm,hold_slack_ns,0.013957
+vitoria_dm,hold_slack_ns,0.012734
 vitoria_dm,max_delays_ns,0.8
 vitoria_dm,period_ns,5.12
-vitoria_dm,power_mw,319.035
-vitoria_dm,setup_slack_ns,0.029293
-vitoria_dm,synth_cells,13497
-vitoria_dm,timed_endpoints,15644
-vitoria_dm,wire_length_um,292632
+vitoria_dm,power_mw,317.432
+vitoria_dm,setup_slack_ns,0.026793
+vitoria_dm,synth_cells,13533
+vitoria_dm,timed_endpoints,15722
+vitoria_dm,wire_length_um,300022
 vitoria_dm_realign,bench_amplitudes_per_cycle,32
 vitoria_dm_realign,bench_full_end_ns,61084.7
 vitoria_dm_realign,bench_full_start_ns,59583.7
