@@ -82,14 +82,14 @@ Every one of the 405 endpoints that release 1.2 buffered at partition pins (613 
 from a spine relay register: the table loader's copies of ``tbl_addr`` and ``tbl_data``, the dispatch relay of
 ``blk_amp`` and the partition reset. No partition output had a hold buffer.
 
-=============  =========  =======  =========  ==================  ======================
-pin group      endpoints  buffers  launch ps  capture at pin ps   slack before buffers
-=============  =========  =======  =========  ==================  ======================
-``blk_amp``    75         75       205.0      140.8               +8.0 ps mean, +1.4 worst
-``rst_core_n`` 2          4        205.8      140.8               -3.2, -5.5
-``tbl_addr``   96         172      200.0      129.0               -2.7, -13.0
-``tbl_data``   232        362      199.7      128.3               +0.9, -9.2
-=============  =========  =======  =========  ==================  ======================
+==============  =========  =======  =========  ==================  ======================
+pin group       endpoints  buffers  launch ps  capture at pin ps   slack before buffers
+==============  =========  =======  =========  ==================  ======================
+``blk_amp``     75         75       205.0      140.8               +8.0 ps mean, +1.4 worst
+``rst_core_n``  2          4        205.8      140.8               -3.2, -5.5
+``tbl_addr``    96         172      200.0      129.0               -2.7, -13.0
+``tbl_data``    232        362      199.7      128.3               +0.9, -9.2
+==============  =========  =======  =========  ==================  ======================
 
 Figures at FF on run 038's final layout. The partitions' registers sit 117 ps behind their clock pin (the view's
 register latency), so 40 to 60 ps after the relay registers that launch into them, and the hop of clock-to-output and

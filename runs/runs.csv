@@ -52,3 +52,6 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 039,dm_partition,coverage and mutants,4,,,,,,,,,,,039_verification.rst
 039,vitoria_dm,coverage and mutants,4,,,,,,,,,,,039_verification.rst
 040,dm_partition,placement,4,,,,,,0.013,0.000,,,,040_latency_closure.rst
+041,dm_partition,sign-off,4,,12822,2327,1958.3,54.20,0.024,0.000,0.016,0,0,041_release_1_2_1.rst
+041,vitoria_dm,sign-off,4,,17926,3553,2679.9,,0.027,0.000,0.013,0,0,041_release_1_2_1.rst
+041,vitoria_dm,flat targets,4,,,,,,0.018,0.000,0.013,,,041_release_1_2_1.rst
