@@ -248,6 +248,7 @@ include scripts/mtbf.mk
 include scripts/handoff.mk
 include scripts/proofs.mk
 include scripts/figures.mk
+include scripts/eco.mk
 
 # PLL views from their generator, which sign-off compares with the committed ones
 PLL_VIEWS_BUILD = $(BUILD)/pll_views
