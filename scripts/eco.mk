@@ -43,12 +43,15 @@ ECO_BASE_DEPENDS ?= yes
 
 # Scan shift and reset checks of each level, on an ECO's netlist in place of the level's own
 #   The chains are those of the base's placement, which a metal-only change keeps.
+#   The renames of the ECO are applied to a copy of the list first.
+ECO_top_CHAINS = $(TOP_BUILD)/5_place_scan_chains.txt
+ECO_partition_CHAINS = $(PARTITION_BUILD)/5_place_scan_chains.txt
 eco_scan_top = tclsh scripts/scan_shift.tcl -top $(TOP) -netlists "$(1) $(PARTITION_SCAN_SHIFT_NETLIST)" \
-  -chains $(TOP_BUILD)/5_place_scan_chains.txt -block_chains "$(PARTITION) $(PARTITION_CHAIN_LIST)" \
+  -chains $(3) -block_chains "$(PARTITION) $(PARTITION_CHAIN_LIST)" \
   -clock scan_clk -hold "test_mode 1 scan_en 1 rst_core_n 1 rst_reg_n 1" \
   -sources "$(SRAM_MODELS) views/pll/dm_pll_model.sv" -work $(2)
 eco_scan_partition = tclsh scripts/scan_shift.tcl -top $(PARTITION) -netlists $(1) \
-  -chains $(PARTITION_BUILD)/5_place_scan_chains.txt -clock clk_core -hold "test_mode 1 scan_en 1 rst_core_n 1" \
+  -chains $(3) -clock clk_core -hold "test_mode 1 scan_en 1 rst_core_n 1" \
   -sources "$(SRAM_MODELS)" -work $(2)
 eco_reset_netlists_top = $(1) $(PARTITION_SCAN_SHIFT_NETLIST)
 eco_reset_netlists_partition = $(TOP_BUILD)/8_finish.v $(1)
@@ -97,7 +100,8 @@ eco-$(1): $$($(1)_ECO_OUTPUT).odb
 # Scan shift through every chain and the four-state reset runs on the ECO's netlist
 eco-checks-$(1): $$($(1)_ECO_OUTPUT).odb
 	@mkdir -p $(ECO_BUILD)/$(1)/checks
-	$$(call eco_scan_$(2),$$($(1)_ECO_OUTPUT).v,$(ECO_BUILD)/$(1)/checks/scan) 2>&1 | tee $(ECO_BUILD)/$(1)/checks/scan.log
+	tclsh scripts/eco_chains.tcl $$($(1)_ECO_DIR)/eco_cells.txt $$(ECO_$(2)_CHAINS) $(ECO_BUILD)/$(1)/checks/scan_chains.txt
+	$$(call eco_scan_$(2),$$($(1)_ECO_OUTPUT).v,$(ECO_BUILD)/$(1)/checks/scan,$(ECO_BUILD)/$(1)/checks/scan_chains.txt) 2>&1 | tee $(ECO_BUILD)/$(1)/checks/scan.log
 	tclsh scripts/reset_xcheck.tcl -work $(ECO_BUILD)/$(1)/checks/reset_ones -start ones -design $(TOP) \
 	  -netlists "$$(call eco_reset_netlists_$(2),$$($(1)_ECO_OUTPUT).v)" -sources "$$(RESET_ONES_SOURCES)" \
 	  -plusargs "$$($(1)_ECO_RESET_PLUSARGS)" 2>&1 | tee $(ECO_BUILD)/$(1)/checks/reset_ones.log
@@ -111,11 +115,13 @@ endef
 
 $(foreach eco,$(METAL_ECOS),$(eval $(call metal_eco_rules,$(eco),$($(eco)_ECO_LEVEL))))
 
-# The scan shift check must fail on a chain left open at a spare's scan input
+# Make the scan shift check fail on a chain left open at a spare's scan input
 .PHONY: eco-open-chain-fails
 eco-open-chain-fails: $(open_chain_ECO_OUTPUT).odb
 	@mkdir -p $(ECO_BUILD)/open_chain/checks
-	@if $(call eco_scan_partition,$(open_chain_ECO_OUTPUT).v,$(ECO_BUILD)/open_chain/checks/scan) \
+	tclsh scripts/eco_chains.tcl $(open_chain_ECO_DIR)/eco_cells.txt $(ECO_partition_CHAINS) \
+	  $(ECO_BUILD)/open_chain/checks/scan_chains.txt
+	@if $(call eco_scan_partition,$(open_chain_ECO_OUTPUT).v,$(ECO_BUILD)/open_chain/checks/scan,$(ECO_BUILD)/open_chain/checks/scan_chains.txt) \
 	  > $(ECO_BUILD)/open_chain/checks/scan.log 2>&1; then \
 	  cat $(ECO_BUILD)/open_chain/checks/scan.log; echo "FAIL eco-open-chain-fails: the scan shift passed an open chain"; exit 1; \
 	fi; \

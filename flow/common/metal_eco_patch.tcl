@@ -70,6 +70,85 @@ proc eco_net_of {inst_name pin} {
   return [$net getName]
 }
 
+# Name of the instance that drives a net
+proc eco_driver {net_name} {
+  set net [[eco_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    error "ECO patch: no net $net_name"
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "ECO patch: no cell drives $net_name"
+}
+
+# Input pins on a net, as instance and pin pairs, but for the scan pins of flip-flops
+proc eco_loads {net_name} {
+  set net [[eco_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    error "ECO patch: no net $net_name"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL" && [$mterm getName] in {SI SE}} continue
+    lappend loads [list [$inst getName] [$mterm getName]]
+  }
+  return $loads
+}
+
+# Name of the net nearest to an instance in the buffer tree of a driver pin, with the driver's polarity
+# (-same) or the opposite one (-inverted)
+#   The tree runs through buffers and inverters only, so every net of one polarity carries the same signal,
+#   and a patch that names a register's output finds the copy beside the cells that it feeds.
+proc eco_tree_net {inst_name pin polarity near_name} {
+  set near [eco_find_inst $near_name]
+  lassign [$near getLocation] x y
+  set wanted [expr {$polarity eq "-inverted"}]
+  set start [[eco_find_iterm $inst_name $pin] getNet]
+  if {$start eq "NULL"} {
+    error "ECO patch: $inst_name/$pin is on no net"
+  }
+  set queue [list [list $start 0 $x $y]]
+  set seen [dict create [$start getName] 1]
+  set best ""
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net parity
+    if {$parity == $wanted} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [$net getName]
+          set best_distance $distance
+        }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match spare_* [$inst getName]] || ![regexp {^(BUF|INV|HB)} $master]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [dict exists $seen [$output getName]]} continue
+      dict set seen [$output getName] 1
+      lappend queue [list $output [expr {$parity ^ [string match INV* $master]}]]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO patch: no net of $inst_name/$pin with polarity $polarity"
+  }
+  puts [format "ECO patch: %s/%s %s nearest %s is %s, %.1f um away" $inst_name $pin $polarity $near_name $best \
+    [expr {double($best_distance) / [[eco_block] getDbUnitsPerMicron]}]]
+  return $best
+}
+
 # Take a pin off its net
 proc eco_disconnect {inst_name pin} {
   set inst [eco_find_inst $inst_name]
@@ -211,4 +290,40 @@ proc eco_retire {inst_name} {
   dict set ::eco_retired_cells $inst_name [dict get $::eco_used_cells $inst_name]
   dict unset ::eco_used_cells $inst_name
   puts "ECO patch: $inst_name retired"
+}
+
+# Retire the gate that drives a net which feeds nothing any more, and so on back through the gates that
+# fed only it, stopping at registers, tie cells, ports and gates with other loads
+proc eco_sweep {net_name} {
+  set block [eco_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "NULL"} {
+    return
+  }
+  if {[$driver findITerm CLK] ne "NULL" || [string match TIE* [[$driver getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && $input ne "NULL"} {
+      lappend inputs [$input getName]
+    }
+  }
+  eco_retire [$driver getName]
+  foreach input [lsort -unique $inputs] {
+    eco_sweep $input
+  }
 }
