@@ -36,6 +36,7 @@ export PLACE_SITE = asap7sc7p5t
 export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_$(VT_TAG) H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_$(VT_TAG) L
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_$(VT_TAG)
+export SPARE_THRESHOLD = $(VT_TAG)
 
 # Cells kept out of repair
 #   x1p and xp sizes crowd the pins, DFFHQx4 and the falling-edge, set-reset and latch cells have

@@ -259,6 +259,7 @@ proc eco_recover_leakage {guard from to} {
     if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" twin]} continue
     if {[$db findMaster $twin] eq "NULL"} continue
     if {[string match clkbuf_* [$inst getName]] || [string match *clock* [$inst getName]]} continue
+    if {[$inst isDoNotTouch]} continue
     set output [lindex [get_pins -quiet [$inst getName]/* -filter "direction == output"] 0]
     if {$output eq ""} continue
     if {[get_property $output is_clock]} continue

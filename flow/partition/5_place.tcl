@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 open_stage_input
 read_constraints
 set block [ord::get_db_block]
@@ -9,6 +10,22 @@ set block [ord::get_db_block]
 # Place once without timing to order the scan chains
 set density $::env(PLACE_DENSITY)
 global_placement -density $density -skip_initial_place
+
+# Place the spare groups over the free rows, on the clock port ahead of the partition's gates
+set points [spare_sample_points $block $::env(SPARE_STEP) $::env(MACRO_HALO) {}]
+set centres [spare_cover $points $::env(SPARE_RADIUS) $::env(SPARE_PITCH) {}]
+set rows [spare_rows $block]
+array set used {}
+spare_used_sites $block $rows $::env(MACRO_HALO) {} used
+set clock_net [[$block findBTerm clk_core] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+foreach centre $centres number [lsearch -all $centres *] {
+  set cells [spare_create_group $block [format g%02d $number] [spare_mix $::env(SPARE_GROUP)] $clock_net $enable_net]
+  spare_place_group $block $cells $centre $rows used
+}
+puts "Placed [llength $centres] spare groups, [spare_protect $block] spare cells kept from repair"
+
+# Stitch the chains by location, spare scan flip-flops with the rest
 set inputs {}
 set outputs {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
@@ -46,4 +63,5 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
 report_worst_slack -max
 report_tns
 
+spare_write_list $block $::env(RESULTS_DIR)/5_place_spares.csv
 save_stage 5_place
