@@ -245,6 +245,7 @@ include scripts/latency.mk
 include scripts/targets.mk
 include scripts/ir_maps.mk
 include scripts/mtbf.mk
+include scripts/spares.mk
 include scripts/handoff.mk
 include scripts/proofs.mk
 include scripts/figures.mk
