@@ -122,17 +122,20 @@ HANDOFF_FILES = \
   $(call handoff_entry,timing/liberty_compare_shift.csv,$(TARGETS_BUILD)/liberty_compare_shift.csv,top shift Liberty against flat port timing,no) \
   $(foreach net,$(SUPPLY_NETS),$(call handoff_entry,ir/$(TOP)_$(net).rpt,$(HANDOFF_SIGNOFF)/$(TOP)/ir/$(net).log,signoff $(TOP) ir,yes)) \
   $(foreach net,$(PARTITION_SUPPLY_NETS),$(call handoff_entry,ir/$(PARTITION)_$(net).rpt,$(HANDOFF_SIGNOFF)/$(PARTITION)/ir/$(net).log,signoff $(PARTITION) ir,yes)) \
-  $(foreach map,$(HANDOFF_IR_MAPS),$(call handoff_entry,ir/$(notdir $(map)),$(map),make ir-maps,yes))
+  $(foreach map,$(HANDOFF_IR_MAPS),$(call handoff_entry,ir/$(notdir $(map)),$(map),make ir-maps,yes)) \
+  $(call handoff_entry,spares/$(TOP)_spares.csv,$(TOP_SPARE_LIST),top spare-cell check of 8_finish,no) \
+  $(call handoff_entry,spares/$(PARTITION)_spares.csv,$(PARTITION_SPARE_LIST),partition spare-cell check of 8_finish,no)
 
 HANDOFF_BUILT = $(TOP_GDS) $(PARTITION_GDS) $(TOP_VIEWS) $(PARTITION_VIEWS) \
   $(MODES:%=$(TOP_BUILD)/$(TOP)_chip_%.sdc) $(MODES:%=$(PARTITION_BUILD)/$(PARTITION)_budgets_%.sdc) \
-  $(TARGETS_BUILD)/liberty_compare.csv $(TARGETS_BUILD)/liberty_compare_shift.csv
+  $(TARGETS_BUILD)/liberty_compare.csv $(TARGETS_BUILD)/liberty_compare_shift.csv $(TOP_SPARE_LIST) $(PARTITION_SPARE_LIST)
 
 .PHONY: handoff
 handoff: $(HANDOFF_BUILT)
 	python3 scripts/handoff/manifest.py --out $(HANDOFF_BUILD) --commit "$(HANDOFF_COMMIT)" \
 	  --commit-read "$(HANDOFF_COMMIT_READ)" --releases $(HANDOFF_RELEASE) \
 	  --fresh $(TOP_FINAL).def,$(PARTITION_FINAL).def $(HANDOFF_TIMING_REPORTS) $(HANDOFF_PORT_REPORTS) \
+	    $(TOP_SPARE_LIST) $(PARTITION_SPARE_LIST) \
 	  --signoff $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(TOP_FINAL).def ir $(HANDOFF_RELEASE) \
 	  --signoff $(HANDOFF_SIGNOFF)/$(PARTITION)/report.json $(PARTITION_FINAL).def ir $(HANDOFF_RELEASE) \
 	  --count "IR drop maps" $(words $(HANDOFF_IR_MAPS)) \

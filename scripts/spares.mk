@@ -13,22 +13,25 @@ top_SPARES_DEF = $(TOP_BUILD)/$(SPARES_STAGE).def
 partition_SPARES_ARGUMENTS = --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 top_SPARES_ARGUMENTS = --lef $(TECH_LEF) $(SC_LEF) $(TOP_BLOCK_LEFS) --pll-instance u_pll --pll-halo $(TOP_PLL_HALO)
 
-# Share, coverage and register reach of a level's spares, and its spare list
-#   The rule judges the DEF as it stands and builds nothing, so build the level first. A failing check leaves
-#   no list behind.
+# Share, coverage and register reach of a level's spares, and its spare list, from the DEF that the stage
+# wrote beside its database; a failing check leaves no list behind
 spares_check = python3 $(SPARES_SCRIPTS)/check.py --level $(1) --def $(2) $($(1)_SPARES_ARGUMENTS) --csv $(3) \
   2>&1 | tee $(basename $(3)).log
 
-$(SPARES_BUILD)/$(PARTITION)_%.csv: $(PARTITION_BUILD)/%.def $(SPARES_SOURCES)
+$(SPARES_BUILD)/$(PARTITION)_%.csv: $(PARTITION_BUILD)/%.odb $(SPARES_SOURCES)
 	@mkdir -p $(@D)
-	$(call spares_check,partition,$<,$@)
+	$(call spares_check,partition,$(PARTITION_BUILD)/$*.def,$@)
 
-$(SPARES_BUILD)/$(TOP)_%.csv: $(TOP_BUILD)/%.def $(SPARES_SOURCES)
+$(SPARES_BUILD)/$(TOP)_%.csv: $(TOP_BUILD)/%.odb $(SPARES_SOURCES)
 	@mkdir -p $(@D)
-	$(call spares_check,top,$<,$@)
+	$(call spares_check,top,$(TOP_BUILD)/$*.def,$@)
 
 spares-partition: $(SPARES_BUILD)/$(PARTITION)_$(SPARES_STAGE).csv
 spares-top: $(SPARES_BUILD)/$(TOP)_$(SPARES_STAGE).csv
+
+# Spare lists of the final layouts, for the hand-off
+PARTITION_SPARE_LIST = $(SPARES_BUILD)/$(PARTITION)_8_finish.csv
+TOP_SPARE_LIST = $(SPARES_BUILD)/$(TOP)_8_finish.csv
 
 # The check on a copy of a level's DEF without one spare group, which must fail the check named
 #   SPARES_FAULT_GROUP picks the group, by default the logic group whose loss is worst.
@@ -37,7 +40,7 @@ SPARES_FAULT_GROUP ?=
 SPARES_FAULT_CHECK ?= coverage
 SPARES_FAULT_BUILD = $(SPARES_BUILD)/fault_$(SPARES_FAULT_LEVEL)
 
-spares-fault:
+spares-fault: $(subst .def,.odb,$($(SPARES_FAULT_LEVEL)_SPARES_DEF))
 	@mkdir -p $(SPARES_FAULT_BUILD)
 	python3 $(SPARES_SCRIPTS)/fault.py --level $(SPARES_FAULT_LEVEL) --def $($(SPARES_FAULT_LEVEL)_SPARES_DEF) \
 	  $($(SPARES_FAULT_LEVEL)_SPARES_ARGUMENTS) $(if $(SPARES_FAULT_GROUP),--group $(SPARES_FAULT_GROUP)) \
