@@ -51,6 +51,11 @@ Folder          Files                                         How they are made
                 ``dm_partition_{VDD,VSS}.rpt``,               release, the worst drop of each net and where it lies,
                 ``*_ir_check.txt``, drop maps                 and the drop maps of ``make ir-maps`` (release 1.0 and
                                                               the partition).
+``spares/``     ``vitoria_dm_spares.csv``,                    Spare cells of the final layout of each level, one row
+                ``dm_partition_spares.csv``                   a cell: instance, master, kind, group, cell centre in
+                                                              um and, for a flip-flop, the clock it hangs on. Written
+                                                              by ``make spares-top`` and ``make spares-partition``,
+                                                              which fail on the share, coverage or register limits.
 ==============  ============================================  ========================================================
 
 The ``sdc/``, ``timing/`` and the top's ``ir/`` files exist in each release folder, the ``budgets/`` and ``pll/``

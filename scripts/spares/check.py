@@ -267,9 +267,9 @@ def judge(arguments, failures):
         group = match.group(1) + match.group(2)
         cell = match.group(3)
         if not component.master.startswith(SPARE_MASTERS[cell]):
-            failures.add("naming", f"{component.name} is a {component.master}, not a {SPARE_MASTERS[cell]} cell")
+            failures.add("naming", f"{component.name} has master {component.master}, not a {SPARE_MASTERS[cell]} cell")
         if not component.master.endswith(SPARE_FLAVOR):
-            failures.add("naming", f"{component.name} is a {component.master}, not a regular-threshold cell")
+            failures.add("naming", f"{component.name} has master {component.master}, not a regular-threshold cell")
         if component.x is None:
             continue
         spares[component.name] = (group, cell, component)
