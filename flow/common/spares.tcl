@@ -620,3 +620,105 @@ proc spare_prune {points radius fixed centres} {
   }
   return $result
 }
+
+# Report the spares' count and area, and their share of the core in points of utilization
+proc spare_report_area {block} {
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set area [expr {$area + [spare_microns [$master getWidth]] * [spare_microns [$master getHeight]]}]
+    incr count
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[spare_microns [$core dx]] * [spare_microns [$core dy]]}]
+  puts [format "Spare cells: %d, %.2f um2, %.3f points of the core's utilization" $count $area [expr {100 * $area / $core_area}]]
+}
+
+# Return more centres for the fine sample points that the centres leave beyond the radius
+#   The plan samples the rows coarsely, so a position between its samples can lie a little beyond the
+#   radius. Each added centre is the uncovered point that brings most uncovered points within reach.
+proc spare_fine_fill {points radius centres} {
+  set added {}
+  while {1} {
+    set uncovered {}
+    foreach point $points {
+      lassign $point x y
+      set reached 0
+      foreach centre [concat $centres $added] {
+        if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $radius} {
+          set reached 1
+          break
+        }
+      }
+      if {!$reached} {
+        lappend uncovered $point
+      }
+    }
+    if {[llength $uncovered] == 0} {
+      return $added
+    }
+    set best {}
+    set best_count 0
+    foreach candidate $uncovered {
+      set count 0
+      foreach point $uncovered {
+        if {abs([lindex $point 0] - [lindex $candidate 0]) + abs([lindex $point 1] - [lindex $candidate 1]) <= $radius} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best $candidate
+        set best_count $count
+      }
+    }
+    puts [format "  fine fill: %d positions beyond %.1f um, a group at (%.2f %.2f)" [llength $uncovered] $radius {*}$best]
+    lappend added $best
+  }
+}
+
+# Keep the identification's tie pairs from repair, and put each pair's open cell beside its partner
+#   The open cell has no net, so global placement leaves it anywhere; beside its partner, a revision
+#   change is a short wire on the bit's net.
+proc spare_keep_ties {block pattern expected} {
+  set pairs {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp $pattern $name] || ![string match TIE* [[$inst getMaster] getName]]} continue
+    dict lappend pairs [join [lrange [split $name .] 0 end-1] .] $inst
+  }
+  if {[dict size $pairs] != $expected} {
+    error "[dict size $pairs] tie pairs match $pattern, not $expected"
+  }
+  dict for {prefix cells} $pairs {
+    if {[llength $cells] != 2} {
+      error "tie pair $prefix has [llength $cells] cells"
+    }
+    set used {}
+    set open {}
+    foreach inst $cells {
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        lappend open $inst
+      } else {
+        lappend used $inst
+      }
+    }
+    if {[llength $used] != 1} {
+      error "tie pair $prefix drives [llength $used] nets, not one"
+    }
+    lassign [[lindex $used 0] getLocation] x y
+    [lindex $open 0] setLocation [expr {$x + [[[lindex $used 0] getMaster] getWidth]}] $y
+    [lindex $open 0] setPlacementStatus PLACED
+    foreach inst $cells {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts "Kept [dict size $pairs] tie pairs of $pattern, each open cell beside its partner"
+}

@@ -14,6 +14,8 @@ global_placement -density $density -skip_initial_place
 # Place the spare groups over the free rows, on the clock port ahead of the partition's gates
 set points [spare_sample_points $block $::env(SPARE_STEP) $::env(MACRO_HALO) {}]
 set centres [spare_cover $points $::env(SPARE_RADIUS) $::env(SPARE_PITCH) {}]
+set fine [spare_sample_points $block $::env(SPARE_FINE_STEP) $::env(MACRO_HALO) {}]
+set centres [concat $centres [spare_fine_fill $fine $::env(SPARE_FINE_RADIUS) $centres]]
 set rows [spare_rows $block]
 array set used {}
 spare_used_sites $block $rows $::env(MACRO_HALO) {} used
@@ -24,6 +26,7 @@ foreach centre $centres number [lsearch -all $centres *] {
   spare_place_group $block $cells $centre $rows used
 }
 puts "Placed [llength $centres] spare groups, [spare_protect $block] spare cells kept from repair"
+spare_report_area $block
 
 # Stitch the chains by location, spare scan flip-flops with the rest
 set inputs {}

@@ -21,12 +21,15 @@ PARTITION_SCAN_BAND = 5.4
 PARTITION_PLACE_DENSITY = 0.60
 
 # Spare groups: cells of a group as master, kind and count (regular threshold), the distance from any
-# free row position to a group that the plan keeps (Manhattan, um, under the 30 um of the specification
-# for the centroid's offset and legalization), and the pitch of the candidate grid and of the row samples
+# free row position to a group that the cover keeps (Manhattan, um), the pitch of its candidate grid and
+# of its row samples, and the finer samples and distance that a last fill holds to (under the 30 um of
+# the specification by the group centroid's offset)
 PARTITION_SPARE_GROUP = SDFHx1 sdff 1 NAND2x1 nand2 3 NOR2x1 nor2 3 INVx1 inv 2 AOI22x1 aoi22 1 OAI22x1 oai22 1 \
   XOR2x2 xor2 1 BUFx2 buf 1
 PARTITION_SPARE_RADIUS = 27
 PARTITION_SPARE_PITCH = 3.0
+PARTITION_SPARE_FINE_STEP = 0.5
+PARTITION_SPARE_FINE_RADIUS = 29.5
 PARTITION_SPARE_STEP = 2.0
 
 PARTITION_SETTINGS = DIE_AREA="$(PARTITION_DIE_AREA)" \
@@ -35,4 +38,4 @@ PARTITION_SETTINGS = DIE_AREA="$(PARTITION_DIE_AREA)" \
   SIGNAL_LAYERS=$(PARTITION_SIGNAL_LAYERS) CLOCK_LAYERS=$(PARTITION_CLOCK_LAYERS) PIN_LAYER=$(PARTITION_PIN_LAYER) \
   SCAN_CHAINS=$(PARTITION_SCAN_CHAINS) SCAN_BAND=$(PARTITION_SCAN_BAND) PLACE_DENSITY=$(PARTITION_PLACE_DENSITY) \
   SPARE_GROUP="$(PARTITION_SPARE_GROUP)" SPARE_RADIUS=$(PARTITION_SPARE_RADIUS) SPARE_PITCH=$(PARTITION_SPARE_PITCH) \
-  SPARE_STEP=$(PARTITION_SPARE_STEP)
+  SPARE_STEP=$(PARTITION_SPARE_STEP) SPARE_FINE_STEP=$(PARTITION_SPARE_FINE_STEP) SPARE_FINE_RADIUS=$(PARTITION_SPARE_FINE_RADIUS)

@@ -54,6 +54,8 @@ foreach phase {0.0 0.2 0.4 0.6 0.8} {
     set centres $trial
   }
 }
+set fine [spare_sample_points $block $::env(SPARE_FINE_STEP) $::env(ROW_HALO) [list $keepout]]
+set centres [concat $centres [spare_fine_fill $fine $::env(SPARE_FINE_RADIUS) [concat $unit_centres $centres]]]
 set rows [spare_rows $block]
 array set used {}
 spare_used_sites $block $rows $::env(ROW_HALO) [list $keepout] used
@@ -89,6 +91,10 @@ foreach centre $flop_centres number [lsearch -all $flop_centres *] {
   puts [format "  spare flip-flops f%02d: %s on %s beside %s" $number $kind [$root getName] $name]
 }
 puts "Placed [llength $flop_centres] spare flip-flop groups for [llength $served] served registers, [spare_protect $block] spare cells kept from repair"
+spare_report_area $block
+
+# Keep the identification's tie pairs
+spare_keep_ties $block {^u_reg_port\.gen_id} 32
 
 # Stitch the chains through the spine and the partitions by location
 set chains [stitch_top_chains $block $::env(SCAN_CHAINS) $::env(PARTITION_CHAINS_PER_CHAIN) $::env(SCAN_BAND)]

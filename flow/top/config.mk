@@ -38,8 +38,9 @@ TOP_PLACE_DENSITY = 0.60
 
 # Spare groups: cells of a group as master, kind and count (regular threshold), the distances that the
 # plan keeps from any free row position to a group and from each served register to a spare flip-flop
-# of its clock and kind (Manhattan, um, under the 40 um and 30 um of the specification for the
-# centroid's offset and legalization), the pitch of the candidate grid and of the row samples, the
+# of its clock and kind (Manhattan, um, under the 40 um and 30 um of the specification by the group
+# centroid's offset and the registers' legalization), how close control units share a group, the pitch
+# of the candidate grid and of the row samples, the finer samples and distance of the last fill, the
 # registers served and the synchronizers' cell
 TOP_SPARE_GROUP = SDFHx1 sdff 2 NAND2x1 nand2 2 NOR2x1 nor2 4 INVx1 inv 3 AOI22x1 aoi22 1 OAI22x1 oai22 2 \
   XOR2x2 xor2 1 XNOR2x1 xnor2 1 BUFx2 buf 2
@@ -47,6 +48,8 @@ TOP_SPARE_RADIUS = 39.5
 TOP_SPARE_FLOP_RADIUS = 24
 TOP_SPARE_UNIT_MERGE = 25.0
 TOP_SPARE_PITCH = 4.0
+TOP_SPARE_FINE_STEP = 0.5
+TOP_SPARE_FINE_RADIUS = 39.5
 TOP_SPARE_STEP = 2.5
 TOP_SPARE_SERVED = u_reg_port.* u_pll_control.* u_realign_sender.* *u_sync*
 TOP_SPARE_SYNC_CELL = DFFHQNx1_ASAP7_75t_R
@@ -61,7 +64,7 @@ TOP_SETTINGS = DIE_AREA="$(TOP_DIE_AREA)" PARTITION_DIE_AREA="$(PARTITION_DIE_AR
   LOCKUP_CELL=$(TOP_LOCKUP_CELL) SCAN_GATE_CELL=$(TOP_SCAN_GATE_CELL) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   SPARE_GROUP="$(TOP_SPARE_GROUP)" SPARE_RADIUS=$(TOP_SPARE_RADIUS) SPARE_FLOP_RADIUS=$(TOP_SPARE_FLOP_RADIUS) \
   SPARE_UNIT_MERGE=$(TOP_SPARE_UNIT_MERGE) \
-  SPARE_PITCH=$(TOP_SPARE_PITCH) SPARE_STEP=$(TOP_SPARE_STEP) SPARE_SERVED='$(TOP_SPARE_SERVED)' \
+  SPARE_PITCH=$(TOP_SPARE_PITCH) SPARE_STEP=$(TOP_SPARE_STEP) SPARE_FINE_STEP=$(TOP_SPARE_FINE_STEP) SPARE_FINE_RADIUS=$(TOP_SPARE_FINE_RADIUS) SPARE_SERVED='$(TOP_SPARE_SERVED)' \
   SPARE_SYNC_CELL=$(TOP_SPARE_SYNC_CELL)
 
 # Clock tree: skew bound and register clock slew at the slow corner, in ps, and the longest wire
