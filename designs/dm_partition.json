@@ -35,6 +35,7 @@
       "rtl/spine/dm_async_fifo.sv",
       "rtl/spine/dm_clock_reset.sv",
       "rtl/spine/dm_dispatch.sv",
+      "rtl/spine/dm_id_tie.sv",
       "rtl/spine/dm_input_capture.sv",
       "rtl/spine/dm_merge_packer.sv",
       "rtl/spine/dm_pll.sv",

@@ -62,6 +62,9 @@ module dm_reg_port #(
   logic                   complete;
   logic                   table_write;
   logic [31:0]            read_value;
+  logic [31:0]            id_high;
+  logic [31:0]            id_low;
+  logic [31:0]            identification;
   logic                   ctrl_reset;
   logic                   ctrl_bypass;
   logic [6:0]             ctrl_fb_div;
@@ -146,6 +149,18 @@ module dm_reg_port #(
   assign fifo_push   = current_valid && table_write && !core_in_reset && !fifo_full;
   assign fifo_data   = {current_addr[13:0], current_wdata};
 
+  // Draw the identification from tie pairs
+  // Each bit reads the cell of its value and leaves the other cell's output open, so that a revision
+  // change moves the bit's net to the other cell of its pair in metal alone.
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : gen_id
+    dm_id_tie u_id_tie (
+      .high (id_high[bit_index]),
+      .low  (id_low[bit_index])
+    );
+
+    assign identification[bit_index] = IDENTIFICATION[bit_index] ? id_high[bit_index] : id_low[bit_index];
+  end
+
   // Read the registers
   always_comb begin
     read_value = '0;
@@ -161,7 +176,7 @@ module dm_reg_port #(
           read_value = {28'd0, error};
         end
         default: begin
-          read_value = IDENTIFICATION;
+          read_value = identification;
         end
       endcase
     end
