@@ -54,6 +54,8 @@ Module                          Level      Function
 ``dm_realign_sender``           spine      realignment request to the register port (release 1.1)
 ``dm_dispatch``                 spine      round-robin dispatch, dispatch relays, marks, partition clock enables
 ``dm_reg_port``                 spine      register port, ``PLL_CTRL``, status and error registers
+``dm_id_tie``                   spine      tie-high and tie-low cell of one ``ID`` bit, kept through synthesis, 32
+                                           instances ``u_reg_port.gen_id[n].u_id_tie`` beside the read mux
 ``dm_async_fifo``               spine      table write crossing from ``clk_reg`` to ``clk_core`` (Gray pointers)
 ``dm_table_loader``             spine      broadcast of table writes through the table relays
 ``dm_pll_control``              spine      PLL reset, bypass and divider sequencer on ``clk_ref``
