@@ -20,6 +20,13 @@ SPARE_MASTERS = {
 SPARE_FLOPS = {"sdff", "dff", "sync"}
 SPARE_FLAVOR = "_R"
 SYNCHRONIZER = re.compile(r"(^|\.)u_[^.]*sync[^.]*\.")
+
+# Synchronizer stages by cell family
+#   Repair resizes some stages or swaps their threshold; any plain DFFHQN stage counts as the family's
+#   kind and is served by a plain spare of exactly the characterized cell on its receiving clock.
+SYNC_FAMILY = re.compile(r"DFFHQNx\d+_ASAP7_75t_[A-Z]+")
+SYNC_KIND = "sync:DFFHQN"
+SPARE_FLOP_MASTER = "DFFHQNx1_ASAP7_75t_R"
 PASS_THROUGH = re.compile(r"(BUF|HB\d|INV|CKINV)")
 CLOCK_GATE = re.compile(r"ICG")
 REGISTER = re.compile(r"(DFF|SDF)")
@@ -166,14 +173,15 @@ def spare_kinds(cell, master):
     """Register kinds that a spare flip-flop can take over."""
     if cell == "sdff":
         return {"scan"}
+    kinds = {SYNC_KIND} if master == SPARE_FLOP_MASTER else set()
     if cell == "dff":
-        return {"plain", f"sync:{master}"}
-    return {f"sync:{master}"}
+        kinds.add("plain")
+    return kinds
 
 
 def register_kind(name, master):
     if SYNCHRONIZER.search(name):
-        return f"sync:{master}"
+        return SYNC_KIND if SYNC_FAMILY.fullmatch(master) else f"sync:{master}"
     if master.startswith("SDF"):
         return "scan"
     return "plain"
@@ -270,6 +278,8 @@ def judge(arguments, failures):
             failures.add("naming", f"{component.name} has master {component.master}, not a {SPARE_MASTERS[cell]} cell")
         if not component.master.endswith(SPARE_FLAVOR):
             failures.add("naming", f"{component.name} has master {component.master}, not a regular-threshold cell")
+        elif cell in ("dff", "sync") and component.master != SPARE_FLOP_MASTER:
+            failures.add("naming", f"{component.name} has master {component.master}, not {SPARE_FLOP_MASTER}")
         if component.x is None:
             continue
         spares[component.name] = (group, cell, component)
@@ -287,21 +297,6 @@ def judge(arguments, failures):
         failures.add("share", f"{share:.2f}% spare cells ({len(spares)} of {len(cells)}), "
                               f"outside {SHARE_LOW:g}% to {SHARE_HIGH:g}%")
 
-    # Groups and their centres
-    centres = {}
-    group_rows = []
-    for group in sorted(groups):
-        members = groups[group]
-        points = [member.centre(macros[member.master]) for member in members]
-        centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        centres[group] = centre
-        flops = sum(1 for member in members if spares[member.name][1] in SPARE_FLOPS)
-        spread = max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in points)
-        group_rows.append((group, len(members), flops, f"{centre[0]:.1f}", f"{centre[1]:.1f}", f"{spread:.1f}"))
-    if group_rows:
-        print("spares: groups")
-        print_table(("group", "cells", "flip-flops", "x_um", "y_um", "spread_um"), group_rows)
-
     # Clock of every spare flip-flop
     clocks = Clocks(design, macros, level)
     spare_clock = {}
@@ -316,6 +311,23 @@ def judge(arguments, failures):
         spare_clock[name] = clock
         if gated:
             failures.add("clocks", f"spare {name} hangs on {clock} behind a clock gate, not on its ungated net")
+
+    # Groups and their centres
+    centres = {}
+    group_rows = []
+    for group in sorted(groups):
+        members = groups[group]
+        points = [member.centre(macros[member.master]) for member in members]
+        centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        centres[group] = centre
+        flops = sum(1 for member in members if spares[member.name][1] in SPARE_FLOPS)
+        spread = max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in points)
+        group_clocks = sorted({spare_clock[member.name] for member in members if member.name in spare_clock})
+        group_rows.append((group, len(members), flops, ", ".join(group_clocks) or "-", f"{centre[0]:.1f}",
+                           f"{centre[1]:.1f}", f"{spread:.1f}"))
+    if group_rows:
+        print("spares: groups")
+        print_table(("group", "cells", "flip-flops", "clock", "x_um", "y_um", "spread_um"), group_rows)
 
     # Row positions and their distance to the nearest logic group
     excluded = []
@@ -389,7 +401,7 @@ def judge(arguments, failures):
             continue
         x, y = component.centre(macros[component.master])
         best = math.inf
-        best_name = "-"
+        best_name = best_master = "-"
         for spare, (group, cell, spare_component) in spares.items():
             if cell not in SPARE_FLOPS or spare_clock.get(spare) != clock:
                 continue
@@ -398,10 +410,10 @@ def judge(arguments, failures):
             sx, sy = spare_component.centre(macros[spare_component.master])
             distance = abs(x - sx) + abs(y - sy)
             if distance < best:
-                best, best_name = distance, spare
+                best, best_name, best_master = distance, spare, spare_component.master
         verdict = "PASS" if best <= REGISTER_LIMIT else "FAIL"
         shown = f"{best:.2f}" if best < math.inf else "none"
-        register_rows.append((name, component.master, kind, clock, best_name, shown, verdict))
+        register_rows.append((name, component.master, kind, clock, best_name, best_master, shown, verdict))
         if verdict == "FAIL":
             nearest_text = f"nearest {best_name} at {shown} um" if best < math.inf else "none in the level"
             failures.add("registers", f"{name} ({clock}, {kind}) has no spare flip-flop of its clock and kind "
@@ -413,9 +425,20 @@ def judge(arguments, failures):
         roots[text] = roots.get(text, 0) + 1
     for text, count in sorted(roots.items()):
         print(f"spares: clock root {text}: {count} registers")
+    stages = [component.master for name, component in listed.items() if SYNCHRONIZER.search(name)]
+    if stages:
+        resized = {}
+        for master in stages:
+            if master != SPARE_FLOP_MASTER:
+                resized[master] = resized.get(master, 0) + 1
+        masters = ", ".join(f"{count} {master}" for master, count in sorted(resized.items())) or "none"
+        print(f"spares: {len(stages)} synchronizer stages are matched by cell family: any DFFHQN stage, resized "
+              f"or of another threshold, is served by a {SPARE_FLOP_MASTER} spare of its receiving clock "
+              f"(stages not of {SPARE_FLOP_MASTER}: {masters})")
     if register_rows:
         print("spares: listed registers")
-        print_table(("register", "master", "kind", "clock", "nearest spare", "um", "verdict"), register_rows)
+        print_table(("register", "master", "served kind", "clock", "spare", "spare master", "um", "verdict"),
+                    register_rows)
     figures["registers"] = (len(register_rows), sum(1 for row in register_rows if row[-1] == "FAIL"), worst_register)
 
     # Spare list for the hand-off
@@ -440,8 +463,9 @@ def judge(arguments, failures):
                     "FAIL" if "coverage" in failures.checks() or "coverage" not in figures else "PASS"))
     count, failed, worst = figures["registers"]
     met = f", worst met {worst:.2f} um" if count > failed else ""
+    family = ", synchronizer stages by family" if stages else ""
     summary.append(("registers", f"{count} listed, {failed} without a spare{met}",
-                    f"{REGISTER_LIMIT:g} um", "FAIL" if "registers" in failures.checks() else "PASS"))
+                    f"{REGISTER_LIMIT:g} um{family}", "FAIL" if "registers" in failures.checks() else "PASS"))
     flops = sum(1 for _, cell, _ in spares.values() if cell in SPARE_FLOPS)
     summary.append(("clocks", f"{len(spare_clock)} of {flops} spare flip-flops traced", "ungated, known root",
                     "FAIL" if "clocks" in failures.checks() else "PASS"))
