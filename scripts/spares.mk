@@ -34,7 +34,11 @@ PARTITION_SPARE_LIST = $(SPARES_BUILD)/$(PARTITION)_8_finish.csv
 TOP_SPARE_LIST = $(SPARES_BUILD)/$(TOP)_8_finish.csv
 
 # The check on a copy of a level's DEF without one spare group, which must fail the check named
-#   SPARES_FAULT_GROUP picks the group, by default the logic group whose loss is worst.
+#   SPARES_FAULT_GROUP picks the group, by default the logic group whose loss is worst. Two cases are
+#   kept: with no arguments the partition must fail coverage, and with SPARES_FAULT_LEVEL=top
+#   SPARES_FAULT_GROUP=f04 SPARES_FAULT_CHECK=registers the top without its clk_ref flip-flop group
+#   must fail the register check. The flow numbers the groups, so the group table of the check's log
+#   gives each group's clock.
 SPARES_FAULT_LEVEL ?= partition
 SPARES_FAULT_GROUP ?=
 SPARES_FAULT_CHECK ?= coverage

@@ -94,6 +94,9 @@ def main():
     if arguments.expect in failures.checks() or "parse" in failures.checks():
         fail(f"the original already fails {', '.join(failures.checks())}, so a fault in {arguments.expect} "
              f"would show nothing")
+    others = [check for check in failures.checks() if check != arguments.expect]
+    print(f"spares fault: the original passes {arguments.expect}"
+          + (f" and fails {', '.join(others)}, which does not bear on it" if others else ""))
     group = arguments.group
     if group is None:
         without = figures.get("without")

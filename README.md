@@ -171,7 +171,7 @@ sign-off: only its SIGNOFF PASS counts.
 | `make latency-worst`, `make latency-worst-gates`, `make latency-worst-release`, `make latency-take-delay` | the directed worst-case latency test at the ports (design review H-1) on the RTL at 0.8 and 1.0 ns, on the final netlists at 0.8 ns, and on release 1.2's RTL, which it must fail at 45 cycles; and the exhaustive search of the packer's take delay that the derived worst case rests on |
 | `make mutant-tests`, `make mutant-test-draw` | the own tests of the mutants that the locked bench does not catch, each seen to fail on its fault; one own bench on a sign-off draw's mutated design |
 | `make proof-map-read`, `make proof-map-read-bad`, `make proofs` | the formal proof of the partition's `map_read` mutant and its bad mutant; fails on any result but the expected one |
-| `make spares-partition`, `make spares-top`, `make spares-fault` | the spare cells of each level's final layout (`SPARES_STAGE=5_place` for the placement): their share of the cells, the worst distance from a row position to a spare logic group, and each register of the register port, PLL control, realignment handshake and synchronizers against the nearest spare flip-flop of its clock and kind, with the spare list for the hand-off; and the check on a copy without one spare group, which must fail (`SPARES_FAULT_LEVEL`, `SPARES_FAULT_GROUP`, `SPARES_FAULT_CHECK`) |
+| `make spares-partition`, `make spares-top`, `make spares-fault` | the spare cells of each level's final layout (`SPARES_STAGE=5_place` for the placement): their share of the cells, the worst distance from a row position to a spare logic group, and each register of the register port, PLL control, realignment handshake and synchronizers against the nearest spare flip-flop of its clock and kind (synchronizer stages of any DFFHQN size and threshold by family, served by `DFFHQNx1_ASAP7_75t_R` spares), with the spare list for the hand-off; and the check on a copy without one spare group, which must fail. Two such demonstrations are kept: `make spares-fault` removes the partition's logic group whose loss is worst and must fail coverage, and `make spares-fault SPARES_FAULT_LEVEL=top SPARES_FAULT_GROUP=f04 SPARES_FAULT_CHECK=registers` removes the top's `clk_ref` flip-flop group beside the PLL control and must fail the register check (the group table of `make spares-top` gives each group's clock) |
 | `make mtbf` | the synchronizers' MTBF into `clk_core` at SS: the flip-flop's tau and T0 from ngspice on the kit's models, and each resolution time from the final layout |
 | `make ir-estimate`, `make ir-solve-partition`, `make ir-solve-top` | the project's own static drop estimate at 1.25 GHz with the grade's SRAM and PLL figures |
 | `make figures` | after `make signoff`, the tables of cells by kind, Vt mix, hold buffers by stage and by cause, setup slack and power by group in `build/figures/` |
