@@ -276,7 +276,7 @@ CHECK_THREADS ?= 2
 SIGNOFF_CONFIGS = $(PARTITION) $(TOP)
 SIGNOFF_STATUS = $(BUILD)/signoff.status
 SIGNOFF_SOURCE = $(BUILD)/signoff.source
-RELEASE_CHECKS = checks targets latency-worst-gates grade-pll-gates
+RELEASE_CHECKS = checks targets latency-worst-gates grade-pll-gates spares-partition spares-top
 
 # Name the checked-out commit, with -dirty where a tracked file is changed or a file is added
 SOURCE_STATE = commit=$$(git rev-parse --short=7 HEAD) && \

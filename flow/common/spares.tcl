@@ -104,22 +104,39 @@ proc spare_cover {points radius pitch chosen} {
   set y_low [tcl::mathfunc::min {*}$ys]
   set y_high [tcl::mathfunc::max {*}$ys]
 
-  # Cover what the chosen centres reach
-  array set covered {}
+  # Find the points that the chosen centres leave uncovered
+  array set reached {}
   foreach centre $chosen {
     foreach index [spare_within grid $xs $ys $bucket {*}$centre $radius] {
-      set covered($index) 1
+      set reached($index) 1
     }
   }
+  set open {}
+  foreach point $points index [lsearch -all $points *] {
+    if {![info exists reached($index)]} {
+      lappend open $point
+    }
+  }
+  if {[llength $open] == 0} {
+    return {}
+  }
+  foreach point $open index [lsearch -all $open *] {
+    lassign $point x y
+    lappend open_grid([expr {int(floor($x / $bucket))}],[expr {int(floor($y / $bucket))}]) $index
+  }
+  set open_xs [lmap point $open {lindex $point 0}]
+  set open_ys [lmap point $open {lindex $point 1}]
+  array set covered {}
 
-  # Gather the candidates that stand on free rows
+  # Gather the candidates that stand on free rows and reach an uncovered point
   set candidates {}
   set line 0
   for {set y $y_low} {$y <= $y_high + $pitch} {set y [expr {$y + $pitch}]} {
     set shift [expr {($line % 2) * $pitch / 2.0}]
     for {set x [expr {$x_low + $shift}]} {$x <= $x_high + $pitch} {set x [expr {$x + $pitch}]} {
+      set reach [spare_within open_grid $open_xs $open_ys $bucket $x $y $radius]
+      if {[llength $reach] == 0} continue
       if {[llength [spare_within grid $xs $ys $bucket $x $y [expr {$pitch / 2.0}]]] == 0} continue
-      set reach [spare_within grid $xs $ys $bucket $x $y $radius]
       lappend candidates [list $x $y $reach]
     }
     incr line
@@ -133,7 +150,7 @@ proc spare_cover {points radius pitch chosen} {
     lappend queue [list [llength [lindex $candidate 2]] $number]
   }
   set centres {}
-  set left [expr {[llength $points] - [array size covered]}]
+  set left [llength $open]
   while {$left > 0} {
     set queue [lsort -integer -decreasing -index 0 $queue]
     if {[llength $queue] == 0 || [lindex $queue 0 0] == 0} {
@@ -721,4 +738,48 @@ proc spare_keep_ties {block pattern expected} {
     }
   }
   puts "Kept [dict size $pairs] tie pairs of $pattern, each open cell beside its partner"
+}
+
+# Return the centroids of the logic groups (g and c), in microns
+proc spare_group_centroids {block} {
+  set sums {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([gc][0-9]+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    dict lappend sums $group [list [$box xCenter] [$box yCenter]]
+  }
+  set centroids {}
+  dict for {group places} $sums {
+    set sx 0.0
+    set sy 0.0
+    foreach place $places {
+      set sx [expr {$sx + [lindex $place 0]}]
+      set sy [expr {$sy + [lindex $place 1]}]
+    }
+    lappend centroids [list [spare_microns [expr {$sx / [llength $places]}]] [spare_microns [expr {$sy / [llength $places]}]]]
+  }
+  return $centroids
+}
+
+# Add logic groups until every fine sample point lies within the radius of a placed group's centroid
+proc spare_fill_placed {block points radius mix clock_net enable_net rows used_name} {
+  upvar $used_name used
+  set number [llength [spare_group_centroids $block]]
+  set added 0
+  while {1} {
+    set centres [spare_fine_fill $points $radius [spare_group_centroids $block]]
+    if {[llength $centres] == 0} {
+      return $added
+    }
+    set centre [lindex $centres 0]
+    if {$added >= 20} {
+      error "spare fill: 20 groups added and positions near ([join $centre { }]) still beyond $radius um"
+    }
+    while {[$block findInst spare_[format g%02d $number]_tielo_0] ne "NULL"} {
+      incr number
+    }
+    set cells [spare_create_group $block [format g%02d $number] $mix $clock_net $enable_net]
+    spare_place_group $block $cells $centre $rows used
+    incr added
+  }
 }

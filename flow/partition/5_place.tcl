@@ -14,8 +14,6 @@ global_placement -density $density -skip_initial_place
 # Place the spare groups over the free rows, on the clock port ahead of the partition's gates
 set points [spare_sample_points $block $::env(SPARE_STEP) $::env(MACRO_HALO) {}]
 set centres [spare_cover $points $::env(SPARE_RADIUS) $::env(SPARE_PITCH) {}]
-set fine [spare_sample_points $block $::env(SPARE_FINE_STEP) $::env(MACRO_HALO) {}]
-set centres [concat $centres [spare_fine_fill $fine $::env(SPARE_FINE_RADIUS) $centres]]
 set rows [spare_rows $block]
 array set used {}
 spare_used_sites $block $rows $::env(MACRO_HALO) {} used
@@ -25,7 +23,11 @@ foreach centre $centres number [lsearch -all $centres *] {
   set cells [spare_create_group $block [format g%02d $number] [spare_mix $::env(SPARE_GROUP)] $clock_net $enable_net]
   spare_place_group $block $cells $centre $rows used
 }
-puts "Placed [llength $centres] spare groups, [spare_protect $block] spare cells kept from repair"
+
+# Add groups where a fine sample of the rows lies beyond the coverage from the placed groups' centroids
+set fine [spare_sample_points $block $::env(SPARE_FINE_STEP) $::env(MACRO_HALO) {}]
+set added [spare_fill_placed $block $fine $::env(SPARE_FINE_RADIUS) [spare_mix $::env(SPARE_GROUP)] $clock_net $enable_net $rows used]
+puts "Placed [llength $centres] spare groups and $added more on the fine samples, [spare_protect $block] spare cells kept from repair"
 spare_report_area $block
 
 # Stitch the chains by location, spare scan flip-flops with the rest

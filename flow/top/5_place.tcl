@@ -54,8 +54,6 @@ foreach phase {0.0 0.2 0.4 0.6 0.8} {
     set centres $trial
   }
 }
-set fine [spare_sample_points $block $::env(SPARE_FINE_STEP) $::env(ROW_HALO) [list $keepout]]
-set centres [concat $centres [spare_fine_fill $fine $::env(SPARE_FINE_RADIUS) [concat $unit_centres $centres]]]
 set rows [spare_rows $block]
 array set used {}
 spare_used_sites $block $rows $::env(ROW_HALO) [list $keepout] used
@@ -70,7 +68,11 @@ foreach centre $centres number [lsearch -all $centres *] {
   set cells [spare_create_group $block [format g%02d $number] $mix $core_clock $enable_net]
   spare_place_group $block $cells $centre $rows used
 }
-puts "Placed [llength $unit_centres] spare groups at the control units and [llength $centres] over the rows"
+
+# Add groups where a fine sample of the rows lies beyond the coverage from the placed groups' centroids
+set fine [spare_sample_points $block $::env(SPARE_FINE_STEP) $::env(ROW_HALO) [list $keepout]]
+set added [spare_fill_placed $block $fine $::env(SPARE_FINE_RADIUS) $mix $core_clock $enable_net $rows used]
+puts "Placed [llength $unit_centres] spare groups at the control units, [llength $centres] over the rows and $added more on the fine samples"
 
 # Place spare flip-flops of each clock and kind beside the registers they serve
 #   A metal change cannot move a register to another tree, so the register port, the PLL control, the

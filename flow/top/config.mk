@@ -42,15 +42,15 @@ TOP_PLACE_DENSITY = 0.60
 # centroid's offset and the registers' legalization), how close control units share a group, the pitch
 # of the candidate grid and of the row samples, the finer samples and distance of the last fill, the
 # registers served and the synchronizers' cell
-TOP_SPARE_GROUP = SDFHx1 sdff 2 NAND2x1 nand2 2 NOR2x1 nor2 4 INVx1 inv 3 AOI22x1 aoi22 1 OAI22x1 oai22 2 \
-  XOR2x2 xor2 1 XNOR2x1 xnor2 1 BUFx2 buf 2
-TOP_SPARE_RADIUS = 39.5
+TOP_SPARE_GROUP = SDFHx1 sdff 2 NAND2x1 nand2 2 NOR2x1 nor2 3 INVx1 inv 3 AOI22x1 aoi22 1 OAI22x1 oai22 2 \
+  XOR2x2 xor2 1 XNOR2x1 xnor2 1 BUFx2 buf 1
+TOP_SPARE_RADIUS = 39.8
 TOP_SPARE_FLOP_RADIUS = 24
 TOP_SPARE_UNIT_MERGE = 25.0
 TOP_SPARE_PITCH = 4.0
 TOP_SPARE_FINE_STEP = 0.5
-TOP_SPARE_FINE_RADIUS = 39.5
-TOP_SPARE_STEP = 2.5
+TOP_SPARE_FINE_RADIUS = 39.9
+TOP_SPARE_STEP = 1.0
 TOP_SPARE_SERVED = u_reg_port.* u_pll_control.* u_realign_sender.* *u_sync*
 TOP_SPARE_SYNC_CELL = DFFHQNx1_ASAP7_75t_R
 

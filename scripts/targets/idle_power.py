@@ -5,7 +5,7 @@ import argparse
 import sys
 
 WINDOWS = ("full", "idle")
-GROUPS = ("sequential", "combinational", "clock", "macro", "pad", "cells")
+GROUPS = ("sequential", "combinational", "clock", "macro", "pad", "cells", "spares")
 
 
 def fail(message):
@@ -54,6 +54,11 @@ def main():
         totals[window] = spine + arguments.copies * copy
         print(f"{window}: spine {spine:.3f} mW, partition copy {copy:.4f} mW, "
               f"{arguments.copies} copies, standard cells {totals[window]:.3f} mW")
+    for window in WINDOWS:
+        spares = top[window, "spares"] + arguments.copies * partition[window, "spares"]
+        share = 100.0 * spares / totals[window] if totals[window] > 0 else 0.0
+        print(f"FIGURE {window}_spare_power_mw {spares:.4f} ({share:.2f}% of the {window} window's standard cells, "
+              f"spine {top[window, 'spares']:.4f}, partition copy {partition[window, 'spares']:.4f})")
     if totals["full"] <= 0:
         fail(f"full-load power is {totals['full']:.3f} mW")
 
