@@ -120,20 +120,16 @@ foreach window {full idle} {
   if {[llength $spares] == 0} {
     stop "no spare cells in $netlist"
   }
-  with_output_to_variable spare_text {report_power -instances $spares -digits 9}
   set spare_power 0.0
   set spare_rows 0
-  foreach line [split $spare_text "\n"] {
-    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(spare_\S+)\s*$} $line -> internal switching leakage total name]} {
-      if {![string is double -strict $total]} {
-        stop "unparsed spare power line: $line"
-      }
-      set spare_power [expr {$spare_power + $total}]
-      incr spare_rows
+  foreach cell $spares {
+    set power [sta::instance_power $cell [sta::cmd_scene]]
+    set total [lindex $power 3]
+    if {[llength $power] != 4 || ![string is double -strict $total]} {
+      stop "no power of [get_full_name $cell]: $power"
     }
-  }
-  if {$spare_rows != [llength $spares]} {
-    stop "report_power gave $spare_rows rows for [llength $spares] spare cells"
+    set spare_power [expr {$spare_power + $total}]
+    incr spare_rows
   }
   puts $results [format "%s %s spares %.6f" $level $window [expr {1e3 * $spare_power}]]
   puts [format "FIGURE %s_%s_spare_power_mw %.4f (%d cells, within the cells' figure)" $level $window [expr {1e3 * $spare_power}] $spare_rows]
