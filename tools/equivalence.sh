@@ -27,10 +27,10 @@ text = open(sys.argv[1]).read()
 head, rest = text.split(");", 1)
 ports = [port.strip() for port in head.split("(", 1)[1].split(",")]
 head = head.split("(", 1)[0] + "(" + ",\n    ".join(port for port in ports if port != "scan_out")
-rest = re.sub(r"^ output (\[\d+:0\] )?scan_out;", r" wire \1scan_out;", rest, count=1, flags=re.M)
+rest = re.sub(r"^(\s*)output (\[\d+:0\] )?scan_out;", r"\1wire \2scan_out;", rest, count=1, flags=re.M)
 open(sys.argv[2], "w").write(head + ");" + rest)
 PY
-if grep -q "^ output.*scan_out" "$inputs/netlist.v"; then
+if grep -q -E "^\s*output.*scan_out" "$inputs/netlist.v"; then
   echo "Error: scan_out is still a port of the netlist copy"
   exit 1
 fi
@@ -40,7 +40,9 @@ rm -rf "$inputs/stages"
 cp -r "$SYNTH_DIR/stages" "$inputs/stages"
 
 # Prove with the scan enable held low, comparing register by register
-lib_list=$(printf "'%s', " $SYNTH_LIBS $MACRO_LIBS)
+#   The job runs in the work folder and refuses paths through links, so the libraries go by their real paths.
+real_libs=$(realpath -e $SYNTH_LIBS $MACRO_LIBS)
+lib_list=$(printf "'%s', " $real_libs)
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
