@@ -74,7 +74,18 @@ reset-length:
 	BENCH_BUILD=$(abspath $(CHECKS_BUILD))/bench tb/run.sh --four-state core_reset +period_ns=$(BENCH_PERIOD_NS) \
 	  2>&1 | tee $(CHECKS_BUILD)/reset_length.log
 
+# Identification tie pairs of a netlist of the top against the register port's ID
+#   Each bit needs one tie-high and one tie-low cell, the bit's logic on the cell of its value and the
+#   other cell present with its output open, so that a revision change is a change of metal alone.
+ID_TIES_NETLIST ?= $(SYNTH_TOP)/$(TOP).v
+ID_TIES_RTL ?= rtl/spine/dm_reg_port.sv
+
+id-ties: $(ID_TIES_NETLIST)
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/id_ties.py $(ID_TIES_NETLIST) --rtl $(ID_TIES_RTL) 2>&1 | tee $(CHECKS_BUILD)/id_ties.log
+
 .PHONY: scan-shift-partition scan-shift-top reset-xcheck reset-ones reset-length checks
+.PHONY: id-ties
 checks: scan-shift-partition scan-shift-top reset-xcheck reset-ones reset-length
 
 # Synthesis of a faulty copy of the top's RTL, for seeing a check fail on a bad input
