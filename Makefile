@@ -240,6 +240,7 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 
 -include flow/top/top.mk
 include scripts/checks.mk
+include scripts/eco_rtl.mk
 include scripts/grade.mk
 include scripts/latency.mk
 include scripts/targets.mk
