@@ -9,7 +9,8 @@ and margins. The partition outline and the die were fixed at RTL freeze from the
 them as settings, so a change to the netlist moves neither. The 1.25 GHz grade (release 1.2) keeps release 1.0's
 outlines, pin sides and pin order, macro arrangement, layers and bump sites, and adds the planned clock offsets of
 `Planned clock offsets`_. Release 1.2.1 keeps all of these, adds one partition pin (``res_early``) and builds the
-top's tree with a tighter skew bound (`Skew bound of the top's tree`_).
+top's tree with a tighter skew bound (`Skew bound of the top's tree`_). Release 1.3 keeps the floorplan of release
+1.2.1 and adds spare-cell groups at both levels and the tie cells of ``ID`` (`Spare cells`_).
 
 
 Partition
@@ -328,7 +329,8 @@ Synchronizers
 Every signal that enters ``clk_core`` from another domain passes a ``dm_sync`` or, for the PLL's hold, lock and bypass,
 a ``dm_sync_held``, which also gives its second stage. A source that can change in every cycle of its clock gets three
 stages, and the core reset pin keeps two. The stages are left out of the scan swap, so in the final netlist each stage
-is a ``DFFHQNx1_ASAP7_75t_R``. Four synchronizers take eight bits into ``clk_core``:
+into ``clk_core`` is a ``DFFHQNx1_ASAP7_75t_R``. Repair sizes a few stages into ``clk_reg`` up to ``DFFHQNx2`` (7 in
+run 044). Four synchronizers take eight bits into ``clk_core``:
 
 =============================================  ==============================  =========  ======  ===========  ============  ============
 Synchronizer                                   From                            Rate       Stages  t_r, 0.8 ns  MTBF, 0.8 ns  MTBF, 1.0 ns
@@ -389,6 +391,198 @@ Scan
 Each partition has 4 scan chains, ordered by placement in the 1.25 GHz grade. Top chain ``k`` starts with a segment of spine registers and then runs through two
 chains of partition ``k / 2`` (integer division), with a lockup latch at each change of clock branch. Synchronizer
 stages and the PLL control registers are not scanned.
+
+
+Spare cells
+===========
+
+Release 1.3 places groups of spare cells in both levels, so that a later fix or revision change can be made in metal
+and vias alone. A group is a fixed set of RVT cells of the kinds that the netlists already use. The inputs of its
+gates are tied to the group's own ``TIELOx1`` and their outputs are open. Each spare is named
+``spare_<group>_<cell>_<n>``, where the group is ``gNN`` for a logic group over the rows, ``cNN`` for a logic group at
+a control unit of the spine and ``fNN`` for a flip-flop group.
+
+Group mix
+---------
+
+The mix is fixed from the cell counts of release 1.2.1's final netlists (run 041). The counts below are RVT instances,
+since every spare is RVT.
+
+=============  ===============  ===========  =============================  =========================
+Cell           Partition group  Spine group  Partition netlist (run 041)    Spine netlist (run 041)
+=============  ===============  ===========  =============================  =========================
+``SDFHx1``     1                2            2,050                          2,887
+``NAND2x1``    3                2            103                            38
+``NOR2x1``     3                3            445                            107
+``INVx1``      2                3            2,297                          3,383
+``AOI22x1``    1                1            1                              0
+``OAI22x1``    1                2            366                            123
+``XOR2x2``     1                1            39                             18
+``XNOR2x1``                     1            30                             2
+``BUFx2``      1                1            635                            2,336
+``TIEHIx1``    1                1            0                              0
+``TIELOx1``    1                1            32                             13
+total          15               18
+=============  ===============  ===========  =============================  =========================
+
+``BUFx2`` is the cell that hold repair uses, so a spare buffer can mend hold on a changed path. The netlists hold
+almost no AOI22, so each group keeps a single one for a multiplexer or an AND-OR term. The partition netlist uses
+about 150 XOR2 and XNOR2 cells of all sizes, and the group's ``XOR2x2`` with an inverter serves either.
+
+The plan gave the spine group 22 cells. The top places 27 logic groups and 8 flip-flop groups of 3 cells, and the
+spares must stay within 3% of its cells. With 22 cells a group the top would hold 618 spares, 3.2% of the final top's
+19,136 cells. With 20 it would hold 564, which is 2.9% of the final top but 3.3% of the 17,043 cells placed. The
+spine group therefore has 18 cells, and the top holds 510 spares.
+
+Partition groups
+----------------
+
+The partition's free rows lie in narrow areas: the front-end column, the two channels between the bank pairs, the
+engine column and the strips above and below the banks. The group count is derived from these areas rather than from
+a grid over the outline, which would put groups over the macros.
+
+The placement samples the free rows every 2 um, leaving out the macros and their halo. Candidate centres stand on a
+staggered grid of 3 um pitch, each second line shifted by half a pitch, and the candidate that brings most uncovered
+samples within 27 um (Manhattan) is taken until every sample is covered. The 27 um leaves room for positions between
+the samples and for the offset of a placed group's centroid from its planned centre. Once the groups are placed, a
+last fill samples the rows every 0.5 um and adds a group wherever a sample lies more than 29.9 um from the centroid
+of every placed group. In run 044 the cover gave 22 groups and the fill added none.
+
+Spine groups
+------------
+
+The spine's rows form one strip over the full height of the die, cut by the PLL's halo. Sampled from 0.5 um inside
+the ends of its 76 um rows, the strip is W = 75.0 um wide. The logic groups stand on a staggered lattice of two columns, each inset
+by ``i`` from its edge of the strip, with consecutive centres in alternate columns a step ``s`` apart along the strip.
+A position at the edge of the strip, level with a centre of the far column, lies halfway between two centres of the
+near column, so the lattice needs i + s <= R for a coverage radius R. A position between a centre and the next one in
+the other column is at most half their Manhattan distance from the nearer of them, so it also needs
+(W - 2i + s) / 2 <= R. Both hold with equality at::
+
+    i = (W - R) / 3
+    s = (4R - W) / 3
+
+With W = 75.0 um and R = 39.8 um the inset is 11.73 um and the step 28.07 um (lines ``Spare lattice`` of the top's
+``5_place.log``, run 044). R stays under the specification's 40 um by the offset of a placed group's centroid.
+
+The top's placement builds the groups in this order, on row samples 1 um apart:
+
+#. A group at each control unit, at the centroid of its cells after the first global placement: the register port,
+   the table loader, the input capture, the packer, the result queues of each pair of partitions, and the output
+   registers (the cells that drive ``dm_*``). Units within 25 um of a group share it. In run 044 the nine units gave
+   five groups, ``c00`` to ``c04``.
+#. The lattice, tried at five phases along the strip (0, 0.2, 0.4, 0.6 and 0.8 of the step), 18 centres each.
+#. The positions beside the PLL halo that the unit and lattice groups miss, covered from a candidate grid of 4 um
+   pitch as in the partition.
+#. A lattice or fill group is dropped where other groups reach all its positions, those that reach fewest going
+   first. The phase that keeps fewest groups is taken. In run 044 phase 0 kept 20 of its 18 lattice and 5 fill
+   groups.
+#. A last fill on 0.5 um samples adds a group wherever a sample lies more than 39.9 um from the centroid of every
+   placed group. It added two in run 044.
+
+The top thus has 27 logic groups. The spare check finds 24 of them needed for 40 um on its own.
+
+Spare flip-flops
+----------------
+
+A metal-only change cannot move a register to another clock tree, so a spare flip-flop serves only registers of its
+own clock and kind. Each logic group carries scan flip-flops of ``clk_core``. At the top, flip-flop groups serve the
+registers of the register port, the PLL control, the realignment handshake and every synchronizer, 223 registers in
+run 044. The plan takes each register that no spare of its clock and kind reaches within 24 um, and puts two
+flip-flops at the register that brings most such registers within reach. The 24 um leaves room under the
+specification's 30 um for the registers' moves at legalization and for the two rows of the group.
+
+=====  ============  ==============  ======================================================  =================
+Group  Clock         Cell            Beside                                                  Centre (um)
+=====  ============  ==============  ======================================================  =================
+f00    ``clk_core``  ``DFFHQNx1``    realignment acknowledge synchronizer                    229.0, 396.6
+f01    ``clk_core``  ``DFFHQNx1``    PLL hold, lock and bypass synchronizer                  230.0, 193.3
+f02    ``clk_reg``   ``DFFHQNx1``    realignment request synchronizer                        228.0, 398.7
+f03    ``clk_reg``   ``DFFHQNx1``    register reset synchronizer                             230.0, 192.2
+f04    ``clk_ref``   ``DFFHQNx1``    PLL control                                             227.0, 193.3
+f05    ``clk_reg``   ``SDFHx1``      register port                                           232.0, 414.9
+f06    ``clk_reg``   ``SDFHx1``      register port                                           234.0, 445.2
+f07    ``clk_reg``   ``SDFHx1``      register port                                           238.0, 395.5
+=====  ============  ==============  ======================================================  =================
+
+The groups and their places are those of run 044 (lines ``spare flip-flops`` of the top's ``5_place.log``). Groups
+f01, f03 and f04 stand in the clock band just south of the PLL halo, and the others at the north edge. The plain
+spares are the synchronizers' own cell, which ``make mtbf`` characterizes. The core side of the realignment
+handshake (``request`` and ``pending``) is served by the scan flip-flops of a nearby logic group, and its register
+side by f07. A synchronizer stage that repair has resized is still served by a ``DFFHQNx1`` spare of its receiving
+clock.
+
+Clocks and scan
+---------------
+
+Every spare flip-flop hangs on its clock's net ahead of the functional clock gates, so the clock tree is built with
+it and a change needs no new branch. That net is the output of the test clock mux for ``clk_core`` and for
+``clk_reg``, and the port for ``clk_ref`` and for the partition's ``clk_core``. The flow finds it by walking up from a
+served register's clock pin through clock gates and buffers.
+
+A spare scan flip-flop has its data input tied, its scan enable on ``scan_en``, and its scan input and ``QN`` output
+in a chain. The chains are stitched in placement order after the spares are placed, so a metal-only change
+reconnects only the data input, and the chains and the scan checks stay whole. The plain spares of groups f00 to f04
+stay out of the chains, like the registers they serve.
+
+Protection
+----------
+
+The groups are placed after the first global placement and locked. Every spare but the flip-flops is marked
+``dont_touch``, which keeps it from removal, sizing and moving in repair, in the clock tree stage, in the post-route
+ECO and in leakage recovery, and each group's tie net is marked the same way. The flip-flops are left free for the
+tree builder, which stops on a protected flip-flop, and keep their places by their locked status.
+
+Results
+-------
+
+The spare check (``scripts/spares/check.py``) reads a level's DEF. It counts the spares against the level's cells
+without fill and taps, samples every row along its centre line at most 1 um apart, and measures the Manhattan distance
+from each sample to the centroid of the nearest logic group. At the top it also traces the clock of every listed
+register and every spare flip-flop to its root, and measures each register's distance to the nearest spare of its
+clock and kind. It fails on a spare behind a clock gate.
+
+=========  ===========  =====================  ====================  ===================  =========================
+Level      Spare cells  Groups                 Share of the cells    Worst row position   Worst listed register
+=========  ===========  =====================  ====================  ===================  =========================
+partition  330          22 of 15 cells         2.46% of 13,418       28.94 um             none listed
+top        510          27 of 18 cells,        2.67% of 19,136       39.96 um             21.28 um (223 registers)
+                        8 of 3 cells
+limit                                          1.5% to 3%            30 um, 40 um         30 um
+=========  ===========  =====================  ====================  ===================  =========================
+
+These figures come from the final DEFs of run 044. Note that at placement the top has fewer cells, so its 510 spares
+are 3.00% of 16,989 cells there, and the check fails the share of the placed top by that rounding. The partition's
+placement reads 2.64%.
+
+``make spares-partition`` and ``make spares-top`` run the check on each level's final layout and write its spare list
+to ``build/spares/``. ``SPARES_STAGE=5_place`` judges the placement instead. ``make spares-fault`` runs the check on a
+copy of a DEF without one group, which must fail. Two cases are kept:
+
+* ``make spares-fault`` removes the partition's logic group whose loss is worst and must fail the coverage. In run
+  044 that is ``g09``, and a row position is then 57.90 um from a group.
+* ``make spares-fault SPARES_FAULT_LEVEL=top SPARES_FAULT_GROUP=f04 SPARES_FAULT_CHECK=registers`` removes the only
+  ``clk_ref`` group and must fail the register check, since the PLL control is left without a spare.
+
+Both cases fail as they must on run 044's final DEFs. CI runs the partition's check and the first case on the placed
+partition.
+
+Utilization with spares
+-----------------------
+
+The partition's floorplan reads 53.41% (run 044). The spares add 34.96 um2, or 0.19 points of the core, so the
+partition stands at 53.60% with its spares counted, within a point of the specification's 53%. The top's spares add
+65.68 um2, 0.035 points of its core.
+
+Metal-programmable ID
+---------------------
+
+Each bit of ``ID`` comes from its own pair of a ``TIEHIx1`` and a ``TIELOx1`` in ``dm_id_tie``, instance
+``u_reg_port.gen_id[n].u_id_tie``. The read mux input of bit ``n`` is on the cell of its value, and the other cell's
+output is open. The module keeps its hierarchy through synthesis, so the value is not folded into the mux. The
+placement puts each open cell beside its partner and marks both ``dont_touch``, so that repair removes neither. In
+run 044 the 32 pairs sit at the register port, each pair's cells within 2.9 um of each other. *vitoria-dm
+integration notes*, section Metal-only revisions, tells how a revision moves a bit.
 
 
 Power grid and IR drop
