@@ -334,6 +334,104 @@ synchronizers' MTBF is given in *vitoria-dm floorplan and clocking*, section Syn
 The partition has one more pin, ``res_early``, with the budget of the other result ports.
 
 
+Metal-only revisions
+====================
+
+Release 1.3 is built so that a later fix or revision change can be made in metal and vias alone, on spare cells and
+tie cells that both levels already hold (*vitoria-dm floorplan and clocking*, section Spare cells).
+
+What a metal-only change alters
+-------------------------------
+
+A metal-only change rewires the base's cells. It changes the metal and via layers of the GDS, and nothing else there.
+The cells, their places and orientations, the fill, the pins, their order and the outline stay, so the base layers of
+the mask set are reused. The views change as follows:
+
+==================  ==================================================================================================
+View                After a metal-only change
+==================  ==================================================================================================
+GDS                 new metal and via layers, base layers unchanged
+LEF                 unchanged, since the pins and the obstructions over the outline stay
+Liberty             written again from the changed layout, and it can change, because the changed nets' wires do
+netlist, SPEF       changed on the rewired nets and on the cells taken out of use, whose inputs are tied
+==================  ==================================================================================================
+
+The ECO stage below writes no timing views, so write the level's Liberty from its layout as for the base. The top
+instantiates one partition layout eight times, so a change to the partition reaches all eight copies. The top must
+then merge the new partition GDS, be timed with the partition's new views, and be signed off again with them, even
+where none of its own nets changed.
+
+Making a change
+---------------
+
+A change is a patch, ``eco/NAME/metal.tcl``, applied to a level's final routed database. You list it in
+``METAL_ECOS`` in ``scripts/eco.mk`` with its level (``NAME_ECO_LEVEL``, ``top`` or ``partition``). The patch names
+cells and nets of the final layout and uses these commands:
+
+============================================  =========================================================================
+Command                                       Action
+============================================  =========================================================================
+``eco_connect INST PIN NET``                  puts a pin on a net and takes it off the net it was on (a new name makes
+                                              a new net, and a supply net is refused)
+``eco_disconnect INST PIN``                   takes a pin off its net
+``eco_move INST PIN NEW_INST NEW_PIN``        moves the net on one pin to another pin
+``eco_tie INST PIN`` (``-high``)              ties an input to the nearest spare group's tie-low (tie-high) net
+``eco_retire INST``                           takes a cell out of use, with its inputs on the nearest spare tie-low net
+                                              and its unloaded outputs freed (a flip-flop's clock, scan input and scan
+                                              enable stay on their nets)
+``eco_rename INST NEW_NAME``                  renames a cell, so that a register rebuilt on a spare keeps the name that
+                                              equivalence matches
+``eco_net_of INST PIN``                       gives the name of the net on a pin
+============================================  =========================================================================
+
+A register rebuilt on a spare flip-flop must use a spare of its own clock and kind, because the change cannot move a
+clock pin to another tree. The spare list of the hand-off gives each spare's group, place and clock.
+
+``make eco-NAME`` applies the patch to a copy of the level's final database in ``build/eco/NAME/layout/``. The stage
+records every cell's master, place, orientation and status, sources the patch, and stops if any cell was added,
+removed, resized or moved. It destroys the wires of the changed nets and routes only those nets again, globally and
+in detail. It then extracts the wires and judges the paths through the changed nets at SS and FF, at the top in
+both modes. An endpoint under the repair's hold margin gets the nearest free spare ``BUFx2`` in front of it, and the
+changed nets are routed again, for at most three rounds. The stage repairs no setup, since spare buffers only add
+delay, so a changed path must meet setup as routed. Last, it fills only the sites left open, so the base's fill
+stays, joins the supplies, and stops on a supply that is not joined, a fault in the wires or a marker of the router.
+It writes the DEF, netlist, parasitics and GDS (at the top with the partition GDS merged in) and
+``eco_summary.txt``, which lists the spare cells used, the cells taken out of use, the renames, the nets routed again
+and the time of each pass.
+
+Equivalence compares functional mode only, so scan and reset must be checked on the changed netlist too.
+``make eco-checks-NAME`` runs the scan shift through every chain and the four-state reset runs (from all ones, from
+all zeros and with the realignment request high) on the change's netlist. Where the change alters what the reset
+bench reads, ``NAME_ECO_RESET_PLUSARGS`` gives it the new value.
+
+Signing off a change
+--------------------
+
+A metal-only change is signed off with a configuration of its own, with the same locked limits as its level. It
+includes the level's ``signoff/NAME.common.toml``, which holds the level's settings and limits, and names the
+change's own files:
+
+* ``[frozen]`` with ``start`` at the base's final DEF and ``keep = ["base_layers", "ports", "pins", "pin_order",
+  "outline"]``, so that the same cells stand in the same places, fill included, and the ports, pin shapes, pin order
+  and outline are those of the base.
+* ``files.synth``, the netlist synthesized from the new RTL, which ``equiv`` compares with the changed netlist.
+* a design file that lists the new RTL, which ``rtl`` compares with the changed netlist, and the bench that the new
+  RTL needs.
+
+The configuration must give SIGNOFF PASS, and the scan shift and four-state reset checks above must pass on the same
+netlist, since the sign-off compares scan only in functional mode.
+
+Revision ID
+-----------
+
+``ID`` reads ``0x444D_0101``. Each bit comes from its own pair of a ``TIEHIx1`` and a ``TIELOx1`` under
+``u_reg_port.gen_id[n].u_id_tie``, with the bit's net on the cell of its value and the other cell's output open.
+To change bit ``n``, move its net to the other cell of pair ``n``: ``eco_move`` from the tie-low cell's pin ``L`` to
+the tie-high cell's pin ``H`` sets the bit, and the reverse clears it. The two cells of a pair sit side by side, so
+each bit is a short wire. For example, ``0x444D_01FF`` re-ties bits 7 to 1. Software then reads the new value, and
+the bench and reset checks of the change must expect it.
+
+
 Results
 =======
 
