@@ -20,6 +20,11 @@ The review of release 1.2 found H-1, which release 1.2.1 answers. The plan of re
 and that review found I-1 to I-5. I-4 was answered without a change, and the others changed the plan. Rows that name
 run 041 are covered by the release run of release 1.2.1, and run 040 holds the placed paths.
 
+Release 1.3 adds spare cells, a metal-programmable ``ID`` and a metal-only ECO stage. Its plan was reviewed the same
+way, against release 1.2.1's floorplan and scan scripts and runs, and that review found J-1 to J-4. Each changed the
+plan, and the rows give the fix as built. Run 044 is the release run of the 1.3 base, and run 043 holds the
+rehearsals of the ECO stage.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 8 35 30 20
@@ -266,6 +271,59 @@ run 041 are covered by the release run of release 1.2.1, and run 040 holds the p
        bring-up from all ones, all zeros and with the realignment request high on the final netlist (``make
        reset-ones``, run 041); the stage counts in ``make mtbf``, which stops on a count that differs from the
        layout's
+   * - J-1
+     - high
+     - A metal fix to a PLL control register takes the nearest spare, which the first plan hung on a ``clk_core`` or
+       ``clk_reg`` leaf. Left there, equivalence fails on the register's clock and an unlisted crossing reaches the
+       PLL's inputs with their 200 ps setup and 50 ps hold. Moved to ``clk_ref`` in metal, it changes the clock
+       tree, which a metal-only change cannot do. A synchronizer fix finds only scan flip-flops, which ``make mtbf``
+       does not characterize. The plan also put the PLL control at the north, where it sits in the clock band south
+       of the PLL halo.
+     - Each spare flip-flop has the clock and kind of the registers it serves, and hangs on that clock ahead of the
+       functional gates. The logic groups carry ``clk_core`` scan flip-flops. Eight flip-flop groups at the top hold
+       ``clk_reg`` scan flip-flops at the register port, ``DFFHQNx1`` on ``clk_ref`` beside the PLL control in the
+       clock band, and ``DFFHQNx1``, the synchronizers' characterized cell, beside the synchronizers on their
+       receiving clock, planned within 24 um of every register of the register port, PLL control, realignment
+       handshake and synchronizers.
+     - ``make spares-top``, which traces each of these registers and each spare flip-flop to its clock root, measures
+       the distance to a spare of the same clock and kind, and lists every spare with its clock (run 044: 223
+       registers, worst 21.28 um against 30 um); ``make spares-fault SPARES_FAULT_LEVEL=top SPARES_FAULT_GROUP=f04
+       SPARES_FAULT_CHECK=registers`` fails without the ``clk_ref`` group
+   * - J-2
+     - high
+     - A rehearsal that leaves a chain broken or a spare's scan input tied still passes logic, timing, layout and DRC,
+       because equivalence compares functional mode only and no check in the plan shifted the chains or ran the
+       bench. The ID rehearsal could not run the locked bench, which expects ``0x444D_0101``.
+     - Each rehearsal is judged by a full sign-off run of its frozen configuration with the bench, the ID rehearsal
+       on a patched copy of the bench with ``tb/`` unchanged. ``make eco-checks-NAME`` runs the scan shift through
+       every chain and the four-state reset checks on the change's netlist, and gives the reset bench the new ``ID``
+       where the change alters it.
+     - the rehearsals' run record (run 043), with each frozen sign-off run, its scan shift and reset checks, and the
+       scan shift check seen to fail on a chain left open at a spare's scan input
+   * - J-3
+     - medium-high
+     - Spare scan flip-flops kept outside the chains fail the project's scan cover and scan shift scripts, which
+       reject a scan flip-flop in no chain, so the base's own checks fail.
+     - The spares are placed before the chains are stitched, and the spare scan flip-flops join the chains in
+       placement order with their scan enable on ``scan_en``, their scan input and ``QN`` in the chain and their data
+       input tied, so a metal-only change reconnects only the data input. The plain spares stay out of the chains,
+       like the registers they serve.
+     - the scan shift simulation through every chain of the 1.3 base (``make checks``, run 044) and of the placed
+       partition in CI, and ``make eco-checks-NAME`` on each rehearsal netlist (run 043)
+   * - J-4
+     - medium
+     - A 30 um coverage in the partition's narrow row areas (front-end column 12.4 um, channels 15 um, engine column
+       18 um, strips 9.8 and 12.2 um) needs about 17 groups, so 22-cell groups reach 2.9% of the cells. A square
+       40 um grid in the spine needs 24 groups before the control clusters. The plan's positions could not meet the
+       distances.
+     - The group count is derived from the row areas. The partition covers its rows from a staggered candidate grid
+       within 27 um and fills from the placed groups within 29.9 um, which gives 22 groups of 15 cells with one scan
+       flip-flop each. The spine has a group at each control unit, a staggered two-column lattice and fill groups,
+       27 logic groups of 18 cells, with the 8 flip-flop groups of J-1. The spares are 2.46% and 2.67% of the
+       levels' cells.
+     - ``make spares-partition`` and ``make spares-top`` on the final layouts (run 044: 28.94 um against 30 um and
+       39.96 um against 40 um), and ``make spares-fault``, which removes the partition's worst group and fails the
+       coverage (run 044: ``g09``, 57.90 um); CI runs the partition's check and that case at placement
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin
@@ -276,6 +334,12 @@ next to its gate, because the gate's clock is about 450 ps ahead of the spine re
 of release 1.1 is shown from its paths before its fix is chosen. The early SRAM clock is a planned offset, stated apart
 from the register skew. The synchronizer MTBF into ``clk_core`` is computed again at 0.8 ns. *vitoria-dm floorplan and
 clocking*, section Planned clock offsets, states the offsets.
+
+The review of release 1.3 left three lesser notes, which the plan took in. Every spare but the flip-flops is kept
+from removal, sizing and moving in repair, in the clock tree stage, in the post-route ECO and in leakage recovery,
+and the flip-flops are left free for the tree builder, which stops on a protected flip-flop. A cell that a metal-only
+change takes out of use gets its inputs tied and keeps its clock and scan pins on their nets. Moving ``ID`` from
+``0x444D_0101`` to ``0x444D_01FF`` re-ties bits 7 to 1.
 
 Surviving mutants
 =================
