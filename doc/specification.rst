@@ -15,7 +15,8 @@ A change to the RTL needs a reason from a report, a review or a failing test, na
 
 Release 1.1 adds the frame realignment flag ``ERROR[3]`` and the identification ``0x444D_0101``, as a functional ECO on
 the top's routed database of release 1.0. The RTL change is a patch in ``eco/`` that make applies to a copy of the
-sources, so the 1.0 RTL stays as it is. The partitions, the ports and the outline do not change.
+sources, so the 1.0 RTL stays as it is. The partitions, the ports and the outline do not change. From release 1.3
+the value of ``ID`` comes from tie cells, one pair a bit, which a metal-only change can re-tie.
 
 Release 1.2 is the 1.25 GHz grade. It keeps the function of release 1.1 and is implemented again at both levels from
 RTL, with ``clk_core`` at 0.8 ns. `The 1.25 GHz grade`_ states what changes and what stays.
