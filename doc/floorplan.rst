@@ -452,10 +452,11 @@ Spine groups
 ------------
 
 The spine's rows form one strip over the full height of the die, cut by the PLL's halo. Sampled from 0.5 um inside
-the ends of its 76 um rows, the strip is W = 75.0 um wide. The logic groups stand on a staggered lattice of two columns, each inset
-by ``i`` from its edge of the strip, with consecutive centres in alternate columns a step ``s`` apart along the strip.
-A position at the edge of the strip, level with a centre of the far column, lies halfway between two centres of the
-near column, so the lattice needs i + s <= R for a coverage radius R. A position between a centre and the next one in
+the ends of its 76 um rows, the strip is W = 75.0 um wide. The logic groups stand on a staggered lattice of two
+columns, each inset by ``i`` from its edge of the strip, with consecutive centres in alternate columns a step ``s``
+apart along the strip. A position at the edge of the strip, level with a centre of the far column, lies halfway
+between two centres of the near column, ``i`` across and ``s`` along from each, so the lattice needs i + s <= R for a
+coverage radius R. A position between a centre and the next one in
 the other column is at most half their Manhattan distance from the nearer of them, so it also needs
 (W - 2i + s) / 2 <= R. Both hold with equality at::
 
@@ -480,7 +481,8 @@ The top's placement builds the groups in this order, on row samples 1 um apart:
 #. A last fill on 0.5 um samples adds a group wherever a sample lies more than 39.9 um from the centroid of every
    placed group. It added two in run 044.
 
-The top thus has 27 logic groups. The spare check finds 24 of them needed for 40 um on its own.
+The top thus has 27 logic groups. The spare check finds 24 of them each needed for 40 um, and the other three reach
+only positions that other groups also reach.
 
 Spare flip-flops
 ----------------
@@ -551,9 +553,9 @@ top        510          27 of 18 cells,        2.67% of 19,136       39.96 um   
 limit                                          1.5% to 3%            30 um, 40 um         30 um
 =========  ===========  =====================  ====================  ===================  =========================
 
-These figures come from the final DEFs of run 044. Note that at placement the top has fewer cells, so its 510 spares
-are 3.00% of 16,989 cells there, and the check fails the share of the placed top by that rounding. The partition's
-placement reads 2.64%.
+These figures come from the final DEFs of run 044. Note that the placed top has fewer cells, so its 510 spares are
+3.002% of 16,989 cells there, and the check fails the share of the placed top. Repair, the clock tree and hold repair
+bring the share under 3% before the final layout. The placed partition reads 2.64%.
 
 ``make spares-partition`` and ``make spares-top`` run the check on each level's final layout and write its spare list
 to ``build/spares/``. ``SPARES_STAGE=5_place`` judges the placement instead. ``make spares-fault`` runs the check on a
