@@ -77,7 +77,8 @@ reset-length:
 # Identification tie pairs of a netlist of the top against the register port's ID
 #   Each bit needs one tie-high and one tie-low cell, the bit's logic on the cell of its value and the
 #   other cell present with its output open, so that a revision change is a change of metal alone.
-ID_TIES_NETLIST ?= $(SYNTH_TOP)/$(TOP).v
+#   The final netlist is checked by default; ID_TIES_NETLIST=$(SYNTH_TOP)/$(TOP).v checks the synthesis.
+ID_TIES_NETLIST ?= $(TOP_BUILD)/8_finish.v
 ID_TIES_RTL ?= rtl/spine/dm_reg_port.sv
 
 id-ties: $(ID_TIES_NETLIST)
@@ -86,7 +87,7 @@ id-ties: $(ID_TIES_NETLIST)
 
 .PHONY: scan-shift-partition scan-shift-top reset-xcheck reset-ones reset-length checks
 .PHONY: id-ties
-checks: scan-shift-partition scan-shift-top reset-xcheck reset-ones reset-length
+checks: scan-shift-partition scan-shift-top reset-xcheck reset-ones reset-length id-ties
 
 # Synthesis of a faulty copy of the top's RTL, for seeing a check fail on a bad input
 #   FAULT_PATCH is applied to a copy of rtl/ in FAULT_BUILD, which the top's synthesis then reads. The default
