@@ -240,11 +240,13 @@ ci-partition: partition-place partition-constraints partition-check partition-eq
 
 -include flow/top/top.mk
 include scripts/checks.mk
+include scripts/eco_rtl.mk
 include scripts/grade.mk
 include scripts/latency.mk
 include scripts/targets.mk
 include scripts/ir_maps.mk
 include scripts/mtbf.mk
+include scripts/spares.mk
 include scripts/handoff.mk
 include scripts/proofs.mk
 include scripts/figures.mk
@@ -276,7 +278,7 @@ CHECK_THREADS ?= 2
 SIGNOFF_CONFIGS = $(PARTITION) $(TOP)
 SIGNOFF_STATUS = $(BUILD)/signoff.status
 SIGNOFF_SOURCE = $(BUILD)/signoff.source
-RELEASE_CHECKS = checks targets latency-worst-gates grade-pll-gates
+RELEASE_CHECKS = checks targets latency-worst-gates grade-pll-gates spares-partition spares-top
 
 # Name the checked-out commit, with -dirty where a tracked file is changed or a file is added
 SOURCE_STATE = commit=$$(git rev-parse --short=7 HEAD) && \

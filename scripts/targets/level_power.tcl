@@ -114,6 +114,25 @@ foreach window {full idle} {
   }
   puts $results [format "%s %s cells %.6f" $level $window [expr {1e3 * $cells}]]
   puts [format "FIGURE %s_%s_cell_power_mw %.3f" $level $window [expr {1e3 * $cells}]]
+
+  # Add up the spare cells' power, most of it their flip-flops' clock pins, which hang ahead of the gates
+  set spares [get_cells -quiet spare_*]
+  if {[llength $spares] == 0} {
+    stop "no spare cells in $netlist"
+  }
+  set spare_power 0.0
+  set spare_rows 0
+  foreach cell $spares {
+    set power [sta::instance_power $cell [sta::cmd_scene]]
+    set total [lindex $power 3]
+    if {[llength $power] != 4 || ![string is double -strict $total]} {
+      stop "no power of [get_full_name $cell]: $power"
+    }
+    set spare_power [expr {$spare_power + $total}]
+    incr spare_rows
+  }
+  puts $results [format "%s %s spares %.6f" $level $window [expr {1e3 * $spare_power}]]
+  puts [format "FIGURE %s_%s_spare_power_mw %.4f (%d cells, within the cells' figure)" $level $window [expr {1e3 * $spare_power}] $spare_rows]
 }
 close $results
 puts "Wrote $result_file"
