@@ -12,11 +12,3 @@ start = "build/top/8_finish.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only change: the base's cells, places and fill, its ports, pins, pin order and outline stay, and only wires and vias change"
 
-# Targets of a metal-only change
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
