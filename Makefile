@@ -63,8 +63,10 @@ PARTITION_STAGES = 2_floorplan 3_pdn 4_scan 5_place
 3_pdn_INPUT = $(PARTITION_BUILD)/2_floorplan.odb
 4_scan_INPUT = $(PARTITION_BUILD)/3_pdn.odb
 5_place_INPUT = $(PARTITION_BUILD)/4_scan.odb
-FLOW_COMMON_FILES = $(filter-out $(ECO_COMMON_FILES),$(sort $(wildcard flow/common/*.tcl)))
+FLOW_COMMON_FILES = $(filter-out $(ECO_COMMON_FILES) $(METAL_ECO_FILES),$(sort $(wildcard flow/common/*.tcl)))
 ECO_COMMON_FILES = flow/common/eco.tcl flow/common/extract.tcl flow/common/eco_judge.tcl
+# The metal-only ECO stage's scripts, which no stage of the base reads
+METAL_ECO_FILES = flow/common/metal_eco.tcl flow/common/metal_eco_patch.tcl
 
 $(PARTITION_STAGES:%=$(PARTITION_BUILD)/%.sum): $(PARTITION_BUILD)/%.sum: $$($$*_INPUT) FORCE
 	$(call stamp,$($*_INPUT) flow/partition/$*.tcl $(FLOW_COMMON_FILES) $(PARTITION_SDC) flow/common/asap7.mk,$(LAYOUT_VERSION) $(DONT_USE_CELLS) $(PARTITION_SETTINGS))
