@@ -62,7 +62,7 @@ $(1)_ECO_DIR = $(ECO_BUILD)/$(1)/layout
 $(1)_ECO_OUTPUT = $$($(1)_ECO_DIR)/eco
 
 $$($(1)_ECO_DIR)/eco.sum: FORCE
-	$$(call stamp,$$($(1)_ECO_PATCH) $(METAL_ECO_SCRIPTS) $$(ECO_$(2)_BASE)/8_finish.odb,$$(LAYOUT_VERSION) $$(ECO_HOLD_SPARES) $$(ECO_HOLD_ROUNDS))
+	$$(call stamp,$$($(1)_ECO_PATCH) $(METAL_ECO_SCRIPTS) $$(ECO_$(2)_BASE)/8_finish.odb,$$(LAYOUT_VERSION) $$(ECO_HOLD_SPARES) $$(ECO_HOLD_ROUNDS) $$(PARTITION_ECO_HOLD_MARGIN) $$(TOP_ECO_HOLD_MARGIN))
 
 # Edit and route, then repair hold on the extracted wires until the changed paths keep the margin, then finish
 $$($(1)_ECO_OUTPUT).odb: $$($(1)_ECO_DIR)/eco.sum $$(if $$(ECO_BASE_DEPENDS),$$(ECO_$(2)_DEPENDS))

@@ -113,13 +113,24 @@ proc eco_changed_paths {delay margin} {
     }
   }
   close $handle
-  set found {}
+  # Search net by net, since a list after -through asks for paths through every net of it in turn
+  set worst [dict create]
   foreach scene $::scenes {
-    set paths [sta::find_timing_paths -through $nets -path_delay $delay -scenes [sta::find_scene $scene] \
-      -group_path_count 10000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]]
-    foreach path $paths {
-      lappend found [list $scene [get_full_name [$path pin]] [format %.1f [expr {[$path slack] * 1e12}]]]
+    foreach net $nets {
+      set paths [sta::find_timing_paths -through $net -path_delay $delay -scenes [sta::find_scene $scene] \
+        -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+      foreach path $paths {
+        set key [list $scene [get_full_name [$path pin]]]
+        set slack [expr {[$path slack] * 1e12}]
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+          dict set worst $key $slack
+        }
+      }
     }
+  }
+  set found {}
+  dict for {key slack} $worst {
+    lappend found [list {*}$key [format %.1f $slack]]
   }
   return $found
 }
