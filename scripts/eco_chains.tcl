@@ -25,11 +25,15 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
+}
+
 # Write the chain list with each renamed stage under its new name, escaped as the list escapes brackets
 set map [dict create]
 dict for {name base} $current {
   if {$name ne $base} {
-    dict set map [string map {[ \\[ ] \\]} $base] [string map {[ \\[ ] \\]} $name]
+    dict set map [escaped $base] [escaped $name]
   }
 }
 set handle [open $chains_in]

@@ -208,8 +208,11 @@ proc eco_move {inst_name pin new_inst_name new_pin} {
 }
 
 # Give an instance a new name, so that a register rebuilt on a spare keeps the register's name
+#   The database holds the brackets of a name escaped, as the netlist reader left them, and the DEF carries
+#   them so. An unescaped copy would read as a bus bit, and the extraction then misses the cell's pins.
 proc eco_rename {inst_name new_name} {
   set inst [eco_find_inst $inst_name]
+  set new_name [string map {[ \\[ ] \\]} [string map {\\ {}} $new_name]]
   if {[[eco_block] findInst $new_name] ne "NULL"} {
     error "ECO patch: an instance $new_name exists already"
   }
