@@ -22,7 +22,7 @@ run 041 are covered by the release run of release 1.2.1, and run 040 holds the p
 
 Release 1.3 adds spare cells, a metal-programmable ``ID`` and a metal-only ECO stage. Its plan was reviewed the same
 way, against release 1.2.1's floorplan and scan scripts and runs, and that review found J-1 to J-4. Each changed the
-plan, and the rows give the fix as built. Run 044 is the release run of the 1.3 base, and run 043 holds the
+plan, and the rows give the fix as built. Run 042 is the release run of the 1.3 base, and run 043 holds the
 rehearsals of the ECO stage.
 
 .. list-table::
@@ -286,7 +286,7 @@ rehearsals of the ECO stage.
        receiving clock, planned within 24 um of every register of the register port, PLL control, realignment
        handshake and synchronizers.
      - ``make spares-top``, which traces each of these registers and each spare flip-flop to its clock root, measures
-       the distance to a spare of the same clock and kind, and lists every spare with its clock (run 044: 223
+       the distance to a spare of the same clock and kind, and lists every spare with its clock (run 042: 223
        registers, worst 21.28 um against 30 um); ``make spares-fault SPARES_FAULT_LEVEL=top SPARES_FAULT_GROUP=f04
        SPARES_FAULT_CHECK=registers`` fails without the ``clk_ref`` group
    * - J-2
@@ -308,7 +308,7 @@ rehearsals of the ECO stage.
        placement order with their scan enable on ``scan_en``, their scan input and ``QN`` in the chain and their data
        input tied, so a metal-only change reconnects only the data input. The plain spares stay out of the chains,
        like the registers they serve.
-     - the scan shift simulation through every chain of the 1.3 base (``make checks``, run 044) and of the placed
+     - the scan shift simulation through every chain of the 1.3 base (``make checks``, run 042) and of the placed
        partition in CI, and ``make eco-checks-NAME`` on each rehearsal netlist (run 043)
    * - J-4
      - medium
@@ -321,9 +321,9 @@ rehearsals of the ECO stage.
        flip-flop each. The spine has a group at each control unit, a staggered two-column lattice and fill groups,
        27 logic groups of 18 cells, with the 8 flip-flop groups of J-1. The spares are 2.46% and 2.67% of the
        levels' cells.
-     - ``make spares-partition`` and ``make spares-top`` on the final layouts (run 044: 28.94 um against 30 um and
+     - ``make spares-partition`` and ``make spares-top`` on the final layouts (run 042: 28.94 um against 30 um and
        39.96 um against 40 um), and ``make spares-fault``, which removes the partition's worst group and fails the
-       coverage (run 044: ``g09``, 57.90 um); CI runs the partition's check and that case at placement
+       coverage (run 042: ``g09``, 57.90 um); CI runs the partition's check and that case at placement
 
 The clock insertion estimate of 500 to 600 ps was noted as close to the 600 ps limit without a fault shown. Both trees
 are held to about 250 ps from the first clock tree run. The routed design measures 456 ps of insertion from the PLL pin

@@ -330,7 +330,7 @@ Every signal that enters ``clk_core`` from another domain passes a ``dm_sync`` o
 a ``dm_sync_held``, which also gives its second stage. A source that can change in every cycle of its clock gets three
 stages, and the core reset pin keeps two. The stages are left out of the scan swap, so in the final netlist each stage
 into ``clk_core`` is a ``DFFHQNx1_ASAP7_75t_R``. Repair sizes a few stages into ``clk_reg`` up to ``DFFHQNx2`` (7 in
-run 044). Four synchronizers take eight bits into ``clk_core``:
+run 042). Four synchronizers take eight bits into ``clk_core``:
 
 =============================================  ==============================  =========  ======  ===========  ============  ============
 Synchronizer                                   From                            Rate       Stages  t_r, 0.8 ns  MTBF, 0.8 ns  MTBF, 1.0 ns
@@ -446,7 +446,7 @@ staggered grid of 3 um pitch, each second line shifted by half a pitch, and the 
 samples within 27 um (Manhattan) is taken until every sample is covered. The 27 um leaves room for positions between
 the samples and for the offset of a placed group's centroid from its planned centre. Once the groups are placed, a
 last fill samples the rows every 0.5 um and adds a group wherever a sample lies more than 29.9 um from the centroid
-of every placed group. In run 044 the cover gave 22 groups and the fill added none.
+of every placed group. In run 042 the cover gave 22 groups and the fill added none.
 
 Spine groups
 ------------
@@ -464,22 +464,22 @@ the other column is at most half their Manhattan distance from the nearer of the
     s = (4R - W) / 3
 
 With W = 75.0 um and R = 39.8 um the inset is 11.73 um and the step 28.07 um (lines ``Spare lattice`` of the top's
-``5_place.log``, run 044). R stays under the specification's 40 um by the offset of a placed group's centroid.
+``5_place.log``, run 042). R stays under the specification's 40 um by the offset of a placed group's centroid.
 
 The top's placement builds the groups in this order, on row samples 1 um apart:
 
 #. A group at each control unit, at the centroid of its cells after the first global placement: the register port,
    the table loader, the input capture, the packer, the result queues of each pair of partitions, and the output
-   registers (the cells that drive ``dm_*``). Units within 25 um of a group share it. In run 044 the nine units gave
+   registers (the cells that drive ``dm_*``). Units within 25 um of a group share it. In run 042 the nine units gave
    five groups, ``c00`` to ``c04``.
 #. The lattice, tried at five phases along the strip (0, 0.2, 0.4, 0.6 and 0.8 of the step), 18 centres each.
 #. The positions beside the PLL halo that the unit and lattice groups miss, covered from a candidate grid of 4 um
    pitch as in the partition.
 #. A lattice or fill group is dropped where other groups reach all its positions, those that reach fewest going
-   first. The phase that keeps fewest groups is taken. In run 044 phase 0 kept 20 of its 18 lattice and 5 fill
+   first. The phase that keeps fewest groups is taken. In run 042 phase 0 kept 20 of its 18 lattice and 5 fill
    groups.
 #. A last fill on 0.5 um samples adds a group wherever a sample lies more than 39.9 um from the centroid of every
-   placed group. It added two in run 044.
+   placed group. It added two in run 042.
 
 The top thus has 27 logic groups. The spare check finds 24 of them each needed for 40 um, and the other three reach
 only positions that other groups also reach.
@@ -490,7 +490,7 @@ Spare flip-flops
 A metal-only change cannot move a register to another clock tree, so a spare flip-flop serves only registers of its
 own clock and kind. Each logic group carries scan flip-flops of ``clk_core``. At the top, flip-flop groups serve the
 registers of the register port, the PLL control, the realignment handshake and every synchronizer, 223 registers in
-run 044. The plan takes each register that no spare of its clock and kind reaches within 24 um, and puts two
+run 042. The plan takes each register that no spare of its clock and kind reaches within 24 um, and puts two
 flip-flops at the register that brings most such registers within reach. The 24 um leaves room under the
 specification's 30 um for the registers' moves at legalization and for the two rows of the group.
 
@@ -507,7 +507,7 @@ f06    ``clk_reg``   ``SDFHx1``      register port                              
 f07    ``clk_reg``   ``SDFHx1``      register port                                           238.0, 395.5
 =====  ============  ==============  ======================================================  =================
 
-The groups and their places are those of run 044 (lines ``spare flip-flops`` of the top's ``5_place.log``). Groups
+The groups and their places are those of run 042 (lines ``spare flip-flops`` of the top's ``5_place.log``). Groups
 f01, f03 and f04 stand in the clock band just south of the PLL halo, and the others at the north edge. The plain
 spares are the synchronizers' own cell, which ``make mtbf`` characterizes. The core side of the realignment
 handshake (``request`` and ``pending``) is served by the scan flip-flops of a nearby logic group, and its register
@@ -553,7 +553,7 @@ top        510          27 of 18 cells,        2.67% of 19,136       39.96 um   
 limit                                          1.5% to 3%            30 um, 40 um         30 um
 =========  ===========  =====================  ====================  ===================  =========================
 
-These figures come from the final DEFs of run 044. Note that the placed top has fewer cells, so its 510 spares are
+These figures come from the final DEFs of run 042. Note that the placed top has fewer cells, so its 510 spares are
 3.002% of 16,989 cells there, and the check fails the share of the placed top. Repair, the clock tree and hold repair
 bring the share under 3% before the final layout. The placed partition reads 2.64%.
 
@@ -566,13 +566,13 @@ copy of a DEF without one group, which must fail. Two cases are kept:
 * ``make spares-fault SPARES_FAULT_LEVEL=top SPARES_FAULT_GROUP=f04 SPARES_FAULT_CHECK=registers`` removes the only
   ``clk_ref`` group and must fail the register check, since the PLL control is left without a spare.
 
-Both cases fail as they must on run 044's final DEFs. CI runs the partition's check and the first case on the placed
+Both cases fail as they must on run 042's final DEFs. CI runs the partition's check and the first case on the placed
 partition.
 
 Utilization with spares
 -----------------------
 
-The partition's floorplan reads 53.41% (run 044). The spares add 34.96 um2, or 0.19 points of the core, so the
+The partition's floorplan reads 53.41% (run 042). The spares add 34.96 um2, or 0.19 points of the core, so the
 partition stands at 53.60% with its spares counted, within a point of the specification's 53%. The top's spares add
 65.68 um2, 0.035 points of its core.
 
@@ -583,7 +583,7 @@ Each bit of ``ID`` comes from its own pair of a ``TIEHIx1`` and a ``TIELOx1`` in
 ``u_reg_port.gen_id[n].u_id_tie``. The read mux input of bit ``n`` is on the cell of its value, and the other cell's
 output is open. The module keeps its hierarchy through synthesis, so the value is not folded into the mux. The
 placement puts each open cell beside its partner and marks both ``dont_touch``, so that repair removes neither. In
-run 044 the 32 pairs sit at the register port, each pair's cells within 2.9 um of each other. *vitoria-dm
+run 042 the 32 pairs sit at the register port, each pair's cells within 2.9 um of each other. *vitoria-dm
 integration notes*, section Metal-only revisions, tells how a revision moves a bit.
 
 

@@ -223,7 +223,7 @@ Bring-up
 The host brings the block up through the register port:
 
 #. Power up with ``rst_core_n`` and ``rst_reg_n`` low, then release both.
-#. Read ``ID`` and check for ``0x444D_0101`` (releases 1.1 to 1.2.1) or ``0x444D_0100`` (release 1.0).
+#. Read ``ID`` and check for ``0x444D_0101`` (releases 1.1 to 1.3) or ``0x444D_0100`` (release 1.0).
 #. Write ``PLL_CTRL`` with ``0x0005_2000`` (reset 0, bypass 0, fb_div 32, ref_div 5), or with ``0x0005_2800``
    (fb_div 40) to run a part of the 1.25 GHz grade at 1.25 GHz.
 #. Poll ``PLL_STATUS`` until bit 0 (lock) and bit 3 (core ready) are 1 and bit 4 (busy) is 0.

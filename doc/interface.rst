@@ -147,7 +147,7 @@ Address          Name         Access  Fields
 0x0001           PLL_STATUS   RO      [0] lock, [1] PLL reset applied, [2] bypass applied, [3] core ready, [4] PLL control busy
 0x0002           ERROR        RW1C    [0] table write during core reset, [1] class length over 40 written,
                                       [2] table write may be lost by a core reset, [3] frame realigned, other bits read 0
-0x0003           ID           RO      0x444D_0101 in releases 1.1 to 1.2.1 (0x444D_0100 in release 1.0)
+0x0003           ID           RO      0x444D_0101 in releases 1.1 to 1.3 (0x444D_0100 in release 1.0)
 0x1000-0x1FFF    count banks  WO      [11:10] bank, [9:2] entry, [1:0] count ``j`` (word bits ``32j+31:32j``)
 0x2000-0x21FF    class map    WO      [8:3] row, [2:0] part ``p`` (row bits ``32p+31:32p``)
 0x2400-0x25FF    class table  WO      [8:1] class, [0] part, see below

@@ -55,3 +55,6 @@ run,level,stage,engines,rtl_sha256,cells,registers,std_cell_area_um2,utilization
 041,dm_partition,sign-off,4,,12822,2327,1958.3,54.20,0.024,0.000,0.016,0,0,041_release_1_2_1.rst
 041,vitoria_dm,sign-off,4,,17926,3553,2679.9,,0.027,0.000,0.013,0,0,041_release_1_2_1.rst
 041,vitoria_dm,flat targets,4,,,,,,0.018,0.000,0.013,,,041_release_1_2_1.rst
+042,dm_partition,sign-off,4,,13418,2327,2028.9,54.59,0.031,0.000,0.015,0,0,042_release_1_3.rst
+042,vitoria_dm,sign-off,4,,19136,3553,2817.4,,0.033,0.000,0.013,0,0,042_release_1_3.rst
+042,vitoria_dm,flat targets,4,,,,,,0.007,0.000,0.013,,,042_release_1_3.rst

@@ -3,13 +3,23 @@
 vitoria-dm is the multiset-partition distribution dematcher of an 800G coherent receiver DSP. It takes 32 two-bit
 amplitudes per cycle from the FEC decoder, cuts them into blocks of 20, ranks each block among the sequences of its
 composition in one of eight hardened partitions (four ranking engines and six SRAMs each), adds the offset of the
-composition's class and packs the indices into 64-bit words for the client framer. Main holds release 1.2.1 of the 1.25 GHz grade:
+composition's class and packs the indices into 64-bit words for the client framer. Main holds release 1.3 of the 1.25 GHz grade, the base for
+metal-only changes:
 `clk_core` at 0.8 ns on ASAP7 from a PLL at the centre of its spine (`fb_div` 40 at the 156.25 MHz reference), which
 also runs at 1.0 GHz (`fb_div` 32, the reset value).
 
 ![vitoria_dm routed](doc/images/vitoria_dm_routed.png)
 
 ## Releases
+
+**Release 1.3** (spare cells and a metal-programmable ID) is commit `dc64a31`, signed off by run 042: on a fresh
+clone with an empty build folder and an empty home, `make signoff` (28 and 30 checks) and then `make release` (29
+and 31 checks) each ended with status 0 and **SIGNOFF PASS** on `dm_partition` and `vitoria_dm`. The first `make
+release` was killed for memory and ran again alone. Both levels were implemented again from release 1.2.1's RTL, in
+which only `ID` changed: each bit is drawn from its own tie pair (`dm_id_tie`). Spare-cell groups stand in both
+levels (floorplan and clocking document, section Spare cells), and `make eco-NAME` makes a metal-only change on the
+final databases (integration notes, section Metal-only revisions). Three rehearsals on this base, not released, read
+SIGNOFF PASS on their frozen configurations (run 042).
 
 **Release 1.2.1** (the 1.25 GHz grade within its latency budget) is commit `7e14e99`, signed off by run 041: on a
 fresh clone with an empty build folder and an empty home, `make signoff` and then `make release` each ended with
@@ -31,6 +41,36 @@ that case. To build it, check out `0b62ad1` and run `make signoff` and then `mak
 
 **Release 1.0** is commit `3e3241f`, signed off by run 027. To build it, check out `3e3241f` and run `make signoff`
 there.
+
+## Release 1.3: targets and results
+
+Figures come from run 042 (commit `dc64a31`). The latency, PLL grade, MTBF and SRAM caveats of release 1.2.1 below
+still hold, since the RTL is the same but for `ID`.
+
+| target | limit | measured (run 042) | release 1.2.1 (run 041) |
+|---|---|---|---|
+| partition timing, both modes | no negative slack, hold at FF at least 10 ps | setup +31.4 ps, hold +15.0 ps | +23.5, +15.5 ps |
+| top timing, both modes | the same | setup +32.9 ps, hold +13.2 ps | +26.8, +12.7 ps |
+| flat timing | the same | setup +7.0 ps (`fec_valid`), hold +13.2 ps (func FF), +14.3 ps (shift FF) | +18.4, +12.7, +14.0 ps |
+| bench | locked bench on RTL and final netlists at 0.8 ns, RTL at 1.0 ns | sign-off bench and gate-level runs pass at both levels; `tb/run.sh all` 12 of 12 at 0.8 and 1.0 ns | passed |
+| latency | derived 43, directed test at most 44 | directed worst case 43 on the final netlists at 0.8 ns | 43 |
+| spares, share | 1.5% to 3% of each level's cells | partition 2.46% (330), top 2.67% (510) | none |
+| spares, coverage | 30 um partition, 40 um spine | 28.94 um, 39.96 um | none |
+| spares of own clock and kind | within 30 um of every register of the register port, PLL control, realignment handshake (and every synchronizer) | 223 of 223, worst 21.28 um | none |
+| spare scan flip-flops in the chains | scan cover and shift pass on every chain | 2,349 and 3,514 scan flip-flops in chains, shift passes on 4 and 16 chains | passed |
+| partition utilization at floorplan | 53% within 1 point, spares counted | 53.41% + 0.19 = 53.60% | 53.41% |
+| hold buffers | 696 partition, 1,151 top | 556 and 1,135 counted by name (by cause not run) | 486, 733 |
+| clock | insertion at most 600 ps, skew at most 100 ps | 429.7 ps, 68.1 ps over 22,034 registers with the spares | 437.0, 54.2 ps |
+| idle power | at most 15% | 2.72%; the spares take 0.092 mW at idle, their flip-flops' clock pins | 2.38% |
+| static drop, sign-off | partition 1%, top under 1.8% | partition 0.93%, top 1.66% | 0.78%, 1.64% |
+| static drop, own estimate | the same | not run on this release | 0.83%, 1.73% |
+| MTBF | at least 1,000 years each | not run again; synchronizers unchanged from release 1.2.1 | 4.0e13 to 1.2e16 years |
+| rehearsals | SIGNOFF PASS of each frozen configuration, scan shift and reset on each netlist | ID 0x444D_01FF, `ERROR[3]` from 7 spares, `res_valid` from 2 spares: all pass | none |
+| DRC | no violation | none; the partition's seeds 2 and 3 ran, the top's were stopped for memory | three draws each |
+
+To make a metal-only change, write a patch in `eco/NAME/` with the commands of `flow/common/metal_eco_patch.tcl`,
+run `make eco-NAME` and `make eco-checks-NAME` on the final build, and sign it off with a configuration like
+`signoff/vitoria_dm_eco_error3.toml`, which names the base's final DEF under `[frozen]`.
 
 ## Release 1.2.1: targets and results
 
@@ -125,6 +165,11 @@ Closed in release 1.2.1:
 
 Open, weak or unchecked:
 
+- release 1.3: the top's DRC draws with seeds 2 and 3, `make mtbf`, the own drop estimate and `make figures` were
+  stopped when memory ran out and were not run again (run 042); the hold buffers are counted by name only;
+- release 1.3: the spine groups have 18 cells, not the plan's 22, to keep the top's spares under 3%; the top's worst
+  coverage is 39.96 um against 40 um; the rehearsals' patches name three gates of this base, so a rebuilt base needs
+  them traced again; a `res_*` port register rebuilt on an RVT spare keeps almost no slack;
 - the `rst_core_n` synchronizer keeps two stages (100 years at its counted 1 MHz rate, and so for all eight
   together); the path from the PLL synchronizer's second stage into the core reset is not counted by `make mtbf`
   (about 3e6 years, an estimate);
@@ -172,6 +217,8 @@ sign-off: only its SIGNOFF PASS counts.
 | `make mutant-tests`, `make mutant-test-draw` | the own tests of the mutants that the locked bench does not catch, each seen to fail on its fault; one own bench on a sign-off draw's mutated design |
 | `make proof-map-read`, `make proof-map-read-bad`, `make proofs` | the formal proof of the partition's `map_read` mutant and its bad mutant; fails on any result but the expected one |
 | `make spares-partition`, `make spares-top`, `make spares-fault` | the spare cells of each level's final layout (`SPARES_STAGE=5_place` for the placement): their share of the cells, the worst distance from a row position to a spare logic group, and each register of the register port, PLL control, realignment handshake and synchronizers against the nearest spare flip-flop of its clock and kind (synchronizer stages of any DFFHQN size and threshold by family, served by `DFFHQNx1_ASAP7_75t_R` spares), with the spare list for the hand-off; and the check on a copy without one spare group, which must fail. Two such demonstrations are kept: `make spares-fault` removes the partition's logic group whose loss is worst and must fail coverage, and `make spares-fault SPARES_FAULT_LEVEL=top SPARES_FAULT_GROUP=f04 SPARES_FAULT_CHECK=registers` removes the top's `clk_ref` flip-flop group beside the PLL control and must fail the register check (the group table of `make spares-top` gives each group's clock) |
+| `make eco-NAME`, `make eco-checks-NAME`, `make eco-open-chain-fails` | a metal-only change from the patch in `eco/NAME/` on the level's final database, the scan shift and four-state reset checks on its netlist, and the patch that leaves a chain open at a spare, which the scan shift check must fail |
+| `make id-ties` | the 32 ID tie pairs of the top's final netlist: each bit on the cell of its value, the other cell open |
 | `make mtbf` | the synchronizers' MTBF into `clk_core` at SS: the flip-flop's tau and T0 from ngspice on the kit's models, and each resolution time from the final layout |
 | `make ir-estimate`, `make ir-solve-partition`, `make ir-solve-top` | the project's own static drop estimate at 1.25 GHz with the grade's SRAM and PLL figures |
 | `make figures` | after `make signoff`, the tables of cells by kind, Vt mix, hold buffers by stage and by cause, setup slack and power by group in `build/figures/` |
