@@ -22,7 +22,7 @@ run 041 are covered by the release run of release 1.2.1, and run 040 holds the p
 
 Release 1.3 adds spare cells, a metal-programmable ``ID`` and a metal-only ECO stage. Its plan was reviewed the same
 way, against release 1.2.1's floorplan and scan scripts and runs, and that review found J-1 to J-4. Each changed the
-plan, and the rows give the fix as built. Run 042 is the release run of the 1.3 base, and run 043 holds the
+plan, and the rows give the fix as built. Run 042 is the release run of the 1.3 base, and run 042 holds the
 rehearsals of the ECO stage.
 
 .. list-table::
@@ -298,7 +298,7 @@ rehearsals of the ECO stage.
        on a patched copy of the bench with ``tb/`` unchanged. ``make eco-checks-NAME`` runs the scan shift through
        every chain and the four-state reset checks on the change's netlist, and gives the reset bench the new ``ID``
        where the change alters it.
-     - the rehearsals' run record (run 043), with each frozen sign-off run, its scan shift and reset checks, and the
+     - the rehearsals' run record (run 042), with each frozen sign-off run, its scan shift and reset checks, and the
        scan shift check seen to fail on a chain left open at a spare's scan input
    * - J-3
      - medium-high
@@ -309,7 +309,7 @@ rehearsals of the ECO stage.
        input tied, so a metal-only change reconnects only the data input. The plain spares stay out of the chains,
        like the registers they serve.
      - the scan shift simulation through every chain of the 1.3 base (``make checks``, run 042) and of the placed
-       partition in CI, and ``make eco-checks-NAME`` on each rehearsal netlist (run 043)
+       partition in CI, and ``make eco-checks-NAME`` on each rehearsal netlist (run 042)
    * - J-4
      - medium
      - A 30 um coverage in the partition's narrow row areas (front-end column 12.4 um, channels 15 um, engine column
