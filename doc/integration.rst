@@ -207,10 +207,11 @@ The partition's port budgets (``budgets/``) are the ones that every copy was sig
 Resets and test
 ===============
 
-``rst_core_n`` and ``rst_reg_n`` can be asserted at any time and need no clock to be asserted. Keep ``rst_reg_n`` low
-for at least 12.8 ns and ``rst_core_n`` for at least 10 ns, so the PLL control and the register port both see the
-pulse. The block synchronizes both releases itself. After ``rst_core_n`` rises, ``fec_*`` is accepted from the 19th
-rising ``clk_fec`` edge, as *vitoria-dm specification*, section Core reset, derives.
+``rst_core_n`` and ``rst_reg_n`` can be asserted at any time and act through synchronizers, so ``clk_ref`` and
+``clk_reg`` must run while either pin is low. Keep ``rst_reg_n`` low for at least 12.8 ns and ``rst_core_n`` for at
+least 10 ns, so the PLL control and the register port both see the pulse. The block synchronizes both releases
+itself. After ``rst_core_n`` rises, ``fec_*`` is accepted from the 19th rising ``clk_fec`` edge, as *vitoria-dm
+specification*, section Core reset, derives.
 
 Tie ``test_mode`` to a pad that pulls it low, and keep ``scan_en`` low in functional mode. The block has 16 scan chains
 on ``scan_in`` and ``scan_out``. Enter and leave test mode in the order given in *vitoria-dm specification*, section

@@ -410,7 +410,9 @@ Resets
 
    * - Case
      - Outcome
-   * - any request while ``rst_reg_n`` is low
+   * - request sampled at the 1st or 2nd rising ``clk_reg`` edge after ``rst_reg_n`` falls
+     - Completed as without the reset.
+   * - request sampled from the 3rd rising ``clk_reg`` edge after ``rst_reg_n`` falls until it rises
      - Ignored and never acknowledged.
    * - request in the first cycles after ``rst_reg_n`` rises
      - Ignored at the 1st and 2nd rising ``clk_reg`` edges after the rise, accepted from the 3rd.
