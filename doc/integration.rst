@@ -266,9 +266,10 @@ PLL programming
 ---------------
 
 ``PLL_CTRL`` resets to ``fb_div`` 32 and ``ref_div`` 5, which gives 1.0 GHz. Software runs the grade by writing
-``fb_div`` 40 while the PLL is in reset, after every ``rst_reg_n`` and every test-mode exit, because both return
-``PLL_CTRL`` to its reset value. One write of ``0x0005_2800`` does this, since the PLL control applies the dividers
-under the PLL reset. Software that only releases the PLL reset runs the part at 1.0 GHz without an error.
+``fb_div`` 40 while the PLL is in reset, after every ``rst_reg_n`` and every test-mode exit, because ``rst_reg_n``,
+which is low at every test-mode exit, returns ``PLL_CTRL`` to its reset value. One write of ``0x0005_2800`` does
+this, since the PLL control applies the dividers under the PLL reset. Software that only releases the PLL reset runs
+the part at 1.0 GHz without an error.
 *vitoria-dm interface*, section PLL programming, gives the register values.
 
 ``ID`` reads ``0x444D_0101`` on both grades, because it names the function and the register map, which the grade

@@ -177,7 +177,8 @@ The dividers may change only while the PLL is in reset. A write of ``PLL_CTRL`` 
 control asserts the PLL reset before it applies the dividers and releases it after (*vitoria-dm specification*,
 section PLL control). Writing ``0x0005_2800`` once therefore puts ``fb_div`` 40 in place while the PLL is in reset.
 
-Both ``rst_reg_n`` and a test-mode exit return ``PLL_CTRL`` to its reset value and leave the PLL in reset. On a part of
+``rst_reg_n`` returns ``PLL_CTRL`` to its reset value and leaves the PLL in reset. You leave test mode with
+``rst_reg_n`` low (*vitoria-dm specification*, section Test mode), so the same holds after test mode. On a part of
 the grade you must write ``fb_div`` 40 after every ``rst_reg_n`` and every test-mode exit. If you only release the PLL
 reset, for example with ``0x0005_2000``, the part runs at 1.0 GHz and no error is flagged. Read ``PLL_CTRL`` back to
 see which setting is in place.

@@ -761,6 +761,8 @@ Step  Exit
       after lock.
 ====  ===========================================================================================
 
+``rst_reg_n`` may be high when ``test_mode`` rises, but must be low when it falls.
+
 No state survives test mode. The scanned register port holds no valid ``PLL_CTRL`` value until ``rst_reg_n`` has reset
 it, and the tables must be reloaded if their content matters.
 
@@ -775,8 +777,9 @@ outlines, pins, macro arrangement, layers and bump sites are those of release 1.
 
 A part closed at 0.8 ns also runs at 1.0 GHz (``fb_div`` 32). That stays the reset value of ``PLL_CTRL`` and is a safe
 setting for a part of either grade. Software runs the grade by writing ``fb_div`` 40 while the PLL is in reset, after
-every ``rst_reg_n`` and every test-mode exit, because both return ``PLL_CTRL`` to its reset value. *vitoria-dm
-interface*, section PLL programming, states the rule at the register port.
+every ``rst_reg_n`` and every test-mode exit, because ``rst_reg_n``, which is low at every test-mode exit, returns
+``PLL_CTRL`` to its reset value. *vitoria-dm interface*, section PLL programming, states the rule at the register
+port.
 
 Figures that stay
 -----------------
