@@ -144,9 +144,12 @@ Registers
 Address          Name         Access  Fields
 ===============  ===========  ======  ===================================================================================
 0x0000           PLL_CTRL     RW      [0] reset, [1] bypass, [14:8] fb_div, [18:16] ref_div, other bits read 0
-0x0001           PLL_STATUS   RO      [0] lock, [1] PLL reset applied, [2] bypass applied, [3] core ready, [4] PLL control busy
-0x0002           ERROR        RW1C    [0] table write during core reset, [1] class length over 40 written,
-                                      [2] table write may be lost by a core reset, [3] frame realigned, other bits read 0
+0x0001           PLL_STATUS   RO      [0] lock, [1] PLL reset applied, [2] bypass applied, [3] core ready,
+                                      [4] PLL control busy (a ``PLL_CTRL`` write's sequence, the register reset
+                                      sequence, or test mode until its exit has ended)
+0x0002           ERROR        RW1C    [0] table write during core reset, [1] class length over 40 written, also by a
+                                      write discarded in core reset, [2] table write may be lost by a core reset,
+                                      [3] frame realigned, other bits read 0
 0x0003           ID           RO      0x444D_0101 in releases 1.1 to 1.3 (0x444D_0100 in release 1.0)
 0x1000-0x1FFF    count banks  WO      [11:10] bank, [9:2] entry, [1:0] count ``j`` (word bits ``32j+31:32j``)
 0x2000-0x21FF    class map    WO      [8:3] row, [2:0] part ``p`` (row bits ``32p+31:32p``)
@@ -154,9 +157,10 @@ Address          Name         Access  Fields
 ===============  ===========  ======  ===================================================================================
 
 ``PLL_CTRL`` resets to ``0x0005_2001``, which is reset 1, bypass 0, fb_div 32 and ref_div 5. ``ERROR`` resets to 0 with
-``rst_reg_n``, and a core reset leaves it unchanged.
-``PLL_STATUS`` shows the state of the PLL and its control through synchronizers, so a change appears after 2 to 3
-``clk_reg`` cycles.
+``rst_reg_n``, and a core reset leaves it unchanged. ``ERROR[0]`` and ``ERROR[1]`` are set at the ``clk_reg`` edge
+that samples the table write.
+``PLL_STATUS`` shows the state of the PLL and its control through synchronizers. Bit 4 rises at the ``clk_reg`` edge
+that samples a ``PLL_CTRL`` write. The other changes appear after 2 to 3 ``clk_reg`` cycles.
 
 PLL programming
 ---------------
@@ -172,6 +176,11 @@ at 1.25 GHz only with ``fb_div`` 40:
 ``0x0005_2000``     1.0 GHz          releases 1.0 to 1.1.1, or a 1.25 GHz part run slower
 ``0x0005_2800``     1.25 GHz         the 1.25 GHz grade (``fb_div`` 40, ``ref_div`` 5)
 ==================  ===============  ====================================================
+
+Other settings may be used with ``fb_div`` and ``ref_div`` at least 1 and ``clk_core`` no faster than 1.25 GHz. A
+block then uses new table content when its first amplitude is sampled at or after the 4th ``clk_core`` edge after the
+``clk_reg`` edge that samples the committing write, and with ``clk_core`` slower than 6.4 ns the table FIFO can fill
+and hold back the acknowledge. With a divider of 0 the PLL never locks and the core stays in reset.
 
 The dividers may change only while the PLL is in reset. A write of ``PLL_CTRL`` does this for you, because the PLL
 control asserts the PLL reset before it applies the dividers and releases it after (*vitoria-dm specification*,
@@ -313,7 +322,7 @@ Port              Dir  Width  Function
 ``res_index``     out  40     index, bits at and above ``res_length`` are 0
 ``res_length``    out  6      clamped length, 0 to 40, of the result announced by ``res_early``
 ``res_early``     out  1      a result follows on ``res_valid`` in the next cycle
-``test_mode``     in   1      forces every clock gate on
+``test_mode``     in   1      forces every clock gate on, so results are not defined while it is high
 ``scan_en``       in   1      forces every clock gate on
 ``scan_in``       in   4      scan chain inputs
 ``scan_out``      out  4      scan chain outputs, stitched by the flow

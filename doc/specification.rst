@@ -274,6 +274,8 @@ different banks in every cycle.
 
 A block that arrives while an engine will still read in the next cycle waits for the next slot, at most 4 cycles. When
 no engine will read in the next cycle, the schedule realigns so that the block starts at once in slot 0 on engine 0.
+The test is made in every cycle in which a block waits. A block arrives at the edge that samples ``blk_valid`` and
+starts there or at its slot. An engine started at edge ``s`` is busy for a block that arrives before edge ``s + 20``.
 Blocks reach a partition at least 5 cycles apart, so each block takes a different slot, the engine of that slot has
 finished its previous block, and the block buffer never holds more than one block.
 
@@ -287,9 +289,10 @@ Three engines
 -------------
 
 With ``ENGINES = 3`` slot 3 stays empty, so a partition starts at most 3 blocks in 20 cycles and a block can wait up to
-9 cycles for its slot. The block buffer holds one block, so the input must then leave at least 10 cycles between the
-starts of consecutive frames, which is 16 amplitudes per cycle. The worst latency grows by 5 cycles to 49, above the
-target of 44. Three engines are accepted for area only, and no test runs them.
+9 cycles for its slot. The block buffer holds one block, so with ``ENGINES = 3`` blocks must reach a partition at
+least 10 cycles apart, and the input must leave at least 10 cycles between the starts of consecutive frames, which is
+16 amplitudes per cycle. The worst latency grows by 5 cycles to 49, above the target of 44. Three engines are accepted
+for area only, and no test runs them.
 
 
 Merge packer and output
