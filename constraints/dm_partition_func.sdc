@@ -31,7 +31,8 @@ set result_outputs [get_ports {res_valid res_index[*] res_length[*] res_early}]
 set_input_delay {*}$spine -max 400 $relay_inputs
 set_input_delay {*}$spine -min 50 $relay_inputs
 # Results from the north rows travel about 370 um to the queues at the south end,
-# so the spine takes 600 ps and the registered outputs keep 400 ps
+# so the spine takes 600 ps of the 800 ps period and the registered outputs keep 200 ps,
+# 170 ps after the 30 ps setup uncertainty
 set_output_delay {*}$spine -max 600 $result_outputs
 set_output_delay {*}$spine -min 0 $result_outputs
 
