@@ -180,7 +180,7 @@ at 1.25 GHz only with ``fb_div`` 40:
 Other settings may be used with ``fb_div`` and ``ref_div`` at least 1 and ``clk_core`` no faster than 1.25 GHz. A
 block then uses new table content when its first amplitude is sampled at or after the 4th ``clk_core`` edge after the
 ``clk_reg`` edge that samples the committing write, and with ``clk_core`` slower than 6.4 ns the table FIFO can fill
-and hold back the acknowledge. With a divider of 0 the PLL never locks and the core stays in reset.
+and hold back the acknowledge. With a divider of 0 and bypass 0 the PLL never locks and the core stays in reset.
 
 The dividers may change only while the PLL is in reset. A write of ``PLL_CTRL`` does this for you, because the PLL
 control asserts the PLL reset before it applies the dividers and releases it after (*vitoria-dm specification*,
