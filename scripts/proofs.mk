@@ -57,10 +57,12 @@ proofs:
 #   MUTANT_TEST names the bench: partition_index (index add, early result, result hold and deferred class map
 #   commits at the partition's ports) or
 #   table_load (a table load in bypass at the register port's full rate, then a core reset with old entries
-#   left in the table FIFO, each checked through the output stream of the stimulus vectors).
+#   left in the table FIFO, then a count word committed after a class table write, each checked through the
+#   output stream of the stimulus vectors at the ports of vitoria_dm).
 #   With MUTANT_TEST_FAULT=NAME the bench runs on a copy of the RTL with a fault, a patch in tests/mutants/faults
-#   that must fail at the message named beside it, so that a copy failing for another reason, such as a patch that
-#   no longer applies, fails the target.
+#   that must fail at the message named beside it (BENCH_FAULT_MUTANT_TEST_CHECK where a bench has its own, else
+#   FAULT_MUTANT_TEST_CHECK), so that a copy failing for another reason, such as a patch that no longer applies,
+#   fails the target.
 
 MUTANT_TEST ?= partition_index
 MUTANT_TEST_FAULT ?=
@@ -79,7 +81,7 @@ partition_index_MUTANT_TEST_PASS = PARTITION INDEX PASS
 table_load_MUTANT_TEST_TOP = dm_table_load_tb
 table_load_MUTANT_TEST_FILES = common/*.sv partition/*.sv $(filter-out %/dm_pll.sv,$(wildcard rtl/spine/*.sv))
 table_load_MUTANT_TEST_MODELS = views/pll/dm_pll_model.sv views/sram/*.sv
-table_load_MUTANT_TEST_FAULTS = load_data_pop flush_pointer_bit_1
+table_load_MUTANT_TEST_FAULTS = load_data_pop flush_pointer_bit_1 write_entry_enable
 table_load_MUTANT_TEST_PASS = TABLE LOAD PASS
 
 index_carry_31_MUTANT_TEST_CHECK = result [0-9]*: index
@@ -91,6 +93,8 @@ map_row_enable_MUTANT_TEST_CHECK = result [0-9]*: index
 clock_gates_forced_MUTANT_TEST_CHECK = res_index changed without res_valid
 load_data_pop_MUTANT_TEST_CHECK = after the load in bypass: output stream differs
 flush_pointer_bit_1_MUTANT_TEST_CHECK = after the core reset: output stream differs
+table_load_write_entry_enable_MUTANT_TEST_CHECK = after a count word committed after another region's write: output stream differs
+MUTANT_TEST_CHECK = $(or $($(MUTANT_TEST)_$(MUTANT_TEST_FAULT)_MUTANT_TEST_CHECK),$($(MUTANT_TEST_FAULT)_MUTANT_TEST_CHECK))
 
 MUTANT_TEST_SOURCES = $(addprefix $(MUTANT_TEST_RTL)/,$(patsubst rtl/%,%,$($(MUTANT_TEST)_MUTANT_TEST_FILES))) \
   $($(MUTANT_TEST)_MUTANT_TEST_MODELS) tests/mutants/dm_$(MUTANT_TEST)_tb.sv
@@ -116,7 +120,7 @@ endif
 	    test $$status -eq 0 && tail -n 5 $(MUTANT_TEST_RUN)/run.log | grep -q "^$($(MUTANT_TEST)_MUTANT_TEST_PASS)" \
 	      && echo "$(MUTANT_TEST): passed"; \
 	  else \
-	    test $$status -ne 0 && grep -q "$($(MUTANT_TEST_FAULT)_MUTANT_TEST_CHECK)" $(MUTANT_TEST_RUN)/run.log \
+	    test -n "$(MUTANT_TEST_CHECK)" && test $$status -ne 0 && grep -q "$(MUTANT_TEST_CHECK)" $(MUTANT_TEST_RUN)/run.log \
 	      && echo "$(MUTANT_TEST): fault $(MUTANT_TEST_FAULT) caught"; \
 	  fi
 

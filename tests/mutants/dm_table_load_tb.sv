@@ -1,4 +1,4 @@
-// Table loads in bypass and core reset of the table FIFO
+// Table loads in bypass, core reset of the table FIFO, and a count word committed after another region's write
 
 `timescale 1ns/1ps
 
@@ -16,6 +16,8 @@ module dm_table_load_tb;
   localparam int          DRAIN_CYCLES       = 200;
   localparam logic [15:0] ADDR_PAIR_ENTRY    = 16'h1804;
   localparam logic [15:0] ADDR_CLASS_MAP     = 16'h2000;
+  localparam logic [15:0] ADDR_CLASS_TABLE   = 16'h2400;
+  localparam logic [15:0] ADDR_BANK_2        = 16'h1800;
 
   logic        clk_ref = 1'b0;
   logic        clk_reg = 1'b0;
@@ -165,6 +167,12 @@ module dm_table_load_tb;
   initial begin
     logic [31:0] class_map_part0;
     logic [31:0] pair_entry [4];
+    logic [31:0] bank_2_word [256][4];
+    int          bank_2_parts [256];
+    logic [15:0] between_address;
+    logic [31:0] between_word [2];
+    int          between_found;
+    int          other_entry;
     int          found;
 
     $readmemh("tests/cases/load_realistic.hex", load_lines);
@@ -187,6 +195,47 @@ module dm_table_load_tb;
     end
     if (found != 5) begin
       fail($sformatf("%0d of the 5 rewritten words found in the load", found));
+    end
+
+    // Take bank 2's count words, and the class table word whose address bits 9:2 are those of the pair
+    // entry, for the last step
+    between_address = ADDR_CLASS_TABLE + {6'd0, ADDR_PAIR_ENTRY[9:2], 2'b00};
+    between_found   = 0;
+    for (int e = 0; e < 256; e++) begin
+      bank_2_parts[e] = 0;
+    end
+    for (int n = 0; n < LOAD_WRITES; n++) begin
+      if (load_lines[n][47:42] == ADDR_BANK_2[15:10]) begin
+        bank_2_word[load_lines[n][41:34]][load_lines[n][33:32]] = load_lines[n][31:0];
+        bank_2_parts[load_lines[n][41:34]]++;
+      end
+      for (int part = 0; part < 2; part++) begin
+        if (load_lines[n][47:32] == between_address + 16'(part)) begin
+          between_word[part] = load_lines[n][31:0];
+          between_found++;
+        end
+      end
+    end
+    if (between_address[9:2] != ADDR_PAIR_ENTRY[9:2] || between_found != 2) begin
+      fail($sformatf("%0d of the 2 parts of the class table word at 0x%04h found in the load", between_found,
+                     between_address));
+    end
+    // The other word differs from the pair entry's in each count that the pair entry holds, since a block
+    // adds only some of those counts
+    other_entry = -1;
+    for (int e = 0; e < 256 && other_entry < 0; e++) begin
+      bit differs = e != int'(ADDR_PAIR_ENTRY[9:2]) && bank_2_parts[e] == 4;
+      for (int part = 0; part < 4; part++) begin
+        if (pair_entry[part] != 32'd0 && bank_2_word[e][part] == pair_entry[part]) begin
+          differs = 1'b0;
+        end
+      end
+      if (differs) begin
+        other_entry = e;
+      end
+    end
+    if (other_entry < 0) begin
+      fail("no other count word of bank 2 in the load");
     end
     for (int n = 0; n < EXPECTED_BLOCKS; n++) begin
       for (int b = 0; b < int'(expected[n][47:40]); b++) begin
@@ -232,6 +281,27 @@ module dm_table_load_tb;
     say($sformatf("%0d table writes before the core reset, 1 after it", LOAD_WRITES + 10));
     repeat (20) @(negedge clk_reg);
     play_vectors("after the core reset");
+
+    // Rewrite another count word of bank 2 with its own value, with the class table word whose address bits
+    // 9:2 are the pair entry's between its lower parts and its committing part. The interface allows writes
+    // to other regions there, and the commit goes to the address of the highest part, so the stream stays
+    // as expected. A commit that took its entry from an earlier write would put this word at the pair
+    // entry, which most blocks read. The vectors start from a core reset, which keeps the tables.
+    @(negedge clk_reg);
+    rst_core_n = 1'b0;
+    repeat (8) @(negedge clk_reg);
+    rst_core_n = 1'b1;
+    wait_status(32'h0000_001E, 32'h0000_000E, "core ready after a second core reset");
+    for (int part = 0; part < 3; part++) begin
+      reg_write_word(ADDR_BANK_2 + 16'(4 * other_entry + part), bank_2_word[other_entry][part]);
+    end
+    reg_write_word(between_address, between_word[0]);
+    reg_write_word(between_address + 16'd1, between_word[1]);
+    reg_write_word(ADDR_BANK_2 + 16'(4 * other_entry + 3), bank_2_word[other_entry][3]);
+    say($sformatf("entry %0d of bank 2 committed after the class table word at 0x%04h", other_entry,
+                  between_address));
+    repeat (20) @(negedge clk_reg);
+    play_vectors("after a count word committed after another region's write");
 
     $display("TABLE LOAD PASS");
     $finish;
