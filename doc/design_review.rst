@@ -349,10 +349,11 @@ release 1.2.1's RTL either gets a test that catches it or keeps a row below with
 port and the reason why that case never occurs. The design is never changed to remove a mutant. Because the locked
 testbench can't change, the tests are the project's own benches in ``tests/mutants``. The partition index test drives
 one partition at its ports. The table load test loads the tables in bypass at the register port's full rate, applies a
-core reset with old entries left in the table FIFO, and checks the output stream of the stimulus vectors after each
-step. ``make mutant-tests`` runs both on the RTL, and on copies of the RTL with each survivor's change as a patch,
-which must fail. ``make mutant-test-draw`` runs a bench on a draw's own mutated design. Run 039 has the draws and the
-results.
+core reset with old entries left in the table FIFO, rewrites a count word with a class table write between its lower
+parts and its committing part, and checks the output stream of the stimulus vectors at the ports of ``vitoria_dm``
+after each step. ``make mutant-tests`` runs both on the RTL, and on copies of the RTL with each survivor's change as a
+patch, which must fail; CI runs it. ``make mutant-test-draw`` runs a bench on a draw's own mutated design. Run 039 has
+the draws and the results.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +367,9 @@ results.
      - Partition index test, carry runs of 1 to 40 bits.
    * - partition, seed 2, 101
      - The bank write entry register loads only in cycles without a bank write.
-     - Partition index test, a class map write between a count word's third and committing parts.
+     - Partition index test, a class map write between a count word's third and committing parts. Table load test
+       at the ports of ``vitoria_dm``, a class table word between a count word's third and committing parts whose
+       address bits 9:2 name an entry that most blocks read (fault ``write_entry_enable`` in both benches).
    * - partition, seed 3, 8
      - The idle term of engine 2 is lost, so a block that reaches an idle partition waits for a slot.
      - Partition index test, equal latency of every block that reaches an idle partition.

@@ -72,6 +72,9 @@ step scan_shift make scan-shift-partition SCAN_SHIFT_STAGE=5_place
 step reset_xcheck make reset-xcheck
 step reset_length make reset-length
 
+# Run the own mutant tests on the RTL, and on each fault, which its bench must catch
+step mutant_tests make mutant-tests
+
 # Judge the placed partition's spares, and see the check fail with a group removed
 step spares_partition make spares-partition spares-fault SPARES_STAGE=5_place
 

@@ -195,7 +195,7 @@ Open, weak or unchecked:
 - DRC reads three draws of windows at each level, not the whole die;
 - sign-off adds the specification's SRAM and PLL power to their Liberty power, so its power and drop count them
   twice; the SRAM views are typical only; the top's shift model has no TT corner;
-- the own mutant tests run in the four-state simulator only, outside CI and sign-off's bench.
+- the own mutant tests run in the four-state simulator, in CI but outside sign-off's bench.
 
 ## Using the repository
 
@@ -214,7 +214,7 @@ sign-off: only its SIGNOFF PASS counts.
 | `make handoff` | `build/handoff/` with GDS, LEF, Liberty of both modes, netlists, SPEF, SDC, budgets, PLL views, flat timing, IR reports and drop maps, and a manifest that names the commit `make signoff` started from |
 | `make grade-pll`, `make grade-pll-gates`, `make grade-pll-faults` | the PLL grade test (design review G-2) at the real 6.4 ns reference on the RTL, on the final netlists, and on three faulty copies of the RTL that it must catch |
 | `make latency-worst`, `make latency-worst-gates`, `make latency-worst-release`, `make latency-take-delay` | the directed worst-case latency test at the ports (design review H-1) on the RTL at 0.8 and 1.0 ns, on the final netlists at 0.8 ns, and on release 1.2's RTL, which it must fail at 45 cycles; and the exhaustive search of the packer's take delay that the derived worst case rests on |
-| `make mutant-tests`, `make mutant-test-draw` | the own tests of the mutants that the locked bench does not catch, each seen to fail on its fault; one own bench on a sign-off draw's mutated design |
+| `make mutant-tests`, `make mutant-test-draw` | the own tests of the mutants that the locked bench does not catch, on the RTL and on each fault, which must fail (run in CI); one own bench on a sign-off draw's mutated design |
 | `make proof-map-read`, `make proof-map-read-bad`, `make proofs` | the formal proof of the partition's `map_read` mutant and its bad mutant; fails on any result but the expected one |
 | `make spares-partition`, `make spares-top`, `make spares-fault` | the spare cells of each level's final layout (`SPARES_STAGE=5_place` for the placement): their share of the cells, the worst distance from a row position to a spare logic group, and each register of the register port, PLL control, realignment handshake and synchronizers against the nearest spare flip-flop of its clock and kind (synchronizer stages of any DFFHQN size and threshold by family, served by `DFFHQNx1_ASAP7_75t_R` spares), with the spare list for the hand-off; and the check on a copy without one spare group, which must fail. Two such demonstrations are kept: `make spares-fault` removes the partition's logic group whose loss is worst and must fail coverage, and `make spares-fault SPARES_FAULT_LEVEL=top SPARES_FAULT_GROUP=f04 SPARES_FAULT_CHECK=registers` removes the top's `clk_ref` flip-flop group beside the PLL control and must fail the register check (the group table of `make spares-top` gives each group's clock) |
 | `make eco-NAME`, `make eco-checks-NAME`, `make eco-open-chain-fails` | a metal-only change from the patch in `eco/NAME/` on the level's final database, the scan shift and four-state reset checks on its netlist, and the patch that leaves a chain open at a spare, which the scan shift check must fail |
